@@ -1,0 +1,692 @@
+Lesath-WSE specification
+========================
+
+Lesath-WSE is a marker-driven watershed block. Tiles of 32 x 32 pixels come in
+on a 64-bit AXI4-Stream at the west edge, each pixel carrying an 8-bit gradient
+value (its gray level) and an 8-bit marker. A dispatcher hands each tile to a
+free flooding engine, the engine floods the tile from its markers, and a
+collector at the east edge sends one 8-bit label per pixel out on a second
+64-bit AXI4-Stream, in the order the tiles came in. Five engines work side by
+side, each with two 512x32 SRAM banks for its pixels and one 256x32 SRAM table
+for its gray-level queues, so the block holds fifteen OpenRAM macros. An APB3
+port in its own clock domain carries configuration, status and counters.
+
+The block is built flat as one level, ``wse_top``, in sky130hd at 100 MHz. What
+is seen at the ports and registers is given in the *Lesath-WSE interface*. This
+page explains how the block works inside and why it is built that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Top module, level
+     - ``wse_top``
+   * - Engine module, instances
+     - ``wse_engine``, ``u_engine0`` to ``u_engine4``
+   * - Engine macros
+     - ``u_engineN/u_bank0/u_macro``, ``u_bank1/u_macro``, ``u_table/u_macro``
+   * - Sizing parameter
+     - ``NUM_ENGINES``, 5 (3 to 5 accepted)
+   * - Clocks
+     - ``clk`` (core, 10 ns), ``pclk`` (APB, 20 ns, asynchronous to ``clk``)
+   * - Resets
+     - ``rst_n`` for ``clk``, ``presetn`` for ``pclk``, both active low
+   * - Modes
+     - ``func``, ``shift`` (both clocks at 40 ns, ``scan_en`` and ``test_mode`` at 1)
+
+Flooding rule
+-------------
+
+Each engine floods by Meyer's rule. Every gray level has a FIFO of pixels, and
+the engine always takes the pixel at the head of the lowest nonempty level. The
+rule below is exact. The reference model follows it, and the testbench compares
+every label of every tile against the model.
+
+Pixel (r, c) has row r and column c, both 0 to 31. Its neighbors are the
+in-tile pixels of its 3 x 3 window, always visited in the scan order NW, N, NE,
+W, E, SW, S, SE. Each pixel has a gray level, a label and a queued flag.
+
+Load order
+~~~~~~~~~~
+
+The engine loads a tile two pixels at a time, by row pairs. For p = 0 to 15 and
+c = 0 to 31 it loads pixel (2p, c) and then pixel (2p+1, c). Every pixel takes
+its gray level, and its label is set to its marker. A marker pixel (marker not
+0) also gets its queued flag set and is put at the head of its gray level's
+list as it is loaded. A level's markers therefore stand in reverse load order.
+For example, a marker at (1, 2) is loaded before one at (0, 5), so the marker at
+(0, 5) is popped first.
+
+Pops and pushes
+~~~~~~~~~~~~~~~
+
+The engine repeats the following until every list is empty. It takes the head
+pixel P of the lowest nonempty level L.
+
+1. If P is unlabelled (label 0), it looks at its labelled neighbors (label not
+   0) in scan order.
+
+   - If there is at least one and they all carry one label, P takes that label.
+   - If two of them differ, P stays 0. It is contested and becomes a
+     watershed line pixel.
+   - If none is labelled, P stays 0, its queued flag is cleared, and it pushes
+     nothing. A labelled neighbor can push it again later.
+
+2. Unless P had no labelled neighbor, P now pushes every in-tile neighbor whose
+   queued flag is 0, in scan order, at the tail of level max(L, gray of the
+   neighbor), and sets that neighbor's queued flag. This holds for a pixel
+   that was labelled before, one that has just taken a label, and a contested
+   pixel.
+
+Because every push goes to level L or above, the current level never falls
+during a flood. A tile without a marker pushes nothing and returns all labels
+0.
+
+The rule for a pixel with no labelled neighbor matters at a narrow entrance.
+Such a pixel can only have been pushed by a contested neighbor. If it became a
+line pixel and pushed its neighbors, every pixel behind it at the same level
+would meet only line pixels and turn into line too, although no two labels
+disagree there. Leaving it unqueued lets the flood come back to it at a higher
+level from a labelled side.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take markers 1 at (0, 0) and 2 at (0, 2) at gray 10, pixels (1, 1) and (2, 1)
+and a 10 x 10 basin at rows 3 to 12, columns 0 to 9 also at gray 10, and
+everything else at 200. After the load, level 10 holds (0, 2) ahead of (0, 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Pop
+     - Pixel
+     - Decision
+     - Pushes
+   * - 1
+     - (0, 2)
+     - Marker, label 2
+     - (0, 1), (0, 3) at 200, (1, 1) at 10, (1, 2), (1, 3) at 200
+   * - 2
+     - (0, 0)
+     - Marker, label 1
+     - (1, 0) at 200
+   * - 3
+     - (1, 1)
+     - Neighbors 1 and 2, contested, stays 0
+     - (2, 0) at 200, (2, 1) at 10, (2, 2) at 200
+   * - 4
+     - (2, 1)
+     - No labelled neighbor, stays 0, queued flag cleared
+     - None
+   * - 5
+     - (0, 1)
+     - Neighbors 1 and 2, contested
+     - None
+   * - 6
+     - (0, 3)
+     - Label 2
+     - (0, 4), (1, 4) at 200
+   * - 7
+     - (1, 2)
+     - Label 2
+     - (2, 1) again, now at 200, and (2, 3) at 200
+
+Level 10 is empty after pop 4, and the flood goes on at level 200. The basin is
+then flooded at level 200 from both sides. Column 0 takes label 1, column 1
+stays a line, and columns 2 to 9 take label 2. Had pixel (2, 1) pushed at pop
+4, all 100 basin pixels would have become line. This tile is the ``basin``
+test case.
+
+Properties
+~~~~~~~~~~
+
+The model asserts these, and the engine's assertions can use the same ones.
+
+- No pixel is pushed while it is on a list.
+- A pixel takes a label, or is found contested, in exactly one pop. Every
+  marker pops exactly once.
+- Only a pop without a labelled neighbor repeats. A pixel can be pushed again
+  after one, so it can pop more than once before it decides. A tile therefore
+  takes 1,024 pops plus one for every such pop (27 extra in the
+  ``r1_neighbors`` case, 1 in ``basin``, none in the blob workload).
+- Every label is 0 or the label of a marker in the tile, and every labelled
+  pixel is joined to a marker of its label through pixels of that label. In
+  revision A two different labels touch only where both pixels are markers.
+
+Revision B
+~~~~~~~~~~
+
+Revision B changes one thing in the rule. A contested pixel takes the label of
+its first labelled neighbor in scan order instead of 0. It still pushes as
+before. A pixel without a labelled neighbor can then no longer occur, since
+every pushing pixel is labelled. The engine registers ``contested`` and
+``first_label`` separately at the decide stage and writes
+``contested ? 0 : first_label``, so revision B ties that select off with a
+metal change in each engine. Revision B also adds a sticky status bit for a tile
+without a marker, which builds on the ``NO_MARKER_TILES`` counter.
+
+Engine
+------
+
+An engine runs one tile at a time through four phases: idle, load, flood and
+unload. The phases do not overlap. The engine loads two pixels a cycle, floods,
+and then unloads four labels a cycle through both ports of both banks. A new
+tile's first pair can arrive in the cycle after the last label word of the
+previous tile leaves.
+
+Storage
+~~~~~~~
+
+Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0 read-write with a
+byte write mask, port 1 read-only), and the table is a
+``sky130_sram_1kbyte_1rw1r_32x256_8``. Pixel (r, c) lives in bank r mod 2 at
+address {r[4:1], c[4:0]}, and its index in a list is {r[4:0], c[4:0]}. Rows r-1
+and r+1 of a pixel therefore lie in the other bank.
+
+.. list-table:: Bank word
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Use
+   * - [7:0]
+     - gray
+     - Gray level, written at load
+   * - [15:8]
+     - label
+     - Marker at load, the decided label in the flood
+   * - [25:16]
+     - next
+     - Index of the next pixel on the same list
+   * - [26]
+     - queued
+     - Set at load for a marker and by a push, cleared by a pop without a labelled neighbor
+   * - [31:27]
+     - 0
+     -
+
+.. list-table:: Table word (one per level)
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Use
+   * - [9:0]
+     - head
+     - First pixel of the level's list, in bytes 0 and 1
+   * - [25:16]
+     - tail
+     - Last pixel of the level's list, in bytes 2 and 3
+
+Head and tail sit in separate byte pairs, so either can be written alone with
+the byte mask. A label write touches byte 1 of the pixel's word, and a push or a
+link writes bytes 2 and 3 (next pointer and queued flag together). A list ends
+at its tail, so no null pointer is needed and a stale next pointer at the tail
+is harmless. A 256-bit nonempty register says which table entries are valid.
+Nothing in the banks or the table is cleared between tiles, because the load
+writes every pixel word and the nonempty register starts each tile at 0.
+
+The head and tail of the current level are kept in registers. The head of the
+next nonempty level is fetched through the table's read port while the current
+level drains.
+
+Load
+~~~~
+
+A pixel pair arrives as pixel (2p, c) for bank 0 and pixel (2p+1, c) for bank
+1, both at address {p, c}, and both are written in one cycle through the
+read-write ports. A marker is linked in at the head of its level with one table
+write, and its next pointer is the level's previous head. Two markers of one
+level in one pair share that write, with the row 2p+1 pixel ahead. Two markers
+of two levels need two table writes, so the load stalls one cycle. A tile loads
+in 512 cycles, or up to 1,024 when every pair holds markers of two levels.
+
+Unload
+~~~~~~
+
+After the flood the engine reads pixels (2p, c) and (2p, c+1) from bank 0 and
+(2p+1, c) and (2p+1, c+1) from bank 1, both ports of each bank, for p = 0 to 15
+and even c. Each cycle gives one word
+{label(2p+1, c+1), label(2p+1, c), label(2p, c+1), label(2p, c)}, so a tile
+leaves in 256 words. A word is sent only against a credit from the collector.
+
+Pipeline
+~~~~~~~~
+
+A pop goes through seven stages. The figures below are the intended ones and
+will be replaced by the RTL's when it lands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 12 73
+
+   * - Stage
+     - Cycle
+     - Work
+   * - issue
+     - 0
+     - Take the head, form the window addresses
+   * - read
+     - 1 to 3
+     - Centre, west and east column (fewer when the window is reused)
+   * - capture
+     - 4
+     - Register the read data, patch the window, choose the pushes and their levels
+   * - decide
+     - 5
+     - Pick the label, register ``contested`` and ``first_label``
+   * - write
+     - 6
+     - Label write, push writes, tail links, table and nonempty updates
+
+A window is read one column a cycle, centre column first. For column x the
+engine reads (r-1, x) and (r+1, x) on both ports of the other bank and (r, x)
+on the read port of the pixel's own bank. When the new pixel is a neighbor of
+the previous one, the columns or rows that both windows share are kept, with
+the previous pop's own results applied, and only the new column (one cycle) or
+row (two cycles) is read.
+
+A pop reaches its label write 6 cycles after issue, within the limit of 7. A
+new pop issues every 3 cycles while the current level holds more than the pixel
+just taken. Pushes are chosen at capture because they depend only on the queued
+flags and on whether any neighbor is labelled, not on which label wins. Pushes
+to one level within one pop are chained through their own next pointers, so a
+pop costs one tail link per level it pushes to.
+
+Writes go through a posted write buffer per bank, which drains on any free
+read-write port. Once it is more than half full, it takes a read slot.
+
+Hazards
+~~~~~~~
+
+Pops overlap, so a pop can read words that earlier pops have not yet written.
+The engine must give exactly the result of the sequential rule. These are the
+cases it resolves.
+
+Writes not yet in the array (review finding R1)
+   Every word that a pop reads is patched, before it is used, from each write
+   that had not reached the array when the word was read. That covers buffered
+   writes, writes that drained between the read and the use, and writes decided
+   in the same cycle. Without the middle group, pop (1,1) would read (1,2)
+   while a push of (1,2) by pop (1,3) drains, see the queued flag clear and push
+   it again, overwriting its next pointer. The cleared queued flag of a pop
+   without a labelled neighbor is patched in the same way.
+
+The popped pixel's next pointer (R2)
+   When the next pop issues from the pixel just taken, that pixel's next
+   pointer can still sit in a write buffer as a tail link, or be decided in
+   the same cycle. It is patched from buffered and decided links before the
+   next pop issues from it. Otherwise the engine would follow the previous
+   tile's pointer and lose the rest of the list. The pointer must also be taken
+   before a clear of the pixel's queued flag rewrites bytes 2 and 3.
+
+Same address on both ports
+   The OpenRAM macros give no defined data for a read and a write of one
+   address on the two ports of a bank, or of the table, in one cycle. The
+   engine never issues that pair. It delays the read or the write, and an
+   assertion checks it.
+
+Serial refill
+   When the level holds nothing but a push from a pop in flight, that push
+   issues straight from capture and reuses the window, so a chain of pixels
+   along a one-pixel path costs about 4 cycles a pop instead of 6 or 7.
+
+Speculative level change and squash
+   When the current level runs dry, the prefetched head of the next nonempty
+   level issues at once. If a pop still in flight then pushes below that level,
+   the speculative pop is squashed before its write stage, nothing it decided
+   is written, and issue restarts at the lower level. The lowest nonempty level
+   is found in one cycle from the nonempty register with that cycle's pushes and
+   pops applied.
+
+Load table writes (R6)
+   The table has one write port, so two markers of two levels in one pair stall
+   the load for a cycle, as described under Load above.
+
+Cycle budget
+~~~~~~~~~~~~
+
+An engine may take at most 4,600 cycles a tile, counted from the cycle the
+first pair leaves its input FIFO to the cycle the last label word is sent.
+Cycles spent waiting on the outside are left out (see the *Lesath-WSE
+interface*, section Engine cycles). The budget splits as follows.
+
+- Load takes 512 cycles, plus one for each pair of markers at two levels.
+- Unload takes 256 cycles.
+- That leaves 4,600 - 512 - 256 = 3,832 cycles for the flood of an ordinary
+  tile. Its 1,024 pops at 3 cycles take 3,072, so 760 cycles remain for serial
+  pops, level changes and write-buffer drains.
+
+We estimate the flood as 3 cycles a pop, 1 more for a serial pop (the pixel was
+pushed by the pop just before it), 1 more for a level change, and 6 to drain the
+last pop. The pop, serial-pop and level-change counts below come from the
+reference model. The cycle figures are estimates until the testbench measures
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 9 11 10 10 9 10 14
+
+   * - Tile
+     - Pops
+     - Serial
+     - Level changes
+     - Load
+     - Flood (est.)
+     - Unload
+     - Total (est.)
+     - Measured
+   * - ``ramp``
+     - 1,024
+     - 31
+     - 248
+     - 512
+     - 3,357
+     - 256
+     - 4,125
+     - to be measured
+   * - ``serpentine``
+     - 1,024
+     - 488
+     - 1
+     - 512
+     - 3,567
+     - 256
+     - 4,335
+     - to be measured
+   * - ``spiral``
+     - 1,024
+     - 496
+     - 1
+     - 512
+     - 3,575
+     - 256
+     - 4,343
+     - to be measured
+   * - ``stripes``
+     - 1,024
+     - 0
+     - 223
+     - 512
+     - 3,301
+     - 256
+     - 4,069
+     - to be measured
+   * - ``checkerboard``
+     - 1,024
+     - 0
+     - 1
+     - 512
+     - 3,079
+     - 256
+     - 3,847
+     - to be measured
+   * - ``all_markers``
+     - 1,024
+     - 0
+     - 255
+     - 1,024
+     - 3,333
+     - 256
+     - 4,613
+     - to be measured
+   * - ``one_marker``
+     - 1,024
+     - 1
+     - 8
+     - 512
+     - 3,087
+     - 256
+     - 3,855
+     - to be measured
+   * - ``no_marker``
+     - 0
+     - 0
+     - 0
+     - 512
+     - 0
+     - 256
+     - 768
+     - to be measured
+   * - ``flat0``, ``flat255``
+     - 1,024
+     - 0
+     - 0
+     - 512
+     - 3,078
+     - 256
+     - 3,846
+     - to be measured
+   * - ``r1_neighbors``
+     - 1,051
+     - 0
+     - 75
+     - 512
+     - 3,234
+     - 256
+     - 4,002
+     - to be measured
+   * - ``basin``
+     - 1,025
+     - 1
+     - 1
+     - 512
+     - 3,083
+     - 256
+     - 3,851
+     - to be measured
+   * - blob workload (25 tiles)
+     - 1,024
+     - up to 8
+     - up to 187
+     - 512
+     - up to 3,265
+     - 256
+     - 3,866 to 4,033
+     - to be measured
+
+Two tiles need care. The ``all_markers`` tile (every pixel a marker, gray
+(32r + c) mod 256) loads in 1,024 cycles and has 255 level changes, so at one
+cycle a level change it comes to about 4,613, just over the limit. It meets
+4,600 only if most level changes cost no cycle, which means that the prefetched
+head must issue in the slot the next pop would have taken anyway. The
+``stripes`` tile sends most pushes to bank 1 while every window holds both of
+its ports, and the drain cycles that this costs are not in the estimate. Up to
+about 350 of them still fit in the budget.
+
+Dispatcher, corridors and collector
+-----------------------------------
+
+The dispatcher sits at the west end of the middle band. It registers the input
+stream at the pins, counts beats and applies the framing rule of the
+*Lesath-WSE interface* (section Framing errors), so that every input tile gives
+exactly one output tile. It tags each tile with a 3-bit sequence number and
+gives it to the lowest-numbered free engine that is enabled in
+``ENGINE_ENABLE``. It keeps the eight beats of row 2p in a row buffer and pairs
+them with the beats of row 2p+1, so each beat of row 2p+1 gives four pixel pairs.
+
+An engine takes one pair a cycle, so a tile enters in at least 512 cycles and
+the input stream carries at most one beat every two cycles on average.
+``s_axis_tready`` is low for the rest.
+
+Because ``s_axis_tready`` cannot come back across 5 mm in one cycle, the
+dispatcher sends pairs against credits. It starts with 16 credits per engine,
+matching the engine's 16-entry input FIFO, and each engine returns a credit on a
+pipelined path whenever a pair leaves its FIFO. The input corridor is a
+pipelined bus along the middle band with one register stage per engine slice,
+and the output corridor runs the other way. Every corridor wire runs from a
+register to a register within one slice, about 1 mm.
+
+The collector at the east end grants the engine whose tile carries the next
+sequence number and returns unload credits to it. Each unload word holds two
+columns of rows 2p and 2p+1, so the collector sends row 2p as it arrives and
+keeps row 2p+1 in a row buffer until row 2p is out. The output stream is
+registered at the east pins behind a skid buffer and follows the AXI4-Stream
+hold rules.
+
+Registers and APB
+-----------------
+
+The registers are listed in the *Lesath-WSE interface*, section Registers,
+together with the outcome of every access that meets an event on the same
+register. The register file sits in the ``clk`` domain near the APB bridge in
+the centre of the middle band. The bridge in the ``pclk`` domain passes each
+access across with a four-phase request and acknowledge through two-flop
+synchronizers. Address, direction and write data are held in ``pclk`` flops
+without reset that load only while request and synchronized acknowledge are
+both low, so the core always sees one intact access. The bridge raises no new
+request until it sees the acknowledge of the previous one low.
+
+The interrupt is formed in the ``clk`` domain from ``STATUS`` and
+``IRQ_ENABLE``, passes a two-flop synchronizer into ``pclk`` and is registered
+before ``irq``.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 100 MHz and ``pclk`` at 50 MHz, asynchronous to each other. Only
+the APB bridge with its synchronizers and the ``irq`` register run on ``pclk``.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. With ``test_mode`` at 1 each domain takes its
+reset straight from its pin, so a scan shift never resets a domain from its own
+synchronizer (R7).
+
+A reset of one domain alone leaves the other running.
+
+- ``rst_n`` alone clears the dispatcher, the engines, the collector and the
+  registers. Tiles in flight are lost, and neither stream accepts or offers a
+  transfer until the core has left reset. The APB side keeps running and
+  answers every access with ``apb_pslverr`` until it sees the core out of reset.
+- ``presetn`` alone clears the APB bridge and ``irq``. Tiles keep flowing and
+  the registers keep their values. A write that was pending in the core
+  completes intact or not at all.
+
+Each reset must be held low for at least 200 ns, with both clocks running. The
+length comes from the longest chain that a reset must clear before it is
+released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Step
+     - Time
+     - Why
+   * - ``rst_n`` seen by the ``pclk`` side through its synchronizer
+     - 60 ns
+     - Up to three ``pclk`` edges
+   * - APB side aborts the access and drops its request
+     - 20 ns
+     - One ``pclk`` cycle
+   * - Longest chain for ``rst_n``
+     - 80 ns
+     - The request must be low before the core's request synchronizer
+       samples again, or the aborted access would be replayed
+   * - ``presetn`` drop of the request seen by the core
+     - 30 ns
+     - Up to three ``clk`` edges
+   * - Core drops its acknowledge
+     - 10 ns
+     - One ``clk`` cycle
+   * - Longest chain for ``presetn``
+     - 40 ns
+     - The acknowledge must be low before the APB side's synchronizer,
+       which restarts at 0, is trusted again
+
+Both chains fit in 200 ns (10 ``pclk`` cycles, 20 ``clk`` cycles) with more
+than a factor of two to spare, which also covers the two-cycle release of each
+reset synchronizer and every core pipeline, all of which clear asynchronously.
+The resets must be tested at exactly that length, alone and together, from a
+random start and in each cycle of a transfer between the clocks.
+
+Floorplan
+---------
+
+The SoC fixes the height at 1.2 mm, with the image signal processor to the
+north and the CPU subsystem to the south. The core is 1,190 um high inside 5 um
+margins and is split into five bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Band
+     - Height (um)
+     - Contents
+   * - North channel
+     - 30
+     - Read-port wiring and capture registers, spare groups
+   * - North macro row
+     - 417
+     - Six 512x32 banks and one table
+   * - Middle band
+     - about 296
+     - Engine logic, both corridors, dispatcher (west end), collector (east
+       end), APB bridge and register file (centre)
+   * - South macro row
+     - 417
+     - Four 512x32 banks and four tables
+   * - South channel
+     - 30
+     - As the north channel
+
+The 512x32 macro is 683.1 x 416.5 um and the 256x32 macro 479.8 x 397.5 um,
+3.80 mm2 for all fifteen. Three macros cannot be stacked in 1,190 um (they
+need 1,232 um), so the macros form two rows, balanced to make them as short as
+possible.
+
+- North row: 6 x 683.1 + 479.8 = 4,578 um of macros.
+- South row: 4 x 683.1 + 4 x 479.8 = 4,651 um of macros.
+- The south row also needs seven gaps of about 25 um for the wires that turn
+  from the outer channels and the side pins (about 55 a gap, on met2 and
+  met4) and one gap of about 60 um near its middle for the APB, interrupt,
+  clock and reset pins. With gaps of the full 25 um that is
+  4,651 + 7 x 25 + 60 = 4,886 um, and about 4,870 um with gaps slightly
+  narrower.
+
+The core is therefore at least about 4.88 mm long. Each engine's three macros
+lie within about 1.2 mm along the die and border its slice of the middle band.
+The floorplan script places them by query from that rule.
+
+The length is set by 56% utilization at RTL freeze, where utilization is
+standard-cell area (logic, buffers, flops, spares and taps, without fill or
+decap) over core area less macro area. A 4.88 mm core reaches 56% only with at
+least (4.88 x 1.19 - 3.80) x 0.56 = 1.12 mm2 of cells (1.13 mm2 at 4.89 mm).
+Above that the core grows
+to keep 56%. If the cells come out smaller, the outline stays at the rows'
+shortest length and the utilization is a listed miss with its figure, because
+the macros cannot stand closer at this height (R8). The cell area, and so the
+final length and utilization, is to be measured at the first synthesis.
+
+The SRAMs keep their read-write port (bottom and left edge) toward the middle
+band, so the north row is placed in orientation N and the south row in FS. The
+read port (top and right edge) faces the outer channel, where its data is
+registered next to the macro pins before it crosses a gap to the middle band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Pins
+   * - West
+     - Input stream, ``test_mode``, ``scan_en``, ``scan_in``
+   * - East
+     - Output stream, ``scan_out``
+   * - South
+     - APB, ``irq``, ``clk``, ``pclk``, ``rst_n`` and ``presetn``, all in the central gap
+   * - North
+     - None
+
+The clocks enter on the south edge in the central gap. ``clk`` runs along the
+middle band as a planned trunk with local trees from taps in each engine slice,
+and the SRAM clock pins hang on the same trees as the registers. Skew is held
+to 0.7 ns at every corner. The power grid has met1 rails and met4 straps, and
+met5 straps at the SoC's pitch cross them and reach the SRAM power pins.
+Signals stay on met1 to met4.
