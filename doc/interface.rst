@@ -7,7 +7,7 @@ flooding engines, and returns one 8-bit label per pixel on a second 64-bit
 AXI4-Stream, in the order the tiles came in. An APB3 port in its own clock
 domain carries configuration, status and counters. This page gives what is
 seen at the ports and registers. The flooding rule itself is given in the
-specification (``doc/spec.rst``).
+Lesath-WSE specification, section Flooding rule.
 
 Ports
 -----
@@ -152,8 +152,10 @@ flood starts from. Marker 0 means no marker.
 
 ``s_axis_tready`` is low while ``rst_n`` is low or its synchronizer has not
 released the core, while no engine is enabled, and whenever the dispatcher
-has no room. It may also fall for a few cycles at every row pair, because
-the engines take two pixels a cycle.
+has no room. An engine takes one pixel pair a cycle, so a tile needs at
+least 512 cycles and the input runs at no more than one beat every two
+cycles on average: ``s_axis_tready`` is low about half the time even with
+every engine free.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -171,7 +173,10 @@ Each framing error increments ``FRAMING_ERRORS`` and sets ``STATUS.FRAMING``.
 A tile is counted in ``TILES_IN`` when its last beat is accepted (beat 255,
 or the early ``s_axis_tlast``). A tile in which no pixel carries a marker,
 padding included, increments ``NO_MARKER_TILES`` at the same time. Such a
-tile is still flooded and returns all labels 0.
+tile is still flooded and returns all labels 0. Dropped beats are not
+counted. A stream that stops in the middle of a tile, or while beats are
+being dropped, leaves the tile open: nothing times out, and the tile ends
+when the stream resumes.
 
 Output stream
 -------------
@@ -222,12 +227,13 @@ Registers
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] ``FRAMING``
+     - [0] ``FRAMING``; revision B adds [1] ``NO_MARKER``
    * - 0x00C
      - ``STATUS``
      - W1C
      - 0
-     - [0] ``FRAMING``: a framing error was seen
+     - [0] ``FRAMING``: a framing error was seen. Revision B adds [1]
+       ``NO_MARKER``: a tile without a marker was accepted
    * - 0x010
      - ``TILES_IN``
      - RW
@@ -264,7 +270,13 @@ Registers
      - 0
      - [12:0] largest engine cycles of any tile since reset or the last write
 
-Bits not listed read 0 and ignore writes. ``ENGINE_ENABLE`` bits above
+Bits not listed read 0 and ignore writes. In revision A, bit 1 of
+``IRQ_ENABLE`` and of ``STATUS`` reads 0. In revision B, ``STATUS.NO_MARKER``
+is set in the cycle ``NO_MARKER_TILES`` increments, is cleared by writing 1,
+and is sticky like ``FRAMING``; ``IRQ_ENABLE[1]`` is a read-write bit that
+resets to 0. The ``ID`` register is the same in both revisions, since a
+metal-only change cannot alter it cheaply; revision B is told apart by
+``IRQ_ENABLE[1]`` reading back what was written. ``ENGINE_ENABLE`` bits above
 ``NUM_ENGINES`` - 1 read 0. The counters are 32 bits and wrap.
 
 ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero. It is formed in
