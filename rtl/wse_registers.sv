@@ -1,0 +1,223 @@
+// Register file in the core clock domain.
+// An APB access arrives as a request level from the bridge, synchronized here.
+// The access is done in the first cycle that the synchronized request is seen,
+// with read data and the error flag loaded at the same edge as the acknowledge,
+// which then follows the request back down. Address, direction and write data
+// come from bridge flops that hold still while the request is high.
+module wse_registers #(
+  parameter int NUM_ENGINES = 5
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   request,
+  input  logic [9:0]             hold_address,
+  input  logic                   hold_write,
+  input  logic [31:0]            hold_wdata,
+  output logic                   acknowledge,
+  output logic [31:0]            read_data,
+  output logic                   read_error,
+  output logic                   irq_request,
+
+  input  logic                   tile_in_event,
+  input  logic                   framing_event,
+  input  logic                   no_marker_event,
+  input  logic                   tile_out_event,
+  input  logic [NUM_ENGINES-1:0] tile_done,
+  input  logic [12:0]            tile_cycles,
+  input  logic [NUM_ENGINES-1:0] engine_busy,
+  output logic [NUM_ENGINES-1:0] engine_enable
+);
+
+  localparam logic [31:0] ID_VALUE = {16'h5753, 8'h01, 8'(NUM_ENGINES)};
+  localparam logic [NUM_ENGINES-1:0] ENABLE_RESET = '1;
+
+  logic        request_sync;
+  logic        access;
+  logic        access_write;
+  logic        tile_finished;
+
+  logic        irq_enable_framing;
+  logic        status_framing;
+  logic [31:0] tiles_in;
+  logic [31:0] tiles_out;
+  logic [31:0] framing_errors;
+  logic [31:0] no_marker_tiles;
+  logic [12:0] cycles_last;
+  logic [12:0] cycles_max;
+
+  wse_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  assign access = request_sync & ~acknowledge;
+  assign access_write = access & hold_write;
+  assign tile_finished = |tile_done;
+
+  // Address decode
+  logic select_id;
+  logic select_engine_enable;
+  logic select_irq_enable;
+  logic select_status;
+  logic select_tiles_in;
+  logic select_tiles_out;
+  logic select_framing_errors;
+  logic select_no_marker_tiles;
+  logic select_engine_busy;
+  logic select_cycles_last;
+  logic select_cycles_max;
+  logic select_any;
+
+  assign select_id = hold_address == 10'h000;
+  assign select_engine_enable = hold_address == 10'h001;
+  assign select_irq_enable = hold_address == 10'h002;
+  assign select_status = hold_address == 10'h003;
+  assign select_tiles_in = hold_address == 10'h004;
+  assign select_tiles_out = hold_address == 10'h005;
+  assign select_framing_errors = hold_address == 10'h006;
+  assign select_no_marker_tiles = hold_address == 10'h007;
+  assign select_engine_busy = hold_address == 10'h008;
+  assign select_cycles_last = hold_address == 10'h009;
+  assign select_cycles_max = hold_address == 10'h00A;
+  assign select_any = hold_address <= 10'h00A;
+
+  // Write strobes
+  logic write_engine_enable;
+  logic write_irq_enable;
+  logic write_status;
+  logic write_tiles_in;
+  logic write_tiles_out;
+  logic write_framing_errors;
+  logic write_no_marker_tiles;
+  logic write_cycles_max;
+
+  assign write_engine_enable = access_write & select_engine_enable;
+  assign write_irq_enable = access_write & select_irq_enable;
+  assign write_status = access_write & select_status;
+  assign write_tiles_in = access_write & select_tiles_in;
+  assign write_tiles_out = access_write & select_tiles_out;
+  assign write_framing_errors = access_write & select_framing_errors;
+  assign write_no_marker_tiles = access_write & select_no_marker_tiles;
+  assign write_cycles_max = access_write & select_cycles_max;
+
+  // Counters take the written value plus an event of the same cycle
+  logic [31:0] tiles_in_base;
+  logic [31:0] tiles_out_base;
+  logic [31:0] framing_errors_base;
+  logic [31:0] no_marker_tiles_base;
+  logic [12:0] cycles_max_base;
+
+  assign tiles_in_base = write_tiles_in ? hold_wdata : tiles_in;
+  assign tiles_out_base = write_tiles_out ? hold_wdata : tiles_out;
+  assign framing_errors_base = write_framing_errors ? hold_wdata : framing_errors;
+  assign no_marker_tiles_base = write_no_marker_tiles ? hold_wdata : no_marker_tiles;
+  assign cycles_max_base = write_cycles_max ? hold_wdata[12:0] : cycles_max;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_enable <= ENABLE_RESET;
+      irq_enable_framing <= 1'b0;
+      status_framing <= 1'b0;
+      tiles_in <= 32'd0;
+      tiles_out <= 32'd0;
+      framing_errors <= 32'd0;
+      no_marker_tiles <= 32'd0;
+      cycles_last <= 13'd0;
+      cycles_max <= 13'd0;
+    end else begin
+      if (write_engine_enable) begin
+        engine_enable <= hold_wdata[NUM_ENGINES-1:0];
+      end
+      if (write_irq_enable) begin
+        irq_enable_framing <= hold_wdata[0];
+      end
+
+      // A set in the cycle of a clearing write wins
+      status_framing <= framing_event | (status_framing & ~(write_status & hold_wdata[0]));
+
+      tiles_in <= tiles_in_base + {31'd0, tile_in_event};
+      tiles_out <= tiles_out_base + {31'd0, tile_out_event};
+      framing_errors <= framing_errors_base + {31'd0, framing_event};
+      no_marker_tiles <= no_marker_tiles_base + {31'd0, no_marker_event};
+
+      if (tile_finished) begin
+        cycles_last <= tile_cycles;
+      end
+      if (tile_finished & (tile_cycles > cycles_max_base)) begin
+        cycles_max <= tile_cycles;
+      end else begin
+        cycles_max <= cycles_max_base;
+      end
+    end
+  end
+
+  // Read multiplexer
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = 32'd0;
+    if (select_id) begin
+      read_value = ID_VALUE;
+    end
+    if (select_engine_enable) begin
+      read_value[NUM_ENGINES-1:0] = engine_enable;
+    end
+    if (select_irq_enable) begin
+      read_value[0] = irq_enable_framing;
+    end
+    if (select_status) begin
+      read_value[0] = status_framing;
+    end
+    if (select_tiles_in) begin
+      read_value = tiles_in;
+    end
+    if (select_tiles_out) begin
+      read_value = tiles_out;
+    end
+    if (select_framing_errors) begin
+      read_value = framing_errors;
+    end
+    if (select_no_marker_tiles) begin
+      read_value = no_marker_tiles;
+    end
+    if (select_engine_busy) begin
+      read_value[NUM_ENGINES-1:0] = engine_busy;
+    end
+    if (select_cycles_last) begin
+      read_value[12:0] = cycles_last;
+    end
+    if (select_cycles_max) begin
+      read_value[12:0] = cycles_max;
+    end
+  end
+
+  // Handshake and read-back; the read flops need no reset because the bridge
+  // takes them only after it has seen the acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else begin
+      acknowledge <= request_sync;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= (hold_write | ~select_any) ? 32'd0 : read_value;
+      read_error <= ~select_any;
+    end
+  end
+
+  // Interrupt
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_request <= 1'b0;
+    end else begin
+      irq_request <= status_framing & irq_enable_framing;
+    end
+  end
+
+endmodule
