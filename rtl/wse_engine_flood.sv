@@ -1,0 +1,890 @@
+// Flooding unit of one engine. Pops are issued in list order into two window
+// slots, each window is filled from the banks (or copied from the previous
+// window when the pixels are neighbors), and pops are decided and committed one
+// at a time. Every write is applied at once to both windows and posted to its
+// bank's write buffer, and read data is patched from that buffer when it lands,
+// so every neighbor test sees the labels and queued flags of all earlier pops.
+// Pushes to levels above the current one are linked into their lists through
+// the level table by a small push unit, while the head of the next nonempty
+// level is prefetched so that a level change can be issued speculatively.
+module wse_engine_flood (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              start,
+  output logic              done,
+  input  logic              mark_valid,
+  input  logic [7:0]        mark_level,
+  output logic [255:0]      nonempty,
+  output logic [1:0]        bank_rw_en,
+  output logic [1:0]        bank_rw_we,
+  output logic [1:0][3:0]   bank_rw_wmask,
+  output logic [1:0][8:0]   bank_rw_addr,
+  output logic [1:0][31:0]  bank_rw_wdata,
+  output logic [1:0]        bank_rd_en,
+  output logic [1:0][8:0]   bank_rd_addr,
+  input  logic [1:0][31:0]  bank_rw_rdata,
+  input  logic [1:0][31:0]  bank_rd_rdata,
+  output logic              table_rw_en,
+  output logic [3:0]        table_rw_wmask,
+  output logic [7:0]        table_rw_addr,
+  output logic [31:0]       table_rw_wdata,
+  output logic              table_rd_en,
+  output logic [7:0]        table_rd_addr,
+  input  logic [31:0]       table_rd_rdata
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BUFFER_DEPTH = 8;
+
+  // window position p is row p / 3 and column p % 3 around the pixel;
+  // scan index n (NW, N, NE, W, E, SW, S, SE) maps to position scan_position(n)
+  function automatic int scan_position(input int n);
+    return (n < 4) ? n : n + 1;
+  endfunction
+
+  function automatic logic in_tile(input logic [9:0] pixel, input int p);
+    logic [4:0] row;
+    logic [4:0] column;
+    row = pixel[9:5];
+    column = pixel[4:0];
+    return !(((p / 3) == 0) && (row == 5'd0)) &&
+           !(((p / 3) == 2) && (row == 5'd31)) &&
+           !(((p % 3) == 0) && (column == 5'd0)) &&
+           !(((p % 3) == 2) && (column == 5'd31));
+  endfunction
+
+  function automatic logic [9:0] position_pixel(input logic [9:0] pixel, input int p);
+    logic [4:0] row;
+    logic [4:0] column;
+    row = pixel[9:5] + 5'(p / 3) - 5'd1;
+    column = pixel[4:0] + 5'(p % 3) - 5'd1;
+    return {row, column};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // state
+
+  logic active;
+
+  // current level and its list
+  logic [7:0] level_current;
+  logic       head_valid;
+  logic [9:0] head_pixel;
+  logic [9:0] tail_pixel;
+
+  // pop slots and their windows
+  logic [1:0]           slot_busy;
+  logic [1:0]           slot_spec;
+  logic [1:0]           slot_gen;
+  logic [1:0][9:0]      slot_pixel;
+  logic [1:0][7:0]      slot_level;
+  logic [1:0][8:0]      win_have;
+  logic [1:0][8:0][7:0] win_gray;
+  logic [1:0][8:0][7:0] win_label;
+  logic [1:0][8:0][9:0] win_next;
+  logic [1:0][8:0]      win_queued;
+  logic [1:0][8:0]      copy_mask;
+  logic [1:0][1:0]      copy_row;
+  logic [1:0][1:0]      copy_column;
+  logic                 last_valid;
+  logic                 last_slot;
+
+  // read sequencer
+  logic [8:0] seq_need;
+  logic [9:0] seq_pixel;
+  logic       seq_slot;
+
+  // read tags, ports 0 and 1 on bank 0 (read-write, read), 2 and 3 on bank 1
+  logic [3:0]      tag1_valid;
+  logic [3:0]      tag1_slot;
+  logic [3:0]      tag1_gen;
+  logic [3:0][3:0] tag1_pos;
+  logic [3:0][9:0] tag1_pixel;
+  logic [3:0]      tag2_valid;
+  logic [3:0]      tag2_slot;
+  logic [3:0]      tag2_gen;
+  logic [3:0][3:0] tag2_pos;
+  logic [3:0][9:0] tag2_pixel;
+
+  // decided pop being committed
+  logic           commit_active;
+  logic [9:0]     dec_pixel;
+  logic           contested;
+  logic [7:0]     first_label;
+  logic           dec_none;
+  logic           dec_own_pending;
+  logic [7:0]     dec_push;
+  logic [7:0][7:0] dec_level;
+
+  // push queue toward the push unit
+  logic [QUEUE_DEPTH-1:0][7:0] queue_level;
+  logic [QUEUE_DEPTH-1:0][9:0] queue_pixel;
+  logic [2:0]                  queue_read;
+  logic [2:0]                  queue_write;
+  logic [3:0]                  queue_count;
+
+  // push unit stages
+  logic       push1_valid;
+  logic [7:0] push1_level;
+  logic [9:0] push1_pixel;
+  logic       push1_linked;
+  logic       push1_from_table;
+  logic [9:0] push1_forward;
+  logic       push2_valid;
+  logic [7:0] push2_level;
+  logic [9:0] push2_pixel;
+  logic       push2_linked;
+  logic       push2_from_table;
+  logic [9:0] push2_forward;
+
+  // prefetch of the next nonempty level
+  logic       fetch_valid;
+  logic [7:0] fetch_level;
+  logic [9:0] fetch_head;
+  logic [9:0] fetch_tail;
+  logic       fetch1_valid;
+  logic [7:0] fetch1_level;
+  logic       fetch2_valid;
+  logic [7:0] fetch2_level;
+
+  // ---------------------------------------------------------------------
+  // level search
+
+  logic       search_found;
+  logic [7:0] search_level;
+
+  wse_engine_level_search u_level_search (
+    .nonempty (nonempty),
+    .found    (search_found),
+    .level    (search_level)
+  );
+
+  // ---------------------------------------------------------------------
+  // write buffers
+
+  logic [1:0]             buffer_drain;
+  logic [1:0][8:0]        buffer_drain_addr;
+  logic [1:0][23:0]       buffer_drain_data;
+  logic [1:0][2:0]        buffer_drain_mask;
+  logic [1:0][3:0]        buffer_count;
+  logic [1:0][3:0]        buffer_insert_valid;
+  logic [1:0][1:0][31:0]  landing_word;
+  logic [1:0]             port_read_rw;
+  logic [1:0]             port_read_rd;
+  logic [1:0][8:0]        port_addr_rw;
+  logic [1:0][8:0]        port_addr_rd;
+
+  // write events of this cycle, oldest first: push unit link, own write, push, current-level link
+  logic [3:0]      event_valid;
+  logic [3:0][9:0] event_pixel;
+  logic [3:0]      event_link;
+  logic [3:0][7:0] event_label;
+  logic [3:0][9:0] event_next;
+  logic [3:0]      event_queued;
+  logic [3:0][8:0] event_addr;
+  logic [3:0][23:0] event_data;
+  logic [3:0][2:0] event_mask;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      event_addr[e] = {event_pixel[e][9:6], event_pixel[e][4:0]};
+      event_data[e] = {5'd0, event_queued[e], event_next[e], event_label[e]};
+      event_mask[e] = event_link[e] ? 3'b110 : 3'b001;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [1:0][8:0] patch_addr;
+
+    always_comb begin
+      for (int e = 0; e < 4; e++) begin
+        buffer_insert_valid[b][e] = event_valid[e] && (event_pixel[e][5] == 1'(b));
+      end
+    end
+
+    assign patch_addr[0] = {tag2_pixel[2*b][9:6], tag2_pixel[2*b][4:0]};
+    assign patch_addr[1] = {tag2_pixel[2*b+1][9:6], tag2_pixel[2*b+1][4:0]};
+
+    wse_engine_write_buffer u_write_buffer (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .insert_valid (buffer_insert_valid[b]),
+      .insert_addr  (event_addr),
+      .insert_data  (event_data),
+      .insert_mask  (event_mask),
+      .port_free    (!port_read_rw[b]),
+      .read_valid   (port_read_rd[b]),
+      .read_addr    (port_addr_rd[b]),
+      .drain        (buffer_drain[b]),
+      .drain_addr   (buffer_drain_addr[b]),
+      .drain_data   (buffer_drain_data[b]),
+      .drain_mask   (buffer_drain_mask[b]),
+      .count        (buffer_count[b]),
+      .patch_addr   (patch_addr),
+      .patch_in     ({bank_rd_rdata[b], bank_rw_rdata[b]}),
+      .patch_out    (landing_word[b])
+    );
+  end
+
+  // ---------------------------------------------------------------------
+  // push unit: link pushes to levels above the current one through the table
+
+  logic       push0_valid;
+  logic [7:0] push0_level;
+  logic [9:0] push0_pixel;
+  logic       push0_hit1;
+  logic       push0_hit2;
+  logic       push0_read;
+  logic       push0_advance;
+  logic [3:0] push_inflight;
+  logic       push_idle;
+  logic [9:0] push2_old_tail;
+  logic       table_write;
+
+  assign push0_valid = (queue_count != 4'd0);
+  assign push0_level = queue_level[queue_read];
+  assign push0_pixel = queue_pixel[queue_read];
+  assign push0_hit1 = push1_valid && (push1_level == push0_level);
+  assign push0_hit2 = push2_valid && (push2_level == push0_level);
+  assign push0_read = push0_valid && !push0_hit1 && !push0_hit2 && nonempty[push0_level];
+  assign push_inflight = {3'd0, push1_valid} + {3'd0, push2_valid};
+
+  // Every entry in flight may add one link to either bank, so its room is kept free.
+  assign push0_advance = push0_valid &&
+                         (buffer_count[0] + push_inflight < 4'(BUFFER_DEPTH)) &&
+                         (buffer_count[1] + push_inflight < 4'(BUFFER_DEPTH));
+  assign push_idle = !push0_valid && !push1_valid && !push2_valid;
+
+  assign push2_old_tail = push2_from_table ? table_rd_rdata[25:16] : push2_forward;
+  assign table_write = push2_valid;
+
+  // The table word keeps the head in bits 9:0 and the tail in bits 25:16, so a
+  // tail update is one write of the upper two bytes.
+  assign table_rw_en = table_write;
+  assign table_rw_addr = push2_level;
+  assign table_rw_wmask = push2_linked ? 4'b1100 : 4'b1111;
+  assign table_rw_wdata = {6'd0, push2_pixel, 6'd0, push2_pixel};
+
+  assign event_valid[0] = push2_valid && push2_linked;
+  assign event_pixel[0] = push2_old_tail;
+  assign event_link[0] = 1'b1;
+  assign event_label[0] = 8'd0;
+  assign event_next[0] = push2_pixel;
+  assign event_queued[0] = 1'b1;
+
+  // ---------------------------------------------------------------------
+  // commit: own write and one push a cycle
+
+  logic [2:0]  commit_index;
+  logic        commit_push;
+  logic [9:0]  commit_pixel;
+  logic [7:0]  commit_level;
+  logic        commit_current;
+  logic        commit_go;
+  logic [1:0][3:0] commit_bank_count;
+  logic [7:0]  current_push;
+  logic        current_pending;
+  logic [2:0]  current_index;
+
+  always_comb begin
+    commit_index = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (dec_push[n]) commit_index = 3'(n);
+    end
+  end
+
+  assign commit_push = |dec_push;
+  assign commit_pixel = position_pixel(dec_pixel, scan_position(int'(commit_index)));
+  assign commit_level = dec_level[commit_index];
+  assign commit_current = (commit_level == level_current);
+
+  assign event_valid[1] = commit_go && dec_own_pending;
+  assign event_pixel[1] = dec_pixel;
+  assign event_link[1] = dec_none;
+  assign event_label[1] = contested ? 8'd0 : first_label;
+  assign event_next[1] = 10'd0;
+  assign event_queued[1] = 1'b0;
+
+  assign event_valid[2] = commit_go && commit_push;
+  assign event_pixel[2] = commit_pixel;
+  assign event_link[2] = 1'b1;
+  assign event_label[2] = 8'd0;
+  assign event_next[2] = 10'd0;
+  assign event_queued[2] = 1'b1;
+
+  assign event_valid[3] = commit_go && commit_push && commit_current && head_valid;
+  assign event_pixel[3] = tail_pixel;
+  assign event_link[3] = 1'b1;
+  assign event_label[3] = 8'd0;
+  assign event_next[3] = commit_pixel;
+  assign event_queued[3] = 1'b1;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      commit_bank_count[b] = buffer_count[b] + push_inflight + {3'd0, push0_advance};
+      if (dec_own_pending && (dec_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
+      if (commit_push && (commit_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
+      if (commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
+    end
+  end
+
+  assign commit_go = commit_active &&
+                     (commit_bank_count[0] <= 4'(BUFFER_DEPTH)) &&
+                     (commit_bank_count[1] <= 4'(BUFFER_DEPTH)) &&
+                     (!commit_push || commit_current || (queue_count < 4'(QUEUE_DEPTH)));
+
+  // pushes still to come at the current level, and the first of them
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      current_push[n] = dec_push[n] && (dec_level[n] == level_current);
+    end
+    current_index = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (current_push[n]) current_index = 3'(n);
+    end
+  end
+
+  assign current_pending = commit_active && (|current_push);
+
+  // ---------------------------------------------------------------------
+  // decide the oldest undecided pop
+
+  logic        decide_slot;
+  logic        decide_ready;
+  logic        decide_match;
+  logic        decide;
+  logic        squash;
+  logic [8:0]  decide_in_tile;
+  logic [7:0]  neighbor_labelled;
+  logic        any_labelled;
+  logic [7:0]  decide_first_label;
+  logic        decide_contested;
+  logic        decide_none;
+  logic        own_labelled;
+  logic [7:0]  decide_push;
+  logic [7:0][7:0] decide_level;
+
+  assign decide_slot = (slot_busy == 2'b11) ? !last_slot : slot_busy[1];
+  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
+  assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
+  assign decide = decide_ready && decide_match;
+  assign squash = decide_ready && !decide_match;
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      decide_in_tile[p] = in_tile(slot_pixel[decide_slot], p);
+    end
+    for (int n = 0; n < 8; n++) begin
+      neighbor_labelled[n] = decide_in_tile[scan_position(n)] && (win_label[decide_slot][scan_position(n)] != 8'd0);
+    end
+    any_labelled = |neighbor_labelled;
+    decide_first_label = 8'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (neighbor_labelled[n]) decide_first_label = win_label[decide_slot][scan_position(n)];
+    end
+    decide_contested = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      if (neighbor_labelled[n] && (win_label[decide_slot][scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
+    end
+    own_labelled = (win_label[decide_slot][4] != 8'd0);
+    decide_none = !own_labelled && !any_labelled;
+    for (int n = 0; n < 8; n++) begin
+      decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)];
+      if (win_gray[decide_slot][scan_position(n)] > level_current) begin
+        decide_level[n] = win_gray[decide_slot][scan_position(n)];
+      end else begin
+        decide_level[n] = level_current;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // issue: choose the next pop and its window
+
+  logic        fetch_ready;
+  logic        level_change;
+  logic        last_busy;
+  logic [9:0]  last_pixel;
+  logic        issue;
+  logic [9:0]  issue_pixel;
+  logic [7:0]  issue_level;
+  logic        issue_spec;
+  logic        issue_slot;
+  logic [5:0]  issue_row_delta;
+  logic [5:0]  issue_column_delta;
+  logic        issue_near;
+  logic [8:0]  issue_in_tile;
+  logic [8:0]  issue_reuse;
+  logic [8:0]  issue_need;
+
+  assign fetch_ready = fetch_valid && search_found && (fetch_level == search_level) && push_idle;
+  assign level_change = active && !head_valid && !commit_active && fetch_ready;
+  assign last_busy = slot_busy[last_slot] && last_valid;
+  assign last_pixel = slot_pixel[last_slot];
+  assign issue_slot = !last_slot;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_pixel = head_pixel;
+    issue_level = level_current;
+    issue_spec = 1'b0;
+    if (active && (seq_need == 9'd0) && !squash && (slot_busy != 2'b11)) begin
+      if (last_busy) begin
+        if (slot_spec[last_slot]) begin
+          issue = 1'b0;
+        end else if (!head_valid) begin
+          // issued from a push that is not committed yet, so its successor is unknown
+          issue = 1'b0;
+        end else if (win_have[last_slot][4] && (last_pixel != tail_pixel)) begin
+          issue = 1'b1;
+          issue_pixel = win_next[last_slot][4];
+        end else if ((last_pixel == tail_pixel) && !current_pending && fetch_ready) begin
+          issue = 1'b1;
+          issue_pixel = fetch_head;
+          issue_level = fetch_level;
+          issue_spec = !level_change;
+        end
+      end else begin
+        if (head_valid) begin
+          issue = 1'b1;
+          issue_pixel = head_pixel;
+        end else if (current_pending) begin
+          issue = 1'b1;
+          issue_pixel = position_pixel(dec_pixel, scan_position(int'(current_index)));
+        end else if (fetch_ready) begin
+          issue = 1'b1;
+          issue_pixel = fetch_head;
+          issue_level = fetch_level;
+          issue_spec = !level_change;
+        end
+      end
+    end
+  end
+
+  // positions shared with the previous window are copied instead of read
+  assign issue_row_delta = {1'b0, issue_pixel[9:5]} - {1'b0, last_pixel[9:5]};
+  assign issue_column_delta = {1'b0, issue_pixel[4:0]} - {1'b0, last_pixel[4:0]};
+  assign issue_near = last_valid &&
+                      ((issue_row_delta == 6'd0) || (issue_row_delta == 6'd1) || (issue_row_delta == 6'h3f)) &&
+                      ((issue_column_delta == 6'd0) || (issue_column_delta == 6'd1) || (issue_column_delta == 6'h3f));
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      logic [5:0] source_row;
+      logic [5:0] source_column;
+      issue_in_tile[p] = in_tile(issue_pixel, p);
+      source_row = 6'(p / 3) + issue_row_delta;
+      source_column = 6'(p % 3) + issue_column_delta;
+      issue_reuse[p] = issue_near && issue_in_tile[p] && (source_row <= 6'd2) && (source_column <= 6'd2);
+    end
+  end
+
+  assign issue_need = issue_in_tile & ~issue_reuse;
+
+  // ---------------------------------------------------------------------
+  // read scheduler: the far bank on both ports, the own bank on its read port
+
+  logic [8:0]  sched_need;
+  logic [9:0]  sched_pixel;
+  logic        sched_slot;
+  logic        own_bank;
+  logic [8:0]  far_need;
+  logic [8:0]  own_need;
+  logic [3:0]  far_first;
+  logic [3:0]  far_second;
+  logic [3:0]  own_first;
+  logic [3:0]  own_second;
+  logic [3:0]  far_count;
+  logic [3:0]  own_count;
+  logic        own_both;
+  logic [8:0]  sched_taken;
+  logic [3:0]  read_valid;
+  logic [3:0][3:0] read_pos;
+
+  assign sched_need = issue ? issue_need : seq_need;
+  assign sched_pixel = issue ? issue_pixel : seq_pixel;
+  assign sched_slot = issue ? issue_slot : seq_slot;
+  assign own_bank = sched_pixel[5];
+  assign far_need = sched_need & 9'b111_000_111;
+  assign own_need = sched_need & 9'b000_111_000;
+
+  always_comb begin
+    logic [8:0] far_rest;
+    logic [8:0] own_rest;
+    int far_order[6];
+    int own_order[3];
+    far_order = '{1, 7, 0, 6, 2, 8};
+    own_order = '{4, 3, 5};
+    far_count = 4'd0;
+    own_count = 4'd0;
+    for (int p = 0; p < 9; p++) begin
+      far_count = far_count + {3'd0, far_need[p]};
+      own_count = own_count + {3'd0, own_need[p]};
+    end
+    far_first = 4'hf;
+    for (int k = 5; k >= 0; k--) begin
+      if (far_need[far_order[k]]) far_first = 4'(far_order[k]);
+    end
+    far_rest = far_need;
+    if (far_first != 4'hf) far_rest[far_first] = 1'b0;
+    far_second = 4'hf;
+    for (int k = 5; k >= 0; k--) begin
+      if (far_rest[far_order[k]]) far_second = 4'(far_order[k]);
+    end
+    own_first = 4'hf;
+    for (int k = 2; k >= 0; k--) begin
+      if (own_need[own_order[k]]) own_first = 4'(own_order[k]);
+    end
+    own_rest = own_need;
+    if (own_first != 4'hf) own_rest[own_first] = 1'b0;
+    own_second = 4'hf;
+    for (int k = 2; k >= 0; k--) begin
+      if (own_rest[own_order[k]]) own_second = 4'(own_order[k]);
+    end
+  end
+
+  // the own read-write port reads only when the own row would take longer than the far rows
+  assign own_both = (own_count > ((far_count + 4'd1) >> 1));
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (1'(b) == own_bank) begin
+        read_pos[2*b] = own_both ? own_second : 4'hf;
+        read_pos[2*b+1] = own_first;
+      end else begin
+        read_pos[2*b] = far_second;
+        read_pos[2*b+1] = far_first;
+      end
+    end
+    sched_taken = 9'd0;
+    for (int k = 0; k < 4; k++) begin
+      read_valid[k] = (read_pos[k] != 4'hf);
+      if (read_valid[k]) sched_taken[read_pos[k]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      logic [9:0] word_rw;
+      logic [9:0] word_rd;
+      word_rw = position_pixel(sched_pixel, int'(read_pos[2*b]));
+      word_rd = position_pixel(sched_pixel, int'(read_pos[2*b+1]));
+      port_read_rw[b] = read_valid[2*b];
+      port_read_rd[b] = read_valid[2*b+1];
+      port_addr_rw[b] = {word_rw[9:6], word_rw[4:0]};
+      port_addr_rd[b] = {word_rd[9:6], word_rd[4:0]};
+    end
+  end
+
+  // bank ports
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bank_rw_en[b] = port_read_rw[b] || buffer_drain[b];
+      bank_rw_we[b] = !port_read_rw[b] && buffer_drain[b];
+      bank_rw_addr[b] = port_read_rw[b] ? port_addr_rw[b] : buffer_drain_addr[b];
+      bank_rw_wmask[b] = {buffer_drain_mask[b], 1'b0};
+      bank_rw_wdata[b] = {buffer_drain_data[b], 8'd0};
+      bank_rd_en[b] = port_read_rd[b];
+      bank_rd_addr[b] = port_addr_rd[b];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // prefetch of the next level's head and tail on the table read port
+
+  logic fetch_issue;
+
+  assign fetch_issue = active && search_found && !push0_read &&
+                       !(fetch_valid && (fetch_level == search_level)) &&
+                       !(fetch1_valid && (fetch1_level == search_level)) &&
+                       !(fetch2_valid && (fetch2_level == search_level)) &&
+                       !(table_write && (push2_level == search_level));
+
+  assign table_rd_en = (push0_advance && push0_read) || fetch_issue;
+  assign table_rd_addr = (push0_advance && push0_read) ? push0_level : search_level;
+
+  // ---------------------------------------------------------------------
+  // window update: issue, copy, landing data, then this cycle's writes
+
+  logic [1:0]           copy_go;
+  logic [3:0]           land_valid;
+  logic [3:0][31:0]     land_word;
+  logic [1:0][8:0]      win_have_next;
+  logic [1:0][8:0][7:0] win_gray_next;
+  logic [1:0][8:0][7:0] win_label_next;
+  logic [1:0][8:0][9:0] win_next_next;
+  logic [1:0][8:0]      win_queued_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      copy_go[s] = (copy_mask[s] != 9'd0) && (&win_have[1 - s]);
+    end
+    for (int k = 0; k < 4; k++) begin
+      land_valid[k] = tag2_valid[k] && slot_busy[tag2_slot[k]] && (tag2_gen[k] == slot_gen[tag2_slot[k]]);
+      land_word[k] = landing_word[k / 2][k % 2];
+    end
+  end
+
+  always_comb begin
+    logic [9:0] address;
+    int source;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 9; p++) begin
+        win_have_next[s][p] = win_have[s][p];
+        win_gray_next[s][p] = win_gray[s][p];
+        win_label_next[s][p] = win_label[s][p];
+        win_next_next[s][p] = win_next[s][p];
+        win_queued_next[s][p] = win_queued[s][p];
+        source = p + 3 * (int'(copy_row[s]) - 1) + (int'(copy_column[s]) - 1);
+        if (copy_go[s] && copy_mask[s][p]) begin
+          source = p + 3 * (int'(copy_row[s]) - 1) + (int'(copy_column[s]) - 1);
+          if ((source >= 0) && (source < 9)) begin
+            win_gray_next[s][p] = win_gray[1 - s][source];
+            win_label_next[s][p] = win_label[1 - s][source];
+            win_next_next[s][p] = win_next[1 - s][source];
+            win_queued_next[s][p] = win_queued[1 - s][source];
+          end
+          win_have_next[s][p] = 1'b1;
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'(p))) begin
+            win_gray_next[s][p] = land_word[k][7:0];
+            win_label_next[s][p] = land_word[k][15:8];
+            win_next_next[s][p] = land_word[k][25:16];
+            win_queued_next[s][p] = land_word[k][26];
+            win_have_next[s][p] = 1'b1;
+          end
+        end
+        address = position_pixel(slot_pixel[s], p);
+        for (int e = 0; e < 4; e++) begin
+          if (event_valid[e] && (event_pixel[e] == address)) begin
+            if (event_link[e]) begin
+              win_next_next[s][p] = event_next[e];
+              win_queued_next[s][p] = event_queued[e];
+            end else begin
+              win_label_next[s][p] = event_label[e];
+            end
+          end
+        end
+        if (issue && (issue_slot == 1'(s))) begin
+          win_have_next[s][p] = !issue_in_tile[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    win_gray <= win_gray_next;
+    win_label <= win_label_next;
+    win_next <= win_next_next;
+    win_queued <= win_queued_next;
+  end
+
+  // ---------------------------------------------------------------------
+  // control registers
+
+  logic flood_empty;
+  logic [2:0] queue_write_next;
+
+  assign flood_empty = active && !head_valid && !commit_active && push_idle && !search_found &&
+                       (slot_busy == 2'b00) && (seq_need == 9'd0);
+  assign done = flood_empty && (buffer_count[0] == 4'd0) && (buffer_count[1] == 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      win_have <= '0;
+      slot_busy <= 2'b00;
+      slot_spec <= 2'b00;
+      slot_gen <= 2'b00;
+      copy_mask <= '0;
+      last_valid <= 1'b0;
+      last_slot <= 1'b0;
+      seq_need <= 9'd0;
+      tag1_valid <= 4'd0;
+      tag2_valid <= 4'd0;
+      commit_active <= 1'b0;
+      dec_own_pending <= 1'b0;
+      dec_push <= 8'd0;
+      head_valid <= 1'b0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+      push1_valid <= 1'b0;
+      push2_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+      nonempty <= '0;
+    end else begin
+      if (start) active <= 1'b1;
+      if (done) active <= 1'b0;
+
+      // windows
+      win_have <= win_have_next;
+      for (int s = 0; s < 2; s++) begin
+        if (copy_go[s]) copy_mask[s] <= 9'd0;
+      end
+
+      // sequencer and read tags
+      seq_need <= sched_need & ~sched_taken;
+      for (int k = 0; k < 4; k++) begin
+        tag1_valid[k] <= read_valid[k] && (issue || (seq_need != 9'd0));
+      end
+      tag2_valid <= tag1_valid;
+
+      // issue
+      if (issue) begin
+        slot_busy[issue_slot] <= 1'b1;
+        slot_spec[issue_slot] <= issue_spec;
+        copy_mask[issue_slot] <= issue_reuse;
+        last_valid <= 1'b1;
+        last_slot <= issue_slot;
+      end
+
+      // decide
+      if (decide) begin
+        slot_busy[decide_slot] <= 1'b0;
+        commit_active <= !own_labelled || (|decide_push);
+        dec_own_pending <= !own_labelled;
+        dec_push <= decide_push;
+        if (slot_pixel[decide_slot] == tail_pixel) begin
+          head_valid <= 1'b0;
+        end else begin
+          head_pixel <= win_next[decide_slot][4];
+        end
+      end
+
+      // A pop issued past a level change that did not happen, and any pop after it, are dropped.
+      if (squash) begin
+        slot_busy <= 2'b00;
+        slot_gen <= ~slot_gen;
+        copy_mask <= '0;
+        last_valid <= 1'b0;
+        seq_need <= 9'd0;
+      end
+
+      // commit
+      if (commit_go) begin
+        dec_own_pending <= 1'b0;
+        if (commit_push) begin
+          dec_push[commit_index] <= 1'b0;
+        end
+        commit_active <= (dec_push & ~(8'd1 << commit_index)) != 8'd0;
+        if (commit_push && commit_current) begin
+          tail_pixel <= commit_pixel;
+          if (!head_valid) begin
+            head_valid <= 1'b1;
+            head_pixel <= commit_pixel;
+          end
+        end
+      end
+
+      // level change
+      if (level_change) begin
+        level_current <= fetch_level;
+        head_valid <= 1'b1;
+        head_pixel <= fetch_head;
+        tail_pixel <= fetch_tail;
+        for (int s = 0; s < 2; s++) begin
+          if (slot_busy[s] && (slot_pixel[s] == fetch_head) && (slot_level[s] == fetch_level)) slot_spec[s] <= 1'b0;
+        end
+      end
+
+      // push queue
+      queue_write <= queue_write_next;
+      if (push0_advance) queue_read <= queue_read + 3'd1;
+      queue_count <= queue_count + {3'd0, commit_go && commit_push && !commit_current} - {3'd0, push0_advance};
+
+      // push unit
+      push1_valid <= push0_advance;
+      push2_valid <= push1_valid;
+
+      // nonempty flags: set by the load and the push unit, cleared at a level change
+      if (mark_valid) nonempty[mark_level] <= 1'b1;
+      if (push0_advance) nonempty[push0_level] <= 1'b1;
+      if (level_change) nonempty[fetch_level] <= 1'b0;
+
+      // prefetch
+      fetch1_valid <= fetch_issue && !(push0_advance && push0_read);
+      fetch2_valid <= fetch1_valid && !(table_write && (push2_level == fetch1_level));
+      if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
+        fetch_valid <= 1'b1;
+      end
+      if (level_change) fetch_valid <= 1'b0;
+      if (start) begin
+        fetch_valid <= 1'b0;
+        head_valid <= 1'b0;
+        last_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign queue_write_next = queue_write + {2'd0, commit_go && commit_push && !commit_current};
+
+  // datapath registers
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      slot_pixel[issue_slot] <= issue_pixel;
+      slot_level[issue_slot] <= issue_level;
+      copy_row[issue_slot] <= 2'(issue_row_delta + 6'd1);
+      copy_column[issue_slot] <= 2'(issue_column_delta + 6'd1);
+    end
+    if (issue) begin
+      seq_pixel <= issue_pixel;
+      seq_slot <= issue_slot;
+    end
+    for (int k = 0; k < 4; k++) begin
+      tag1_slot[k] <= sched_slot;
+      tag1_gen[k] <= slot_gen[sched_slot];
+      tag1_pos[k] <= read_pos[k];
+      tag1_pixel[k] <= position_pixel(sched_pixel, int'(read_pos[k]));
+    end
+    tag2_slot <= tag1_slot;
+    tag2_gen <= tag1_gen;
+    tag2_pos <= tag1_pos;
+    tag2_pixel <= tag1_pixel;
+    if (decide) begin
+      dec_pixel <= slot_pixel[decide_slot];
+      contested <= decide_contested;
+      first_label <= decide_first_label;
+      dec_none <= decide_none;
+      dec_level <= decide_level;
+    end
+    if (commit_go && commit_push && !commit_current) begin
+      queue_level[queue_write] <= commit_level;
+      queue_pixel[queue_write] <= commit_pixel;
+    end
+    if (push0_advance) begin
+      push1_level <= push0_level;
+      push1_pixel <= push0_pixel;
+      push1_linked <= push0_hit1 || push0_hit2 || nonempty[push0_level];
+      push1_from_table <= push0_read;
+      push1_forward <= push0_hit1 ? push1_pixel : push2_pixel;
+    end
+    push2_level <= push1_level;
+    push2_pixel <= push1_pixel;
+    push2_linked <= push1_linked;
+    push2_from_table <= push1_from_table;
+    push2_forward <= push1_forward;
+    fetch1_level <= search_level;
+    fetch2_level <= fetch1_level;
+    if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
+      fetch_level <= fetch2_level;
+      fetch_head <= table_rd_rdata[9:0];
+      fetch_tail <= table_rd_rdata[25:16];
+    end else if (fetch_valid && table_write && (push2_level == fetch_level)) begin
+      fetch_tail <= push2_pixel;
+      if (!push2_linked) fetch_head <= push2_pixel;
+    end
+  end
+
+  // no pixel is pushed while its queued flag is set
+  for (genvar n = 0; n < 8; n++) begin : g_push_check
+    assert property (@(posedge clk) disable iff (!rst_n) !(decide) || (!(decide_push[n] && win_queued[decide_slot][scan_position(n)])));
+  end
+
+  // only a pop issued past a level change can be dropped
+  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || (slot_spec[decide_slot]));
+
+endmodule
