@@ -88,6 +88,7 @@ module wse_engine_flood (
   logic [1:0][1:0]      copy_column;
   logic                 last_valid;
   logic                 last_slot;
+  logic                 prev_valid;
 
   // read sequencer
   logic [8:0] seq_need;
@@ -368,7 +369,13 @@ module wse_engine_flood (
   assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
   assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
   assign decide = decide_ready && decide_match;
-  assign squash = decide_ready && !decide_match;
+  // A speculative pop is always the youngest. It is dropped as soon as a push
+  // to the current level is pending, or at its decide when the level change
+  // went elsewhere.
+  logic spec_busy;
+
+  assign spec_busy = last_valid && slot_busy[last_slot] && slot_spec[last_slot];
+  assign squash = (decide_ready && !decide_match) || (spec_busy && current_pending);
 
   always_comb begin
     for (int p = 0; p < 9; p++) begin
@@ -417,27 +424,53 @@ module wse_engine_flood (
   logic [8:0]  issue_reuse;
   logic [8:0]  issue_need;
 
-  assign fetch_ready = fetch_valid && search_found && (fetch_level == search_level) && push_idle;
+  // A push still on its way to a level at or below the prefetched one could change that level or come before it.
+  logic       push_below;
+  logic       fetch_open;
+
+  always_comb begin
+    push_below = (push1_valid && (push1_level <= fetch_level)) || (push2_valid && (push2_level <= fetch_level));
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [2:0] age;
+      age = 3'(i) - queue_read;
+      if ((4'(age) < queue_count) && (queue_level[i] <= fetch_level)) push_below = 1'b1;
+    end
+  end
+
+  assign fetch_ready = fetch_valid && search_found && (fetch_level == search_level) && !push_below;
+
+  // a new list opened by the push unit at the target level needs no table read
+  assign fetch_open = table_write && !push2_linked && (push2_level == search_level);
   assign level_change = active && !head_valid && !commit_active && fetch_ready;
-  assign last_busy = slot_busy[last_slot] && last_valid;
-  assign last_pixel = slot_pixel[last_slot];
-  assign issue_slot = !last_slot;
+  // after a drop the previous pop is the last one again, and its window is reused
+  logic       view_last_slot;
+  logic       view_last_valid;
+  logic [1:0] view_busy;
+  logic [1:0] view_gen;
+
+  assign view_last_slot = squash ? !last_slot : last_slot;
+  assign view_last_valid = squash ? prev_valid : last_valid;
+  assign view_busy = squash ? (slot_busy & ~(2'b01 << last_slot)) : slot_busy;
+  assign view_gen = squash ? (slot_gen ^ (2'b01 << last_slot)) : slot_gen;
+  assign last_busy = view_busy[view_last_slot] && view_last_valid;
+  assign last_pixel = slot_pixel[view_last_slot];
+  assign issue_slot = !view_last_slot;
 
   always_comb begin
     issue = 1'b0;
     issue_pixel = head_pixel;
     issue_level = level_current;
     issue_spec = 1'b0;
-    if (active && (seq_need == 9'd0) && !squash && (slot_busy != 2'b11)) begin
+    if (active && ((seq_need == 9'd0) || squash) && (view_busy != 2'b11)) begin
       if (last_busy) begin
-        if (slot_spec[last_slot]) begin
+        if (slot_spec[view_last_slot]) begin
           issue = 1'b0;
         end else if (!head_valid) begin
           // issued from a push that is not committed yet, so its successor is unknown
           issue = 1'b0;
-        end else if (win_have[last_slot][4] && (last_pixel != tail_pixel)) begin
+        end else if (win_have[view_last_slot][4] && (last_pixel != tail_pixel)) begin
           issue = 1'b1;
-          issue_pixel = win_next[last_slot][4];
+          issue_pixel = win_next[view_last_slot][4];
         end else if ((last_pixel == tail_pixel) && !current_pending && fetch_ready) begin
           issue = 1'b1;
           issue_pixel = fetch_head;
@@ -464,7 +497,7 @@ module wse_engine_flood (
   // positions shared with the previous window are copied instead of read
   assign issue_row_delta = {1'b0, issue_pixel[9:5]} - {1'b0, last_pixel[9:5]};
   assign issue_column_delta = {1'b0, issue_pixel[4:0]} - {1'b0, last_pixel[4:0]};
-  assign issue_near = last_valid &&
+  assign issue_near = view_last_valid &&
                       ((issue_row_delta == 6'd0) || (issue_row_delta == 6'd1) || (issue_row_delta == 6'h3f)) &&
                       ((issue_column_delta == 6'd0) || (issue_column_delta == 6'd1) || (issue_column_delta == 6'h3f));
 
@@ -501,7 +534,7 @@ module wse_engine_flood (
   logic [3:0]  read_valid;
   logic [3:0][3:0] read_pos;
 
-  assign sched_need = issue ? issue_need : seq_need;
+  assign sched_need = issue ? issue_need : (squash ? 9'd0 : seq_need);
   assign sched_pixel = issue ? issue_pixel : seq_pixel;
   assign sched_slot = issue ? issue_slot : seq_slot;
   assign own_bank = sched_pixel[5];
@@ -700,6 +733,7 @@ module wse_engine_flood (
       copy_mask <= '0;
       last_valid <= 1'b0;
       last_slot <= 1'b0;
+      prev_valid <= 1'b0;
       seq_need <= 9'd0;
       tag1_valid <= 4'd0;
       tag2_valid <= 4'd0;
@@ -729,17 +763,26 @@ module wse_engine_flood (
       // sequencer and read tags
       seq_need <= sched_need & ~sched_taken;
       for (int k = 0; k < 4; k++) begin
-        tag1_valid[k] <= read_valid[k] && (issue || (seq_need != 9'd0));
+        tag1_valid[k] <= read_valid[k];
       end
       tag2_valid <= tag1_valid;
 
       // issue
+      if (squash) begin
+        slot_busy[last_slot] <= 1'b0;
+        slot_gen[last_slot] <= !slot_gen[last_slot];
+        copy_mask[last_slot] <= 9'd0;
+        last_slot <= !last_slot;
+        last_valid <= prev_valid;
+        prev_valid <= 1'b0;
+      end
       if (issue) begin
         slot_busy[issue_slot] <= 1'b1;
         slot_spec[issue_slot] <= issue_spec;
         copy_mask[issue_slot] <= issue_reuse;
         last_valid <= 1'b1;
         last_slot <= issue_slot;
+        prev_valid <= view_last_valid;
       end
 
       // decide
@@ -753,15 +796,6 @@ module wse_engine_flood (
         end else begin
           head_pixel <= win_next[decide_slot][4];
         end
-      end
-
-      // A pop issued past a level change that did not happen, and any pop after it, are dropped.
-      if (squash) begin
-        slot_busy <= 2'b00;
-        slot_gen <= ~slot_gen;
-        copy_mask <= '0;
-        last_valid <= 1'b0;
-        seq_need <= 9'd0;
       end
 
       // commit
@@ -811,11 +845,13 @@ module wse_engine_flood (
       if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
         fetch_valid <= 1'b1;
       end
+      if (fetch_open) fetch_valid <= 1'b1;
       if (level_change) fetch_valid <= 1'b0;
       if (start) begin
         fetch_valid <= 1'b0;
         head_valid <= 1'b0;
         last_valid <= 1'b0;
+        prev_valid <= 1'b0;
       end
     end
   end
@@ -836,7 +872,7 @@ module wse_engine_flood (
     end
     for (int k = 0; k < 4; k++) begin
       tag1_slot[k] <= sched_slot;
-      tag1_gen[k] <= slot_gen[sched_slot];
+      tag1_gen[k] <= view_gen[sched_slot];
       tag1_pos[k] <= read_pos[k];
       tag1_pixel[k] <= position_pixel(sched_pixel, int'(read_pos[k]));
     end
@@ -869,7 +905,11 @@ module wse_engine_flood (
     push2_forward <= push1_forward;
     fetch1_level <= search_level;
     fetch2_level <= fetch1_level;
-    if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
+    if (fetch_open) begin
+      fetch_level <= push2_level;
+      fetch_head <= push2_pixel;
+      fetch_tail <= push2_pixel;
+    end else if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
       fetch_level <= fetch2_level;
       fetch_head <= table_rd_rdata[9:0];
       fetch_tail <= table_rd_rdata[25:16];
@@ -885,6 +925,6 @@ module wse_engine_flood (
   end
 
   // only a pop issued past a level change can be dropped
-  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || (slot_spec[decide_slot]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || (spec_busy && (!decide_ready || (decide_slot == last_slot))));
 
 endmodule
