@@ -20,8 +20,10 @@ module wse_corridor_stage #(
   input  logic                       west_word_valid,
   input  logic                       west_word_last,
   input  logic [31:0]                west_word_data,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_ENGINES-1:0]     west_request,
   input  logic [3*NUM_ENGINES-1:0]   west_request_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                       east_word_valid,
   output logic                       east_word_last,
   output logic [31:0]                east_word_data,
@@ -29,9 +31,11 @@ module wse_corridor_stage #(
   output logic [3*NUM_ENGINES-1:0]   east_request_tag,
 
   // Credits and status, running west
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_ENGINES-1:0]     east_unload_credit,
   input  logic [NUM_ENGINES-1:0]     east_load_credit,
   input  logic [NUM_ENGINES-1:0]     east_tile_done,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [12:0]                east_tile_cycles,
   input  logic                       east_tile_out,
   output logic [NUM_ENGINES-1:0]     west_unload_credit,
@@ -77,54 +81,72 @@ module wse_corridor_stage #(
   assign engine_load_tag = east_pair_tag;
 
   // Output bus, merged by OR since one engine unloads at a time
-  logic [NUM_ENGINES-1:0]   request_next;
-  logic [3*NUM_ENGINES-1:0] request_tag_next;
-
-  always_comb begin
-    request_next = west_request;
-    request_next[INDEX] = engine_unload_request;
-    request_tag_next = west_request_tag;
-    request_tag_next[3*INDEX +: 3] = engine_unload_tag;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       east_word_valid <= 1'b0;
       east_word_last <= 1'b0;
-      east_request <= '0;
     end else begin
       east_word_valid <= west_word_valid | engine_unload_valid;
       east_word_last <= west_word_last | (engine_unload_valid & engine_unload_last);
-      east_request <= request_next;
     end
   end
 
   always_ff @(posedge clk) begin
     east_word_data <= west_word_data | (engine_unload_data & {32{engine_unload_valid}});
-    east_request_tag <= request_tag_next;
   end
 
-  // Return path
-  logic [NUM_ENGINES-1:0] load_credit_next;
-  logic [NUM_ENGINES-1:0] tile_done_next;
+  // Per-engine bits are registered only where they carry something: requests
+  // of this engine and those to the west, load credits and tile ends of this
+  // engine and those to the east, and unload credits of this engine and those
+  // to the west. The other bits are tied to 0.
+  for (genvar j = 0; j < NUM_ENGINES; j++) begin : g_engine_bit
+    if (j <= INDEX) begin : g_request
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          east_request[j] <= 1'b0;
+        end else begin
+          east_request[j] <= (j == INDEX) ? engine_unload_request : west_request[j];
+        end
+      end
 
-  always_comb begin
-    load_credit_next = east_load_credit;
-    load_credit_next[INDEX] = engine_load_credit;
-    tile_done_next = east_tile_done;
-    tile_done_next[INDEX] = engine_tile_done;
+      always_ff @(posedge clk) begin
+        east_request_tag[3*j +: 3] <= (j == INDEX) ? engine_unload_tag : west_request_tag[3*j +: 3];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          west_unload_credit[j] <= 1'b0;
+        end else begin
+          west_unload_credit[j] <= east_unload_credit[j];
+        end
+      end
+    end else begin : g_no_request
+      assign east_request[j] = 1'b0;
+      assign east_request_tag[3*j +: 3] = 3'd0;
+      assign west_unload_credit[j] = 1'b0;
+    end
+
+    if (j >= INDEX) begin : g_return
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          west_load_credit[j] <= 1'b0;
+          west_tile_done[j] <= 1'b0;
+        end else begin
+          west_load_credit[j] <= (j == INDEX) ? engine_load_credit : east_load_credit[j];
+          west_tile_done[j] <= (j == INDEX) ? engine_tile_done : east_tile_done[j];
+        end
+      end
+    end else begin : g_no_return
+      assign west_load_credit[j] = 1'b0;
+      assign west_tile_done[j] = 1'b0;
+    end
   end
 
+  // Tile cycles and the output tile count, running west
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      west_unload_credit <= '0;
-      west_load_credit <= '0;
-      west_tile_done <= '0;
       west_tile_out <= 1'b0;
     end else begin
-      west_unload_credit <= east_unload_credit;
-      west_load_credit <= load_credit_next;
-      west_tile_done <= tile_done_next;
       west_tile_out <= east_tile_out;
     end
   end
