@@ -365,8 +365,26 @@ module wse_engine_flood (
   logic [7:0]  decide_push;
   logic [7:0][7:0] decide_level;
 
+  // The next decide may share the commit's last cycle when that cycle's writes
+  // land outside its window and leave the current list alone.
+  logic       commit_last;
+  logic       commit_overlap;
+  logic [9:0] decide_pixel;
+
+  function automatic logic apart(input logic [9:0] a, input logic [9:0] b);
+    logic [4:0] row;
+    logic [4:0] column;
+    row = a[9:5] - b[9:5];
+    column = a[4:0] - b[4:0];
+    return !((row == 5'd0) || (row == 5'd1) || (row == 5'h1f)) || !((column == 5'd0) || (column == 5'd1) || (column == 5'h1f));
+  endfunction
+
   assign decide_slot = (slot_busy == 2'b11) ? !last_slot : slot_busy[1];
-  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
+  assign decide_pixel = slot_pixel[decide_slot];
+  assign commit_last = commit_go && ((dec_push & ~(8'd1 << commit_index)) == 8'd0);
+  assign commit_overlap = commit_last && !(commit_push && commit_current) &&
+                          apart(dec_pixel, decide_pixel) && (!commit_push || apart(commit_pixel, decide_pixel));
+  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && (!commit_active || commit_overlap) && head_valid;
   assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
   assign decide = decide_ready && decide_match;
   // A speculative pop is always the youngest. It is dropped as soon as a push
@@ -576,8 +594,17 @@ module wse_engine_flood (
     end
   end
 
-  // the own read-write port reads only when the own row would take longer than the far rows
-  assign own_both = (own_count > ((far_count + 4'd1) >> 1));
+  // The own read-write port reads only when the own row would take longer than
+  // the far rows. A read-write port also gives up its read slot while its bank's
+  // write buffer is more than half full, so that a busy bank still drains.
+  logic far_both;
+  logic [3:0] far_buffer;
+  logic [3:0] own_buffer;
+
+  assign far_buffer = own_bank ? buffer_count[0] : buffer_count[1];
+  assign own_buffer = own_bank ? buffer_count[1] : buffer_count[0];
+  assign own_both = (own_count > ((far_count + 4'd1) >> 1)) && (own_buffer <= 4'(BUFFER_DEPTH / 2));
+  assign far_both = (far_buffer <= 4'(BUFFER_DEPTH / 2));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -585,7 +612,7 @@ module wse_engine_flood (
         read_pos[2*b] = own_both ? own_second : 4'hf;
         read_pos[2*b+1] = own_first;
       end else begin
-        read_pos[2*b] = far_second;
+        read_pos[2*b] = far_both ? far_second : 4'hf;
         read_pos[2*b+1] = far_first;
       end
     end
@@ -785,19 +812,6 @@ module wse_engine_flood (
         prev_valid <= view_last_valid;
       end
 
-      // decide
-      if (decide) begin
-        slot_busy[decide_slot] <= 1'b0;
-        commit_active <= !own_labelled || (|decide_push);
-        dec_own_pending <= !own_labelled;
-        dec_push <= decide_push;
-        if (slot_pixel[decide_slot] == tail_pixel) begin
-          head_valid <= 1'b0;
-        end else begin
-          head_pixel <= win_next[decide_slot][4];
-        end
-      end
-
       // commit
       if (commit_go) begin
         dec_own_pending <= 1'b0;
@@ -811,6 +825,19 @@ module wse_engine_flood (
             head_valid <= 1'b1;
             head_pixel <= commit_pixel;
           end
+        end
+      end
+
+      // decide
+      if (decide) begin
+        slot_busy[decide_slot] <= 1'b0;
+        commit_active <= !own_labelled || (|decide_push);
+        dec_own_pending <= !own_labelled;
+        dec_push <= decide_push;
+        if (slot_pixel[decide_slot] == tail_pixel) begin
+          head_valid <= 1'b0;
+        end else begin
+          head_pixel <= win_next[decide_slot][4];
         end
       end
 
