@@ -130,7 +130,11 @@ module wse_collector #(
   always_ff @(posedge clk) begin
     if (word_valid) begin
       even_store[even_write_quad][16*word_index +: 16] <= word_data[15:0];
-      odd_store[odd_write_quad][16*word_index +: 16] <= word_data[31:16];
+    end
+    for (int q = 0; q < ODD_QUADS; q++) begin
+      if (word_valid & (odd_write_quad == 4'(q))) begin
+        odd_store[q][16*word_index +: 16] <= word_data[31:16];
+      end
     end
   end
 
@@ -156,7 +160,20 @@ module wse_collector #(
   logic        source_push;
 
   assign source_valid = sequence_odd | (even_ready != 4'd0);
-  assign source_data = sequence_odd ? odd_store[odd_read_quad] : even_store[even_read_quad];
+  logic [63:0] odd_beat;
+
+  // The odd store has 12 entries, so its read mux is spelled out to keep the
+  // unused pointer values defined
+  always_comb begin
+    odd_beat = 64'd0;
+    for (int q = 0; q < ODD_QUADS; q++) begin
+      if (odd_read_quad == 4'(q)) begin
+        odd_beat = odd_store[q];
+      end
+    end
+  end
+
+  assign source_data = sequence_odd ? odd_beat : even_store[even_read_quad];
   assign source_last = sequence_odd & (sequence_beat == 2'd3) & (sequence_pair == 4'd15);
   assign upstream_ready = ~skid_valid;
   assign source_push = source_valid & upstream_ready;

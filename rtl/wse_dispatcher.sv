@@ -109,9 +109,8 @@ module wse_dispatcher #(
   logic [2:0]             selected_engine_next;
 
   always_comb begin
-    start_grant = '0;
-    if (push & tile_start) begin
-      start_grant[selected_engine] = 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      start_grant[e] = push & tile_start & (selected_engine == 3'(e));
     end
   end
 
@@ -208,15 +207,18 @@ module wse_dispatcher #(
   assign row_beat = fill_beat[2:0];
 
   // Credits of the emitter's engine
-  logic [NUM_ENGINES-1:0] credit_ok;
+  logic emit_credit;
 
   always_comb begin
+    emit_credit = 1'b0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      credit_ok[e] = credit_count[e] != 5'd0;
+      if (emit_engine == 3'(e)) begin
+        emit_credit = credit_count[e] != 5'd0;
+      end
     end
   end
 
-  assign emit_send = emit_valid & credit_ok[emit_engine];
+  assign emit_send = emit_valid & emit_credit;
   assign emitter_free = ~emit_valid | (emit_send & (emit_index == 2'd3));
   assign take = source_valid & (~odd_row | emitter_free);
   assign pop = take & ~padding;
