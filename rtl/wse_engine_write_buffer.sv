@@ -51,9 +51,14 @@ module wse_engine_write_buffer (
   assign drain_data = entry_data[0];
   assign drain_mask = entry_mask[0];
 
-  // shift on drain, append new writes in age order
+  // Shift on drain and append new writes in age order. A write to a word that
+  // already waits here is merged into its youngest entry, unless an earlier
+  // write of the same cycle also goes to that word; the entry being drained
+  // takes no merge.
   always_comb begin
     logic [3:0] slot;
+    logic       merged;
+    logic       repeated;
     for (int i = 0; i < DEPTH; i++) begin
       if (drain && (i < DEPTH - 1)) begin
         entry_addr_next[i] = entry_addr[i + 1];
@@ -67,7 +72,25 @@ module wse_engine_write_buffer (
     end
     slot = count - {3'd0, drain};
     for (int k = 0; k < 4; k++) begin
-      if (insert_valid[k]) begin
+      repeated = 1'b0;
+      for (int j = 0; j < k; j++) begin
+        if (insert_valid[j] && (insert_addr[j] == insert_addr[k])) repeated = 1'b1;
+      end
+      merged = 1'b0;
+      for (int i = DEPTH - 1; i >= 0; i--) begin
+        if (!merged && !repeated && insert_valid[k] && (4'(i) < count) && !(drain && (i == 0)) && (entry_addr[i] == insert_addr[k])) begin
+          merged = 1'b1;
+          for (int m = 0; m < DEPTH; m++) begin
+            if (m == i - (drain ? 1 : 0)) begin
+              if (insert_mask[k][0]) entry_data_next[m][7:0] = insert_data[k][7:0];
+              if (insert_mask[k][1]) entry_data_next[m][15:8] = insert_data[k][15:8];
+              if (insert_mask[k][2]) entry_data_next[m][23:16] = insert_data[k][23:16];
+              entry_mask_next[m] = entry_mask_next[m] | insert_mask[k];
+            end
+          end
+        end
+      end
+      if (insert_valid[k] && !merged) begin
         for (int i = 0; i < DEPTH; i++) begin
           if (slot == 4'(i)) begin
             entry_addr_next[i] = insert_addr[k];
