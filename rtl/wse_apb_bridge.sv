@@ -3,7 +3,7 @@
 // data into hold flops, and ends when the synchronized acknowledge comes back,
 // taking read data from core flops that hold still until the request falls.
 // While the core is in reset, accesses end at once with an error and a pending
-// request is dropped; a new request waits until the acknowledge is low again.
+// request is dropped. A new request then waits until the acknowledge is low.
 module wse_apb_bridge (
   input  logic        pclk,
   input  logic        rst_n,

@@ -194,8 +194,7 @@ module wse_registers #(
     end
   end
 
-  // Handshake and read-back; the read flops need no reset because the bridge
-  // takes them only after it has seen the acknowledge
+  // Handshake and read-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
@@ -204,6 +203,8 @@ module wse_registers #(
     end
   end
 
+  // The read flops have no reset, because the bridge takes them only after it
+  // has seen the acknowledge. A core reset then cannot change them under it.
   always_ff @(posedge clk) begin
     if (access) begin
       read_data <= (hold_write | ~select_any) ? 32'd0 : read_value;

@@ -73,9 +73,9 @@ module wse_top #(
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
-  // Corridor links; index k is the boundary on the west side of slice k. The
-  // input bus leaves the last slice and the unload credits leave the first
-  // slice unread, and synthesis removes those flops.
+  // Corridor links, index k on the west side of slice k. The input bus out of
+  // the last slice and the unload credits out of the first slice are not read
+  // any further, although their flops still serve those slices' own engines.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [NUM_ENGINES:0]                      pair_valid;
   logic [NUM_ENGINES:0][2:0]                 pair_engine;
