@@ -84,8 +84,8 @@ module wse_engine_flood (
   logic [1:0][8:0][9:0] win_next;
   logic [1:0][8:0]      win_queued;
   logic [1:0][8:0]      copy_mask;
-  logic [1:0][1:0]      copy_row;
-  logic [1:0][1:0]      copy_column;
+  logic [1:0][2:0]      copy_row;
+  logic [1:0][2:0]      copy_column;
   logic                 last_valid;
   logic                 last_slot;
   logic                 prev_valid;
@@ -465,6 +465,7 @@ module wse_engine_flood (
   logic       view_last_valid;
   logic [1:0] view_busy;
   logic [1:0] view_gen;
+  logic       spec_confirm;
 
   assign view_last_slot = squash ? !last_slot : last_slot;
   assign view_last_valid = squash ? prev_valid : last_valid;
@@ -473,6 +474,8 @@ module wse_engine_flood (
   assign last_busy = view_busy[view_last_slot] && view_last_valid;
   assign last_pixel = slot_pixel[view_last_slot];
   assign issue_slot = !view_last_slot;
+  assign spec_confirm = level_change && slot_spec[view_last_slot] &&
+                        (last_pixel == fetch_head) && (slot_level[view_last_slot] == fetch_level);
 
   always_comb begin
     issue = 1'b0;
@@ -481,8 +484,13 @@ module wse_engine_flood (
     issue_spec = 1'b0;
     if (active && ((seq_need == 9'd0) || squash) && (view_busy != 2'b11)) begin
       if (last_busy) begin
-        if (slot_spec[view_last_slot]) begin
+        if (slot_spec[view_last_slot] && !spec_confirm) begin
           issue = 1'b0;
+        end else if (spec_confirm) begin
+          // the level change of this cycle confirms the speculative pop, so follow its list
+          issue = win_have[view_last_slot][4] && (last_pixel != fetch_tail);
+          issue_pixel = win_next[view_last_slot][4];
+          issue_level = fetch_level;
         end else if (!head_valid) begin
           // issued from a push that is not committed yet, so its successor is unknown
           issue = 1'b0;
@@ -516,8 +524,8 @@ module wse_engine_flood (
   assign issue_row_delta = {1'b0, issue_pixel[9:5]} - {1'b0, last_pixel[9:5]};
   assign issue_column_delta = {1'b0, issue_pixel[4:0]} - {1'b0, last_pixel[4:0]};
   assign issue_near = view_last_valid &&
-                      ((issue_row_delta == 6'd0) || (issue_row_delta == 6'd1) || (issue_row_delta == 6'h3f)) &&
-                      ((issue_column_delta == 6'd0) || (issue_column_delta == 6'd1) || (issue_column_delta == 6'h3f));
+                      ((issue_row_delta <= 6'd2) || (issue_row_delta >= 6'h3e)) &&
+                      ((issue_column_delta <= 6'd2) || (issue_column_delta >= 6'h3e));
 
   always_comb begin
     for (int p = 0; p < 9; p++) begin
@@ -695,9 +703,9 @@ module wse_engine_flood (
         win_label_next[s][p] = win_label[s][p];
         win_next_next[s][p] = win_next[s][p];
         win_queued_next[s][p] = win_queued[s][p];
-        source = p + 3 * (int'(copy_row[s]) - 1) + (int'(copy_column[s]) - 1);
+        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
         if (copy_go[s] && copy_mask[s][p]) begin
-          source = p + 3 * (int'(copy_row[s]) - 1) + (int'(copy_column[s]) - 1);
+          source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
           if ((source >= 0) && (source < 9)) begin
             win_gray_next[s][p] = win_gray[1 - s][source];
             win_label_next[s][p] = win_label[1 - s][source];
@@ -890,8 +898,8 @@ module wse_engine_flood (
     if (issue) begin
       slot_pixel[issue_slot] <= issue_pixel;
       slot_level[issue_slot] <= issue_level;
-      copy_row[issue_slot] <= 2'(issue_row_delta + 6'd1);
-      copy_column[issue_slot] <= 2'(issue_column_delta + 6'd1);
+      copy_row[issue_slot] <= 3'(issue_row_delta + 6'd2);
+      copy_column[issue_slot] <= 3'(issue_column_delta + 6'd2);
     end
     if (issue) begin
       seq_pixel <= issue_pixel;
