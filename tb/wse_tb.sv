@@ -738,6 +738,11 @@ module wse_tb;
     #(1.0 + random_below(1700) / 100.0);
   endtask
 
+  function automatic string access_kind(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   // Register table
   logic [11:0] register_address [REGISTERS] = '{ADDR_ID, ADDR_ENGINE_ENABLE, ADDR_IRQ_ENABLE, ADDR_STATUS,
       ADDR_TILES_IN, ADDR_TILES_OUT, ADDR_FRAMING_ERRORS, ADDR_NO_MARKER_TILES, ADDR_ENGINE_BUSY,
@@ -1189,7 +1194,7 @@ module wse_tb;
         #(RESET_NS / 4.0);
         apb_access(write, write ? ADDR_IRQ_ENABLE : ADDR_ID, 32'h1, 1'b0, result);
         if (!result.done || !result.error || (!write && result.data !== 0))
-          fail($sformatf("%s during rst_n: done %b PSLVERR %b data %h", write ? "write" : "read", result.done,
+          fail($sformatf("%s during rst_n: done %b PSLVERR %b data %h", access_kind(write), result.done,
                          result.error, result.data));
       end
     join
@@ -1316,6 +1321,8 @@ module wse_tb;
   endtask
 
   // run: crossings
+  int crossings_cut = 0;
+  int crossings_refused = 0;
   // One access cut by a reset at the given pclk cycle of the transfer. The
   // register must then hold the old or the new value (its reset value after
   // rst_n), and the next accesses must complete in full with their own data.
@@ -1329,7 +1336,10 @@ module wse_tb;
     string what;
     bit reset_before_end;
     real reset_time;
-    what = $sformatf("%s cut by %s at pclk cycle %0d", write ? "write" : "read", core_reset ? "rst_n" : "presetn",
+    string reset_name;
+    reset_name = "presetn";
+    if (core_reset) reset_name = "rst_n";
+    what = $sformatf("%s cut by %s at pclk cycle %0d", access_kind(write), reset_name,
                      offset);
     old_value = random32();
     new_value = ~old_value;
@@ -1344,6 +1354,7 @@ module wse_tb;
         #(1.0 + random_below(1700) / 100.0);
         reset_time = $realtime;
         reset_before_end = !result.done;
+        if (reset_before_end) crossings_cut++;
         if (core_reset) pulse_core_reset(1'b0);
         else pulse_apb_reset();
       end
@@ -1351,6 +1362,7 @@ module wse_tb;
 
     if (core_reset) begin
       check_cut_by_core_reset(result, reset_time, write, old_value, what);
+      if (result.error) crossings_refused++;
       wait_core_served();
       reg_expect(ADDR_FRAMING_ERRORS, 0, $sformatf("FRAMING_ERRORS after a %s", what));
       apb_access(1'b1, ADDR_TILES_OUT, other, 1'b0, next);
@@ -1391,7 +1403,8 @@ module wse_tb;
             crossing_trial(write, core_reset, offset);
             trials++;
           end
-    $display("crossings: %0d trials over a %0d-cycle access", trials, length);
+    $display("crossings: %0d trials over a %0d-cycle access, %0d cut by the reset, %0d ended with PSLVERR",
+             trials, length, crossings_cut, crossings_refused);
   endtask
 
   // run: enable
