@@ -193,8 +193,10 @@ with ``m_axis_tlast`` that is taken.
 APB3
 ----
 
-Every access takes at least four ``pclk`` cycles, since it is passed to the
-core clock domain and back. There are no wait-free registers. A read returns
+Every access that reaches the core takes at least four ``pclk`` cycles,
+since it is passed to the core clock domain and back. There are no wait-free
+registers. Writes to read-only registers are ignored and complete without
+``apb_pslverr``. A read returns
 the register's value at a single ``clk`` cycle. Accesses to addresses outside
 the map complete with ``apb_pslverr`` high, read data 0 and no effect.
 While the core is in reset (``rst_n`` low, or until its synchronizer
@@ -337,8 +339,12 @@ idle.
 - ``rst_n`` alone clears the dispatcher, engines, collector and registers.
   Tiles in flight are lost, ``s_axis_tready`` and ``m_axis_tvalid`` go low
   at once and stay low until the core has left reset. The ``pclk`` side keeps
-  running: an access in progress completes with ``apb_pslverr``, and
-  accesses are answered with ``apb_pslverr`` until the core has left reset.
+  running: an access in progress completes with ``apb_pslverr`` and read
+  data 0, unless its acknowledge was already crossing back (then it ends
+  normally within three ``pclk`` cycles of ``rst_n`` falling). Accesses are
+  answered with ``apb_pslverr`` until the ``pclk`` side sees the core out of
+  reset, which takes up to two ``clk`` and three ``pclk`` cycles (80 ns)
+  after ``rst_n`` rises.
   ``irq`` falls within four ``pclk`` cycles.
 - ``presetn`` alone clears the APB bridge and ``irq``. ``apb_pready`` is low
   during the reset. The core keeps running: tiles flow, registers keep their
@@ -346,4 +352,7 @@ idle.
 - With ``test_mode`` high, each domain's reset comes straight from its pin,
   so that a scan shift never resets a domain from its own synchronizer.
 
-The first access after either reset ends is served normally.
+After ``presetn`` alone, or both resets together, the access in the first
+``pclk`` cycle after the release is served normally. After ``rst_n`` alone,
+the first access that starts 80 ns or more after the release is served
+normally, and any earlier one is refused as above.
