@@ -62,4 +62,5 @@ synthesize -stages $out_dir/stages
 write_netlist $out_dir/wse_top.v
 report_cell_usage -flat > $out_dir/cells.rpt
 report_results > $out_dir/results.rpt
+report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
