@@ -1,0 +1,71 @@
+# Layout settings of wse_top, by stage
+
+# Views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set macro_lefs [list \
+    build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+    build/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef]
+set slow_libs [list \
+    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    build/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    build/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set netlist build/synth/wse_top.v
+if {[info exists ::env(NETLIST)]} {
+    set netlist $::env(NETLIST)
+}
+set func_sdc constraints/wse_top.func.sdc
+
+set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
+set table_master sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Floorplan
+set die_width 4900.0
+set die_height 1200.0
+set core_margin 5.0
+set site unithd
+
+# Macro rows, west to east, as engine and role. Engine 1 keeps both banks in
+# the north row so that the rows come out balanced, and its slice is 1.39 mm.
+set north_row {{0 bank0} {1 bank0} {1 bank1} {2 bank0} {3 bank0} {3 table} {4 bank0}}
+set south_row {{0 table} {0 bank1} {1 table} {2 bank1} {2 table} {3 bank1} {4 bank1} {4 table}}
+set macro_gap 25.0
+set pin_gap 60.0
+set pin_gap_after 4
+
+# SRAM rows routed clean on sky130 with each top edge 0.8 um above a
+# multiple of 6.9 um; other offsets overflowed at the macro pins.
+set macro_edge_pitch 6.9
+set macro_edge_offset 0.8
+set north_top_edge 1166.9
+set south_top_edge 449.3
+
+set macro_halo 4.0
+set mouth_depth 10.0
+set tap_distance 14
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+set pin_layer_side met3
+set pin_layer_south met2
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 54.28
+set strap4_offset 13.57
+set strap5_width 3.2
+set strap5_pitch 108.8
+set strap5_offset 54.4
+
+# Placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.55
+set place_seed 1
+
+# Spare cells
+set spare_pitch 200.0
+set spare_cells {
+    {inv_2 2} {nand2_2 2} {nor2_2 2} {xor2_1 1} {mux2_2 1} {a21oi_2 1} {sdfxtp_1 2}
+}
