@@ -71,7 +71,7 @@ place: $(PLACE_DB)
 # Picture of the placed layout
 .PHONY: picture
 picture: $(PLACE_DEF)
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture.tcl \
+	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) flow/picture.tcl \
 	  > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
 
 # Floorplan and scan targets on the placed layout, and a layout that must fail them

@@ -59,13 +59,16 @@ set strap5_pitch 108.8
 set strap5_offset 54.4
 
 # Placement
+set scan_chains 8
+set scan_strip 50.0
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.55
 set place_seed 1
 
 # Spare cells
-set spare_pitch 200.0
+set spare_reach 150.0
+set spare_share 0.02
 set spare_cells {
     {inv_2 2} {nand2_2 2} {nor2_2 2} {xor2_1 1} {mux2_2 1} {a21oi_2 1} {sdfxtp_1 2}
 }

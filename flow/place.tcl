@@ -1,0 +1,78 @@
+# Global placement, spare cells, scan chains and detailed placement
+
+source flow/settings.tcl
+file mkdir build/place
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db build/pdn/wse_top.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Timing-driven global placement, without its buffering and sizing: timing
+# repair comes in a later stage. A plain run stands in if it fails.
+set placement_mode timing-driven
+if {[catch {global_placement -timing_driven -keep_resize_below_overflow 0 \
+        -density $place_density -random_seed $place_seed} message]} {
+    puts "timing-driven global placement failed: $message"
+    set placement_mode plain
+    global_placement -density $place_density -random_seed $place_seed
+}
+
+source flow/spares.tcl
+source flow/scan_stitch.tcl
+
+detailed_placement
+check_placement
+check_spare_reach
+
+# Figures
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set macro_area 0.0
+set cell_area 0.0
+set tap_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] eq $tap_master} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+puts "Placement of wse_top ($placement_mode)"
+puts [format "  %d cells, %.0f um2, taps %.0f um2, macros %.0f um2" $cells $cell_area $tap_area $macro_area]
+puts [format "  utilization %.1f%% (cells and taps over core less macros)" \
+    [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]]
+
+write_db build/place/wse_top.odb
+write_def build/place/wse_top.def
+
+# Placed timing at the slow corner, ideal clocks, no repair yet
+estimate_parasitics -placement
+puts "Placed timing"
+report_worst_slack -max -digits 3
+foreach clock {clk pclk} {
+    set path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -sort_by_slack]
+    if {[llength $path] != 1} {
+        error "no setup path in group $clock"
+    }
+    puts [format "  %s: worst setup slack %.3f ns" $clock [get_property $path slack]]
+}
+puts ""
+foreach clock {clk pclk} {
+    report_checks -path_delay max -path_group $clock -format full_clock_expanded -digits 3
+}

@@ -1,0 +1,309 @@
+# Spare cell groups on a grid over the free strips, inputs tied low by
+# their own tie cell, flops on the nearest clock leaf of their domain
+# (sourced by place.tcl after global placement)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set prefix sky130_fd_sc_hd__
+
+# Clock root of a net: through buffers, inverters and clock gates up to a port
+proc clock_root {net} {
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next "NULL"
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL"} {
+                set next [$input getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Cells that carry logic: no macros, taps, fillers or decaps
+proc is_logic {master} {
+    if {[$master isBlock] || [$master isFiller]} {
+        return 0
+    }
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}} {
+        return 0
+    }
+    return [expr {![string match *decap* [$master getName]] && ![string match *__fill_* [$master getName]]}]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Flops by clock domain
+set domain_flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set root [clock_root [$clock_pin getNet]]
+    if {[dict exists $domain_flops $root]} {
+        dict lappend domain_flops $root [concat [inst_centre $inst] [list [$clock_pin getNet]]]
+    }
+}
+foreach domain {clk pclk} {
+    if {[llength [dict get $domain_flops $domain]] == 0} {
+        error "no flops clocked by $domain"
+    }
+}
+
+# The APB bridge is where the pclk flops are
+set bridge_x0 1e9
+set bridge_y0 1e9
+set bridge_x1 -1e9
+set bridge_y1 -1e9
+foreach flop [dict get $domain_flops pclk] {
+    lassign $flop x y
+    set bridge_x0 [expr {min($bridge_x0, $x)}]
+    set bridge_y0 [expr {min($bridge_y0, $y)}]
+    set bridge_x1 [expr {max($bridge_x1, $x)}]
+    set bridge_y1 [expr {max($bridge_y1, $y)}]
+}
+
+# Group contents and area
+set group_area 0.0
+set tie_master [$db findMaster ${prefix}conb_1]
+set group_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+foreach entry $spare_cells {
+    lassign $entry cell count
+    set master [$db findMaster $prefix$cell]
+    if {$master eq "NULL"} {
+        error "no spare master $prefix$cell"
+    }
+    set group_area [expr {$group_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[is_logic $master]} {
+        set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
+
+# Free strips: the channels and the middle band, and the gaps between macros
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+# Each strip runs to the farthest macro edge of its side, so that the rows
+# beside the shorter tables are covered too
+set south_bottom -1e9
+set south_top 1e9
+set north_bottom -1e9
+set north_top 1e9
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $south_top_edge + 1e-3} {
+        set south_bottom [expr {max($south_bottom, $y0)}]
+        set south_top [expr {min($south_top, $y1)}]
+    } else {
+        set north_bottom [expr {max($north_bottom, $y0)}]
+        set north_top [expr {min($north_top, $y1)}]
+    }
+}
+set band_bottom [expr {$south_top + $macro_halo}]
+set band_top [expr {$north_bottom - $macro_halo}]
+set strips [list \
+    [list $core_y0 [expr {$south_bottom - $macro_halo}]] \
+    [list $band_bottom $band_top] \
+    [list [expr {$north_top + $macro_halo}] $core_y1]]
+
+# Levels a strip apart at most spare_reach, and a pitch along them that
+# meets the area share or the reach, whichever needs more groups
+set levels {}
+foreach strip $strips {
+    lassign $strip y0 y1
+    set count [expr {int(ceil(($y1 - $y0) / $spare_reach))}]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend levels [expr {$y0 + ($i + 0.5) * ($y1 - $y0) / $count}]
+    }
+}
+set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $spare_reach)}]
+set reach_pitch [expr {2.0 * ($spare_reach - $level_spacing / 2.0)}]
+set share_groups [expr {$spare_share * $logic_area / $group_area}]
+set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
+set pitch [expr {min($reach_pitch, $share_pitch)}]
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
+set pitch [expr {($core_x1 - $core_x0) / $columns}]
+
+set sites {}
+foreach y $levels {
+    for {set i 0} {$i < $columns} {incr i} {
+        lappend sites [list [expr {$core_x0 + ($i + 0.5) * $pitch}] $y]
+    }
+}
+
+# Gaps between macros of a row, a group every spare_reach up the gap
+foreach row {south north} {
+    set boxes {}
+    foreach box $macro_boxes {
+        set is_south [expr {[lindex $box 3] <= $south_top_edge + 1e-3}]
+        if {($row eq "south") == $is_south} {
+            lappend boxes $box
+        }
+    }
+    set boxes [lsort -real -index 0 $boxes]
+    for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
+        lassign [lindex $boxes $i] - ya0 xa1 ya1
+        lassign [lindex $boxes [expr {$i + 1}]] xb0 yb0 - yb1
+        set y0 [expr {max($ya0, $yb0)}]
+        set y1 [expr {min($ya1, $yb1)}]
+        set count [expr {int(ceil(($y1 - $y0) / $spare_reach))}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend sites [list [expr {($xa1 + $xb0) / 2.0}] [expr {$y0 + ($k + 0.5) * ($y1 - $y0) / $count}]]
+        }
+    }
+}
+
+proc nearest_leaf {flops x y} {
+    set best_distance 1e12
+    set best_net NULL
+    foreach flop $flops {
+        lassign $flop fx fy net
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_net $net
+        }
+    }
+    return $best_net
+}
+
+set scan_enable [$block findNet scan_en]
+set group_index 0
+set pclk_groups 0
+set spare_insts {}
+foreach site $sites {
+    lassign $site x y
+    set name spare_$group_index
+    set domain clk
+    if {$x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
+        $y >= $bridge_y0 - $spare_reach / 2 && $y <= $bridge_y1 + $spare_reach / 2} {
+        set domain pclk
+        incr pclk_groups
+    }
+    set leaf [nearest_leaf [dict get $domain_flops $domain] $x $y]
+
+    set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+    set tie_net [odb::dbNet_create $block ${name}_tie_lo]
+    [$tie findITerm LO] connect $tie_net
+    set members [list $tie]
+    foreach entry $spare_cells {
+        lassign $entry cell count
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block [$db findMaster $prefix$cell] ${name}_${cell}_$k]
+            lappend members $inst
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+                    continue
+                }
+                switch [$mterm getName] {
+                    CLK { $iterm connect $leaf }
+                    SCE { $iterm connect $scan_enable }
+                    SCD { $iterm connect [$block findNet scan_tie_lo] }
+                    default { $iterm connect $tie_net }
+                }
+            }
+        }
+    }
+
+    # Side by side in one row around the site; detailed placement legalizes
+    set width 0
+    foreach inst $members {
+        incr width [[$inst getMaster] getWidth]
+    }
+    set cursor [expr {round($x * $dbu) - $width / 2}]
+    foreach inst $members {
+        $inst setLocation $cursor [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr cursor [[$inst getMaster] getWidth]
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
+        lappend spare_insts $inst
+    }
+    incr group_index
+}
+global_connect
+
+set spare_area [expr {$group_index * $group_area}]
+puts "Spare cells"
+puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2 of cells" \
+    $group_index $group_area $pclk_groups $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
+set spare_sites $sites
+set spare_pitch $pitch
+
+# Reach: every placed logic cell within spare_reach of a group, checked
+# once detailed placement has put the cells in rows
+proc check_spare_reach {} {
+    set block [ord::get_db_block]
+    set column_sites [dict create]
+    foreach site $::spare_sites {
+        dict lappend column_sites [expr {int(([lindex $site 0] - $::core_x0) / $::spare_pitch)}] $site
+    }
+    set worst 0.0
+    set worst_cell ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![is_logic $master] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        set column [expr {int(($x - $::core_x0) / $::spare_pitch)}]
+        set best 1e12
+        for {set c [expr {$column - 2}]} {$c <= $column + 2} {incr c} {
+            if {![dict exists $column_sites $c]} {
+                continue
+            }
+            foreach site [dict get $column_sites $c] {
+                set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+                set best [expr {min($best, $distance)}]
+            }
+        }
+        if {$best > $worst} {
+            set worst $best
+            set worst_cell "[$inst getName] at [format {%.1f %.1f} $x $y]"
+        }
+    }
+    puts [format "  farthest cell %.1f um from a spare group (%s)" $worst $worst_cell]
+    if {$worst > $::spare_reach} {
+        error [format "%s lies %.1f um from the nearest spare group" $worst_cell $worst]
+    }
+}
