@@ -42,6 +42,9 @@ set north_top_edge 1166.9
 set south_top_edge 449.3
 
 set macro_halo 4.0
+set utilization_target 56.0
+set utilization_tolerance 2.0
+set utilization_frozen 0
 set mouth_depth 10.0
 set tap_distance 14
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1

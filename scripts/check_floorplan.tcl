@@ -1,0 +1,364 @@
+# Floorplan and scan targets of wse_top, held on the placed DEF
+
+source flow/settings.tcl
+set def_file build/place/wse_top.def
+if {[info exists ::env(CHECK_DEF)]} {
+    set def_file $::env(CHECK_DEF)
+}
+
+set failures 0
+proc result {name passed message} {
+    if {$passed} {
+        puts "PASS $name: $message"
+    } else {
+        puts "FAIL $name: $message"
+        incr ::failures
+    }
+}
+
+# A check that stops on an error fails
+proc check {name body} {
+    if {[catch {uplevel 1 $body} message]} {
+        result $name 0 "could not be checked: $message"
+    }
+}
+
+if {[catch {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_def $def_file
+} message]} {
+    puts "FAIL read: $def_file: $message"
+    exit 1
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set die_x1 [um [$die xMax]]
+set die_y1 [um [$die yMax]]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+
+check die {
+    set height [um [$die dy]]
+    result die [expr {abs($height - 1200.0) < 1e-6 && abs($die_height - 1200.0) < 1e-6}] \
+        [format "die %.2f x %.2f um, height 1200 um" [um [$die dx]] $height]
+}
+
+check macros {
+    set count [llength $macros]
+    set outside {}
+    set off_grid {}
+    set overlaps {}
+    set grid [[[ord::get_db] getTech] getManufacturingGrid]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend outside [$inst getName]
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend off_grid [$inst getName]
+        }
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend overlaps "[[lindex $macros $i] getName] [[lindex $macros $j] getName]"
+            }
+        }
+    }
+    result macros [expr {$count == 15 && [llength $outside] == 0 && [llength $off_grid] == 0 && [llength $overlaps] == 0}] \
+        "$count macros, [llength $outside] outside the die, [llength $off_grid] off the grid, [llength $overlaps] overlapping"
+}
+
+check orientation {
+    set wrong {}
+    set middle [expr {$die_y1 / 2.0}]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set north [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu > $middle}]
+        set expected [expr {$north ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $expected} {
+            lappend wrong "[$inst getName] [string map {R0 N MX FS R180 S MY FN} [$inst getOrient]]"
+        }
+    }
+    result orientation [expr {[llength $wrong] == 0}] \
+        "north macros N, south macros FS; wrong: [expr {[llength $wrong] ? [join $wrong {, }] : {none}}]"
+}
+
+check macro_edges {
+    set off {}
+    foreach inst $macros {
+        set top [um [[$inst getBBox] yMax]]
+        set rest [expr {fmod($top - $macro_edge_offset, $macro_edge_pitch)}]
+        if {min($rest, $macro_edge_pitch - $rest) > 1e-3} {
+            lappend off [$inst getName]
+        }
+    }
+    result macro_edges [expr {[llength $off] == 0}] \
+        "top edges $macro_edge_offset um above a multiple of $macro_edge_pitch um, [llength $off] off"
+}
+
+check keepout {
+    set intruders {}
+    set halo [expr {round($macro_halo * $dbu)}]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        foreach macro $macros {
+            set m [$macro getBBox]
+            if {[$box xMin] < [$m xMax] + $halo && [$m xMin] - $halo < [$box xMax] &&
+                [$box yMin] < [$m yMax] + $halo && [$m yMin] - $halo < [$box yMax]} {
+                lappend intruders [$inst getName]
+                break
+            }
+        }
+    }
+    result keepout [expr {[llength $intruders] == 0}] \
+        "no standard cell within $macro_halo um of a macro, [llength $intruders] inside[expr {[llength $intruders] ? " ([join [lrange $intruders 0 4] {, }])" : ""}]"
+}
+
+check utilization {
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set macro_area 0.0
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+    set message [format "%.1f%% against %.0f%% (%.0f um2 of cells over %.0f um2)" $utilization \
+        $utilization_target $cell_area [expr {$core_area - $macro_area}]]
+    if {$utilization_frozen} {
+        result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $message
+    } else {
+        puts "NOTE utilization: $message, held from RTL freeze"
+    }
+}
+
+# Pins by edge and layer
+proc pin_edge {bterm} {
+    set box [$bterm getBBox]
+    set die [[ord::get_db_block] getDieArea]
+    if {[$box xMin] <= [$die xMin]} { return west }
+    if {[$box xMax] >= [$die xMax]} { return east }
+    if {[$box yMin] <= [$die yMin]} { return south }
+    if {[$box yMax] >= [$die yMax]} { return north }
+    return inside
+}
+
+check pins {
+    set wrong {}
+    set south_gap {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box yMax] < [$die yMax] / 2} {
+            lappend south_gap [list [$box xMin] [$box xMax]]
+        }
+    }
+    set south_gap [lsort -integer -index 0 $south_gap]
+    set gap_x0 [lindex $south_gap [expr {$pin_gap_after - 1}] 1]
+    set gap_x1 [lindex $south_gap $pin_gap_after 0]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        if {[string match s_axis_* $name] || [string match scan_in* $name]} {
+            set side west
+            set layer $pin_layer_side
+        } elseif {[string match m_axis_* $name] || [string match scan_out* $name]} {
+            set side east
+            set layer $pin_layer_side
+        } else {
+            set side south
+            set layer $pin_layer_south
+        }
+        set pins [$bterm getBPins]
+        if {[llength $pins] != 1} {
+            lappend wrong "$name unplaced"
+            continue
+        }
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set edge [pin_edge $bterm]
+        if {$edge ne $side || [[$box getTechLayer] getName] ne $layer} {
+            lappend wrong "$name $edge [[$box getTechLayer] getName]"
+        } elseif {$side eq "south" && ([$box xMin] < $gap_x0 || [$box xMax] > $gap_x1)} {
+            lappend wrong "$name outside the pin gap"
+        }
+    }
+    result pins [expr {[llength $wrong] == 0}] \
+        "$count ports: stream and scan on $pin_layer_side west and east, the rest on $pin_layer_south in the south gap; wrong: [expr {[llength $wrong] ? [join [lrange $wrong 0 5] {, }] : {none}}]"
+}
+
+check layers {
+    set high {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        foreach shape [$wire getShapes] {
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+                lappend high [$net getName]
+                break
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$bterm getSigType] ni {POWER GROUND} && [[$box getTechLayer] getRoutingLevel] > 4} {
+                    lappend high [$bterm getName]
+                }
+            }
+        }
+    }
+    result layers [expr {$signal_layers eq "met1-met4" && [llength $high] == 0}] \
+        "signals on $signal_layers, [llength $high] nets or pins above met4"
+}
+
+# Scan chains, traced back from each scan_out
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set next NULL
+        foreach pin {CLK A} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                set next [[$inst findITerm $pin] getNet]
+                break
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+check scan {
+    set problems {}
+    set on_chains 0
+    set lengths {}
+    for {set k 0} {$k < $scan_chains} {incr k} {
+        set domain [expr {$k == 0 ? "pclk" : "clk"}]
+        set out_port [$block findBTerm "scan_out\[$k\]"]
+        set in_port [$block findBTerm "scan_in\[$k\]"]
+        if {$out_port eq "NULL" || $in_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+            lappend problems "chain $k has no ports"
+            continue
+        }
+        set driver [driver_of [$out_port getNet]]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+            lappend problems "scan_out\[$k\] is not driven by a chain"
+            continue
+        }
+        # Through the output buffer to the last flop
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] eq "NULL"} {
+            set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
+        }
+        set length 0
+        set mixed 0
+        set last $inst
+        while {1} {
+            if {[$inst findITerm SCD] eq "NULL"} {
+                lappend problems "chain $k passes [$inst getName], no scan flop"
+                break
+            }
+            incr length
+            if {[clock_root [[$inst findITerm CLK] getNet]] ne $domain} {
+                incr mixed
+            }
+            set net [[$inst findITerm SCD] getNet]
+            if {$net eq "NULL"} {
+                lappend problems "chain $k is open at [$inst getName]"
+                break
+            }
+            if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$k\]"} {
+                break
+            }
+            set previous [driver_of $net]
+            if {$previous eq "NULL" || $length > 1000000} {
+                lappend problems "chain $k is open at [$inst getName]"
+                break
+            }
+            set inst [$previous getInst]
+        }
+        if {$mixed} {
+            lappend problems "chain $k has $mixed flops off $domain"
+        }
+        # The last flop must not take its D from the other domain
+        set data [[$last findITerm D] getNet]
+        if {$data ne "NULL"} {
+            set source [driver_of $data]
+            if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL" &&
+                [clock_root [[[$source getInst] findITerm CLK] getNet]] ni [list $domain ""]} {
+                lappend problems "chain $k ends on [$last getName], a synchronizer's first stage"
+            }
+        }
+        lappend lengths $length
+        incr on_chains $length
+    }
+    set scan_flops 0
+    foreach inst $cells {
+        if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
+            incr scan_flops
+        }
+    }
+    if {$on_chains != $scan_flops} {
+        lappend problems "$on_chains of $scan_flops scan flops on chains"
+    }
+    result scan [expr {[llength $problems] == 0}] \
+        "$scan_chains chains of [join $lengths { }] flops, chain 0 on pclk and 1 to 7 on clk; [expr {[llength $problems] ? [join $problems {, }] : {no faults}}]"
+}
+
+if {$failures > 0} {
+    puts "$failures floorplan checks failed"
+    exit 1
+}
+puts "floorplan checks passed"
+exit 0
