@@ -1,4 +1,4 @@
-// Posted write buffer of one pixel bank, drained in order on the free read-write port
+// Posted write buffer of one pixel bank, drained on the free read-write port
 module wse_engine_write_buffer (
   input  logic             clk,
   input  logic             rst_n,
@@ -21,14 +21,18 @@ module wse_engine_write_buffer (
 
   localparam int DEPTH = 8;
 
-  // Entries hold bytes 1 to 3 of a word (label, next, queued); entry 0 is the oldest.
+  // Entries hold bytes 1 to 3 of a word (label, next, queued). A write to a word
+  // that already waits is merged into its entry, so every word has at most one
+  // entry and the entries need no order. The writes of one cycle never share a word.
+  logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][8:0]  entry_addr;
   logic [DEPTH-1:0][23:0] entry_data;
   logic [DEPTH-1:0][2:0]  entry_mask;
+  logic [DEPTH-1:0][1:0]  entry_age;
+  logic [DEPTH-1:0]       entry_valid_next;
   logic [DEPTH-1:0][8:0]  entry_addr_next;
   logic [DEPTH-1:0][23:0] entry_data_next;
   logic [DEPTH-1:0][2:0]  entry_mask_next;
-  logic [3:0]             count_next;
 
   // last drained write, still unseen by a read issued in the cycle before it
   logic        log_valid;
@@ -45,99 +49,145 @@ module wse_engine_write_buffer (
     return result;
   endfunction
 
-  // drain, never onto an address that the read port reads in the same cycle
-  assign drain = port_free && (count != 4'd0) && !(read_valid && (read_addr == entry_addr[0]));
-  assign drain_addr = entry_addr[0];
-  assign drain_data = entry_data[0];
-  assign drain_mask = entry_mask[0];
+  // Drain the oldest entry that the read port does not read in the same cycle.
+  // Young entries wait, since a link to a just-pushed pixel often follows soon.
+  logic [DEPTH-1:0] drain_ready;
+  logic [DEPTH-1:0] drain_oldest;
+  logic [DEPTH-1:0] drain_select;
 
-  // Shift on drain and append new writes in age order. A write to a word that
-  // already waits here is merged into its youngest entry, unless an earlier
-  // write of the same cycle also goes to that word; the entry being drained
-  // takes no merge.
   always_comb begin
-    logic [3:0] slot;
-    logic       merged;
-    logic       repeated;
     for (int i = 0; i < DEPTH; i++) begin
-      if (drain && (i < DEPTH - 1)) begin
-        entry_addr_next[i] = entry_addr[i + 1];
-        entry_data_next[i] = entry_data[i + 1];
-        entry_mask_next[i] = entry_mask[i + 1];
-      end else begin
-        entry_addr_next[i] = entry_addr[i];
-        entry_data_next[i] = entry_data[i];
-        entry_mask_next[i] = entry_mask[i];
+      drain_ready[i] = entry_valid[i] && !(read_valid && (read_addr == entry_addr[i]));
+    end
+    drain_oldest = '0;
+    for (int a = 0; a < 4; a++) begin
+      logic [DEPTH-1:0] aged;
+      for (int i = 0; i < DEPTH; i++) begin
+        aged[i] = drain_ready[i] && (entry_age[i] == 2'(a));
+      end
+      if (aged != '0) drain_oldest = aged;
+    end
+    drain_select = drain_oldest & (~drain_oldest + 1'b1);
+    if (!port_free) drain_select = '0;
+  end
+
+  assign drain = |drain_select;
+
+  always_comb begin
+    drain_addr = 9'd0;
+    drain_data = 24'd0;
+    drain_mask = 3'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (drain_select[i]) begin
+        drain_addr = entry_addr[i];
+        drain_data = entry_data[i];
+        drain_mask = entry_mask[i];
       end
     end
-    slot = count - {3'd0, drain};
+  end
+
+  // merge into a waiting entry or take a free one; the entry being drained takes no merge
+  always_comb begin
+    logic [DEPTH-1:0] free;
+    entry_valid_next = entry_valid & ~drain_select;
+    entry_addr_next = entry_addr;
+    entry_data_next = entry_data;
+    entry_mask_next = entry_mask;
+    free = ~entry_valid;
     for (int k = 0; k < 4; k++) begin
-      repeated = 1'b0;
-      for (int j = 0; j < k; j++) begin
-        if (insert_valid[j] && (insert_addr[j] == insert_addr[k])) repeated = 1'b1;
+      logic [DEPTH-1:0] hit;
+      logic [DEPTH-1:0] take;
+      for (int i = 0; i < DEPTH; i++) begin
+        hit[i] = entry_valid[i] && !drain_select[i] && (entry_addr[i] == insert_addr[k]);
       end
-      merged = 1'b0;
-      for (int i = DEPTH - 1; i >= 0; i--) begin
-        if (!merged && !repeated && insert_valid[k] && (4'(i) < count) && !(drain && (i == 0)) && (entry_addr[i] == insert_addr[k])) begin
-          merged = 1'b1;
-          for (int m = 0; m < DEPTH; m++) begin
-            if (m == i - (drain ? 1 : 0)) begin
-              if (insert_mask[k][0]) entry_data_next[m][7:0] = insert_data[k][7:0];
-              if (insert_mask[k][1]) entry_data_next[m][15:8] = insert_data[k][15:8];
-              if (insert_mask[k][2]) entry_data_next[m][23:16] = insert_data[k][23:16];
-              entry_mask_next[m] = entry_mask_next[m] | insert_mask[k];
-            end
-          end
+      take = (|hit) ? hit : (free & (~free + 1'b1));
+      if (!insert_valid[k]) take = '0;
+      free = free & ~take;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (take[i]) begin
+          entry_valid_next[i] = 1'b1;
+          entry_addr_next[i] = insert_addr[k];
+          if (!hit[i]) entry_mask_next[i] = 3'd0;
+          if (insert_mask[k][0]) entry_data_next[i][7:0] = insert_data[k][7:0];
+          if (insert_mask[k][1]) entry_data_next[i][15:8] = insert_data[k][15:8];
+          if (insert_mask[k][2]) entry_data_next[i][23:16] = insert_data[k][23:16];
+          entry_mask_next[i] = entry_mask_next[i] | insert_mask[k];
         end
-      end
-      if (insert_valid[k] && !merged) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          if (slot == 4'(i)) begin
-            entry_addr_next[i] = insert_addr[k];
-            entry_data_next[i] = insert_data[k];
-            entry_mask_next[i] = insert_mask[k];
-          end
-        end
-        slot = slot + 4'd1;
       end
     end
-    count_next = slot;
+  end
+
+  always_comb begin
+    count = 4'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      count = count + {3'd0, entry_valid[i]};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= 4'd0;
+      entry_valid <= '0;
       log_valid <= 1'b0;
     end else begin
-      count <= count_next;
+      entry_valid <= entry_valid_next;
       log_valid <= drain;
     end
   end
 
   always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry_valid_next[i] && (entry_age[i] != 2'd3)) begin
+        entry_age[i] <= entry_age[i] + 2'd1;
+      end else if (!entry_valid[i]) begin
+        entry_age[i] <= 2'd0;
+      end
+    end
     entry_addr <= entry_addr_next;
     entry_data <= entry_data_next;
     entry_mask <= entry_mask_next;
-    log_addr <= entry_addr[0];
-    log_data <= entry_data[0];
-    log_mask <= entry_mask[0];
+    log_addr <= drain_addr;
+    log_data <= drain_data;
+    log_mask <= drain_mask;
   end
 
-  // patch read data with every write the array had not taken when it was read
+  // Patch read data with every write the array had not taken when it was read:
+  // the last drained write first, then the one waiting entry of that word.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      patch_out[p] = patch_in[p];
+      logic [31:0] word;
+      logic [23:0] match_data;
+      logic [2:0]  match_mask;
+      word = patch_in[p];
       if (log_valid && (log_addr == patch_addr[p])) begin
-        patch_out[p] = apply(patch_out[p], log_data, log_mask);
+        word = apply(word, log_data, log_mask);
       end
+      match_data = 24'd0;
+      match_mask = 3'd0;
       for (int i = 0; i < DEPTH; i++) begin
-        if ((4'(i) < count) && (entry_addr[i] == patch_addr[p])) begin
-          patch_out[p] = apply(patch_out[p], entry_data[i], entry_mask[i]);
+        if (entry_valid[i] && (entry_addr[i] == patch_addr[p])) begin
+          match_data = match_data | entry_data[i];
+          match_mask = match_mask | entry_mask[i];
         end
+      end
+      patch_out[p] = apply(word, match_data, match_mask);
+    end
+  end
+
+  // every write finds room, and the writes of one cycle go to different words
+  logic [3:0] incoming;
+  logic       repeated;
+
+  always_comb begin
+    incoming = 4'd0;
+    repeated = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      incoming = incoming + {3'd0, insert_valid[k]};
+      for (int j = 0; j < k; j++) begin
+        if (insert_valid[k] && insert_valid[j] && (insert_addr[k] == insert_addr[j])) repeated = 1'b1;
       end
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) (count + incoming <= 4'(DEPTH)) && !repeated);
 
 endmodule
