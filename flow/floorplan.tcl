@@ -118,9 +118,10 @@ foreach side {north south} {
     lappend row_reports [list $side $start [expr {$start + $length}] $length $gaps]
 }
 
-# Rows and taps; the halo keeps standard cells off the macro edges
+# Rows and taps; the halo keeps standard cells off the macro edges. Row
+# pieces too short to hold a tap pattern, as at the row ends, are dropped.
 tapcell -distance $tap_distance -tapcell_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Soft blockages in the gaps and at their mouths, so that global placement
 # leaves room for the wires that pass between the macros

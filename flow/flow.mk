@@ -77,7 +77,8 @@ picture: $(PLACE_DEF)
 # Floorplan and scan targets on the placed layout, and a layout that must fail them
 .PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(PLACE_DEF)
-	@CHECK_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	@CHECK_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
+	  | grep -v '^\[INFO\|^read \|^generated-by'
 
 check-floorplan-bad: $(PLACE_DEF)
 	@mkdir -p build/check

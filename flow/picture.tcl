@@ -25,7 +25,7 @@ gui::set_display_controls {Instances/Physical/*} visible false
 gui::set_display_controls {Misc/Instances/*} visible true
 gui::set_display_controls {Blockages/*} visible true
 gui::set_display_controls {Heat Maps/Placement Density} visible true
-gui::set_heatmap Placement GridX 10
-gui::set_heatmap Placement GridY 10
+gui::set_heatmap Placement GridX 40
+gui::set_heatmap Placement GridY 40
 gui::set_heatmap Placement rebuild
 save_image -area [list 0 0 $die_width $die_height] -width 1200 $image

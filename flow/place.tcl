@@ -30,7 +30,6 @@ source flow/scan_stitch.tcl
 
 detailed_placement
 check_placement
-check_spare_reach
 
 # Figures
 set block [ord::get_db_block]
@@ -57,6 +56,7 @@ puts "Placement of wse_top ($placement_mode)"
 puts [format "  %d cells, %.0f um2, taps %.0f um2, macros %.0f um2" $cells $cell_area $tap_area $macro_area]
 puts [format "  utilization %.1f%% (cells and taps over core less macros)" \
     [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]]
+check_spare_reach
 
 write_db build/place/wse_top.odb
 write_def build/place/wse_top.def

@@ -47,6 +47,7 @@ set utilization_tolerance 2.0
 set utilization_frozen 0
 set mouth_depth 10.0
 set tap_distance 14
+set row_min_width 15.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 set pin_layer_side met3
@@ -66,7 +67,7 @@ set scan_chains 8
 set scan_strip 50.0
 set signal_layers met1-met4
 set clock_layers met3-met4
-set place_density 0.55
+set place_density 0.72
 set place_seed 1
 
 # Spare cells

@@ -168,7 +168,8 @@ foreach y $levels {
     }
 }
 
-# Gaps between macros of a row, a group every spare_reach up the gap
+# Gaps between the macros of a row and at its ends, wherever rows are left,
+# a group every spare_reach up the gap
 foreach row {south north} {
     set boxes {}
     foreach box $macro_boxes {
@@ -178,14 +179,25 @@ foreach row {south north} {
         }
     }
     set boxes [lsort -real -index 0 $boxes]
-    for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
-        lassign [lindex $boxes $i] - ya0 xa1 ya1
-        lassign [lindex $boxes [expr {$i + 1}]] xb0 yb0 - yb1
-        set y0 [expr {max($ya0, $yb0)}]
-        set y1 [expr {min($ya1, $yb1)}]
-        set count [expr {int(ceil(($y1 - $y0) / $spare_reach))}]
+    lassign [lindex $boxes 0] - row_y0 - row_y1
+    set spaces {}
+    set x $core_x0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        lappend spaces [list $x $x0]
+        set x $x1
+    }
+    lappend spaces [list $x $core_x1]
+    foreach space $spaces {
+        lassign $space x0 x1
+        set left [expr {$x0 > $core_x0 ? $x0 + $macro_halo : $x0}]
+        set right [expr {$x1 < $core_x1 ? $x1 - $macro_halo : $x1}]
+        if {$right - $left < $row_min_width} {
+            continue
+        }
+        set count [expr {int(ceil(($row_y1 - $row_y0) / $spare_reach))}]
         for {set k 0} {$k < $count} {incr k} {
-            lappend sites [list [expr {($xa1 + $xb0) / 2.0}] [expr {$y0 + ($k + 0.5) * ($y1 - $y0) / $count}]]
+            lappend sites [list [expr {($left + $right) / 2.0}] [expr {$row_y0 + ($k + 0.5) * ($row_y1 - $row_y0) / $count}]]
         }
     }
 }
@@ -267,16 +279,22 @@ puts "Spare cells"
 puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2 of cells" \
     $group_index $group_area $pclk_groups $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
-set spare_sites $sites
 set spare_pitch $pitch
 
-# Reach: every placed logic cell within spare_reach of a group, checked
-# once detailed placement has put the cells in rows
+# Reach: every placed logic cell within spare_reach of a group's tie cell,
+# checked once detailed placement has put the cells in rows
 proc check_spare_reach {} {
     set block [ord::get_db_block]
-    set column_sites [dict create]
-    foreach site $::spare_sites {
-        dict lappend column_sites [expr {int(([lindex $site 0] - $::core_x0) / $::spare_pitch)}] $site
+    set pitch $::spare_pitch
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_([0-9]+)_tie$} [$inst getName] - index]} {
+            dict set groups $index [inst_centre $inst]
+        }
+    }
+    set column_groups [dict create]
+    dict for {index place} $groups {
+        dict lappend column_groups [expr {int(([lindex $place 0] - $::core_x0) / $pitch)}] $place
     }
     set worst 0.0
     set worst_cell ""
@@ -286,14 +304,14 @@ proc check_spare_reach {} {
             continue
         }
         lassign [inst_centre $inst] x y
-        set column [expr {int(($x - $::core_x0) / $::spare_pitch)}]
+        set column [expr {int(($x - $::core_x0) / $pitch)}]
         set best 1e12
         for {set c [expr {$column - 2}]} {$c <= $column + 2} {incr c} {
-            if {![dict exists $column_sites $c]} {
+            if {![dict exists $column_groups $c]} {
                 continue
             }
-            foreach site [dict get $column_sites $c] {
-                set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+            foreach place [dict get $column_groups $c] {
+                set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
                 set best [expr {min($best, $distance)}]
             }
         }
@@ -302,7 +320,7 @@ proc check_spare_reach {} {
             set worst_cell "[$inst getName] at [format {%.1f %.1f} $x $y]"
         }
     }
-    puts [format "  farthest cell %.1f um from a spare group (%s)" $worst $worst_cell]
+    puts [format "  farthest cell %.1f um from the tie cell of a spare group (%s)" $worst $worst_cell]
     if {$worst > $::spare_reach} {
         error [format "%s lies %.1f um from the nearest spare group" $worst_cell $worst]
     }
