@@ -178,6 +178,18 @@ foreach report $row_reports {
     puts [format "  %s row: x %.2f to %.2f, length %.2f um, gaps %s um" $side $x0 $x1 $length \
         [join [lmap gap $gaps {format %.2f $gap}] " "]]
 }
+set spans {}
+for {set engine 0} {$engine < 5} {incr engine} {
+    set x0 1e9
+    set x1 -1e9
+    foreach box [lsearch -all -inline -index 2 $placed_macros $engine] {
+        set bbox [[lindex $box 0] getBBox]
+        set x0 [expr {min($x0, [$bbox xMin] / double($dbu))}]
+        set x1 [expr {max($x1, [$bbox xMax] / double($dbu))}]
+    }
+    lappend spans [format "%d: %.0f to %.0f (%.2f mm)" $engine $x0 $x1 [expr {($x1 - $x0) / 1000.0}]]
+}
+puts "  engine macros along the die, [join $spans {, }]"
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set macro_area 0.0
 set cell_area 0.0

@@ -27,7 +27,8 @@ set core_margin 5.0
 set site unithd
 
 # Macro rows, west to east, as engine and role. Engine 1 keeps both banks in
-# the north row so that the rows come out balanced, and its slice is 1.39 mm.
+# the north row so that the rows come out balanced, so its macros span
+# 1.39 mm where the others span 1.19 to 1.22 mm.
 set north_row {{0 bank0} {1 bank0} {1 bank1} {2 bank0} {3 bank0} {3 table} {4 bank0}}
 set south_row {{0 table} {0 bank1} {1 table} {2 bank1} {2 table} {3 bank1} {4 bank1} {4 table}}
 set macro_gap 25.0
@@ -42,9 +43,6 @@ set north_top_edge 1166.9
 set south_top_edge 449.3
 
 set macro_halo 4.0
-set utilization_target 56.0
-set utilization_tolerance 2.0
-set utilization_frozen 0
 set mouth_depth 10.0
 set tap_distance 14
 set row_min_width 15.0
@@ -53,7 +51,12 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set pin_layer_side met3
 set pin_layer_south met2
 
-# Power grid
+# Utilization target, held by the floorplan check once the RTL is frozen
+set utilization_target 56.0
+set utilization_tolerance 2.0
+set utilization_frozen 0
+
+# Power grid; the met5 pitch must match the SoC's straps above the block
 set rail_width 0.48
 set strap4_width 1.6
 set strap4_pitch 54.28
@@ -62,13 +65,13 @@ set strap5_width 3.2
 set strap5_pitch 108.8
 set strap5_offset 54.4
 
-# Placement
-set scan_chains 8
-set scan_strip 50.0
+# Placement and scan chains
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.72
 set place_seed 1
+set scan_chains 8
+set scan_strip 50.0
 
 # Spare cells
 set spare_reach 150.0
