@@ -331,14 +331,19 @@ check scan {
         if {$mixed} {
             lappend problems "chain $k has $mixed flops off $domain"
         }
-        # The last flop must not take its D from the other domain
+        # The last flop must not be a synchronizer's first stage: D from the
+        # other domain, or, inside a synchronizer, from anything but its own domain
         set data [[$last findITerm D] getNet]
+        set source_domain ""
         if {$data ne "NULL"} {
             set source [driver_of $data]
-            if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL" &&
-                [clock_root [[[$source getInst] findITerm CLK] getNet]] ni [list $domain ""]} {
-                lappend problems "chain $k ends on [$last getName], a synchronizer's first stage"
+            if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL"} {
+                set source_domain [clock_root [[[$source getInst] findITerm CLK] getNet]]
             }
+        }
+        if {($source_domain ne "" && $source_domain ne $domain) ||
+            ([string match -nocase *sync* [$last getName]] && $source_domain ne $domain)} {
+            lappend problems "chain $k ends on [$last getName], a synchronizer's first stage"
         }
         lappend lengths $length
         incr on_chains $length
