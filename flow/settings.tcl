@@ -75,6 +75,7 @@ set scan_strip 50.0
 
 # Spare cells
 set spare_reach 150.0
+set spare_margin 10.0
 set spare_share 0.02
 set spare_cells {
     {inv_2 2} {nand2_2 2} {nor2_2 2} {xor2_1 1} {mux2_2 1} {a21oi_2 1} {sdfxtp_1 2}

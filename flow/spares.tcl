@@ -144,17 +144,19 @@ set strips [list \
     [list [expr {$north_top + $macro_halo}] $core_y1]]
 
 # Levels a strip apart at most spare_reach, and a pitch along them that
-# meets the area share or the reach, whichever needs more groups
+# meets the area share or the reach, whichever needs more groups. The grid
+# is planned spare_margin short of the reach, since legalizing moves groups.
+set grid_reach [expr {$spare_reach - $spare_margin}]
 set levels {}
 foreach strip $strips {
     lassign $strip y0 y1
-    set count [expr {int(ceil(($y1 - $y0) / $spare_reach))}]
+    set count [expr {int(ceil(($y1 - $y0) / $grid_reach))}]
     for {set i 0} {$i < $count} {incr i} {
         lappend levels [expr {$y0 + ($i + 0.5) * ($y1 - $y0) / $count}]
     }
 }
-set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $spare_reach)}]
-set reach_pitch [expr {2.0 * ($spare_reach - $level_spacing / 2.0)}]
+set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
+set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
 set share_groups [expr {$spare_share * $logic_area / $group_area}]
 set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
 set pitch [expr {min($reach_pitch, $share_pitch)}]
@@ -195,7 +197,7 @@ foreach row {south north} {
         if {$right - $left < $row_min_width} {
             continue
         }
-        set count [expr {int(ceil(($row_y1 - $row_y0) / $spare_reach))}]
+        set count [expr {int(ceil(($row_y1 - $row_y0) / $grid_reach))}]
         for {set k 0} {$k < $count} {incr k} {
             lappend sites [list [expr {($left + $right) / 2.0}] [expr {$row_y0 + ($k + 0.5) * ($row_y1 - $row_y0) / $count}]]
         }
@@ -281,20 +283,35 @@ puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
 set spare_pitch $pitch
 
-# Reach: every placed logic cell within spare_reach of a group's tie cell,
+# Reach: every placed logic cell within spare_reach of a cell of a group,
 # checked once detailed placement has put the cells in rows
 proc check_spare_reach {} {
     set block [ord::get_db_block]
     set pitch $::spare_pitch
+    set dbu [$block getDbUnitsPerMicron]
     set groups [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^spare_([0-9]+)_tie$} [$inst getName] - index]} {
-            dict set groups $index [inst_centre $inst]
+        if {![regexp {^spare_([0-9]+)_} [$inst getName] - index]} {
+            continue
         }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        if {[dict exists $groups $index]} {
+            lassign [dict get $groups $index] gx0 gy0 gx1 gy1
+            set x0 [expr {min($x0, $gx0)}]
+            set y0 [expr {min($y0, $gy0)}]
+            set x1 [expr {max($x1, $gx1)}]
+            set y1 [expr {max($y1, $gy1)}]
+        }
+        dict set groups $index [list $x0 $y0 $x1 $y1]
     }
     set column_groups [dict create]
-    dict for {index place} $groups {
-        dict lappend column_groups [expr {int(([lindex $place 0] - $::core_x0) / $pitch)}] $place
+    dict for {index box} $groups {
+        lassign $box x0 y0 x1 y1
+        dict lappend column_groups [expr {int((($x0 + $x1) / 2.0 - $::core_x0) / $pitch)}] $box
     }
     set worst 0.0
     set worst_cell ""
@@ -310,8 +327,9 @@ proc check_spare_reach {} {
             if {![dict exists $column_groups $c]} {
                 continue
             }
-            foreach place [dict get $column_groups $c] {
-                set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+            foreach box [dict get $column_groups $c] {
+                lassign $box x0 y0 x1 y1
+                set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
                 set best [expr {min($best, $distance)}]
             }
         }
@@ -320,7 +338,7 @@ proc check_spare_reach {} {
             set worst_cell "[$inst getName] at [format {%.1f %.1f} $x $y]"
         }
     }
-    puts [format "  farthest cell %.1f um from the tie cell of a spare group (%s)" $worst $worst_cell]
+    puts [format "  farthest cell %.1f um from a spare group (%s)" $worst $worst_cell]
     if {$worst > $::spare_reach} {
         error [format "%s lies %.1f um from the nearest spare group" $worst_cell $worst]
     }
