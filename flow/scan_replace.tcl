@@ -1,5 +1,4 @@
-# Scan flops in place of plain ones, shift enable on scan_en and shift input
-# held low until the chains are stitched after placement
+# Scan flops in place of plain ones, stitched after placement
 
 source flow/settings.tcl
 file mkdir build/scan

@@ -1,5 +1,4 @@
-# Scan chains by location: chain 0 on pclk, chains 1 to 7 on clk
-# (sourced by place.tcl after the spare cells)
+# Scan chains by location, sourced by place.tcl after the spare cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,6 +1,4 @@
-# Spare cell groups on a grid over the free strips, inputs tied low by
-# their own tie cell, flops on the nearest clock leaf of their domain
-# (sourced by place.tcl after global placement)
+# Spare cell groups, sourced by place.tcl after global placement
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -85,8 +83,8 @@ foreach flop [dict get $domain_flops pclk] {
     set bridge_y1 [expr {max($bridge_y1, $y)}]
 }
 
-# Group contents and area
-set group_area 0.0
+# Group contents and area; each group ties its inputs low through its own
+# tie cell, so that a later change only cuts and adds metal
 set tie_master [$db findMaster ${prefix}conb_1]
 set group_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
 foreach entry $spare_cells {
@@ -120,6 +118,7 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
+
 # Each strip runs to the farthest macro edge of its side, so that the rows
 # beside the shorter tables are covered too
 set south_bottom -1e9
@@ -155,23 +154,10 @@ foreach strip $strips {
         lappend levels [expr {$y0 + ($i + 0.5) * ($y1 - $y0) / $count}]
     }
 }
-set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
-set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
-set share_groups [expr {$spare_share * $logic_area / $group_area}]
-set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
-set pitch [expr {min($reach_pitch, $share_pitch)}]
-set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
-set pitch [expr {($core_x1 - $core_x0) / $columns}]
-
-set sites {}
-foreach y $levels {
-    for {set i 0} {$i < $columns} {incr i} {
-        lappend sites [list [expr {$core_x0 + ($i + 0.5) * $pitch}] $y]
-    }
-}
 
 # Gaps between the macros of a row and at its ends, wherever rows are left,
 # a group every spare_reach up the gap
+set sites {}
 foreach row {south north} {
     set boxes {}
     foreach box $macro_boxes {
@@ -204,6 +190,20 @@ foreach row {south north} {
     }
 }
 
+set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
+set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
+set share_groups [expr {max($spare_share * $logic_area / $group_area - [llength $sites], 1)}]
+set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
+set pitch [expr {min($reach_pitch, $share_pitch)}]
+set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
+set pitch [expr {($core_x1 - $core_x0) / $columns}]
+
+foreach y $levels {
+    for {set i 0} {$i < $columns} {incr i} {
+        lappend sites [list [expr {$core_x0 + ($i + 0.5) * $pitch}] $y]
+    }
+}
+
 proc nearest_leaf {flops x y} {
     set best_distance 1e12
     set best_net NULL
@@ -221,7 +221,6 @@ proc nearest_leaf {flops x y} {
 set scan_enable [$block findNet scan_en]
 set group_index 0
 set pclk_groups 0
-set spare_insts {}
 foreach site $sites {
     lassign $site x y
     set name spare_$group_index
@@ -270,7 +269,6 @@ foreach site $sites {
         if {![[$inst getMaster] isSequential]} {
             $inst setDoNotTouch 1
         }
-        lappend spare_insts $inst
     }
     incr group_index
 }
