@@ -16,8 +16,8 @@ PLACE_DEF := build/place/$(FLOW_TOP).def
 FLOW_STAGES := floorplan scan pdn place
 FLOW_CHECK := check-floorplan check-floorplan-bad
 
-# Views and kit files that every stage reads, by path
-FLOW_KIT := $(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A
+# Kit paths and the place and route command, hashed into every stage's stamp
+FLOW_KIT = $(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A $(PNR)
 
 # run_stage NAME: runs flow/NAME.tcl, keeps its log, prints its summary
 define run_stage
@@ -43,21 +43,21 @@ $(FLOORPLAN_DB): build/floorplan/inputs.sha256
 
 # Scan flops
 build/scan/inputs.sha256: $(FLOORPLAN_DB) flow/scan_replace.tcl FORCE
-	@$(call hash_stamp,$@,flow/scan_replace.tcl flow/settings.tcl $(FLOORPLAN_DB),)
+	@$(call hash_stamp,$@,flow/scan_replace.tcl flow/settings.tcl $(FLOORPLAN_DB),$(FLOW_KIT))
 
 $(SCAN_DB): build/scan/inputs.sha256
 	$(call run_stage,scan_replace,scan)
 
 # Power grid
 build/pdn/inputs.sha256: $(SCAN_DB) flow/pdn.tcl FORCE
-	@$(call hash_stamp,$@,flow/pdn.tcl flow/settings.tcl $(SCAN_DB),)
+	@$(call hash_stamp,$@,flow/pdn.tcl flow/settings.tcl $(SCAN_DB),$(FLOW_KIT))
 
 $(PDN_DB): build/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # Placement, spare cells and scan chains
 build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl FORCE
-	@$(call hash_stamp,$@,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,)
+	@$(call hash_stamp,$@,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(PLACE_DB) $(PLACE_DEF) &: build/place/inputs.sha256
 	$(call run_stage,place,place)
