@@ -27,10 +27,14 @@ set core_margin 5.0
 set site unithd
 
 # Macro rows, west to east, as engine and role. Engine 1 keeps both banks in
-# the north row so that the rows come out balanced, so its macros span
-# 1.39 mm where the others span 1.19 to 1.22 mm.
+# the north row to balance the rows, and its macros span 1.39 mm where the
+# others span 1.19 to 1.22 mm.
 set north_row {{0 bank0} {1 bank0} {1 bank1} {2 bank0} {3 bank0} {3 table} {4 bank0}}
 set south_row {{0 table} {0 bank1} {1 table} {2 bank1} {2 table} {3 bank1} {4 bank1} {4 table}}
+
+# A gap carries about 55 wires from the outer channel on met2 and met4,
+# some 17 um of tracks, inside two halos. The pin gap holds the 88 south
+# ports on met2 at one track each, about 41 um, and its halos.
 set macro_gap 25.0
 set pin_gap 60.0
 set pin_gap_after 4
