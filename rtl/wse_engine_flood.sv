@@ -151,14 +151,57 @@ module wse_engine_flood (
   // ---------------------------------------------------------------------
   // level search
 
+  // The search result is registered. A level that the push unit has just opened
+  // is missing from it for one more cycle, while that push is still in flight.
   logic       search_found;
   logic [7:0] search_level;
+  logic       lowest_found;
+  logic [7:0] lowest_level;
 
   wse_engine_level_search u_level_search (
     .nonempty (nonempty),
-    .found    (search_found),
-    .level    (search_level)
+    .found    (lowest_found),
+    .level    (lowest_level)
   );
+
+  // Right after a level change the registered result still names the level just
+  // taken, so the lowest level other than the prefetched one is kept as well.
+  logic         beyond_found;
+  logic [7:0]   beyond_level;
+  logic         after_found;
+  logic [7:0]   after_level;
+  logic         level_changed;
+  logic [255:0] beyond_nonempty;
+
+  assign beyond_nonempty = nonempty & ~(fetch_valid ? (256'd1 << fetch_level) : 256'd0);
+
+  wse_engine_level_search u_level_search_beyond (
+    .nonempty (beyond_nonempty),
+    .found    (beyond_found),
+    .level    (beyond_level)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_found <= 1'b0;
+      search_level <= 8'd0;
+      after_found <= 1'b0;
+      after_level <= 8'd0;
+      level_changed <= 1'b0;
+    end else begin
+      search_found <= lowest_found;
+      search_level <= lowest_level;
+      after_found <= beyond_found;
+      after_level <= beyond_level;
+      level_changed <= level_change;
+    end
+  end
+
+  logic       target_found;
+  logic [7:0] target_level;
+
+  assign target_found = level_changed ? after_found : search_found;
+  assign target_level = level_changed ? after_level : search_level;
 
   // ---------------------------------------------------------------------
   // write buffers
@@ -364,27 +407,14 @@ module wse_engine_flood (
   logic        own_labelled;
   logic [7:0]  decide_push;
   logic [7:0][7:0] decide_level;
+  logic        decide_follow;
+  logic [2:0]  decide_follow_index;
 
-  // The next decide may share the commit's last cycle when that cycle's writes
-  // land outside its window and leave the current list alone.
-  logic       commit_last;
-  logic       commit_overlap;
   logic [9:0] decide_pixel;
-
-  function automatic logic apart(input logic [9:0] a, input logic [9:0] b);
-    logic [4:0] row;
-    logic [4:0] column;
-    row = a[9:5] - b[9:5];
-    column = a[4:0] - b[4:0];
-    return !((row == 5'd0) || (row == 5'd1) || (row == 5'h1f)) || !((column == 5'd0) || (column == 5'd1) || (column == 5'h1f));
-  endfunction
 
   assign decide_slot = (slot_busy == 2'b11) ? !last_slot : slot_busy[1];
   assign decide_pixel = slot_pixel[decide_slot];
-  assign commit_last = commit_go && ((dec_push & ~(8'd1 << commit_index)) == 8'd0);
-  assign commit_overlap = commit_last && !(commit_push && commit_current) &&
-                          apart(dec_pixel, decide_pixel) && (!commit_push || apart(commit_pixel, decide_pixel));
-  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && (!commit_active || commit_overlap) && head_valid;
+  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
   assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
   assign decide = decide_ready && decide_match;
   // A speculative pop is always the youngest. It is dropped as soon as a push
@@ -393,7 +423,13 @@ module wse_engine_flood (
   logic spec_busy;
 
   assign spec_busy = last_valid && slot_busy[last_slot] && slot_spec[last_slot];
-  assign squash = (decide_ready && !decide_match) || (spec_busy && current_pending);
+  logic squash_early;
+  logic squash_late;
+  logic follow;
+
+  assign squash_early = spec_busy && current_pending;
+  assign squash_late = decide_ready && !decide_match;
+  assign squash = squash_late || squash_early || (spec_busy && follow);
 
   always_comb begin
     for (int p = 0; p < 9; p++) begin
@@ -412,6 +448,8 @@ module wse_engine_flood (
       if (neighbor_labelled[n] && (win_label[decide_slot][scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
     end
     own_labelled = (win_label[decide_slot][4] != 8'd0);
+    decide_follow = 1'b0;
+    decide_follow_index = 3'd0;
     decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
       decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)];
@@ -421,10 +459,43 @@ module wse_engine_flood (
         decide_level[n] = level_current;
       end
     end
+    for (int n = 7; n >= 0; n--) begin
+      if (decide_push[n] && (win_gray[decide_slot][scan_position(n)] <= level_current)) begin
+        decide_follow = 1'b1;
+        decide_follow_index = 3'(n);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
   // issue: choose the next pop and its window
+
+  // read schedule and window update, used by the issue below
+  logic [8:0]  sched_need;
+  logic [9:0]  sched_pixel;
+  logic        sched_slot;
+  logic        own_bank;
+  logic [8:0]  far_need;
+  logic [8:0]  own_need;
+  logic [3:0]  far_first;
+  logic [3:0]  far_second;
+  logic [3:0]  own_first;
+  logic [3:0]  own_second;
+  logic [3:0]  far_count;
+  logic [3:0]  own_count;
+  logic        own_both;
+  logic [8:0]  sched_taken;
+  logic [3:0]  read_valid;
+  logic [3:0][3:0] read_pos;
+  logic [1:0]           copy_go;
+  logic [3:0]           land_valid;
+  logic [3:0][31:0]     land_word;
+  logic [1:0][8:0]      win_have_next;
+  logic [1:0][8:0]      win_have_landed;
+  logic [1:0][8:0][7:0] win_gray_next;
+  logic [1:0][8:0][7:0] win_label_next;
+  logic [1:0][8:0][9:0] win_next_next;
+  logic [1:0][8:0]      win_queued_next;
 
   logic        fetch_ready;
   logic        level_change;
@@ -437,7 +508,6 @@ module wse_engine_flood (
   logic        issue_slot;
   logic [5:0]  issue_row_delta;
   logic [5:0]  issue_column_delta;
-  logic        issue_near;
   logic [8:0]  issue_in_tile;
   logic [8:0]  issue_reuse;
   logic [8:0]  issue_need;
@@ -455,114 +525,209 @@ module wse_engine_flood (
     end
   end
 
-  assign fetch_ready = fetch_valid && search_found && (fetch_level == search_level) && !push_below;
+  assign fetch_ready = fetch_valid && target_found && (fetch_level == target_level) && !push_below;
 
   // a new list opened by the push unit at the target level needs no table read
-  assign fetch_open = table_write && !push2_linked && (push2_level == search_level);
-  assign level_change = active && !head_valid && !commit_active && fetch_ready;
-  // after a drop the previous pop is the last one again, and its window is reused
+  assign fetch_open = table_write && !push2_linked && (push2_level == target_level);
+  // The level may also change in the cycle that decides its tail, when that pop
+  // has no unqueued neighbor and so cannot push anything.
+  logic decide_quiet;
+
+  always_comb begin
+    decide_quiet = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      if (decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)]) decide_quiet = 1'b0;
+    end
+  end
+
+  assign level_change = active && !commit_active && fetch_ready &&
+                        (!head_valid || (decide && decide_quiet && (decide_pixel == tail_pixel)));
+  // The issue view takes the early drop into account. A drop at the decide of
+  // the speculative pop holds the issue for a cycle, and a tail that refills its
+  // level overrides everything with its first such push.
   logic       view_last_slot;
   logic       view_last_valid;
   logic [1:0] view_busy;
-  logic [1:0] view_gen;
   logic       spec_confirm;
+  logic       seq_free;
+  logic [9:0] base_pixel;
 
-  assign view_last_slot = squash ? !last_slot : last_slot;
-  assign view_last_valid = squash ? prev_valid : last_valid;
-  assign view_busy = squash ? (slot_busy & ~(2'b01 << last_slot)) : slot_busy;
-  assign view_gen = squash ? (slot_gen ^ (2'b01 << last_slot)) : slot_gen;
+  assign view_last_slot = squash_early ? !last_slot : last_slot;
+  assign view_last_valid = squash_early ? prev_valid : last_valid;
+  // a slot whose pop is decided in this cycle is free for the next pop, unless that pop was the last one
+  assign view_busy = slot_busy & ~(squash_early ? (2'b01 << last_slot) : 2'b00) & ~((decide && (decide_slot != view_last_slot)) ? (2'b01 << decide_slot) : 2'b00);
   assign last_busy = view_busy[view_last_slot] && view_last_valid;
   assign last_pixel = slot_pixel[view_last_slot];
-  assign issue_slot = !view_last_slot;
+  assign base_pixel = last_pixel;
+  assign seq_free = ((seq_need & ~sched_taken) == 9'd0) || squash_early;
   assign spec_confirm = level_change && slot_spec[view_last_slot] &&
                         (last_pixel == fetch_head) && (slot_level[view_last_slot] == fetch_level);
+  assign follow = active && decide && decide_follow && (decide_pixel == tail_pixel) &&
+                  ((last_slot == decide_slot) || spec_busy) && ((seq_need & ~sched_taken) == 9'd0 || spec_busy);
+
+  // center word of the last pop, taken from landing data or a copy when it arrives
+  // in this cycle; no write of this cycle can change a next pointer that is followed
+  logic [1:0]      center_have;
+  logic [1:0][9:0] center_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      int source;
+      source = 4 + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
+      center_have[s] = win_have_next[s][4];
+      center_next[s] = win_next[s][4];
+      if (copy_go[s] && copy_mask[s][4] && (source >= 0) && (source < 9)) begin
+        center_next[s] = win_next[1 - s][source];
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'd4)) begin
+          center_next[s] = land_word[k][25:16];
+        end
+      end
+    end
+  end
+
+  // candidates: 0 the list successor, 1 the committed head, 2 the prefetched
+  // head, 3 the first pending push at the current level
+  logic [3:0][9:0] candidate_pixel;
+  logic [3:0][5:0] candidate_row;
+  logic [3:0][5:0] candidate_column;
+  logic [3:0][8:0] candidate_in_tile;
+  logic [3:0][8:0] candidate_reuse;
+
+  assign candidate_pixel[0] = center_next[view_last_slot];
+  assign candidate_pixel[1] = head_pixel;
+  assign candidate_pixel[2] = fetch_head;
+  assign candidate_pixel[3] = position_pixel(dec_pixel, scan_position(int'(current_index)));
+
+  // positions shared with the previous window are copied instead of read
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic near;
+      candidate_row[k] = {1'b0, candidate_pixel[k][9:5]} - {1'b0, base_pixel[9:5]};
+      candidate_column[k] = {1'b0, candidate_pixel[k][4:0]} - {1'b0, base_pixel[4:0]};
+      near = view_last_valid &&
+             ((candidate_row[k] <= 6'd2) || (candidate_row[k] >= 6'h3e)) &&
+             ((candidate_column[k] <= 6'd2) || (candidate_column[k] >= 6'h3e));
+      for (int p = 0; p < 9; p++) begin
+        logic [5:0] source_row;
+        logic [5:0] source_column;
+        candidate_in_tile[k][p] = in_tile(candidate_pixel[k], p);
+        source_row = 6'(p / 3) + candidate_row[k];
+        source_column = 6'(p % 3) + candidate_column[k];
+        candidate_reuse[k][p] = near && candidate_in_tile[k][p] && (source_row <= 6'd2) && (source_column <= 6'd2);
+      end
+    end
+  end
+
+  // the follow push, per direction from the decided pixel
+  logic [7:0][9:0] follow_pixel;
+  logic [7:0][8:0] follow_in_tile;
+  logic [7:0][8:0] follow_reuse;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      follow_pixel[n] = position_pixel(decide_pixel, scan_position(n));
+      for (int p = 0; p < 9; p++) begin
+        int row;
+        int column;
+        row = p / 3 + scan_position(n) / 3 - 1;
+        column = p % 3 + scan_position(n) % 3 - 1;
+        follow_in_tile[n][p] = in_tile(follow_pixel[n], p);
+        follow_reuse[n][p] = follow_in_tile[n][p] && (row >= 0) && (row <= 2) && (column >= 0) && (column <= 2);
+      end
+    end
+  end
+
+  // case flags, then one selection
+  logic [3:0] pick;
 
   always_comb begin
     issue = 1'b0;
-    issue_pixel = head_pixel;
+    pick = 4'b0000;
     issue_level = level_current;
     issue_spec = 1'b0;
-    if (active && ((seq_need == 9'd0) || squash) && (view_busy != 2'b11)) begin
+    if (active && seq_free && !squash_late && (view_busy != 2'b11)) begin
       if (last_busy) begin
         if (slot_spec[view_last_slot] && !spec_confirm) begin
           issue = 1'b0;
         end else if (spec_confirm) begin
           // the level change of this cycle confirms the speculative pop, so follow its list
-          issue = win_have[view_last_slot][4] && (last_pixel != fetch_tail);
-          issue_pixel = win_next[view_last_slot][4];
+          issue = center_have[view_last_slot] && (last_pixel != fetch_tail);
+          pick = 4'b0001;
           issue_level = fetch_level;
         end else if (!head_valid) begin
           // issued from a push that is not committed yet, so its successor is unknown
           issue = 1'b0;
-        end else if (win_have[view_last_slot][4] && (last_pixel != tail_pixel)) begin
+        end else if (center_have[view_last_slot] && (last_pixel != tail_pixel)) begin
           issue = 1'b1;
-          issue_pixel = win_next[view_last_slot][4];
+          pick = 4'b0001;
         end else if ((last_pixel == tail_pixel) && !current_pending && fetch_ready) begin
           issue = 1'b1;
-          issue_pixel = fetch_head;
+          pick = 4'b0100;
           issue_level = fetch_level;
           issue_spec = !level_change;
         end
       end else begin
         if (head_valid) begin
           issue = 1'b1;
-          issue_pixel = head_pixel;
+          pick = 4'b0010;
         end else if (current_pending) begin
           issue = 1'b1;
-          issue_pixel = position_pixel(dec_pixel, scan_position(int'(current_index)));
+          pick = 4'b1000;
         end else if (fetch_ready) begin
           issue = 1'b1;
-          issue_pixel = fetch_head;
+          pick = 4'b0100;
           issue_level = fetch_level;
           issue_spec = !level_change;
         end
       end
     end
-  end
-
-  // positions shared with the previous window are copied instead of read
-  assign issue_row_delta = {1'b0, issue_pixel[9:5]} - {1'b0, last_pixel[9:5]};
-  assign issue_column_delta = {1'b0, issue_pixel[4:0]} - {1'b0, last_pixel[4:0]};
-  assign issue_near = view_last_valid &&
-                      ((issue_row_delta <= 6'd2) || (issue_row_delta >= 6'h3e)) &&
-                      ((issue_column_delta <= 6'd2) || (issue_column_delta >= 6'h3e));
-
-  always_comb begin
-    for (int p = 0; p < 9; p++) begin
-      logic [5:0] source_row;
-      logic [5:0] source_column;
-      issue_in_tile[p] = in_tile(issue_pixel, p);
-      source_row = 6'(p / 3) + issue_row_delta;
-      source_column = 6'(p % 3) + issue_column_delta;
-      issue_reuse[p] = issue_near && issue_in_tile[p] && (source_row <= 6'd2) && (source_column <= 6'd2);
+    if (follow) begin
+      issue = 1'b1;
+      pick = 4'b0000;
+      issue_level = level_current;
+      issue_spec = 1'b0;
     end
   end
 
+  always_comb begin
+    issue_pixel = 10'd0;
+    issue_row_delta = 6'd0;
+    issue_column_delta = 6'd0;
+    issue_in_tile = 9'd0;
+    issue_reuse = 9'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (pick[k]) begin
+        issue_pixel = issue_pixel | candidate_pixel[k];
+        issue_row_delta = issue_row_delta | candidate_row[k];
+        issue_column_delta = issue_column_delta | candidate_column[k];
+        issue_in_tile = issue_in_tile | candidate_in_tile[k];
+        issue_reuse = issue_reuse | candidate_reuse[k];
+      end
+    end
+    for (int n = 0; n < 8; n++) begin
+      if (follow && (decide_follow_index == 3'(n))) begin
+        issue_pixel = follow_pixel[n];
+        issue_row_delta = 6'(scan_position(n) / 3) - 6'd1;
+        issue_column_delta = 6'(scan_position(n) % 3) - 6'd1;
+        issue_in_tile = follow_in_tile[n];
+        issue_reuse = follow_reuse[n];
+      end
+    end
+  end
+
+  assign issue_slot = follow ? !decide_slot : !view_last_slot;
   assign issue_need = issue_in_tile & ~issue_reuse;
 
   // ---------------------------------------------------------------------
   // read scheduler: the far bank on both ports, the own bank on its read port
 
-  logic [8:0]  sched_need;
-  logic [9:0]  sched_pixel;
-  logic        sched_slot;
-  logic        own_bank;
-  logic [8:0]  far_need;
-  logic [8:0]  own_need;
-  logic [3:0]  far_first;
-  logic [3:0]  far_second;
-  logic [3:0]  own_first;
-  logic [3:0]  own_second;
-  logic [3:0]  far_count;
-  logic [3:0]  own_count;
-  logic        own_both;
-  logic [8:0]  sched_taken;
-  logic [3:0]  read_valid;
-  logic [3:0][3:0] read_pos;
 
-  assign sched_need = issue ? issue_need : (squash ? 9'd0 : seq_need);
-  assign sched_pixel = issue ? issue_pixel : seq_pixel;
-  assign sched_slot = issue ? issue_slot : seq_slot;
+  // The reads of a dropped pop stop one cycle late; their data lands with a stale generation.
+  assign sched_need = seq_need;
+  assign sched_pixel = seq_pixel;
+  assign sched_slot = seq_slot;
   assign own_bank = sched_pixel[5];
   assign far_need = sched_need & 9'b111_000_111;
   assign own_need = sched_need & 9'b000_111_000;
@@ -662,26 +827,18 @@ module wse_engine_flood (
 
   logic fetch_issue;
 
-  assign fetch_issue = active && search_found && !push0_read &&
-                       !(fetch_valid && (fetch_level == search_level)) &&
-                       !(fetch1_valid && (fetch1_level == search_level)) &&
-                       !(fetch2_valid && (fetch2_level == search_level)) &&
-                       !(table_write && (push2_level == search_level));
+  assign fetch_issue = active && target_found && !push0_read &&
+                       !(fetch_valid && (fetch_level == target_level)) &&
+                       !(fetch1_valid && (fetch1_level == target_level)) &&
+                       !(fetch2_valid && (fetch2_level == target_level)) &&
+                       !(table_write && (push2_level == target_level));
 
   assign table_rd_en = (push0_advance && push0_read) || fetch_issue;
-  assign table_rd_addr = (push0_advance && push0_read) ? push0_level : search_level;
+  assign table_rd_addr = (push0_advance && push0_read) ? push0_level : target_level;
 
   // ---------------------------------------------------------------------
   // window update: issue, copy, landing data, then this cycle's writes
 
-  logic [1:0]           copy_go;
-  logic [3:0]           land_valid;
-  logic [3:0][31:0]     land_word;
-  logic [1:0][8:0]      win_have_next;
-  logic [1:0][8:0][7:0] win_gray_next;
-  logic [1:0][8:0][7:0] win_label_next;
-  logic [1:0][8:0][9:0] win_next_next;
-  logic [1:0][8:0]      win_queued_next;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -734,8 +891,17 @@ module wse_engine_flood (
             end
           end
         end
+      end
+    end
+  end
+
+  // the center word of the last pop may land in the cycle its successor is chosen
+  always_comb begin
+    win_have_landed = win_have_next;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 9; p++) begin
         if (issue && (issue_slot == 1'(s))) begin
-          win_have_next[s][p] = !issue_in_tile[p];
+          win_have_landed[s][p] = !issue_in_tile[p];
         end
       end
     end
@@ -754,7 +920,7 @@ module wse_engine_flood (
   logic flood_empty;
   logic [2:0] queue_write_next;
 
-  assign flood_empty = active && !head_valid && !commit_active && push_idle && !search_found &&
+  assign flood_empty = active && !head_valid && !commit_active && push_idle && !target_found &&
                        (slot_busy == 2'b00) && (seq_need == 9'd0);
   assign done = flood_empty && (buffer_count[0] == 4'd0) && (buffer_count[1] == 4'd0);
 
@@ -790,13 +956,13 @@ module wse_engine_flood (
       if (done) active <= 1'b0;
 
       // windows
-      win_have <= win_have_next;
+      win_have <= win_have_landed;
       for (int s = 0; s < 2; s++) begin
         if (copy_go[s]) copy_mask[s] <= 9'd0;
       end
 
       // sequencer and read tags
-      seq_need <= sched_need & ~sched_taken;
+      seq_need <= issue ? issue_need : (squash ? 9'd0 : (sched_need & ~sched_taken));
       for (int k = 0; k < 4; k++) begin
         tag1_valid[k] <= read_valid[k];
       end
@@ -811,15 +977,6 @@ module wse_engine_flood (
         last_valid <= prev_valid;
         prev_valid <= 1'b0;
       end
-      if (issue) begin
-        slot_busy[issue_slot] <= 1'b1;
-        slot_spec[issue_slot] <= issue_spec;
-        copy_mask[issue_slot] <= issue_reuse;
-        last_valid <= 1'b1;
-        last_slot <= issue_slot;
-        prev_valid <= view_last_valid;
-      end
-
       // commit
       if (commit_go) begin
         dec_own_pending <= 1'b0;
@@ -847,6 +1004,16 @@ module wse_engine_flood (
         end else begin
           head_pixel <= win_next[decide_slot][4];
         end
+      end
+
+      // issue, into a slot that a decide of this cycle may have freed
+      if (issue) begin
+        slot_busy[issue_slot] <= 1'b1;
+        slot_spec[issue_slot] <= issue_spec;
+        copy_mask[issue_slot] <= issue_reuse;
+        last_valid <= 1'b1;
+        last_slot <= issue_slot;
+        prev_valid <= view_last_valid;
       end
 
       // level change
@@ -907,7 +1074,7 @@ module wse_engine_flood (
     end
     for (int k = 0; k < 4; k++) begin
       tag1_slot[k] <= sched_slot;
-      tag1_gen[k] <= view_gen[sched_slot];
+      tag1_gen[k] <= slot_gen[sched_slot];
       tag1_pos[k] <= read_pos[k];
       tag1_pixel[k] <= position_pixel(sched_pixel, int'(read_pos[k]));
     end
@@ -938,7 +1105,7 @@ module wse_engine_flood (
     push2_linked <= push1_linked;
     push2_from_table <= push1_from_table;
     push2_forward <= push1_forward;
-    fetch1_level <= search_level;
+    fetch1_level <= target_level;
     fetch2_level <= fetch1_level;
     if (fetch_open) begin
       fetch_level <= push2_level;
@@ -960,6 +1127,6 @@ module wse_engine_flood (
   end
 
   // only a pop issued past a level change can be dropped
-  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || (spec_busy && (!decide_ready || (decide_slot == last_slot))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
 
 endmodule

@@ -49,36 +49,28 @@ module wse_engine_write_buffer (
     return result;
   endfunction
 
-  // Drain the oldest entry that the read port does not read in the same cycle.
-  // Young entries wait, since a link to a just-pushed pixel often follows soon.
-  logic [DEPTH-1:0] drain_ready;
+  // An entry at least two cycles old is drained first, since a link to a
+  // just-pushed pixel often follows soon. The drain waits a cycle when the read
+  // port reads that word in the same cycle.
+  logic [DEPTH-1:0] drain_settled;
   logic [DEPTH-1:0] drain_oldest;
+  logic [DEPTH-1:0] drain_candidate;
   logic [DEPTH-1:0] drain_select;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      drain_ready[i] = entry_valid[i] && !(read_valid && (read_addr == entry_addr[i]));
+      drain_settled[i] = entry_valid[i] && entry_age[i][1];
     end
-    drain_oldest = '0;
-    for (int a = 0; a < 4; a++) begin
-      logic [DEPTH-1:0] aged;
-      for (int i = 0; i < DEPTH; i++) begin
-        aged[i] = drain_ready[i] && (entry_age[i] == 2'(a));
-      end
-      if (aged != '0) drain_oldest = aged;
-    end
-    drain_select = drain_oldest & (~drain_oldest + 1'b1);
-    if (!port_free) drain_select = '0;
+    drain_oldest = (drain_settled != '0) ? drain_settled : entry_valid;
+    drain_candidate = drain_oldest & (~drain_oldest + 1'b1);
   end
-
-  assign drain = |drain_select;
 
   always_comb begin
     drain_addr = 9'd0;
     drain_data = 24'd0;
     drain_mask = 3'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (drain_select[i]) begin
+      if (drain_candidate[i]) begin
         drain_addr = entry_addr[i];
         drain_data = entry_data[i];
         drain_mask = entry_mask[i];
@@ -86,23 +78,38 @@ module wse_engine_write_buffer (
     end
   end
 
-  // merge into a waiting entry or take a free one; the entry being drained takes no merge
+  assign drain = port_free && (|drain_candidate) && !(read_valid && (read_addr == drain_addr));
+  assign drain_select = drain ? drain_candidate : '0;
+
+  // the four lowest free entries, for the writes of this cycle in rank order
+  logic [3:0][DEPTH-1:0] free_rank;
+
   always_comb begin
     logic [DEPTH-1:0] free;
+    free = ~entry_valid;
+    for (int r = 0; r < 4; r++) begin
+      free_rank[r] = free & (~free + 1'b1);
+      free = free & ~free_rank[r];
+    end
+  end
+
+  // merge into a waiting entry or take a free one; the entry being drained takes no merge
+  always_comb begin
+    logic [1:0] rank;
     entry_valid_next = entry_valid & ~drain_select;
     entry_addr_next = entry_addr;
     entry_data_next = entry_data;
     entry_mask_next = entry_mask;
-    free = ~entry_valid;
+    rank = 2'd0;
     for (int k = 0; k < 4; k++) begin
       logic [DEPTH-1:0] hit;
       logic [DEPTH-1:0] take;
       for (int i = 0; i < DEPTH; i++) begin
         hit[i] = entry_valid[i] && !drain_select[i] && (entry_addr[i] == insert_addr[k]);
       end
-      take = (|hit) ? hit : (free & (~free + 1'b1));
+      take = (|hit) ? hit : free_rank[rank];
       if (!insert_valid[k]) take = '0;
-      free = free & ~take;
+      if (insert_valid[k]) rank = rank + 2'd1;
       for (int i = 0; i < DEPTH; i++) begin
         if (take[i]) begin
           entry_valid_next[i] = 1'b1;
@@ -136,7 +143,7 @@ module wse_engine_write_buffer (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (entry_valid[i] && entry_valid_next[i] && (entry_age[i] != 2'd3)) begin
+      if (entry_valid[i] && (entry_age[i] != 2'd3)) begin
         entry_age[i] <= entry_age[i] + 2'd1;
       end else if (!entry_valid[i]) begin
         entry_age[i] <= 2'd0;
