@@ -138,6 +138,10 @@ module wse_engine_flood (
   logic       push2_from_table;
   logic [9:0] push2_forward;
 
+  // level change, from the prefetched head and tail
+  logic       fetch_ready;
+  logic       level_change;
+
   // prefetch of the next nonempty level
   logic       fetch_valid;
   logic [7:0] fetch_level;
@@ -497,8 +501,6 @@ module wse_engine_flood (
   logic [1:0][8:0][9:0] win_next_next;
   logic [1:0][8:0]      win_queued_next;
 
-  logic        fetch_ready;
-  logic        level_change;
   logic        last_busy;
   logic [9:0]  last_pixel;
   logic        issue;
