@@ -218,13 +218,15 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5753_0105
+     - 0x5753_0103
      - [31:16] 0x5753, [15:8] register map version 1, [7:0] ``NUM_ENGINES``
+       (3 in this build)
    * - 0x004
      - ``ENGINE_ENABLE``
      - RW
-     - 0x0000_001F
-     - [4:0] one bit per engine; only enabled engines are given new tiles
+     - 0x0000_0007
+     - [``NUM_ENGINES``-1:0] one bit per engine, all set at reset; only
+       enabled engines are given new tiles
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -260,7 +262,8 @@ Registers
      - ``ENGINE_BUSY``
      - RO
      - 0
-     - [4:0] one bit per engine, high from the tile's first pixel to its last label
+     - [``NUM_ENGINES``-1:0] one bit per engine, high from the tile's first
+       pixel to its last label
    * - 0x024
      - ``CYCLES_LAST``
      - RO
@@ -278,8 +281,8 @@ is set in the cycle ``NO_MARKER_TILES`` increments, is cleared by writing 1,
 and is sticky like ``FRAMING``; ``IRQ_ENABLE[1]`` is a read-write bit that
 resets to 0. The ``ID`` register is the same in both revisions, since a
 metal-only change cannot alter it cheaply; revision B is told apart by
-``IRQ_ENABLE[1]`` reading back what was written. ``ENGINE_ENABLE`` bits above
-``NUM_ENGINES`` - 1 read 0. The counters are 32 bits and wrap.
+``IRQ_ENABLE[1]`` reading back what was written. ``ENGINE_ENABLE`` and
+``ENGINE_BUSY`` bits from ``NUM_ENGINES`` up read 0. The counters are 32 bits and wrap.
 
 ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero. It is formed in
 the core domain and passes a two-flop synchronizer and one ``pclk`` register,

@@ -5,7 +5,7 @@
 // words a beat and sent at once, while the row 2p+1 halves wait in their own
 // store until that row's turn. Credits are held to the room in both stores.
 module wse_collector #(
-  parameter int NUM_ENGINES = 5
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

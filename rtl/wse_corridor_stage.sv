@@ -1,6 +1,6 @@
 // One engine slice of the input, output and return corridors
 module wse_corridor_stage #(
-  parameter int NUM_ENGINES = 5,
+  parameter int NUM_ENGINES = 3,
   parameter int INDEX = 0
 ) (
   input  logic                       clk,

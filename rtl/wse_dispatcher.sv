@@ -5,7 +5,7 @@
 // of an odd row is joined with it into four pixel pairs that go east one a cycle
 // against the credits of the tile's engine.
 module wse_dispatcher #(
-  parameter int NUM_ENGINES = 5
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -5,7 +5,7 @@
 // which then follows the request back down. Address, direction and write data
 // come from bridge flops that hold still while the request is high.
 module wse_registers #(
-  parameter int NUM_ENGINES = 5
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

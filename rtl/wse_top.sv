@@ -6,7 +6,7 @@
 // sits with the dispatcher and is reached from the APB clock domain through
 // the bridge.
 module wse_top #(
-  parameter int NUM_ENGINES = 5
+  parameter int NUM_ENGINES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -256,7 +256,9 @@ module wse_top #(
 
   // Engines. They are instanced by hand rather than in the loop above, because
   // a generate scope would become part of their flattened names, and the
-  // floorplan finds the engines and their macros as u_engineN.
+  // floorplan finds the engines and their macros as u_engineN. Engines 3 and 4
+  // exist only when NUM_ENGINES asks for them, inside scopes g_engine3 and
+  // g_engine4; NUM_ENGINES is 3 to 5.
   wse_engine u_engine0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -311,41 +313,45 @@ module wse_top #(
     .tile_cycles    (engine_tile_cycles[2])
   );
 
-  wse_engine u_engine3 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .load_valid     (engine_load_valid[3]),
-    .load_data      (engine_load_data[3]),
-    .load_tag       (engine_load_tag[3]),
-    .load_credit    (engine_load_credit[3]),
-    .unload_request (engine_unload_request[3]),
-    .unload_tag     (engine_unload_tag[3]),
-    .unload_credit  (engine_unload_credit[3]),
-    .unload_valid   (engine_unload_valid[3]),
-    .unload_data    (engine_unload_data[3]),
-    .unload_last    (engine_unload_last[3]),
-    .tile_done      (engine_tile_done[3]),
-    .tile_cycles    (engine_tile_cycles[3])
-  );
+  if (NUM_ENGINES > 3) begin : g_engine3
+      wse_engine u_engine3 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .load_valid     (engine_load_valid[3]),
+        .load_data      (engine_load_data[3]),
+        .load_tag       (engine_load_tag[3]),
+        .load_credit    (engine_load_credit[3]),
+        .unload_request (engine_unload_request[3]),
+        .unload_tag     (engine_unload_tag[3]),
+        .unload_credit  (engine_unload_credit[3]),
+        .unload_valid   (engine_unload_valid[3]),
+        .unload_data    (engine_unload_data[3]),
+        .unload_last    (engine_unload_last[3]),
+        .tile_done      (engine_tile_done[3]),
+        .tile_cycles    (engine_tile_cycles[3])
+      );
+  end
 
-  wse_engine u_engine4 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .load_valid     (engine_load_valid[4]),
-    .load_data      (engine_load_data[4]),
-    .load_tag       (engine_load_tag[4]),
-    .load_credit    (engine_load_credit[4]),
-    .unload_request (engine_unload_request[4]),
-    .unload_tag     (engine_unload_tag[4]),
-    .unload_credit  (engine_unload_credit[4]),
-    .unload_valid   (engine_unload_valid[4]),
-    .unload_data    (engine_unload_data[4]),
-    .unload_last    (engine_unload_last[4]),
-    .tile_done      (engine_tile_done[4]),
-    .tile_cycles    (engine_tile_cycles[4])
-  );
+  if (NUM_ENGINES > 4) begin : g_engine4
+      wse_engine u_engine4 (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
+        .load_valid     (engine_load_valid[4]),
+        .load_data      (engine_load_data[4]),
+        .load_tag       (engine_load_tag[4]),
+        .load_credit    (engine_load_credit[4]),
+        .unload_request (engine_unload_request[4]),
+        .unload_tag     (engine_unload_tag[4]),
+        .unload_credit  (engine_unload_credit[4]),
+        .unload_valid   (engine_unload_valid[4]),
+        .unload_data    (engine_unload_data[4]),
+        .unload_last    (engine_unload_last[4]),
+        .tile_done      (engine_tile_done[4]),
+        .tile_cycles    (engine_tile_cycles[4])
+      );
+  end
 
   // East end
   wse_collector #(

@@ -3,7 +3,7 @@
 
 module wse_tb;
 
-  localparam int ENGINES = 5;
+  localparam int ENGINES = 3;
   localparam int IN_BEATS_PER_TILE = 256;
   localparam int OUT_BEATS_PER_TILE = 128;
   localparam int CYCLE_LIMIT = 4600;
@@ -32,6 +32,7 @@ module wse_tb;
   localparam int REGISTERS = 11;
   localparam logic [31:0] ID_VALUE = {16'h5753, 8'h01, 8'(ENGINES)};
   localparam logic [31:0] ENABLE_ALL = (32'd1 << ENGINES) - 1;
+  localparam logic [31:0] LAST_ENGINE = 32'd1 << (ENGINES - 1);
 
   // ports
   logic clk = 1'b0;
@@ -1469,11 +1470,11 @@ module wse_tb;
         $display("enable: input stalled at a tile start, %0d tiles out", tile_out_cycles.size());
 
         enable_zero_from = -1;
-        change_enable(32'h10);
+        change_enable(LAST_ENGINE);
         repeat (2000) @(posedge clk);
-        if (stream_tiles_sent == tiles_sent_before) fail("no tile taken after ENGINE_ENABLE set to 10");
+        if (stream_tiles_sent == tiles_sent_before) fail("no tile taken with only the last engine enabled");
         wait_tiles_out();
-        sample_busy(32'h10, 4, 1'b1, "engine 4");
+        sample_busy(LAST_ENGINE, 4, 1'b1, "last engine");
 
         change_enable(ENABLE_ALL);
         tiles_sent_before = stream_tiles_sent;
