@@ -124,19 +124,40 @@ module wse_engine_write_buffer (
     end
   end
 
+  // writes of this cycle, which never share a word
+  logic [3:0] incoming;
+  logic       repeated;
+
   always_comb begin
-    count = 4'd0;
+    incoming = 4'd0;
+    repeated = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      incoming = incoming + {3'd0, insert_valid[k]};
+      for (int j = 0; j < k; j++) begin
+        if (insert_valid[k] && insert_valid[j] && (insert_addr[k] == insert_addr[j])) repeated = 1'b1;
+      end
+    end
+  end
+
+  // The occupancy seen upstream is registered: the valid entries plus every
+  // write of the cycle, an upper bound that is recomputed in each cycle.
+  logic [3:0] occupied;
+
+  always_comb begin
+    occupied = 4'd0;
     for (int i = 0; i < DEPTH; i++) begin
-      count = count + {3'd0, entry_valid[i]};
+      occupied = occupied + {3'd0, entry_valid[i]};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      count <= 4'd0;
       log_valid <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
+      count <= occupied + incoming;
       log_valid <= drain;
     end
   end
@@ -180,21 +201,6 @@ module wse_engine_write_buffer (
     end
   end
 
-  // every write finds room, and the writes of one cycle go to different words
-  logic [3:0] incoming;
-  logic       repeated;
-
-  always_comb begin
-    incoming = 4'd0;
-    repeated = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      incoming = incoming + {3'd0, insert_valid[k]};
-      for (int j = 0; j < k; j++) begin
-        if (insert_valid[k] && insert_valid[j] && (insert_addr[k] == insert_addr[j])) repeated = 1'b1;
-      end
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) (count + incoming <= 4'(DEPTH)) && !repeated);
+  assert property (@(posedge clk) disable iff (!rst_n) (occupied + incoming <= 4'(DEPTH)) && !repeated);
 
 endmodule
