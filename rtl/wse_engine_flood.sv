@@ -325,6 +325,11 @@ module wse_engine_flood (
 
   logic [2:0]  commit_index;
   logic        commit_push;
+  logic [2:0]  second_index;
+  logic        second_push;
+  logic [9:0]  second_pixel;
+  logic [7:0]  second_level;
+  logic        dual;
   logic [9:0]  commit_pixel;
   logic [7:0]  commit_level;
   logic        commit_current;
@@ -344,6 +349,23 @@ module wse_engine_flood (
   assign commit_push = |dec_push;
   assign commit_pixel = position_pixel(dec_pixel, scan_position(int'(commit_index)));
   assign commit_level = dec_level[commit_index];
+
+  // Two pushes go in one cycle when both are for levels above the current one;
+  // the second one's queued write then takes the link's place.
+  always_comb begin
+    logic [7:0] rest;
+    rest = dec_push & ~(8'd1 << commit_index);
+    second_index = 3'd0;
+    for (int n = 7; n >= 0; n--) begin
+      if (rest[n]) second_index = 3'(n);
+    end
+    second_push = |rest;
+  end
+
+  assign second_pixel = position_pixel(dec_pixel, scan_position(int'(second_index)));
+  assign second_level = dec_level[second_index];
+  assign dual = commit_push && second_push && !commit_current && (second_level != level_current) &&
+                (queue_count < 4'(QUEUE_DEPTH - 1));
   assign commit_current = (commit_level == level_current);
 
   assign event_valid[1] = commit_go && dec_own_pending;
@@ -360,11 +382,11 @@ module wse_engine_flood (
   assign event_next[2] = 10'd0;
   assign event_queued[2] = 1'b1;
 
-  assign event_valid[3] = commit_go && commit_push && commit_current && head_valid;
-  assign event_pixel[3] = tail_pixel;
+  assign event_valid[3] = commit_go && commit_push && ((commit_current && head_valid) || dual);
+  assign event_pixel[3] = dual ? second_pixel : tail_pixel;
   assign event_link[3] = 1'b1;
   assign event_label[3] = 8'd0;
-  assign event_next[3] = commit_pixel;
+  assign event_next[3] = dual ? 10'd0 : commit_pixel;
   assign event_queued[3] = 1'b1;
 
   always_comb begin
@@ -373,6 +395,7 @@ module wse_engine_flood (
       if (dec_own_pending && (dec_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
       if (commit_push && (commit_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
       if (commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
+      if (dual && (second_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
     end
   end
 
@@ -982,10 +1005,13 @@ module wse_engine_flood (
       // commit
       if (commit_go) begin
         dec_own_pending <= 1'b0;
+        if (dual) begin
+          dec_push[second_index] <= 1'b0;
+        end
         if (commit_push) begin
           dec_push[commit_index] <= 1'b0;
         end
-        commit_active <= (dec_push & ~(8'd1 << commit_index)) != 8'd0;
+        commit_active <= (dec_push & ~(8'd1 << commit_index) & ~(dual ? (8'd1 << second_index) : 8'd0)) != 8'd0;
         if (commit_push && commit_current) begin
           tail_pixel <= commit_pixel;
           if (!head_valid) begin
@@ -1032,7 +1058,7 @@ module wse_engine_flood (
       // push queue
       queue_write <= queue_write_next;
       if (push0_advance) queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + {3'd0, commit_go && commit_push && !commit_current} - {3'd0, push0_advance};
+      queue_count <= queue_count + {3'd0, commit_go && commit_push && !commit_current} + {3'd0, commit_go && dual} - {3'd0, push0_advance};
 
       // push unit
       push1_valid <= push0_advance;
@@ -1060,7 +1086,7 @@ module wse_engine_flood (
     end
   end
 
-  assign queue_write_next = queue_write + {2'd0, commit_go && commit_push && !commit_current};
+  assign queue_write_next = queue_write + {2'd0, commit_go && commit_push && !commit_current} + {2'd0, commit_go && dual};
 
   // datapath registers
   always_ff @(posedge clk) begin
@@ -1090,6 +1116,10 @@ module wse_engine_flood (
       first_label <= decide_first_label;
       dec_none <= decide_none;
       dec_level <= decide_level;
+    end
+    if (commit_go && dual) begin
+      queue_level[queue_write + 3'd1] <= second_level;
+      queue_pixel[queue_write + 3'd1] <= second_pixel;
     end
     if (commit_go && commit_push && !commit_current) begin
       queue_level[queue_write] <= commit_level;
