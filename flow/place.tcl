@@ -28,6 +28,17 @@ if {[catch {global_placement -timing_driven -keep_resize_below_overflow 0 \
 source flow/spares.tcl
 source flow/scan_stitch.tcl
 
+# Design rules: buffer trees on the reset, scan_en and wide enables, and
+# slew and load repair. scan_en is held by case analysis in the functional
+# SDC, so its net is buffered only with -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+detailed_placement
+
+# Legalizing moves some drivers far from their loads, so the repair runs
+# once more on the legal placement
+estimate_parasitics -placement
+repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 check_placement
 
@@ -61,18 +72,31 @@ check_spare_reach
 write_db build/place/wse_top.odb
 write_def build/place/wse_top.def
 
-# Placed timing at the slow corner, ideal clocks, no repair yet
+# Placed timing at the slow corner, ideal clocks, before timing repair
 estimate_parasitics -placement
 puts "Placed timing"
-report_worst_slack -max -digits 3
-foreach clock {clk pclk} {
-    set path [find_timing_paths -path_delay max -path_group $clock -group_path_count 1 -sort_by_slack]
+foreach group {clk pclk asynchronous} {
+    set path [find_timing_paths -path_delay max -path_group $group -group_path_count 1 -sort_by_slack]
     if {[llength $path] != 1} {
-        error "no setup path in group $clock"
+        error "no setup path in group $group"
     }
-    puts [format "  %s: worst setup slack %.3f ns" $clock [get_property $path slack]]
+    puts [format "  %-12s worst setup slack %8.3f ns" $group [get_property $path slack]]
 }
+foreach {from to} {clk pclk pclk clk} {
+    set path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] -sort_by_slack]
+    if {[llength $path] < 1} {
+        error "no path from $from to $to"
+    }
+    puts [format "  %-12s worst slack %8.3f ns" "$from to $to" [get_property [lindex $path 0] slack]]
+}
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > build/place/design_rules.rpt
 puts ""
-foreach clock {clk pclk} {
-    report_checks -path_delay max -path_group $clock -format full_clock_expanded -digits 3
+foreach group {clk pclk asynchronous} {
+    report_checks -path_delay max -path_group $group -format full_clock_expanded -fields {fanout cap slew} -digits 3
 }
+foreach {from to} {clk pclk pclk clk} {
+    report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded \
+        -fields {fanout cap slew} -digits 3
+}
+report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end -digits 3

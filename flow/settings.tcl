@@ -21,23 +21,26 @@ set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
 set table_master sky130_sram_1kbyte_1rw1r_32x256_8
 
 # Floorplan
-set die_width 4900.0
+# The die length comes from the utilization target, never below the macro
+# rows. Setting die_width_frozen to a length in um fixes it instead.
 set die_height 1200.0
+set die_width_frozen ""
 set core_margin 5.0
 set site unithd
-
-# Macro rows, west to east, as engine and role. Engine 1 keeps both banks in
-# the north row to balance the rows, and its macros span 1.39 mm where the
-# others span 1.19 to 1.22 mm.
-set north_row {{0 bank0} {1 bank0} {1 bank1} {2 bank0} {3 bank0} {3 table} {4 bank0}}
-set south_row {{0 table} {0 bank1} {1 table} {2 bank1} {2 table} {3 bank1} {4 bank1} {4 table}}
 
 # A gap carries about 55 wires from the outer channel on met2 and met4,
 # some 17 um of tracks, inside two halos. The pin gap holds the 88 south
 # ports on met2 at one track each, about 41 um, and its halos.
 set macro_gap 25.0
 set pin_gap 60.0
-set pin_gap_after 4
+
+# Row splits whose longer row is this close to the shortest count as
+# balanced, and the engine spans choose among them
+set row_balance_tolerance 50.0
+
+# The engine with both north banks spans two banks and a gap, 1.39 mm;
+# the others fit in 1.2 mm.
+set engine_span_limit 1400.0
 
 # SRAM rows routed clean on sky130 with each top edge 0.8 um above a
 # multiple of 6.9 um; other offsets overflowed at the macro pins.
@@ -74,6 +77,8 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.72
 set place_seed 1
+set repair_slew_margin 20
+set repair_cap_margin 20
 set scan_chains 8
 set scan_strip 50.0
 

@@ -60,6 +60,14 @@ check die {
         [format "die %.2f x %.2f um, height 1200 um" [um [$die dx]] $height]
 }
 
+# Engines by query: two banks and a table each
+set engines [dict create]
+foreach inst $macros {
+    if {[regexp {u_engine([0-9]+)[./]u_(bank0|bank1|table)[./]u_macro$} [$inst getName] - engine role]} {
+        dict lappend engines $engine [list $role [[$inst getMaster] getName] $inst]
+    }
+}
+
 check macros {
     set count [llength $macros]
     set outside {}
@@ -86,8 +94,38 @@ check macros {
             }
         }
     }
-    result macros [expr {$count == 15 && [llength $outside] == 0 && [llength $off_grid] == 0 && [llength $overlaps] == 0}] \
-        "$count macros, [llength $outside] outside the die, [llength $off_grid] off the grid, [llength $overlaps] overlapping"
+    set incomplete {}
+    dict for {engine members} $engines {
+        set roles [lsort [lmap member $members {lindex $member 0}]]
+        set masters [lmap member [lsort -index 0 $members] {lindex $member 1}]
+        if {$roles ne {bank0 bank1 table} || $masters ne [list $bank_master $bank_master $table_master]} {
+            lappend incomplete $engine
+        }
+    }
+    set engine_count [dict size $engines]
+    result macros [expr {$engine_count >= 3 && $engine_count <= 5 && $count == 3 * $engine_count &&
+        [llength $incomplete] == 0 && [llength $outside] == 0 && [llength $off_grid] == 0 && [llength $overlaps] == 0}] \
+        "$count macros of $engine_count engines, [llength $incomplete] engines incomplete, [llength $outside] outside the die, [llength $off_grid] off the grid, [llength $overlaps] overlapping"
+}
+
+check spans {
+    set spans {}
+    set long {}
+    dict for {engine members} $engines {
+        set x0 1e12
+        set x1 -1e12
+        foreach member $members {
+            set box [[lindex $member 2] getBBox]
+            set x0 [expr {min($x0, [um [$box xMin]])}]
+            set x1 [expr {max($x1, [um [$box xMax]])}]
+        }
+        lappend spans [format "%d: %.0f um" $engine [expr {$x1 - $x0}]]
+        if {$x1 - $x0 > $engine_span_limit} {
+            lappend long $engine
+        }
+    }
+    result spans [expr {[llength $long] == 0 && [llength $spans] > 0}] \
+        "each engine's macros within $engine_span_limit um along the die ([join $spans {, }])"
 }
 
 check orientation {
@@ -180,9 +218,18 @@ check pins {
             lappend south_gap [list [$box xMin] [$box xMax]]
         }
     }
+    # The pin gap is the widest one in the south row
     set south_gap [lsort -integer -index 0 $south_gap]
-    set gap_x0 [lindex $south_gap [expr {$pin_gap_after - 1}] 1]
-    set gap_x1 [lindex $south_gap $pin_gap_after 0]
+    set gap_x0 0
+    set gap_x1 0
+    for {set i 0} {$i < [llength $south_gap] - 1} {incr i} {
+        set x0 [lindex $south_gap $i 1]
+        set x1 [lindex $south_gap $i+1 0]
+        if {$x1 - $x0 > $gap_x1 - $gap_x0} {
+            set gap_x0 $x0
+            set gap_x1 $x1
+        }
+    }
     set count 0
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
@@ -257,6 +304,28 @@ proc driver_of {net} {
     return NULL
 }
 
+# Driver of a net past the buffers that repair put in: {iterm ITERM},
+# {port NAME} or NULL
+proc source_of {net} {
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            return [list iterm $driver]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
 proc clock_root {net} {
     for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -291,16 +360,12 @@ check scan {
             lappend problems "chain $k has no ports"
             continue
         }
-        set driver [driver_of [$out_port getNet]]
-        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        set source [source_of [$out_port getNet]]
+        if {[lindex $source 0] ne "iterm" || [[[lindex $source 1] getInst] findITerm SCD] eq "NULL"} {
             lappend problems "scan_out\[$k\] is not driven by a chain"
             continue
         }
-        # Through the output buffer to the last flop
-        set inst [$driver getInst]
-        if {[$inst findITerm SCD] eq "NULL"} {
-            set inst [[driver_of [[$inst findITerm A] getNet]] getInst]
-        }
+        set inst [[lindex $source 1] getInst]
         set length 0
         set mixed 0
         set last $inst
@@ -318,15 +383,15 @@ check scan {
                 lappend problems "chain $k is open at [$inst getName]"
                 break
             }
-            if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq "scan_in\[$k\]"} {
+            set source [source_of $net]
+            if {$source eq [list port "scan_in\[$k\]"]} {
                 break
             }
-            set previous [driver_of $net]
-            if {$previous eq "NULL" || $length > 1000000} {
+            if {[lindex $source 0] ne "iterm" || $length > 1000000} {
                 lappend problems "chain $k is open at [$inst getName]"
                 break
             }
-            set inst [$previous getInst]
+            set inst [[lindex $source 1] getInst]
         }
         if {$mixed} {
             lappend problems "chain $k has $mixed flops off $domain"
@@ -336,9 +401,9 @@ check scan {
         set data [[$last findITerm D] getNet]
         set source_domain ""
         if {$data ne "NULL"} {
-            set source [driver_of $data]
-            if {$source ne "NULL" && [[$source getInst] findITerm CLK] ne "NULL"} {
-                set source_domain [clock_root [[[$source getInst] findITerm CLK] getNet]]
+            set source [source_of $data]
+            if {[lindex $source 0] eq "iterm" && [[[lindex $source 1] getInst] findITerm CLK] ne "NULL"} {
+                set source_domain [clock_root [[[[lindex $source 1] getInst] findITerm CLK] getNet]]
             }
         }
         if {($source_domain ne "" && $source_domain ne $domain) ||
