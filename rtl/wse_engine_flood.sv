@@ -116,6 +116,7 @@ module wse_engine_flood (
   logic           dec_own_pending;
   logic [7:0]     dec_push;
   logic [7:0][7:0] dec_level;
+  logic [7:0]     dec_current;
 
   // push queue toward the push unit
   logic [QUEUE_DEPTH-1:0][7:0] queue_level;
@@ -364,9 +365,10 @@ module wse_engine_flood (
 
   assign second_pixel = position_pixel(dec_pixel, scan_position(int'(second_index)));
   assign second_level = dec_level[second_index];
-  assign dual = commit_push && second_push && !commit_current && (second_level != level_current) &&
+  assign dual = commit_push && second_push && !commit_current && !dec_current[second_index] &&
                 (queue_count < 4'(QUEUE_DEPTH - 1));
-  assign commit_current = (commit_level == level_current);
+  // The level cannot change while a commit runs, so the comparison is made at the decide.
+  assign commit_current = dec_current[commit_index];
 
   assign event_valid[1] = commit_go && dec_own_pending;
   assign event_pixel[1] = dec_pixel;
@@ -389,19 +391,27 @@ module wse_engine_flood (
   assign event_next[3] = dual ? 10'd0 : commit_pixel;
   assign event_queued[3] = 1'b1;
 
+  // a neighbor in the rows above and below lies in the other bank
+  function automatic logic neighbor_bank(input logic [9:0] pixel, input logic [2:0] n);
+    return pixel[5] ^ !((n == 3'd3) || (n == 3'd4));
+  endfunction
+
+  // room left in each buffer after the push unit's reservations, against this cycle's writes
+  logic [1:0][3:0] commit_room;
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      commit_bank_count[b] = buffer_count[b] + push_inflight + {3'd0, push0_advance};
-      if (dec_own_pending && (dec_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
-      if (commit_push && (commit_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
-      if (commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
-      if (dual && (second_pixel[5] == 1'(b))) commit_bank_count[b] = commit_bank_count[b] + 4'd1;
+      commit_room[b] = 4'(BUFFER_DEPTH) - buffer_count[b] - push_inflight - {3'd0, push0_advance};
+      commit_bank_count[b] = {3'd0, dec_own_pending && (dec_pixel[5] == 1'(b))} +
+                             {3'd0, commit_push && (neighbor_bank(dec_pixel, commit_index) == 1'(b))} +
+                             {3'd0, commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))} +
+                             {3'd0, dual && (neighbor_bank(dec_pixel, second_index) == 1'(b))};
     end
   end
 
   assign commit_go = commit_active &&
-                     (commit_bank_count[0] <= 4'(BUFFER_DEPTH)) &&
-                     (commit_bank_count[1] <= 4'(BUFFER_DEPTH)) &&
+                     (commit_bank_count[0] <= commit_room[0]) &&
+                     (commit_bank_count[1] <= commit_room[1]) &&
                      (!commit_push || commit_current || (queue_count < 4'(QUEUE_DEPTH)));
 
   // pushes still to come at the current level, and the first of them
@@ -1116,6 +1126,9 @@ module wse_engine_flood (
       first_label <= decide_first_label;
       dec_none <= decide_none;
       dec_level <= decide_level;
+      for (int n = 0; n < 8; n++) begin
+        dec_current[n] <= (decide_level[n] == level_current);
+      end
     end
     if (commit_go && dual) begin
       queue_level[queue_write + 3'd1] <= second_level;
