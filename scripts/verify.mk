@@ -49,3 +49,83 @@ xcheck-fault:
 	  echo "FAIL: the check did not fail on an unknown output with $(XCHECK_FAULT_PATCH) (exit $$status), see $(XCHECK_FAULT_DIR)/four_state.log"; \
 	  exit 1; \
 	fi
+
+# scan shift simulation
+# The netlist is written from the placed DEF by default. For a later layout,
+# give SCAN_DEF, or SCAN_NETLIST for a Verilog netlist that the flow writes.
+# The chain lengths come from a trace of the netlist and must agree with the
+# lengths that the stitching stage logs.
+SCAN_DIR := build/scan-sim
+SCAN_DEF ?= build/place/wse_top.def
+SCAN_NETLIST ?= $(SCAN_DIR)/wse_top.v
+SCAN_STITCH_LOG ?= build/place/place.log
+SCAN_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_MODELS = $(SCAN_KIT)/primitives.v $(SCAN_KIT)/sky130_fd_sc_hd.v $(wildcard tb/models/sky130_sram_*.v)
+SCAN_SEED := 1
+
+$(SCAN_DIR)/wse_top.v: $(SCAN_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit \
+	  -threads $(THREADS) scripts/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(SCAN_DIR)/write_netlist.log; echo "cannot write the netlist from $(SCAN_DEF)"; exit 1; }
+
+define scan_trace
+mkdir -p $(SCAN_DIR)
+timeout $(VERIFY_TIMEOUT) python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/chains.args \
+  $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))
+endef
+
+# A run passes only with exit status 0, a pass line for each of the eight
+# chains and SCAN PASS.
+define scan_verdict
+grep '^chain ' $(1) || true; \
+passed=$$(grep -cE '^chain [0-7]  length [0-9]+  pass ' $(1) || true); \
+if [ $$status -eq 0 ] && [ $$passed -eq 8 ] && grep -qx 'SCAN PASS' $(1) && ! grep -q 'SCAN FAIL' $(1); then \
+  echo "SCAN PASS on $(SCAN_NETLIST)"; else echo "FAIL scan shift (exit $$status), see $(1)"; exit 1; fi
+endef
+
+.PHONY: scan-sim
+scan-sim: $(SCAN_NETLIST)
+	@$(scan_trace)
+	@timeout $(VERIFY_TIMEOUT) $(SCAN_SIM) $(SCAN_MODELS) $(SCAN_NETLIST) tb/wse_scan_tb.sv \
+	  $$(cat $(SCAN_DIR)/chains.args) +seed=$(SCAN_SEED) > $(SCAN_DIR)/scan.log 2>&1 && status=0 || status=$$?; \
+	$(call scan_verdict,$(SCAN_DIR)/scan.log)
+
+# The same bench in Verilator, from a random two-state start. The model is
+# compiled without optimization, which halves the build at 100,000 cells.
+SCAN_VERILATOR_DIR := $(SCAN_DIR)/verilator
+
+.PHONY: scan-sim-verilator
+scan-sim-verilator: $(SCAN_NETLIST)
+	@$(scan_trace)
+	@timeout $(VERIFY_TIMEOUT) verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= --top-module wse_scan_tb -j $(THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(SCAN_VERILATOR_DIR) -o scan_sim \
+	  $(SCAN_MODELS) $(SCAN_NETLIST) tb/wse_scan_tb.sv > $(SCAN_DIR)/verilator_build.log 2>&1 || \
+	  { tail -n 20 $(SCAN_DIR)/verilator_build.log; echo "FAIL scan shift: Verilator build"; exit 1; }
+	@timeout $(VERIFY_TIMEOUT) $(SCAN_VERILATOR_DIR)/scan_sim +verilator+rand+reset+2 \
+	  $$(cat $(SCAN_DIR)/chains.args) +seed=$(SCAN_SEED) > $(SCAN_DIR)/verilator.log 2>&1 && status=0 || status=$$?; \
+	$(call scan_verdict,$(SCAN_DIR)/verilator.log)
+
+# The fault run shortens chain 3 by one flop in a copy of the netlist and
+# passes only when that chain fails against the intact lengths and every
+# other chain passes.
+SCAN_FAULT_DIR := build/scan-sim-fault
+SCAN_FAULT_CHAIN := 3
+
+.PHONY: scan-sim-fault
+scan-sim-fault: $(SCAN_NETLIST)
+	@$(scan_trace) > /dev/null
+	@mkdir -p $(SCAN_FAULT_DIR)
+	@timeout $(VERIFY_TIMEOUT) python3 scripts/scan_fault.py $(SCAN_NETLIST) $(SCAN_FAULT_DIR)/wse_top.v \
+	  --chain $(SCAN_FAULT_CHAIN)
+	@timeout $(VERIFY_TIMEOUT) $(SCAN_SIM) $(SCAN_MODELS) $(SCAN_FAULT_DIR)/wse_top.v tb/wse_scan_tb.sv \
+	  $$(cat $(SCAN_DIR)/chains.args) +seed=$(SCAN_SEED) > $(SCAN_FAULT_DIR)/scan.log 2>&1 && status=0 || status=$$?; \
+	grep '^chain ' $(SCAN_FAULT_DIR)/scan.log || true; \
+	passed=$$(grep -cE '^chain [0-7]  length [0-9]+  pass ' $(SCAN_FAULT_DIR)/scan.log || true); \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ $$passed -eq 7 ] && grep -qx 'SCAN FAIL' $(SCAN_FAULT_DIR)/scan.log && \
+	    grep -qE '^chain $(SCAN_FAULT_CHAIN)  length [0-9]+  FAIL ' $(SCAN_FAULT_DIR)/scan.log; then \
+	  echo "pass: the scan shift simulation failed on the broken chain $(SCAN_FAULT_CHAIN)"; \
+	else \
+	  echo "FAIL: the broken chain $(SCAN_FAULT_CHAIN) was not found (exit $$status), see $(SCAN_FAULT_DIR)/scan.log"; exit 1; \
+	fi

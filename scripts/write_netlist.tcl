@@ -1,0 +1,13 @@
+# Verilog netlist of a placed or routed wse_top, written from its DEF
+# Environment: NETLIST_DEF (input DEF), NETLIST_OUT (output Verilog)
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+read_def $::env(NETLIST_DEF)
+
+write_verilog $::env(NETLIST_OUT)
