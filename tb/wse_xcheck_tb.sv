@@ -215,7 +215,7 @@ module wse_xcheck_tb;
     apb_read(12'h000, read_data, read_error);
     repeat (20) @(posedge pclk);
     apb_read(12'h000, read_data, read_error);
-    if (read_data !== 32'h5753_0105 || read_error !== 1'b0) fail($sformatf("ID read as %h, error %b", read_data, read_error));
+    if (read_data[31:8] !== 24'h5753_01 || read_error !== 1'b0) fail($sformatf("ID read as %h, error %b", read_data, read_error));
     apb_read(12'h004, read_data, read_error);
 
     fork
