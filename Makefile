@@ -50,6 +50,9 @@ synth: $(SYNTH_DIR)/$(TOP).v
 # floorplan, power grid, placement, scan and the later stages
 include flow/flow.mk
 
+# own checks: four-state reset check and scan shift simulation
+include scripts/verify.mk
+
 .PHONY: all
 all: synth $(FLOW_STAGES)
 
