@@ -392,8 +392,8 @@ module wse_engine_flood (
   assign event_queued[3] = 1'b1;
 
   // a neighbor in the rows above and below lies in the other bank
-  function automatic logic neighbor_bank(input logic [9:0] pixel, input logic [2:0] n);
-    return pixel[5] ^ !((n == 3'd3) || (n == 3'd4));
+  function automatic logic neighbor_bank(input logic bank, input logic [2:0] n);
+    return bank ^ !((n == 3'd3) || (n == 3'd4));
   endfunction
 
   // room left in each buffer after the push unit's reservations, against this cycle's writes
@@ -403,9 +403,9 @@ module wse_engine_flood (
     for (int b = 0; b < 2; b++) begin
       commit_room[b] = 4'(BUFFER_DEPTH) - buffer_count[b] - push_inflight - {3'd0, push0_advance};
       commit_bank_count[b] = {3'd0, dec_own_pending && (dec_pixel[5] == 1'(b))} +
-                             {3'd0, commit_push && (neighbor_bank(dec_pixel, commit_index) == 1'(b))} +
+                             {3'd0, commit_push && (neighbor_bank(dec_pixel[5], commit_index) == 1'(b))} +
                              {3'd0, commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))} +
-                             {3'd0, dual && (neighbor_bank(dec_pixel, second_index) == 1'(b))};
+                             {3'd0, dual && (neighbor_bank(dec_pixel[5], second_index) == 1'(b))};
     end
   end
 
@@ -446,24 +446,22 @@ module wse_engine_flood (
   logic [7:0][7:0] decide_level;
   logic        decide_follow;
   logic [2:0]  decide_follow_index;
-
-  logic [9:0] decide_pixel;
+  logic [9:0]  decide_pixel;
+  logic        spec_busy;
+  logic        squash_early;
+  logic        squash_late;
+  logic        follow;
 
   assign decide_slot = (slot_busy == 2'b11) ? !last_slot : slot_busy[1];
   assign decide_pixel = slot_pixel[decide_slot];
   assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
   assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
   assign decide = decide_ready && decide_match;
+
   // A speculative pop is always the youngest. It is dropped as soon as a push
-  // to the current level is pending, or at its decide when the level change
-  // went elsewhere.
-  logic spec_busy;
-
+  // to the current level is pending, when the decided tail refills its level,
+  // or at its own decide when the level change went elsewhere.
   assign spec_busy = last_valid && slot_busy[last_slot] && slot_spec[last_slot];
-  logic squash_early;
-  logic squash_late;
-  logic follow;
-
   assign squash_early = spec_busy && current_pending;
   assign squash_late = decide_ready && !decide_match;
   assign squash = squash_late || squash_early || (spec_busy && follow);
@@ -485,8 +483,6 @@ module wse_engine_flood (
       if (neighbor_labelled[n] && (win_label[decide_slot][scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
     end
     own_labelled = (win_label[decide_slot][4] != 8'd0);
-    decide_follow = 1'b0;
-    decide_follow_index = 3'd0;
     decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
       decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)];
@@ -496,6 +492,9 @@ module wse_engine_flood (
         decide_level[n] = level_current;
       end
     end
+    // first push that refills the current level
+    decide_follow = 1'b0;
+    decide_follow_index = 3'd0;
     for (int n = 7; n >= 0; n--) begin
       if (decide_push[n] && (win_gray[decide_slot][scan_position(n)] <= level_current)) begin
         decide_follow = 1'b1;
@@ -507,7 +506,7 @@ module wse_engine_flood (
   // ---------------------------------------------------------------------
   // issue: choose the next pop and its window
 
-  // read schedule and window update, used by the issue below
+  // read schedule and window update signals, declared ahead of the issue that uses them
   logic [8:0]  sched_need;
   logic [9:0]  sched_pixel;
   logic        sched_slot;
@@ -564,6 +563,7 @@ module wse_engine_flood (
 
   // a new list opened by the push unit at the target level needs no table read
   assign fetch_open = table_write && !push2_linked && (push2_level == target_level);
+
   // The level may also change in the cycle that decides its tail, when that pop
   // has no unqueued neighbor and so cannot push anything.
   logic decide_quiet;
@@ -577,6 +577,7 @@ module wse_engine_flood (
 
   assign level_change = active && !commit_active && fetch_ready &&
                         (!head_valid || (decide && decide_quiet && (decide_pixel == tail_pixel)));
+
   // The issue view takes the early drop into account. A drop at the decide of
   // the speculative pop holds the issue for a cycle, and a tail that refills its
   // level overrides everything with its first such push.
@@ -585,7 +586,6 @@ module wse_engine_flood (
   logic [1:0] view_busy;
   logic       spec_confirm;
   logic       seq_free;
-  logic [9:0] base_pixel;
 
   assign view_last_slot = squash_early ? !last_slot : last_slot;
   assign view_last_valid = squash_early ? prev_valid : last_valid;
@@ -593,15 +593,15 @@ module wse_engine_flood (
   assign view_busy = slot_busy & ~(squash_early ? (2'b01 << last_slot) : 2'b00) & ~((decide && (decide_slot != view_last_slot)) ? (2'b01 << decide_slot) : 2'b00);
   assign last_busy = view_busy[view_last_slot] && view_last_valid;
   assign last_pixel = slot_pixel[view_last_slot];
-  assign base_pixel = last_pixel;
   assign seq_free = ((seq_need & ~sched_taken) == 9'd0) || squash_early;
   assign spec_confirm = level_change && slot_spec[view_last_slot] &&
                         (last_pixel == fetch_head) && (slot_level[view_last_slot] == fetch_level);
   assign follow = active && decide && decide_follow && (decide_pixel == tail_pixel) &&
                   ((last_slot == decide_slot) || spec_busy) && ((seq_need & ~sched_taken) == 9'd0 || spec_busy);
 
-  // center word of the last pop, taken from landing data or a copy when it arrives
-  // in this cycle; no write of this cycle can change a next pointer that is followed
+  // The center word of the last pop is taken from landing data or a copy when
+  // it arrives in this cycle. No write of this cycle can change a next pointer
+  // that is followed, so the writes are left out here.
   logic [1:0]      center_have;
   logic [1:0][9:0] center_next;
 
@@ -639,8 +639,8 @@ module wse_engine_flood (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic near;
-      candidate_row[k] = {1'b0, candidate_pixel[k][9:5]} - {1'b0, base_pixel[9:5]};
-      candidate_column[k] = {1'b0, candidate_pixel[k][4:0]} - {1'b0, base_pixel[4:0]};
+      candidate_row[k] = {1'b0, candidate_pixel[k][9:5]} - {1'b0, last_pixel[9:5]};
+      candidate_column[k] = {1'b0, candidate_pixel[k][4:0]} - {1'b0, last_pixel[4:0]};
       near = view_last_valid &&
              ((candidate_row[k] <= 6'd2) || (candidate_row[k] >= 6'h3e)) &&
              ((candidate_column[k] <= 6'd2) || (candidate_column[k] >= 6'h3e));
