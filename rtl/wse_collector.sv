@@ -127,13 +127,18 @@ module wse_collector #(
 
   assign quad_complete = word_valid & (word_index == 2'd3);
 
+  // Each lane is written through a constant select. A select by word_index
+  // becomes a shift by a negative amount in the flattened netlist, and
+  // simulating that in Verilator loses lanes 1 to 3.
   always_ff @(posedge clk) begin
-    if (word_valid) begin
-      even_store[even_write_quad][16*word_index +: 16] <= word_data[15:0];
-    end
-    for (int q = 0; q < ODD_QUADS; q++) begin
-      if (word_valid & (odd_write_quad == 4'(q))) begin
-        odd_store[q][16*word_index +: 16] <= word_data[31:16];
+    for (int lane = 0; lane < 4; lane++) begin
+      if (word_valid & (word_index == 2'(lane))) begin
+        even_store[even_write_quad][16*lane +: 16] <= word_data[15:0];
+        for (int q = 0; q < ODD_QUADS; q++) begin
+          if (odd_write_quad == 4'(q)) begin
+            odd_store[q][16*lane +: 16] <= word_data[31:16];
+          end
+        end
       end
     end
   end
