@@ -14,9 +14,15 @@ module wse_engine_fifo (
   logic [3:0]        read_pointer;
   logic [3:0]        write_pointer;
   logic [4:0]        count;
+  logic [3:0]        read_following;
+
+  // The word at the read pointer is kept in a register of its own, so that the
+  // load decodes it straight from a flop rather than through the entry mux.
+  logic [31:0] head;
 
   assign valid = (count != 5'd0);
-  assign data = entry[read_pointer];
+  assign data = head;
+  assign read_following = read_pointer + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,6 +40,21 @@ module wse_engine_fifo (
 
   always_ff @(posedge clk) begin
     if (push) entry[write_pointer] <= push_data;
+  end
+
+  // next head: a word written into the slot that the read pointer moves to, else the stored one
+  logic push_to_head;
+  logic push_to_following;
+
+  assign push_to_head = push && (write_pointer == read_pointer);
+  assign push_to_following = push && (write_pointer == read_following);
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head <= push_to_following ? push_data : entry[read_following];
+    end else if (push_to_head) begin
+      head <= push_data;
+    end
   end
 
   // the sender holds one credit per free entry
