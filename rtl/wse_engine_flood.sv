@@ -78,6 +78,7 @@ module wse_engine_flood (
   logic [1:0]           slot_gen;
   logic [1:0][9:0]      slot_pixel;
   logic [1:0][7:0]      slot_level;
+  logic [1:0][8:0]      slot_in_tile;
   logic [1:0][8:0]      win_have;
   logic [1:0][8:0][7:0] win_gray;
   logic [1:0][8:0][7:0] win_label;
@@ -452,10 +453,19 @@ module wse_engine_flood (
   logic        squash_late;
   logic        follow;
 
-  assign decide_slot = (slot_busy == 2'b11) ? !last_slot : slot_busy[1];
-  assign decide_pixel = slot_pixel[decide_slot];
-  assign decide_ready = active && (|slot_busy) && (&win_have[decide_slot]) && !commit_active && head_valid;
-  assign decide_match = (head_pixel == slot_pixel[decide_slot]) && (level_current == slot_level[decide_slot]);
+  // Three copies of the decide slot select the window words, each for its own group.
+  logic [2:0]      decide_copy;
+  logic [8:0][7:0] decide_label;
+  logic [8:0][7:0] decide_gray;
+  logic [8:0]      decide_queued;
+
+  assign decide_label = win_label[decide_copy[0]];
+  assign decide_gray = win_gray[decide_copy[1]];
+  assign decide_queued = win_queued[decide_copy[1]];
+  assign decide_pixel = slot_pixel[decide_copy[2]];
+  assign decide_in_tile = slot_in_tile[decide_copy[2]];
+  assign decide_ready = active && (|slot_busy) && (&win_have[decide_copy[2]]) && !commit_active && head_valid;
+  assign decide_match = (head_pixel == decide_pixel) && (level_current == slot_level[decide_copy[2]]);
   assign decide = decide_ready && decide_match;
 
   // A speculative pop is always the youngest. It is dropped as soon as a push
@@ -467,36 +477,33 @@ module wse_engine_flood (
   assign squash = squash_late || squash_early || (spec_busy && follow);
 
   always_comb begin
-    for (int p = 0; p < 9; p++) begin
-      decide_in_tile[p] = in_tile(slot_pixel[decide_slot], p);
-    end
     for (int n = 0; n < 8; n++) begin
-      neighbor_labelled[n] = decide_in_tile[scan_position(n)] && (win_label[decide_slot][scan_position(n)] != 8'd0);
+      neighbor_labelled[n] = decide_in_tile[scan_position(n)] && (decide_label[scan_position(n)] != 8'd0);
     end
     any_labelled = |neighbor_labelled;
     decide_first_label = 8'd0;
     for (int n = 7; n >= 0; n--) begin
-      if (neighbor_labelled[n]) decide_first_label = win_label[decide_slot][scan_position(n)];
+      if (neighbor_labelled[n]) decide_first_label = decide_label[scan_position(n)];
     end
     decide_contested = 1'b0;
     for (int n = 0; n < 8; n++) begin
-      if (neighbor_labelled[n] && (win_label[decide_slot][scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
+      if (neighbor_labelled[n] && (decide_label[scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
     end
-    own_labelled = (win_label[decide_slot][4] != 8'd0);
+    own_labelled = (decide_label[4] != 8'd0);
     decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
-      decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)];
-      if (win_gray[decide_slot][scan_position(n)] > level_current) begin
-        decide_level[n] = win_gray[decide_slot][scan_position(n)];
+      decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !decide_queued[scan_position(n)];
+      if (decide_gray[scan_position(n)] > level_current) begin
+        decide_level[n] = decide_gray[scan_position(n)];
       end else begin
         decide_level[n] = level_current;
       end
     end
-    // first push that refills the current level
+  // first push that refills the current level
     decide_follow = 1'b0;
     decide_follow_index = 3'd0;
     for (int n = 7; n >= 0; n--) begin
-      if (decide_push[n] && (win_gray[decide_slot][scan_position(n)] <= level_current)) begin
+      if (decide_push[n] && (decide_gray[scan_position(n)] <= level_current)) begin
         decide_follow = 1'b1;
         decide_follow_index = 3'(n);
       end
@@ -571,7 +578,7 @@ module wse_engine_flood (
   always_comb begin
     decide_quiet = 1'b1;
     for (int n = 0; n < 8; n++) begin
-      if (decide_in_tile[scan_position(n)] && !win_queued[decide_slot][scan_position(n)]) decide_quiet = 1'b0;
+      if (decide_in_tile[scan_position(n)] && !decide_queued[scan_position(n)]) decide_quiet = 1'b0;
     end
   end
 
@@ -754,6 +761,35 @@ module wse_engine_flood (
 
   assign issue_slot = follow ? !decide_slot : !view_last_slot;
   assign issue_need = issue_in_tile & ~issue_reuse;
+
+  // The oldest busy slot is kept in a register of its own, because it selects
+  // every window word that the decide reads and is too slow to derive.
+  logic [1:0] slot_busy_next;
+  logic       last_slot_next;
+
+  always_comb begin
+    slot_busy_next = slot_busy;
+    last_slot_next = last_slot;
+    if (squash) begin
+      slot_busy_next[last_slot] = 1'b0;
+      last_slot_next = !last_slot;
+    end
+    if (decide) slot_busy_next[decide_slot] = 1'b0;
+    if (issue) begin
+      slot_busy_next[issue_slot] = 1'b1;
+      last_slot_next = issue_slot;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_slot <= 1'b0;
+      decide_copy <= 3'b000;
+    end else begin
+      decide_slot <= (slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1];
+      decide_copy <= {3{(slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1]}};
+    end
+  end
 
   // ---------------------------------------------------------------------
   // read scheduler: the far bank on both ports, the own bank on its read port
@@ -1037,10 +1073,10 @@ module wse_engine_flood (
         commit_active <= !own_labelled || (|decide_push);
         dec_own_pending <= !own_labelled;
         dec_push <= decide_push;
-        if (slot_pixel[decide_slot] == tail_pixel) begin
+        if (decide_pixel == tail_pixel) begin
           head_valid <= 1'b0;
         end else begin
-          head_pixel <= win_next[decide_slot][4];
+          head_pixel <= win_next[decide_copy[2]][4];
         end
       end
 
@@ -1103,6 +1139,7 @@ module wse_engine_flood (
     if (issue) begin
       slot_pixel[issue_slot] <= issue_pixel;
       slot_level[issue_slot] <= issue_level;
+      slot_in_tile[issue_slot] <= issue_in_tile;
       copy_row[issue_slot] <= 3'(issue_row_delta + 6'd2);
       copy_column[issue_slot] <= 3'(issue_column_delta + 6'd2);
     end
@@ -1121,7 +1158,7 @@ module wse_engine_flood (
     tag2_pos <= tag1_pos;
     tag2_pixel <= tag1_pixel;
     if (decide) begin
-      dec_pixel <= slot_pixel[decide_slot];
+      dec_pixel <= decide_pixel;
       contested <= decide_contested;
       first_label <= decide_first_label;
       dec_none <= decide_none;
@@ -1168,8 +1205,11 @@ module wse_engine_flood (
 
   // no pixel is pushed while its queued flag is set
   for (genvar n = 0; n < 8; n++) begin : g_push_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(decide) || (!(decide_push[n] && win_queued[decide_slot][scan_position(n)])));
+    assert property (@(posedge clk) disable iff (!rst_n) !(decide) || (!(decide_push[n] && decide_queued[scan_position(n)])));
   end
+
+  // the registered decide slot is the oldest busy slot
+  assert property (@(posedge clk) disable iff (!rst_n) decide_slot == ((slot_busy == 2'b11) ? !last_slot : slot_busy[1]));
 
   // only a pop issued past a level change can be dropped
   assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
