@@ -179,7 +179,19 @@ module wse_engine_flood (
   logic         level_changed;
   logic [255:0] beyond_nonempty;
 
-  assign beyond_nonempty = nonempty & ~(fetch_valid ? (256'd1 << fetch_level) : 256'd0);
+  // The prefetched level is also kept as a group and a bit, each one-hot, so
+  // that its mask needs no decode.
+  logic [15:0] fetch_group;
+  logic [15:0] fetch_bit;
+  logic [255:0] fetch_mask;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      fetch_mask[i] = fetch_group[i / 16] && fetch_bit[i % 16];
+    end
+  end
+
+  assign beyond_nonempty = nonempty & ~(fetch_valid ? fetch_mask : 256'd0);
 
   wse_engine_level_search u_level_search_beyond (
     .nonempty (beyond_nonempty),
@@ -1013,6 +1025,9 @@ module wse_engine_flood (
       dec_own_pending <= 1'b0;
       dec_push <= 8'd0;
       head_valid <= 1'b0;
+      head_pixel <= 10'd0;
+      tail_pixel <= 10'd0;
+      level_current <= 8'd0;
       queue_read <= 3'd0;
       queue_write <= 3'd0;
       queue_count <= 4'd0;
@@ -1113,7 +1128,9 @@ module wse_engine_flood (
       // nonempty flags: set by the load and the push unit, cleared at a level change
       if (mark_valid) nonempty[mark_level] <= 1'b1;
       if (push0_advance) nonempty[push0_level] <= 1'b1;
-      if (level_change) nonempty[fetch_level] <= 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        if (level_change && fetch_mask[i]) nonempty[i] <= 1'b0;
+      end
 
       // prefetch
       fetch1_valid <= fetch_issue && !(push0_advance && push0_read);
@@ -1191,10 +1208,14 @@ module wse_engine_flood (
     fetch2_level <= fetch1_level;
     if (fetch_open) begin
       fetch_level <= push2_level;
+      fetch_group <= 16'd1 << push2_level[7:4];
+      fetch_bit <= 16'd1 << push2_level[3:0];
       fetch_head <= push2_pixel;
       fetch_tail <= push2_pixel;
     end else if (fetch2_valid && !(table_write && (push2_level == fetch2_level))) begin
       fetch_level <= fetch2_level;
+      fetch_group <= 16'd1 << fetch2_level[7:4];
+      fetch_bit <= 16'd1 << fetch2_level[3:0];
       fetch_head <= table_rd_rdata[9:0];
       fetch_tail <= table_rd_rdata[25:16];
     end else if (fetch_valid && table_write && (push2_level == fetch_level)) begin
