@@ -1,6 +1,7 @@
 // Register file in the core clock domain.
 // An APB access arrives as a request level from the bridge, synchronized here.
-// The access is done in the first cycle that the synchronized request is seen,
+// The address is decoded into registered selects in the first cycle that the
+// synchronized request is seen, and the access is done in the cycle after,
 // with read data and the error flag loaded at the same edge as the acknowledge,
 // which then follows the request back down. Address, direction and write data
 // come from bridge flops that hold still while the request is high.
@@ -33,6 +34,9 @@ module wse_registers #(
   localparam logic [NUM_ENGINES-1:0] ENABLE_RESET = '1;
 
   logic        request_sync;
+  logic        request_seen;
+  logic        held_write;
+  logic [31:0] held_wdata;
   logic        access;
   logic        access_write;
   logic        tile_finished;
@@ -53,8 +57,8 @@ module wse_registers #(
     .q     (request_sync)
   );
 
-  assign access = request_sync & ~acknowledge;
-  assign access_write = access & hold_write;
+  assign access = request_seen & ~acknowledge;
+  assign access_write = access & held_write;
   assign tile_finished = |tile_done;
 
   // Address decode
@@ -71,18 +75,26 @@ module wse_registers #(
   logic select_cycles_max;
   logic select_any;
 
-  assign select_id = hold_address == 10'h000;
-  assign select_engine_enable = hold_address == 10'h001;
-  assign select_irq_enable = hold_address == 10'h002;
-  assign select_status = hold_address == 10'h003;
-  assign select_tiles_in = hold_address == 10'h004;
-  assign select_tiles_out = hold_address == 10'h005;
-  assign select_framing_errors = hold_address == 10'h006;
-  assign select_no_marker_tiles = hold_address == 10'h007;
-  assign select_engine_busy = hold_address == 10'h008;
-  assign select_cycles_last = hold_address == 10'h009;
-  assign select_cycles_max = hold_address == 10'h00A;
-  assign select_any = hold_address <= 10'h00A;
+  // The selects, direction and write data are loaded in every cycle, so that
+  // in the cycle after the synchronized request they come from bridge flops
+  // that have long settled, and nothing from the pclk domain loads a register
+  // of ours through logic.
+  always_ff @(posedge clk) begin
+    held_write <= hold_write;
+    held_wdata <= hold_wdata;
+    select_id <= hold_address == 10'h000;
+    select_engine_enable <= hold_address == 10'h001;
+    select_irq_enable <= hold_address == 10'h002;
+    select_status <= hold_address == 10'h003;
+    select_tiles_in <= hold_address == 10'h004;
+    select_tiles_out <= hold_address == 10'h005;
+    select_framing_errors <= hold_address == 10'h006;
+    select_no_marker_tiles <= hold_address == 10'h007;
+    select_engine_busy <= hold_address == 10'h008;
+    select_cycles_last <= hold_address == 10'h009;
+    select_cycles_max <= hold_address == 10'h00A;
+    select_any <= hold_address <= 10'h00A;
+  end
 
   // Write strobes
   logic write_engine_enable;
@@ -110,11 +122,11 @@ module wse_registers #(
   logic [31:0] no_marker_tiles_base;
   logic [12:0] cycles_max_base;
 
-  assign tiles_in_base = write_tiles_in ? hold_wdata : tiles_in;
-  assign tiles_out_base = write_tiles_out ? hold_wdata : tiles_out;
-  assign framing_errors_base = write_framing_errors ? hold_wdata : framing_errors;
-  assign no_marker_tiles_base = write_no_marker_tiles ? hold_wdata : no_marker_tiles;
-  assign cycles_max_base = write_cycles_max ? hold_wdata[12:0] : cycles_max;
+  assign tiles_in_base = write_tiles_in ? held_wdata : tiles_in;
+  assign tiles_out_base = write_tiles_out ? held_wdata : tiles_out;
+  assign framing_errors_base = write_framing_errors ? held_wdata : framing_errors;
+  assign no_marker_tiles_base = write_no_marker_tiles ? held_wdata : no_marker_tiles;
+  assign cycles_max_base = write_cycles_max ? held_wdata[12:0] : cycles_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,14 +141,14 @@ module wse_registers #(
       cycles_max <= 13'd0;
     end else begin
       if (write_engine_enable) begin
-        engine_enable <= hold_wdata[NUM_ENGINES-1:0];
+        engine_enable <= held_wdata[NUM_ENGINES-1:0];
       end
       if (write_irq_enable) begin
-        irq_enable_framing <= hold_wdata[0];
+        irq_enable_framing <= held_wdata[0];
       end
 
       // A set in the cycle of a clearing write wins
-      status_framing <= framing_event | (status_framing & ~(write_status & hold_wdata[0]));
+      status_framing <= framing_event | (status_framing & ~(write_status & held_wdata[0]));
 
       tiles_in <= tiles_in_base + {31'd0, tile_in_event};
       tiles_out <= tiles_out_base + {31'd0, tile_out_event};
@@ -197,9 +209,11 @@ module wse_registers #(
   // Handshake and read-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      request_seen <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_sync;
+      request_seen <= request_sync;
+      acknowledge <= request_seen;
     end
   end
 
@@ -207,7 +221,7 @@ module wse_registers #(
   // has seen the acknowledge. A core reset then cannot change them under it.
   always_ff @(posedge clk) begin
     if (access) begin
-      read_data <= (hold_write | ~select_any) ? 32'd0 : read_value;
+      read_data <= (held_write | ~select_any) ? 32'd0 : read_value;
       read_error <= ~select_any;
     end
   end

@@ -43,15 +43,35 @@ module wse_top #(
 );
 
   // Resets
-  logic core_rst_n;
+  // Every block of the core releases from a synchronizer of its own next to
+  // it, so that no release has to cross the die within a cycle. All of them
+  // assert at once from the pin.
+  logic dispatcher_rst_n;
+  logic registers_rst_n;
+  logic collector_rst_n;
+  logic [NUM_ENGINES-1:0] slice_rst_n;
   logic apb_rst_n;
   logic core_ready_apb;
 
-  wse_reset_sync u_core_reset_sync (
+  wse_reset_sync u_dispatcher_reset_sync (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync (dispatcher_rst_n)
+  );
+
+  wse_reset_sync u_registers_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (registers_rst_n)
+  );
+
+  wse_reset_sync u_collector_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (collector_rst_n)
   );
 
   wse_reset_sync u_apb_reset_sync (
@@ -127,7 +147,7 @@ module wse_top #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_dispatcher (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (dispatcher_rst_n),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -149,7 +169,7 @@ module wse_top #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_registers (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (registers_rst_n),
     .request         (bridge_request),
     .hold_address    (hold_address),
     .hold_write      (hold_write),
@@ -205,12 +225,19 @@ module wse_top #(
 
   // Engine slices
   for (genvar k = 0; k < NUM_ENGINES; k++) begin : g_slice
+    wse_reset_sync u_reset_sync (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .test_mode  (test_mode),
+      .rst_n_sync (slice_rst_n[k])
+    );
+
     wse_corridor_stage #(
       .NUM_ENGINES (NUM_ENGINES),
       .INDEX       (k)
     ) u_stage (
       .clk                   (clk),
-      .rst_n                 (core_rst_n),
+      .rst_n                 (slice_rst_n[k]),
       .west_pair_valid       (pair_valid[k]),
       .west_pair_engine      (pair_engine[k]),
       .west_pair_tag         (pair_tag[k]),
@@ -261,7 +288,7 @@ module wse_top #(
   // g_engine4; NUM_ENGINES is 3 to 5.
   wse_engine u_engine0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n[0]),
     .scan_en        (scan_en),
     .load_valid     (engine_load_valid[0]),
     .load_data      (engine_load_data[0]),
@@ -279,7 +306,7 @@ module wse_top #(
 
   wse_engine u_engine1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n[1]),
     .scan_en        (scan_en),
     .load_valid     (engine_load_valid[1]),
     .load_data      (engine_load_data[1]),
@@ -297,7 +324,7 @@ module wse_top #(
 
   wse_engine u_engine2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (slice_rst_n[2]),
     .scan_en        (scan_en),
     .load_valid     (engine_load_valid[2]),
     .load_data      (engine_load_data[2]),
@@ -316,7 +343,7 @@ module wse_top #(
   if (NUM_ENGINES > 3) begin : g_engine3
       wse_engine u_engine3 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (slice_rst_n[3]),
         .scan_en        (scan_en),
         .load_valid     (engine_load_valid[3]),
         .load_data      (engine_load_data[3]),
@@ -336,7 +363,7 @@ module wse_top #(
   if (NUM_ENGINES > 4) begin : g_engine4
       wse_engine u_engine4 (
         .clk            (clk),
-        .rst_n          (core_rst_n),
+        .rst_n          (slice_rst_n[4]),
         .scan_en        (scan_en),
         .load_valid     (engine_load_valid[4]),
         .load_data      (engine_load_data[4]),
@@ -358,7 +385,7 @@ module wse_top #(
     .NUM_ENGINES (NUM_ENGINES)
   ) u_collector (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (collector_rst_n),
     .word_valid     (word_valid[NUM_ENGINES]),
     .word_last      (word_last[NUM_ENGINES]),
     .word_data      (word_data[NUM_ENGINES]),
