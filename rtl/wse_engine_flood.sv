@@ -559,8 +559,8 @@ module wse_engine_flood (
   logic [7:0]  issue_level;
   logic        issue_spec;
   logic        issue_slot;
-  logic [5:0]  issue_row_delta;
-  logic [5:0]  issue_column_delta;
+  logic [2:0]  issue_copy_row;
+  logic [2:0]  issue_copy_column;
   logic [8:0]  issue_in_tile;
   logic [8:0]  issue_reuse;
   logic [8:0]  issue_need;
@@ -644,33 +644,77 @@ module wse_engine_flood (
   // candidates: 0 the list successor, 1 the committed head, 2 the prefetched
   // head, 3 the first pending push at the current level
   logic [3:0][9:0] candidate_pixel;
-  logic [3:0][5:0] candidate_row;
-  logic [3:0][5:0] candidate_column;
+  logic [3:0][2:0] candidate_row;
+  logic [3:0][2:0] candidate_column;
   logic [3:0][8:0] candidate_in_tile;
   logic [3:0][8:0] candidate_reuse;
+
+  // bit j: value is base + j - 2, inside the tile
+  function automatic logic [4:0] offset_match(input logic [4:0] value, input logic [4:0] base);
+    logic [4:0] match;
+    for (int j = 0; j < 5; j++) begin
+      int target;
+      target = int'(base) + j - 2;
+      match[j] = (target >= 0) && (target <= 31) && (value == 5'(target));
+    end
+    return match;
+  endfunction
+
+  function automatic logic [2:0] match_index(input logic [4:0] match);
+    logic [2:0] index;
+    index = 3'd0;
+    for (int j = 0; j < 5; j++) begin
+      if (match[j]) index = 3'(j);
+    end
+    return index;
+  endfunction
+
+  // Offsets of a window row or column that another window, two or fewer rows
+  // or columns away, also holds, indexed by window row or column.
+  localparam logic [2:0][4:0] SHARED_OFFSET = '{5'b00111, 5'b01110, 5'b11100};
+
+  // Positions shared with the previous window are copied instead of read. The
+  // offsets are found by equality with each slot as the previous one, and the
+  // slot is chosen last, because the list successor lands late in the cycle.
+  logic [3:0][9:0]       slot_candidate_pixel;
+  logic [1:0][3:0][2:0]  slot_candidate_row;
+  logic [1:0][3:0][2:0]  slot_candidate_column;
+  logic [1:0][3:0][8:0]  slot_candidate_reuse;
 
   assign candidate_pixel[0] = center_next[view_last_slot];
   assign candidate_pixel[1] = head_pixel;
   assign candidate_pixel[2] = fetch_head;
   assign candidate_pixel[3] = position_pixel(dec_pixel, scan_position(int'(current_index)));
 
-  // positions shared with the previous window are copied instead of read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic near;
-      candidate_row[k] = {1'b0, candidate_pixel[k][9:5]} - {1'b0, last_pixel[9:5]};
-      candidate_column[k] = {1'b0, candidate_pixel[k][4:0]} - {1'b0, last_pixel[4:0]};
-      near = view_last_valid &&
-             ((candidate_row[k] <= 6'd2) || (candidate_row[k] >= 6'h3e)) &&
-             ((candidate_column[k] <= 6'd2) || (candidate_column[k] >= 6'h3e));
       for (int p = 0; p < 9; p++) begin
-        logic [5:0] source_row;
-        logic [5:0] source_column;
         candidate_in_tile[k][p] = in_tile(candidate_pixel[k], p);
-        source_row = 6'(p / 3) + candidate_row[k];
-        source_column = 6'(p % 3) + candidate_column[k];
-        candidate_reuse[k][p] = near && candidate_in_tile[k][p] && (source_row <= 6'd2) && (source_column <= 6'd2);
       end
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic [9:0] pixel;
+        logic [4:0] row_match;
+        logic [4:0] column_match;
+        logic       near;
+        pixel = (k == 0) ? center_next[s] : candidate_pixel[k];
+        row_match = offset_match(pixel[9:5], slot_pixel[s][9:5]);
+        column_match = offset_match(pixel[4:0], slot_pixel[s][4:0]);
+        near = (|row_match) && (|column_match);
+        slot_candidate_row[s][k] = match_index(row_match);
+        slot_candidate_column[s][k] = match_index(column_match);
+        for (int p = 0; p < 9; p++) begin
+          slot_candidate_reuse[s][k][p] = near && in_tile(pixel, p) &&
+                                          (|(row_match & SHARED_OFFSET[p / 3])) &&
+                                          (|(column_match & SHARED_OFFSET[p % 3]));
+        end
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      candidate_row[k] = slot_candidate_row[view_last_slot][k];
+      candidate_column[k] = slot_candidate_column[view_last_slot][k];
+      candidate_reuse[k] = view_last_valid ? slot_candidate_reuse[view_last_slot][k] : 9'd0;
     end
   end
 
@@ -747,15 +791,15 @@ module wse_engine_flood (
 
   always_comb begin
     issue_pixel = 10'd0;
-    issue_row_delta = 6'd0;
-    issue_column_delta = 6'd0;
+    issue_copy_row = 3'd0;
+    issue_copy_column = 3'd0;
     issue_in_tile = 9'd0;
     issue_reuse = 9'd0;
     for (int k = 0; k < 4; k++) begin
       if (pick[k]) begin
         issue_pixel = issue_pixel | candidate_pixel[k];
-        issue_row_delta = issue_row_delta | candidate_row[k];
-        issue_column_delta = issue_column_delta | candidate_column[k];
+        issue_copy_row = issue_copy_row | candidate_row[k];
+        issue_copy_column = issue_copy_column | candidate_column[k];
         issue_in_tile = issue_in_tile | candidate_in_tile[k];
         issue_reuse = issue_reuse | candidate_reuse[k];
       end
@@ -763,8 +807,8 @@ module wse_engine_flood (
     for (int n = 0; n < 8; n++) begin
       if (follow && (decide_follow_index == 3'(n))) begin
         issue_pixel = follow_pixel[n];
-        issue_row_delta = 6'(scan_position(n) / 3) - 6'd1;
-        issue_column_delta = 6'(scan_position(n) % 3) - 6'd1;
+        issue_copy_row = 3'(scan_position(n) / 3 + 1);
+        issue_copy_column = 3'(scan_position(n) % 3 + 1);
         issue_in_tile = follow_in_tile[n];
         issue_reuse = follow_reuse[n];
       end
@@ -1157,8 +1201,8 @@ module wse_engine_flood (
       slot_pixel[issue_slot] <= issue_pixel;
       slot_level[issue_slot] <= issue_level;
       slot_in_tile[issue_slot] <= issue_in_tile;
-      copy_row[issue_slot] <= 3'(issue_row_delta + 6'd2);
-      copy_column[issue_slot] <= 3'(issue_column_delta + 6'd2);
+      copy_row[issue_slot] <= issue_copy_row;
+      copy_column[issue_slot] <= issue_copy_column;
     end
     if (issue) begin
       seq_pixel <= issue_pixel;
