@@ -111,6 +111,7 @@ module wse_engine_flood (
   // decided pop being committed
   logic           commit_active;
   logic [9:0]     dec_pixel;
+  logic [7:0][9:0] dec_neighbor;
   logic           contested;
   logic [7:0]     first_label;
   logic           dec_none;
@@ -360,28 +361,48 @@ module wse_engine_flood (
     end
   end
 
+  // The first two pushes are also taken as one-hot masks, which select the
+  // neighbor pixels registered at the decide without an index decode.
+  logic [7:0] commit_first;
+  logic [7:0] second_first;
+  logic [7:0] commit_rest;
+
+  assign commit_first = dec_push & (~dec_push + 8'd1);
+  assign commit_rest = dec_push & ~commit_first;
+  assign second_first = commit_rest & (~commit_rest + 8'd1);
   assign commit_push = |dec_push;
-  assign commit_pixel = position_pixel(dec_pixel, scan_position(int'(commit_index)));
-  assign commit_level = dec_level[commit_index];
+  assign second_push = |commit_rest;
+
+  always_comb begin
+    commit_pixel = 10'd0;
+    commit_level = 8'd0;
+    second_pixel = 10'd0;
+    second_level = 8'd0;
+    for (int n = 0; n < 8; n++) begin
+      if (commit_first[n]) begin
+        commit_pixel = commit_pixel | dec_neighbor[n];
+        commit_level = commit_level | dec_level[n];
+      end
+      if (second_first[n]) begin
+        second_pixel = second_pixel | dec_neighbor[n];
+        second_level = second_level | dec_level[n];
+      end
+    end
+  end
 
   // Two pushes go in one cycle when both are for levels above the current one;
   // the second one's queued write then takes the link's place.
   always_comb begin
-    logic [7:0] rest;
-    rest = dec_push & ~(8'd1 << commit_index);
     second_index = 3'd0;
     for (int n = 7; n >= 0; n--) begin
-      if (rest[n]) second_index = 3'(n);
+      if (commit_rest[n]) second_index = 3'(n);
     end
-    second_push = |rest;
   end
 
-  assign second_pixel = position_pixel(dec_pixel, scan_position(int'(second_index)));
-  assign second_level = dec_level[second_index];
-  assign dual = commit_push && second_push && !commit_current && !dec_current[second_index] &&
+  assign dual = commit_push && second_push && !commit_current && !(|(second_first & dec_current)) &&
                 (queue_count < 4'(QUEUE_DEPTH - 1));
   // The level cannot change while a commit runs, so the comparison is made at the decide.
-  assign commit_current = dec_current[commit_index];
+  assign commit_current = |(commit_first & dec_current);
 
   assign event_valid[1] = commit_go && dec_own_pending;
   assign event_pixel[1] = dec_pixel;
@@ -404,21 +425,17 @@ module wse_engine_flood (
   assign event_next[3] = dual ? 10'd0 : commit_pixel;
   assign event_queued[3] = 1'b1;
 
-  // a neighbor in the rows above and below lies in the other bank
-  function automatic logic neighbor_bank(input logic bank, input logic [2:0] n);
-    return bank ^ !((n == 3'd3) || (n == 3'd4));
-  endfunction
-
-  // room left in each buffer after the push unit's reservations, against this cycle's writes
+  // Room left in each buffer after the push unit's reservations, against this
+  // cycle's writes. A neighbor in the rows above and below lies in the other bank.
   logic [1:0][3:0] commit_room;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       commit_room[b] = 4'(BUFFER_DEPTH) - buffer_count[b] - push_inflight - {3'd0, push0_advance};
       commit_bank_count[b] = {3'd0, dec_own_pending && (dec_pixel[5] == 1'(b))} +
-                             {3'd0, commit_push && (neighbor_bank(dec_pixel[5], commit_index) == 1'(b))} +
+                             {3'd0, commit_push && ((dec_pixel[5] ^ !(|(commit_first & 8'b0001_1000))) == 1'(b))} +
                              {3'd0, commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))} +
-                             {3'd0, dual && (neighbor_bank(dec_pixel[5], second_index) == 1'(b))};
+                             {3'd0, dual && ((dec_pixel[5] ^ !(|(second_first & 8'b0001_1000))) == 1'(b))};
     end
   end
 
@@ -684,7 +701,7 @@ module wse_engine_flood (
   assign candidate_pixel[0] = center_next[view_last_slot];
   assign candidate_pixel[1] = head_pixel;
   assign candidate_pixel[2] = fetch_head;
-  assign candidate_pixel[3] = position_pixel(dec_pixel, scan_position(int'(current_index)));
+  assign candidate_pixel[3] = dec_neighbor[current_index];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -1220,6 +1237,7 @@ module wse_engine_flood (
     tag2_pixel <= tag1_pixel;
     if (decide) begin
       dec_pixel <= decide_pixel;
+      dec_neighbor <= follow_pixel;
       contested <= decide_contested;
       first_label <= decide_first_label;
       dec_none <= decide_none;

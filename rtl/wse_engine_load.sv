@@ -99,9 +99,25 @@ module wse_engine_load (
   logic       hit2;
   logic       read_old;
 
-  assign hit1 = stage1_valid && stage1_list && (stage1_level == list_level);
-  assign hit2 = stage2_valid && stage2_list && (stage2_level == list_level);
-  assign read_old = list_op && !hit1 && !hit2 && nonempty[list_level];
+  // The hits and the nonempty flag are found for both gray values at once and
+  // chosen by the pair's markers, so that neither waits for the level select.
+  logic       list_second;
+  logic [1:0] hit1_gray;
+  logic [1:0] hit2_gray;
+  logic [1:0] nonempty_gray;
+  logic       list_nonempty;
+
+  assign list_second = split ? second_half : (!is_marker0 && is_marker1);
+  assign hit1_gray[0] = stage1_valid && stage1_list && (stage1_level == gray0);
+  assign hit1_gray[1] = stage1_valid && stage1_list && (stage1_level == gray1);
+  assign hit2_gray[0] = stage2_valid && stage2_list && (stage2_level == gray0);
+  assign hit2_gray[1] = stage2_valid && stage2_list && (stage2_level == gray1);
+  assign nonempty_gray[0] = nonempty[gray0];
+  assign nonempty_gray[1] = nonempty[gray1];
+  assign hit1 = hit1_gray[list_second];
+  assign hit2 = hit2_gray[list_second];
+  assign list_nonempty = nonempty_gray[list_second];
+  assign read_old = list_op && !hit1 && !hit2 && list_nonempty;
 
   assign table_rd_en = read_old;
   assign table_rd_addr = list_level;
@@ -157,7 +173,7 @@ module wse_engine_load (
     stage1_level <= list_level;
     stage1_head <= list_head;
     stage1_tail <= list_tail;
-    stage1_linked <= hit1 || hit2 || nonempty[list_level];
+    stage1_linked <= hit1 || hit2 || list_nonempty;
     stage1_from_table <= read_old;
     stage1_forward <= hit1 ? stage1_head : stage2_head;
     stage1_link <= {is_marker1 && (!split || second_half), is_marker0 && !(split && second_half)};
