@@ -1,6 +1,7 @@
 # Four-state reset check and scan shift simulation
 
 include tools/xcheck.mk
+include tools/equiv.mk
 
 VERIFY_TIMEOUT := 300
 VERIFY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
