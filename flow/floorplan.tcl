@@ -263,18 +263,22 @@ foreach row_split $row_splits {
 }
 lassign $best_split - - - split rows_length north_banks north_tables north_length south_length
 
-# Die length: the core that gives the target utilization, taps included,
-# but never shorter than the longer row
+# Die length: the core that gives a utilization, taps included, but never
+# shorter than the longer row
 set core_height [expr {$die_height - 2 * $core_margin}]
-set free_area [expr {$sized_area / ($utilization_target / 100.0 - $tap_share)}]
-set target_length [expr {($free_area + $macro_area) / $core_height + 2 * $core_margin}]
+proc die_length {utilization} {
+    set free_area [expr {$::sized_area / ($utilization / 100.0 - $::tap_share)}]
+    return [expr {($free_area + $::macro_area) / $::core_height + 2 * $::core_margin}]
+}
+set target_length [die_length $utilization_target]
+set routable_length [die_length $utilization_routable]
 set rows_die_length [expr {$rows_length + 2 * $core_margin}]
 if {$die_width_frozen ne ""} {
     set die_width $die_width_frozen
     set length_source "frozen"
-} elseif {$target_length >= $rows_die_length} {
-    set die_width [expr {ceil($target_length)}]
-    set length_source "utilization target"
+} elseif {max($target_length, $routable_length) >= $rows_die_length} {
+    set die_width [expr {ceil(max($target_length, $routable_length))}]
+    set length_source [expr {$routable_length > $target_length ? "routable utilization" : "utilization target"}]
 } else {
     set die_width [expr {ceil($rows_die_length)}]
     set length_source "macro rows"
@@ -399,8 +403,9 @@ foreach report $row_reports {
 }
 puts [format "  netlist cells %.0f um2, with scan flops %.0f um2, spares %.0f um2, taps %.2f%% of free area" \
     $netlist_area $scan_area $spare_area [expr {100.0 * $tap_share}]]
-puts [format "  die length: %.2f um for the rows' shortest length of %.2f um, %.2f um at %.0f%% utilization, chosen %.2f um (%s)" \
-    $rows_die_length $rows_length $target_length $utilization_target $die_width $length_source]
+puts [format "  die length: %.2f um for the rows' shortest length of %.2f um, %.2f um at %.0f%% utilization, %.2f um at %.0f%%, chosen %.2f um (%s)" \
+    $rows_die_length $rows_length $target_length $utilization_target $routable_length $utilization_routable \
+    $die_width $length_source]
 puts [format "  die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
     [expr {$core_x1 - $core_x0}] $core_height]
 set spans {}

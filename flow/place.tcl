@@ -28,6 +28,10 @@ if {[catch {global_placement -timing_driven -keep_resize_below_overflow 0 \
 source flow/spares.tcl
 source flow/scan_stitch.tcl
 
+# One tie cell for each tied input, so that no constant spans the die
+repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
 # Design rules: buffer trees on the reset, scan_en and wide enables, and
 # slew and load repair. scan_en is held by case analysis in the functional
 # SDC, so its net is buffered only with -case_ports.

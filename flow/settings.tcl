@@ -49,8 +49,10 @@ set macro_edge_offset 0.8
 set north_top_edge 1166.9
 set south_top_edge 449.3
 
-set macro_halo 4.0
-set mouth_depth 10.0
+# The halo leaves room for the wires out of the SRAM pin rows, and the
+# blockages reach 20 um past the gap mouths; 4 and 10 um overflowed there
+set macro_halo 8.0
+set mouth_depth 20.0
 set tap_distance 14
 set row_min_width 15.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -58,8 +60,12 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set pin_layer_side met3
 set pin_layer_south met2
 
-# Utilization target, held by the floorplan check once the RTL is frozen
+# Utilization: the plan's target, which the floorplan check holds once the
+# RTL is frozen, and the highest at which the engines' logic routes. At 56%
+# the logic packs the middle band and global routing overflows on a third
+# of the die, so the die is sized for the lower figure until the freeze.
 set utilization_target 56.0
+set utilization_routable 43.0
 set utilization_tolerance 2.0
 set utilization_frozen 0
 
@@ -75,7 +81,9 @@ set strap5_offset 54.4
 # Placement and scan chains
 set signal_layers met1-met4
 set clock_layers met3-met4
-set place_density 0.72
+# Engine logic placed at a density of 0.72 overflowed global routing in
+# the middle band, and 0.5 pushed it into the outer channels
+set place_density 0.55
 set place_seed 1
 set repair_slew_margin 20
 set repair_cap_margin 20

@@ -156,7 +156,7 @@ foreach strip $strips {
 }
 
 # Gaps between the macros of a row and at its ends, wherever rows are left,
-# a group every spare_reach up the gap
+# a group every spare_reach up the gap, and across it where it is wide
 set sites {}
 foreach row {south north} {
     set boxes {}
@@ -184,8 +184,12 @@ foreach row {south north} {
             continue
         }
         set count [expr {int(ceil(($row_y1 - $row_y0) / $grid_reach))}]
-        for {set k 0} {$k < $count} {incr k} {
-            lappend sites [list [expr {($left + $right) / 2.0}] [expr {$row_y0 + ($k + 0.5) * ($row_y1 - $row_y0) / $count}]]
+        set across [expr {max(1, int(ceil(($right - $left) / $grid_reach)))}]
+        for {set j 0} {$j < $across} {incr j} {
+            set x [expr {$left + ($j + 0.5) * ($right - $left) / $across}]
+            for {set k 0} {$k < $count} {incr k} {
+                lappend sites [list $x [expr {$row_y0 + ($k + 0.5) * ($row_y1 - $row_y0) / $count}]]
+            }
         }
     }
 }
