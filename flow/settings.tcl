@@ -11,6 +11,10 @@ set slow_libs [list \
     $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     build/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     build/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
+set fast_libs [list \
+    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+    build/macros/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    build/macros/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib]
 set netlist build/synth/wse_top.v
 if {[info exists ::env(NETLIST)]} {
     set netlist $::env(NETLIST)
@@ -89,6 +93,14 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 set scan_chains 8
 set scan_strip 50.0
+
+# Clock trees: a trunk buffer at the clock pin feeds one tap buffer per
+# engine slice in the middle band, and the tree builder grows and balances
+# the local trees below the taps and the pclk tree
+set trunk_master sky130_fd_sc_hd__clkbuf_16
+set tree_max_skew 0.3
+set hold_margin 0.1
+set setup_margin 0.0
 
 # Spare cells
 set spare_reach 150.0
