@@ -19,8 +19,9 @@ EQUIV_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__s
 EQUIV_HOLD := scan_en=0 test_mode=0
 EQUIV_SCAN_OUTPUTS := scan_out
 
-# An x of the RTL must match the netlist's own value. Set dont_care if the reference's
-# findings list an x that synthesis resolved differently.
+# Under free the netlist must agree whatever value an x of the RTL takes. dont_care lets such
+# an x match anything and weakens the claim, for an x in the reference's findings that
+# synthesis resolved its own way.
 EQUIV_GOLDEN_X := free
 
 # the fault run changes one gate of the write decode of this register

@@ -17,7 +17,7 @@ def fail(message):
 
 
 def remove_port(text, port):
-    header_end = text.index(";")
+    header_end = text.index(";", re.search(r"^\s*module\s", text, re.M).start())
     header, body = text[:header_end], text[header_end:]
     header, count = re.subn(rf"(,\s*{port}\b(?=\s*[,)]))|(\b{port}\s*,\s*)", "", header, count=1)
     if count != 1:
@@ -28,10 +28,6 @@ def remove_port(text, port):
     if count != 1:
         fail(f"output {port} is not declared")
     return header + body
-
-
-def net_name(net):
-    return net.strip()
 
 
 def library_cells(paths):
@@ -55,7 +51,7 @@ def insert_fault(text, scope, libraries):
     instances = []
     driver = {}
     for match in INSTANCE.finditer(text):
-        pins = {pin: net_name(net) for pin, net in PIN.findall(match.group(3)) if net}
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3)) if net}
         instances.append((match, pins))
         for pin, net in pins.items():
             if pin in OUTPUT_PINS:
