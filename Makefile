@@ -100,12 +100,20 @@ early: $(PLACE_DEF)
 .PHONY: check
 check: $(FLOW_CHECK)
 
+# The flow runs at full size through detailed routing. It stops on overflow, an illegal macro or an
+# unconnected supply, and here on a router violation or an unrouted net. Slack is printed in the
+# summary for comparison with signoff/pending.
 .PHONY: ci
 ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci
-	$(MAKE) place
+	rm -f build/stage_times.txt
+	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
+	@echo "stage times (s):"; cat build/stage_times.txt
+	@cat $(FINAL_SUMMARY)
+	@awk '($$1 == "router_violations" || $$1 == "unrouted_nets") && $$2 != 0 { print "FAIL: " $$1 " " $$2; failed = 1 } \
+	  END { exit failed }' $(FINAL_SUMMARY)
 
 .PHONY: signoff
 signoff: all

@@ -1,4 +1,4 @@
-# Layout stages of wse_top: floorplan, scan, power grid and placement
+# Layout stages of wse_top, from the floorplan to the GDS
 # Each stage runs when the hash of its inputs changes (hash_stamp in the Makefile).
 
 FLOW_TOP ?= wse_top
@@ -12,18 +12,27 @@ SCAN_DB := build/scan/$(FLOW_TOP).odb
 PDN_DB := build/pdn/$(FLOW_TOP).odb
 PLACE_DB := build/place/$(FLOW_TOP).odb
 PLACE_DEF := build/place/$(FLOW_TOP).def
+CTS_DB := build/cts/$(FLOW_TOP).odb
+ROUTE_DB := build/route/$(FLOW_TOP).odb
+FINAL_DEF := build/final/$(FLOW_TOP).def
+FINAL_NETLIST := build/final/$(FLOW_TOP).v
+FINAL_SUMMARY := build/final/summary.txt
 
-FLOW_STAGES := floorplan scan pdn place
+FLOW_STAGES := floorplan scan pdn place cts route final
 FLOW_CHECK := check-floorplan check-floorplan-bad
 
 # Kit paths and the place and route command, hashed into every stage's stamp
 FLOW_KIT = $(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A $(PNR)
 
-# run_stage NAME: runs flow/NAME.tcl, keeps its log, prints its summary
+# run_stage NAME FOLDER: runs flow/NAME.tcl, keeps its log, prints its summary and adds its
+# wall time to build/stage_times.txt
 define run_stage
-	@$(PNR) flow/$(1).tcl > build/$(2)/$(2).log 2>&1 || \
-	  { tail -n 30 build/$(2)/$(2).log; echo "$(2) failed, see build/$(2)/$(2).log"; exit 1; }
-	@sed -n '/^Floorplan of\|^Scan \|^Placement of\|^Spare cells\|^Scan chains\|^Placed timing/,/^$$/p' build/$(2)/$(2).log | grep -v '^\[\|^wrote\|^read' || true
+	@mkdir -p build/$(2)
+	@start=$$(date +%s); $(PNR) flow/$(1).tcl > build/$(2)/$(2).log 2>&1 || \
+	  { tail -n 30 build/$(2)/$(2).log; echo "$(2) failed, see build/$(2)/$(2).log"; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
+	@sed -n '/^Floorplan of\|^Scan \|^Placement of\|^Spare cells\|^Scan chains\|^Placed timing\|^Clock trunk\|^SRAM clock\|^Timing \|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
+	  build/$(2)/$(2).log | grep -v '^\[\|^wrote\|^read' || true
 endef
 
 # SRAM views
@@ -62,11 +71,35 @@ build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/spares.tcl flow/scan_st
 $(PLACE_DB) $(PLACE_DEF) &: build/place/inputs.sha256
 	$(call run_stage,place,place)
 
-.PHONY: floorplan scan pdn place
+# Clock trees and timing repair
+build/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl FORCE
+	@$(call hash_stamp,$@,flow/cts.tcl flow/settings.tcl $(PLACE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+
+$(CTS_DB): build/cts/inputs.sha256
+	$(call run_stage,cts,cts)
+
+# Global and detailed routing
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+
+$(ROUTE_DB): build/route/inputs.sha256
+	$(call run_stage,route,route)
+
+# Fill, final DEF and netlist, routed timing and the summary
+build/final/inputs.sha256: $(ROUTE_DB) flow/final.tcl FORCE
+	@$(call hash_stamp,$@,flow/final.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY) &: build/final/inputs.sha256
+	$(call run_stage,final,final)
+
+.PHONY: floorplan scan pdn place cts route final
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY)
 
 # Picture of the placed layout
 .PHONY: picture

@@ -102,6 +102,17 @@ set tree_max_skew 0.3
 set hold_margin 0.1
 set setup_margin 0.0
 
+# Routing: capacity held back per layer at global routing, antenna repair
+# margin, decaps before detailed routing and fill after it. Any capacity
+# held back on met1 or met2 left overflow in the middle band.
+set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_iterations 64
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
 # Spare cells
 set spare_reach 150.0
 set spare_margin 10.0

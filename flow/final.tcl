@@ -1,0 +1,106 @@
+# Fill, final DEF and netlist, routed timing and the summary of wse_top
+
+source flow/settings.tcl
+file mkdir build/final
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db build/route/wse_top.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+source build/route/figures.tcl
+
+# Fill after detailed routing, where the decaps did not fit
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 0} {
+    error "$unconnected supply pins are on no net"
+}
+
+# The sign-off command reads this DEF; extraction below drops the router's
+# patches, so the database and DEF are written first
+write_db build/final/wse_top.odb
+write_def build/final/wse_top.def
+write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] build/final/wse_top.v
+
+# Routed timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef build/final/wse_top.spef
+read_spef build/final/wse_top.spef
+puts "Routed timing"
+set figures [dict create]
+foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
+        dict set figures $kind $corner [get_property [lindex $paths 0] slack]
+    }
+    puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
+        [dict get $figures setup $corner] [dict get $figures hold $corner]]
+    foreach clock {clk pclk} {
+        set path [find_timing_paths -path_delay max -corner $corner -path_group $clock -sort_by_slack]
+        puts [format "    %s setup %.3f ns" $clock [get_property [lindex $path 0] slack]]
+    }
+}
+set tns 0.0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+}
+report_clock_skew -clock clk -corner slow -digits 3
+report_clock_skew -clock clk -corner fast -digits 3
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
+
+# Area and utilization as the plan counts them: standard cells and taps,
+# no fill or decap, over the core less the macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+set macro_area 0.0
+set cell_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] ni [concat $decap_cells $fill_cells]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+set summary [open build/final/summary.txt w]
+puts $summary [format "setup_wns_slow_ns %.3f" [expr {min(0.0, [dict get $figures setup slow])}]]
+puts $summary [format "setup_tns_slow_ns %.3f" $tns]
+puts $summary [format "setup_worst_slack_slow_ns %.3f" [dict get $figures setup slow]]
+puts $summary [format "hold_worst_slack_fast_ns %.3f" [dict get $figures hold fast]]
+puts $summary "global_route_overflow $route_overflow"
+puts $summary "router_violations $route_violations"
+puts $summary "unrouted_nets $unrouted_nets"
+puts $summary "antenna_violations $antenna_violations"
+puts $summary "cells $cells"
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "utilization_pct %.1f" $utilization]
+close $summary
+set summary [open build/final/summary.txt]
+puts "Summary"
+puts [string trimright [read $summary]]
+close $summary

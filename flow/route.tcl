@@ -1,0 +1,158 @@
+# Global and detailed routing of wse_top, with antenna repair and decaps
+
+source flow/settings.tcl
+file mkdir build/route
+
+define_corners slow fast
+foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+}
+read_db build/cts/wse_top.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Capacity held back on each layer, set here and nowhere earlier, since the
+# placer reads these too and would spread the cells for them
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# A route with overflow stops here, and the report shows where
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+proc timing_figures {title} {
+    puts $title
+    foreach corner {slow fast} {
+        set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
+        set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
+        puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
+            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
+    }
+    report_tns -digits 3
+}
+estimate_parasitics -global_routing
+timing_figures "Timing at global route"
+
+# Repair on the routed wire lengths, which run longer than placement
+# foresaw where wires pass round the macros
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file build/route/congestion.rpt
+estimate_parasitics -global_routing
+timing_figures "Timing at global route after repair"
+
+# Antennas on the global routes, with a margin for what detailed routing adds
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement
+
+# Decap in every row gap that takes one, ahead of detailed routing, since
+# decaps put in after it can break spacing to the wires. Gaps of one or two
+# sites are left to the fill after routing.
+proc insert_decaps {masters} {
+    set block [ord::get_db_block]
+    set masters [lsort -decreasing -integer -index 1 [lmap name $masters {
+        set master [[ord::get_db] findMaster $name]
+        list $master [$master getWidth]
+    }]]
+    set narrowest [lindex $masters end 1]
+    set row_site [[lindex [$block getRows] 0] getSite]
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        # conb_1 keeps its site of padding on each side
+        set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? [$row_site getWidth] : 0}]
+        dict lappend occupied [$box yMin] [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}]]
+    }
+    set count 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set spans {}
+        if {[dict exists $occupied $y]} {
+            foreach span [dict get $occupied $y] {
+                if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+                    lappend spans $span
+                }
+            }
+        }
+        set spans [lsort -integer -index 0 $spans]
+        lappend spans [list [$box xMax] [$box xMax]]
+        set x [$box xMin]
+        foreach span $spans {
+            lassign $span x0 x1
+            if {$x0 > $x} {
+                while {$x0 - $x >= $narrowest} {
+                    foreach entry $masters {
+                        lassign $entry master width
+                        if {$width <= $x0 - $x} {
+                            break
+                        }
+                    }
+                    set inst [odb::dbInst_create $block $master DECAP_$count]
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    incr count
+                    incr x $width
+                }
+            }
+            set x [expr {max($x, $x1)}]
+        }
+    }
+    return $count
+}
+puts "Decaps: [insert_decaps $decap_cells] cells"
+global_connect
+check_placement
+
+detailed_route -output_drc build/route/drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# Router violations and unrouted nets
+set violations 0
+if {[file exists build/route/drc.rpt]} {
+    set report [open build/route/drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type*" [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $report
+}
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend unrouted [$net getName]
+    }
+}
+set antennas [check_antennas]
+puts "Routing"
+puts "  router violations $violations"
+puts "  unrouted nets [llength $unrouted][expr {[llength $unrouted] ? " ([join [lrange $unrouted 0 9] {, }])" : ""}]"
+# Global routing stops on overflow, so a route that got here has none
+set figures [open build/route/figures.tcl w]
+puts $figures "set route_overflow 0"
+puts $figures "set route_violations $violations"
+puts $figures "set unrouted_nets [llength $unrouted]"
+puts $figures "set antenna_violations [expr {$antennas eq "" ? 0 : $antennas}]"
+close $figures
+
+write_db build/route/wse_top.odb
