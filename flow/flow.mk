@@ -16,9 +16,10 @@ CTS_DB := build/cts/$(FLOW_TOP).odb
 ROUTE_DB := build/route/$(FLOW_TOP).odb
 FINAL_DEF := build/final/$(FLOW_TOP).def
 FINAL_NETLIST := build/final/$(FLOW_TOP).v
+FINAL_GDS := build/final/$(FLOW_TOP).gds
 FINAL_SUMMARY := build/final/summary.txt
 
-FLOW_STAGES := floorplan scan pdn place cts route final
+FLOW_STAGES := floorplan scan pdn place cts route final gds
 FLOW_CHECK := check-floorplan check-floorplan-bad
 
 # Kit paths and the place and route command, hashed into every stage's stamp
@@ -92,7 +93,18 @@ build/final/inputs.sha256: $(ROUTE_DB) flow/final.tcl FORCE
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY) &: build/final/inputs.sha256
 	$(call run_stage,final,final)
 
-.PHONY: floorplan scan pdn place cts route final
+# GDS: the cells' and SRAMs' layouts merged into the routed DEF
+build/gds/inputs.sha256: $(FINAL_DEF) flow/gds.py FORCE
+	@$(call hash_stamp,$@,flow/gds.py $(FINAL_DEF) $(MACRO_DIR)/*.lef,$(FLOW_KIT) klayout)
+
+$(FINAL_GDS): build/gds/inputs.sha256
+	@mkdir -p build/gds
+	@start=$$(date +%s); klayout -b -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) \
+	  > build/gds/gds.log 2>&1 || { tail -n 20 build/gds/gds.log; echo "gds failed, see build/gds/gds.log"; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
+	@grep '^GDS' build/gds/gds.log || true
+
+.PHONY: floorplan scan pdn place cts route final gds
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
@@ -100,6 +112,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY)
+gds: $(FINAL_GDS)
 
 # Picture of the placed layout
 .PHONY: picture
