@@ -18,8 +18,9 @@ FINAL_DEF := build/final/$(FLOW_TOP).def
 FINAL_NETLIST := build/final/$(FLOW_TOP).v
 FINAL_GDS := build/final/$(FLOW_TOP).gds
 FINAL_SUMMARY := build/final/summary.txt
+PICTURES := doc/images/placed.png doc/images/routed.png
 
-FLOW_STAGES := floorplan scan pdn place cts route final gds
+FLOW_STAGES := floorplan scan pdn place cts route final gds picture
 FLOW_CHECK := check-floorplan check-floorplan-bad
 
 # Kit paths and the place and route command, hashed into every stage's stamp
@@ -114,11 +115,23 @@ route: $(ROUTE_DB)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY)
 gds: $(FINAL_GDS)
 
-# Picture of the placed layout
+# Pictures of the placed and routed layouts
+build/pictures/placed.sha256: $(PLACE_DEF) flow/picture.tcl FORCE
+	@$(call hash_stamp,$@,flow/picture.tcl $(PLACE_DEF),openroad)
+
+doc/images/placed.png: build/pictures/placed.sha256
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE=$@ openroad -no_init -no_splash -gui -exit \
+	  -threads $(THREADS) flow/picture.tcl > build/pictures/placed.log 2>&1 || { tail -n 20 build/pictures/placed.log; exit 1; }
+
+build/pictures/routed.sha256: $(FINAL_DEF) flow/picture.tcl FORCE
+	@$(call hash_stamp,$@,flow/picture.tcl $(FINAL_DEF),openroad)
+
+doc/images/routed.png: build/pictures/routed.sha256
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_ROUTED=1 openroad -no_init -no_splash -gui -exit \
+	  -threads $(THREADS) flow/picture.tcl > build/pictures/routed.log 2>&1 || { tail -n 20 build/pictures/routed.log; exit 1; }
+
 .PHONY: picture
-picture: $(PLACE_DEF)
-	@QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit -threads $(THREADS) flow/picture.tcl \
-	  > build/place/picture.log 2>&1 || { tail -n 20 build/place/picture.log; exit 1; }
+picture: $(PICTURES)
 
 # Floorplan and scan targets on the placed layout, and a layout that must fail them
 .PHONY: check-floorplan check-floorplan-bad

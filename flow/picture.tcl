@@ -31,6 +31,8 @@ gui::set_display_controls {Instances/Physical/*} visible false
 gui::set_display_controls {Misc/Instances/*} visible true
 gui::set_display_controls {Blockages/*} visible true
 if {[info exists ::env(PICTURE_ROUTED)]} {
+    gui::set_display_controls {Shape Types/*} visible true
+    gui::set_display_controls {Misc/Detailed view} visible true
     gui::set_display_controls {Layers/*} visible true
     gui::set_display_controls {Layers/met5} visible false
     gui::set_display_controls {Layers/via4} visible false
