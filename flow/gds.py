@@ -23,6 +23,10 @@ lefdef.lef_files = [os.path.abspath(path) for path in
                     + [os.path.join("build", "macros", master + ".lef") for master in sram_masters]]
 lefdef.read_lef_with_def = False
 
+# Placement blockages and regions are layout aids, not mask data
+lefdef.produce_placement_blockages = False
+lefdef.produce_regions = False
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
