@@ -208,8 +208,11 @@ check_placement
 estimate_parasitics -placement
 
 timing_figures "Timing after repair"
-report_clock_skew -clock clk -digits 3
-report_clock_skew -clock pclk -digits 3
+puts "Clock skew"
+foreach corner {slow fast} {
+    report_clock_skew -clock clk -corner $corner -digits 3
+    report_clock_latency -clock {clk pclk} -corner $corner -digits 3
+}
 report_checks -path_delay max -corner slow -path_group clk -format full_clock_expanded -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
 

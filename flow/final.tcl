@@ -61,8 +61,14 @@ set tns 0.0
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set tns [expr {$tns + [get_property $path slack]}]
 }
-report_clock_skew -clock clk -corner slow -digits 3
-report_clock_skew -clock clk -corner fast -digits 3
+# The skew report counts the clock gates, which the tree reaches 2 ns
+# before their registers on purpose; the latency report gives the spread
+# over the registers alone
+puts "Clock skew"
+foreach corner {slow fast} {
+    report_clock_skew -clock clk -corner $corner -digits 3
+    report_clock_latency -clock {clk pclk} -corner $corner -digits 3
+}
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
 
