@@ -82,6 +82,8 @@ module wse_engine_flood (
   logic [1:0][8:0]      win_have;
   logic [1:0][8:0][7:0] win_gray;
   logic [1:0][8:0][7:0] win_label;
+  logic [1:0][8:0]      win_labelled;
+  logic [1:0][8:0]      win_above;
   logic [1:0][8:0][9:0] win_next;
   logic [1:0][8:0]      win_queued;
   logic [1:0][8:0]      copy_mask;
@@ -232,6 +234,7 @@ module wse_engine_flood (
   logic [1:0][3:0]        buffer_count;
   logic [1:0][3:0]        buffer_insert_valid;
   logic [1:0][1:0][31:0]  landing_word;
+  logic [1:0][1:0]        landing_labelled;
   logic [1:0]             port_read_rw;
   logic [1:0]             port_read_rd;
   logic [1:0][8:0]        port_addr_rw;
@@ -285,7 +288,8 @@ module wse_engine_flood (
       .count        (buffer_count[b]),
       .patch_addr   (patch_addr),
       .patch_in     ({bank_rd_rdata[b], bank_rw_rdata[b]}),
-      .patch_out    (landing_word[b])
+      .patch_out    (landing_word[b]),
+      .patch_labelled (landing_labelled[b])
     );
   end
 
@@ -419,10 +423,12 @@ module wse_engine_flood (
   assign event_queued[2] = 1'b1;
 
   assign event_valid[3] = commit_go && commit_push && ((commit_current && head_valid) || dual);
-  assign event_pixel[3] = dual ? second_pixel : tail_pixel;
+  // A push at the current level links the old tail, and any other push can
+  // only share its cycle as the second one, so the choice needs no room check.
+  assign event_pixel[3] = commit_current ? tail_pixel : second_pixel;
   assign event_link[3] = 1'b1;
   assign event_label[3] = 8'd0;
-  assign event_next[3] = dual ? 10'd0 : commit_pixel;
+  assign event_next[3] = commit_current ? commit_pixel : 10'd0;
   assign event_queued[3] = 1'b1;
 
   // Room left in each buffer after the push unit's reservations, against this
@@ -487,10 +493,14 @@ module wse_engine_flood (
   logic [8:0][7:0] decide_label;
   logic [8:0][7:0] decide_gray;
   logic [8:0]      decide_queued;
+  logic [8:0]      decide_labelled;
+  logic [8:0]      decide_above;
 
   assign decide_label = win_label[decide_copy[0]];
   assign decide_gray = win_gray[decide_copy[1]];
   assign decide_queued = win_queued[decide_copy[1]];
+  assign decide_labelled = win_labelled[decide_copy[0]];
+  assign decide_above = win_above[decide_copy[1]];
   assign decide_pixel = slot_pixel[decide_copy[2]];
   assign decide_in_tile = slot_in_tile[decide_copy[2]];
   assign decide_ready = active && (|slot_busy) && (&win_have[decide_copy[2]]) && !commit_active && head_valid;
@@ -507,7 +517,7 @@ module wse_engine_flood (
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
-      neighbor_labelled[n] = decide_in_tile[scan_position(n)] && (decide_label[scan_position(n)] != 8'd0);
+      neighbor_labelled[n] = decide_in_tile[scan_position(n)] && decide_labelled[scan_position(n)];
     end
     any_labelled = |neighbor_labelled;
     decide_first_label = 8'd0;
@@ -518,11 +528,11 @@ module wse_engine_flood (
     for (int n = 0; n < 8; n++) begin
       if (neighbor_labelled[n] && (decide_label[scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
     end
-    own_labelled = (decide_label[4] != 8'd0);
+    own_labelled = decide_labelled[4];
     decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
       decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !decide_queued[scan_position(n)];
-      if (decide_gray[scan_position(n)] > level_current) begin
+      if (decide_above[scan_position(n)]) begin
         decide_level[n] = decide_gray[scan_position(n)];
       end else begin
         decide_level[n] = level_current;
@@ -532,7 +542,7 @@ module wse_engine_flood (
     decide_follow = 1'b0;
     decide_follow_index = 3'd0;
     for (int n = 7; n >= 0; n--) begin
-      if (decide_push[n] && (decide_gray[scan_position(n)] <= level_current)) begin
+      if (decide_push[n] && !decide_above[scan_position(n)]) begin
         decide_follow = 1'b1;
         decide_follow_index = 3'(n);
       end
@@ -566,6 +576,9 @@ module wse_engine_flood (
   logic [1:0][8:0]      win_have_landed;
   logic [1:0][8:0][7:0] win_gray_next;
   logic [1:0][8:0][7:0] win_label_next;
+  logic [1:0][8:0]      win_labelled_next;
+  logic [1:0][8:0]      win_above_next;
+  logic [3:0]           land_labelled;
   logic [1:0][8:0][9:0] win_next_next;
   logic [1:0][8:0]      win_queued_next;
 
@@ -991,6 +1004,33 @@ module wse_engine_flood (
     for (int k = 0; k < 4; k++) begin
       land_valid[k] = tag2_valid[k] && slot_busy[tag2_slot[k]] && (tag2_gen[k] == slot_gen[tag2_slot[k]]);
       land_word[k] = landing_word[k / 2][k % 2];
+      land_labelled[k] = landing_labelled[k / 2][k % 2];
+    end
+  end
+
+  // Window positions that the commit's pushes write. Each slot's offset from
+  // the decided pixel is found from registers, so a push matches a position
+  // by its direction alone, without an address compare after it is chosen.
+  // Positions outside the tile may then differ from an address compare, which
+  // does not matter because they are never used.
+  logic [1:0][4:0]      dec_row_match;
+  logic [1:0][4:0]      dec_column_match;
+  logic [1:0][8:0][7:0] neighbor_at;
+  logic [1:0][8:0]      commit_hit;
+  logic [1:0][8:0]      second_hit;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      dec_row_match[s] = offset_match(dec_pixel[9:5], slot_pixel[s][9:5]);
+      dec_column_match[s] = offset_match(dec_pixel[4:0], slot_pixel[s][4:0]);
+      for (int p = 0; p < 9; p++) begin
+        for (int n = 0; n < 8; n++) begin
+          neighbor_at[s][p][n] = dec_row_match[s][p / 3 - scan_position(n) / 3 + 2] &&
+                                 dec_column_match[s][p % 3 - scan_position(n) % 3 + 2];
+        end
+        commit_hit[s][p] = |(commit_first & neighbor_at[s][p]);
+        second_hit[s][p] = |(second_first & neighbor_at[s][p]);
+      end
     end
   end
 
@@ -1002,6 +1042,7 @@ module wse_engine_flood (
         win_have_next[s][p] = win_have[s][p];
         win_gray_next[s][p] = win_gray[s][p];
         win_label_next[s][p] = win_label[s][p];
+        win_labelled_next[s][p] = win_labelled[s][p];
         win_next_next[s][p] = win_next[s][p];
         win_queued_next[s][p] = win_queued[s][p];
         source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
@@ -1010,6 +1051,7 @@ module wse_engine_flood (
           if ((source >= 0) && (source < 9)) begin
             win_gray_next[s][p] = win_gray[1 - s][source];
             win_label_next[s][p] = win_label[1 - s][source];
+            win_labelled_next[s][p] = win_labelled[1 - s][source];
             win_next_next[s][p] = win_next[1 - s][source];
             win_queued_next[s][p] = win_queued[1 - s][source];
           end
@@ -1019,6 +1061,7 @@ module wse_engine_flood (
           if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'(p))) begin
             win_gray_next[s][p] = land_word[k][7:0];
             win_label_next[s][p] = land_word[k][15:8];
+            win_labelled_next[s][p] = land_labelled[k];
             win_next_next[s][p] = land_word[k][25:16];
             win_queued_next[s][p] = land_word[k][26];
             win_have_next[s][p] = 1'b1;
@@ -1026,15 +1069,64 @@ module wse_engine_flood (
         end
         address = position_pixel(slot_pixel[s], p);
         for (int e = 0; e < 4; e++) begin
-          if (event_valid[e] && (event_pixel[e] == address)) begin
+          logic hit;
+          case (e)
+            2: hit = commit_hit[s][p];
+            3: hit = commit_current ? (tail_pixel == address) : second_hit[s][p];
+            default: hit = (event_pixel[e] == address);
+          endcase
+          if (event_valid[e] && hit) begin
             if (event_link[e]) begin
               win_next_next[s][p] = event_next[e];
               win_queued_next[s][p] = event_queued[e];
             end else begin
               win_label_next[s][p] = event_label[e];
+              win_labelled_next[s][p] = (event_label[e] != 8'd0);
             end
           end
         end
+      end
+    end
+  end
+
+  // Each word's gray is also compared with the level it will be decided at.
+  // The level changes only to the prefetched one, so every source of a word
+  // is compared with both levels, and the level change chooses last.
+  logic [1:0][8:0] win_above_fetch_next;
+  logic [1:0][8:0] win_gray_above_fetch;
+  logic [3:0]      land_above;
+  logic [3:0]      land_above_fetch;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 9; p++) begin
+        win_gray_above_fetch[s][p] = (win_gray[s][p] > fetch_level);
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      land_above[k] = (land_word[k][7:0] > level_current);
+      land_above_fetch[k] = (land_word[k][7:0] > fetch_level);
+    end
+  end
+
+  always_comb begin
+    int source;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 9; p++) begin
+        win_above_next[s][p] = win_above[s][p];
+        win_above_fetch_next[s][p] = win_gray_above_fetch[s][p];
+        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
+        if (copy_go[s] && copy_mask[s][p] && (source >= 0) && (source < 9)) begin
+          win_above_next[s][p] = win_above[1 - s][source];
+          win_above_fetch_next[s][p] = win_gray_above_fetch[1 - s][source];
+        end
+        for (int k = 0; k < 4; k++) begin
+          if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'(p))) begin
+            win_above_next[s][p] = land_above[k];
+            win_above_fetch_next[s][p] = land_above_fetch[k];
+          end
+        end
+        if (level_change) win_above_next[s][p] = win_above_fetch_next[s][p];
       end
     end
   end
@@ -1054,6 +1146,8 @@ module wse_engine_flood (
   always_ff @(posedge clk) begin
     win_gray <= win_gray_next;
     win_label <= win_label_next;
+    win_labelled <= win_labelled_next;
+    win_above <= win_above_next;
     win_next <= win_next_next;
     win_queued <= win_queued_next;
   end

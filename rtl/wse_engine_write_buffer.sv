@@ -16,7 +16,8 @@ module wse_engine_write_buffer (
   output logic [3:0]       count,
   input  logic [1:0][8:0]  patch_addr,
   input  logic [1:0][31:0] patch_in,
-  output logic [1:0][31:0] patch_out
+  output logic [1:0][31:0] patch_out,
+  output logic [1:0]       patch_labelled
 );
 
   localparam int DEPTH = 8;
@@ -198,6 +199,40 @@ module wse_engine_write_buffer (
         end
       end
       patch_out[p] = apply(word, match_data, match_mask);
+    end
+  end
+
+  // Whether the patched label is nonzero, formed beside the patch from each
+  // source's own flag, so that the decide needs no wide OR after the patch.
+  logic [DEPTH-1:0] entry_labelled;
+  logic             log_labelled;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_labelled[i] = (entry_data[i][7:0] != 8'd0);
+    end
+    log_labelled = (log_data[7:0] != 8'd0);
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      logic labelled;
+      logic match_labelled;
+      logic match_label_mask;
+      labelled = (patch_in[p][15:8] != 8'd0);
+      if (log_valid && (log_addr == patch_addr[p]) && log_mask[0]) begin
+        labelled = log_labelled;
+      end
+      match_labelled = 1'b0;
+      match_label_mask = 1'b0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (entry_valid[i] && (entry_addr[i] == patch_addr[p])) begin
+          match_labelled = match_labelled | entry_labelled[i];
+          match_label_mask = match_label_mask | entry_mask[i][0];
+        end
+      end
+      if (match_label_mask) labelled = match_labelled;
+      patch_labelled[p] = labelled;
     end
   end
 

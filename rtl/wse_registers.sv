@@ -115,17 +115,20 @@ module wse_registers #(
   assign write_no_marker_tiles = access_write & select_no_marker_tiles;
   assign write_cycles_max = access_write & select_cycles_max;
 
-  // Counters take the written value plus an event of the same cycle
-  logic [31:0] tiles_in_base;
-  logic [31:0] tiles_out_base;
-  logic [31:0] framing_errors_base;
-  logic [31:0] no_marker_tiles_base;
+  // Counters take the written value plus an event of the same cycle. Both
+  // sums are formed from registers and the write strobe chooses between them.
+  logic [31:0] tiles_in_next;
+  logic [31:0] tiles_out_next;
+  logic [31:0] framing_errors_next;
+  logic [31:0] no_marker_tiles_next;
   logic [12:0] cycles_max_base;
 
-  assign tiles_in_base = write_tiles_in ? held_wdata : tiles_in;
-  assign tiles_out_base = write_tiles_out ? held_wdata : tiles_out;
-  assign framing_errors_base = write_framing_errors ? held_wdata : framing_errors;
-  assign no_marker_tiles_base = write_no_marker_tiles ? held_wdata : no_marker_tiles;
+  assign tiles_in_next = write_tiles_in ? held_wdata + {31'd0, tile_in_event} : tiles_in + {31'd0, tile_in_event};
+  assign tiles_out_next = write_tiles_out ? held_wdata + {31'd0, tile_out_event} : tiles_out + {31'd0, tile_out_event};
+  assign framing_errors_next = write_framing_errors ? held_wdata + {31'd0, framing_event} :
+                               framing_errors + {31'd0, framing_event};
+  assign no_marker_tiles_next = write_no_marker_tiles ? held_wdata + {31'd0, no_marker_event} :
+                                no_marker_tiles + {31'd0, no_marker_event};
   assign cycles_max_base = write_cycles_max ? held_wdata[12:0] : cycles_max;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,10 +153,10 @@ module wse_registers #(
       // A set in the cycle of a clearing write wins
       status_framing <= framing_event | (status_framing & ~(write_status & held_wdata[0]));
 
-      tiles_in <= tiles_in_base + {31'd0, tile_in_event};
-      tiles_out <= tiles_out_base + {31'd0, tile_out_event};
-      framing_errors <= framing_errors_base + {31'd0, framing_event};
-      no_marker_tiles <= no_marker_tiles_base + {31'd0, no_marker_event};
+      tiles_in <= tiles_in_next;
+      tiles_out <= tiles_out_next;
+      framing_errors <= framing_errors_next;
+      no_marker_tiles <= no_marker_tiles_next;
 
       if (tile_finished) begin
         cycles_last <= tile_cycles;
