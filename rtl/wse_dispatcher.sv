@@ -129,12 +129,36 @@ module wse_dispatcher #(
   // Ready for the next cycle
   logic       pop;
   logic [1:0] queue_count_next;
-  logic       start_next;
   logic       input_ready_next;
 
   assign queue_count_next = queue_count + {1'b0, push} - {1'b0, pop};
-  assign start_next = (input_beat_next == 8'd0) & ~dropping_next;
-  assign input_ready_next = (queue_count_next != 2'd2) & (~start_next | (|free_next));
+
+  // The queue must have room, and a tile start needs a free engine. The input
+  // pins arrive late in the cycle, so the ready is formed for each outcome of
+  // this cycle's beat (none, dropped, queued) from registers, and the beat
+  // chooses among them last. A queued beat leaves a tile start behind exactly
+  // when it carries TLAST.
+  logic [NUM_ENGINES-1:0] free_idle;
+  logic [NUM_ENGINES-1:0] free_queued;
+  logic                   room_idle;
+  logic                   room_queued;
+  logic                   ready_idle;
+  logic                   ready_dropped;
+  logic                   ready_queued;
+
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      free_idle[e] = ~(busy[e] & ~tile_done[e]) & engine_enable[e];
+      free_queued[e] = ~((busy[e] | (tile_start & (selected_engine == 3'(e)))) & ~tile_done[e]) & engine_enable[e];
+    end
+  end
+
+  assign room_idle = (queue_count - {1'b0, pop}) != 2'd2;
+  assign room_queued = (queue_count + 2'd1 - {1'b0, pop}) != 2'd2;
+  assign ready_idle = room_idle & (~tile_start | (|free_idle));
+  assign ready_dropped = room_idle & (~((input_beat == 8'd0) & s_axis_tlast) | (|free_idle));
+  assign ready_queued = room_queued & (~s_axis_tlast | (|free_queued));
+  assign input_ready_next = ~accept ? ready_idle : (dropping ? ready_dropped : ready_queued);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -342,9 +342,7 @@ module wse_engine_flood (
   // ---------------------------------------------------------------------
   // commit: own write and one push a cycle
 
-  logic [2:0]  commit_index;
   logic        commit_push;
-  logic [2:0]  second_index;
   logic        second_push;
   logic [9:0]  second_pixel;
   logic [7:0]  second_level;
@@ -358,24 +356,20 @@ module wse_engine_flood (
   logic        current_pending;
   logic [2:0]  current_index;
 
-  always_comb begin
-    commit_index = 3'd0;
-    for (int n = 7; n >= 0; n--) begin
-      if (dec_push[n]) commit_index = 3'(n);
-    end
-  end
-
-  // The first two pushes are also taken as one-hot masks, which select the
-  // neighbor pixels registered at the decide without an index decode.
+  // The first two pushes are kept as one-hot masks, registered at the decide
+  // and after each commit, and select the neighbor pixels registered at the
+  // decide without a priority search in the commit cycle.
   logic [7:0] commit_first;
   logic [7:0] second_first;
   logic [7:0] commit_rest;
 
-  assign commit_first = dec_push & (~dec_push + 8'd1);
-  assign commit_rest = dec_push & ~commit_first;
-  assign second_first = commit_rest & (~commit_rest + 8'd1);
+  function automatic logic [7:0] lowest(input logic [7:0] mask);
+    return mask & (~mask + 8'd1);
+  endfunction
+
+  assign commit_rest = dec_push & ~commit_first & ~(dual ? second_first : 8'd0);
   assign commit_push = |dec_push;
-  assign second_push = |commit_rest;
+  assign second_push = |second_first;
 
   always_comb begin
     commit_pixel = 10'd0;
@@ -396,13 +390,6 @@ module wse_engine_flood (
 
   // Two pushes go in one cycle when both are for levels above the current one;
   // the second one's queued write then takes the link's place.
-  always_comb begin
-    second_index = 3'd0;
-    for (int n = 7; n >= 0; n--) begin
-      if (commit_rest[n]) second_index = 3'(n);
-    end
-  end
-
   assign dual = commit_push && second_push && !commit_current && !(|(second_first & dec_current)) &&
                 (queue_count < 4'(QUEUE_DEPTH - 1));
   // The level cannot change while a commit runs, so the comparison is made at the decide.
@@ -1179,6 +1166,8 @@ module wse_engine_flood (
       commit_active <= 1'b0;
       dec_own_pending <= 1'b0;
       dec_push <= 8'd0;
+      commit_first <= 8'd0;
+      second_first <= 8'd0;
       head_valid <= 1'b0;
       head_pixel <= 10'd0;
       tail_pixel <= 10'd0;
@@ -1221,13 +1210,10 @@ module wse_engine_flood (
       // commit
       if (commit_go) begin
         dec_own_pending <= 1'b0;
-        if (dual) begin
-          dec_push[second_index] <= 1'b0;
-        end
-        if (commit_push) begin
-          dec_push[commit_index] <= 1'b0;
-        end
-        commit_active <= (dec_push & ~(8'd1 << commit_index) & ~(dual ? (8'd1 << second_index) : 8'd0)) != 8'd0;
+        dec_push <= commit_rest;
+        commit_first <= lowest(commit_rest);
+        second_first <= lowest(commit_rest & ~lowest(commit_rest));
+        commit_active <= commit_rest != 8'd0;
         if (commit_push && commit_current) begin
           tail_pixel <= commit_pixel;
           if (!head_valid) begin
@@ -1243,6 +1229,8 @@ module wse_engine_flood (
         commit_active <= !own_labelled || (|decide_push);
         dec_own_pending <= !own_labelled;
         dec_push <= decide_push;
+        commit_first <= lowest(decide_push);
+        second_first <= lowest(decide_push & ~lowest(decide_push));
         if (decide_pixel == tail_pixel) begin
           head_valid <= 1'b0;
         end else begin
@@ -1387,6 +1375,9 @@ module wse_engine_flood (
 
   // the registered decide slot is the oldest busy slot
   assert property (@(posedge clk) disable iff (!rst_n) decide_slot == ((slot_busy == 2'b11) ? !last_slot : slot_busy[1]));
+
+  // the push masks hold the lowest two pushes left
+  assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
 
   // only a pop issued past a level change can be dropped
   assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
