@@ -113,7 +113,8 @@ puts "Clock trunk: $moved clk sinks on [llength $taps] taps"
 
 # The builder grows the local trees under the taps, keeps the trunk cells,
 # and balances the gated branches against the free ones, which it does not
-# do for nets that -clk_nets names one by one
+# do for nets that -clk_nets names one by one. Clock nets keep the default
+# wire rule, since wider spacing took tracks from the crowded middle band.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew $tree_max_skew -apply_ndr none
 
