@@ -107,7 +107,7 @@ module wse_engine_flood (
   logic [3:0]      tag2_valid;
   logic [3:0]      tag2_slot;
   logic [3:0]      tag2_gen;
-  logic [3:0][3:0] tag2_pos;
+  logic [3:0][1:0][8:0] tag2_target;
   logic [3:0][9:0] tag2_pixel;
 
   // decided pop being committed
@@ -490,8 +490,25 @@ module wse_engine_flood (
   assign decide_above = win_above[decide_copy[1]];
   assign decide_pixel = slot_pixel[decide_copy[2]];
   assign decide_in_tile = slot_in_tile[decide_copy[2]];
-  assign decide_ready = active && (|slot_busy) && (&win_have[decide_copy[2]]) && !commit_active && head_valid;
-  assign decide_match = (head_pixel == decide_pixel) && (level_current == slot_level[decide_copy[2]]);
+  // per-slot tests, chosen by slot afterwards
+  logic [1:0] slot_full;
+  logic [1:0] slot_at_head;
+  logic [1:0] slot_at_tail;
+  logic [1:0] slot_at_fetch_head;
+  logic [1:0] slot_at_fetch_tail;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      slot_full[s] = &win_have[s];
+      slot_at_head[s] = (head_pixel == slot_pixel[s]) && (level_current == slot_level[s]);
+      slot_at_tail[s] = (slot_pixel[s] == tail_pixel);
+      slot_at_fetch_head[s] = (slot_pixel[s] == fetch_head) && (slot_level[s] == fetch_level);
+      slot_at_fetch_tail[s] = (slot_pixel[s] == fetch_tail);
+    end
+  end
+
+  assign decide_ready = active && (|slot_busy) && slot_full[decide_copy[2]] && !commit_active && head_valid;
+  assign decide_match = slot_at_head[decide_copy[2]];
   assign decide = decide_ready && decide_match;
 
   // A speculative pop is always the youngest. It is dropped as soon as a push
@@ -570,7 +587,6 @@ module wse_engine_flood (
   logic [1:0][8:0]      win_queued_next;
 
   logic        last_busy;
-  logic [9:0]  last_pixel;
   logic        issue;
   logic [9:0]  issue_pixel;
   logic [7:0]  issue_level;
@@ -612,7 +628,7 @@ module wse_engine_flood (
   end
 
   assign level_change = active && !commit_active && fetch_ready &&
-                        (!head_valid || (decide && decide_quiet && (decide_pixel == tail_pixel)));
+                        (!head_valid || (decide && decide_quiet && slot_at_tail[decide_copy[2]]));
 
   // The issue view takes the early drop into account. A drop at the decide of
   // the speculative pop holds the issue for a cycle, and a tail that refills its
@@ -628,11 +644,10 @@ module wse_engine_flood (
   // a slot whose pop is decided in this cycle is free for the next pop, unless that pop was the last one
   assign view_busy = slot_busy & ~(squash_early ? (2'b01 << last_slot) : 2'b00) & ~((decide && (decide_slot != view_last_slot)) ? (2'b01 << decide_slot) : 2'b00);
   assign last_busy = view_busy[view_last_slot] && view_last_valid;
-  assign last_pixel = slot_pixel[view_last_slot];
   assign seq_free = ((seq_need & ~sched_taken) == 9'd0) || squash_early;
   assign spec_confirm = level_change && slot_spec[view_last_slot] &&
-                        (last_pixel == fetch_head) && (slot_level[view_last_slot] == fetch_level);
-  assign follow = active && decide && decide_follow && (decide_pixel == tail_pixel) &&
+                        slot_at_fetch_head[view_last_slot];
+  assign follow = active && decide && decide_follow && slot_at_tail[decide_copy[2]] &&
                   ((last_slot == decide_slot) || spec_busy) && ((seq_need & ~sched_taken) == 9'd0 || spec_busy);
 
   // The center word of the last pop is taken from landing data or a copy when
@@ -651,7 +666,7 @@ module wse_engine_flood (
         center_next[s] = win_next[1 - s][source];
       end
       for (int k = 0; k < 4; k++) begin
-        if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'd4)) begin
+        if (land_valid[k] && tag2_target[k][s][4]) begin
           center_next[s] = land_word[k][25:16];
         end
       end
@@ -768,16 +783,16 @@ module wse_engine_flood (
           issue = 1'b0;
         end else if (spec_confirm) begin
           // the level change of this cycle confirms the speculative pop, so follow its list
-          issue = center_have[view_last_slot] && (last_pixel != fetch_tail);
+          issue = center_have[view_last_slot] && !slot_at_fetch_tail[view_last_slot];
           pick = 4'b0001;
           issue_level = fetch_level;
         end else if (!head_valid) begin
           // issued from a push that is not committed yet, so its successor is unknown
           issue = 1'b0;
-        end else if (center_have[view_last_slot] && (last_pixel != tail_pixel)) begin
+        end else if (center_have[view_last_slot] && !slot_at_tail[view_last_slot]) begin
           issue = 1'b1;
           pick = 4'b0001;
-        end else if ((last_pixel == tail_pixel) && !current_pending && fetch_ready) begin
+        end else if (slot_at_tail[view_last_slot] && !current_pending && fetch_ready) begin
           issue = 1'b1;
           pick = 4'b0100;
           issue_level = fetch_level;
@@ -1045,7 +1060,7 @@ module wse_engine_flood (
           win_have_next[s][p] = 1'b1;
         end
         for (int k = 0; k < 4; k++) begin
-          if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'(p))) begin
+          if (land_valid[k] && tag2_target[k][s][p]) begin
             win_gray_next[s][p] = land_word[k][7:0];
             win_label_next[s][p] = land_word[k][15:8];
             win_labelled_next[s][p] = land_labelled[k];
@@ -1108,7 +1123,7 @@ module wse_engine_flood (
           win_above_fetch_next[s][p] = win_gray_above_fetch[1 - s][source];
         end
         for (int k = 0; k < 4; k++) begin
-          if (land_valid[k] && (tag2_slot[k] == 1'(s)) && (tag2_pos[k] == 4'(p))) begin
+          if (land_valid[k] && tag2_target[k][s][p]) begin
             win_above_next[s][p] = land_above[k];
             win_above_fetch_next[s][p] = land_above_fetch[k];
           end
@@ -1231,7 +1246,7 @@ module wse_engine_flood (
         dec_push <= decide_push;
         commit_first <= lowest(decide_push);
         second_first <= lowest(decide_push & ~lowest(decide_push));
-        if (decide_pixel == tail_pixel) begin
+        if (slot_at_tail[decide_copy[2]]) begin
           head_valid <= 1'b0;
         end else begin
           head_pixel <= win_next[decide_copy[2]][4];
@@ -1315,7 +1330,14 @@ module wse_engine_flood (
     end
     tag2_slot <= tag1_slot;
     tag2_gen <= tag1_gen;
-    tag2_pos <= tag1_pos;
+    // slot and window position of each landing word, one-hot
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 2; t++) begin
+        for (int p = 0; p < 9; p++) begin
+          tag2_target[k][t][p] <= (tag1_slot[k] == 1'(t)) && (tag1_pos[k] == 4'(p));
+        end
+      end
+    end
     tag2_pixel <= tag1_pixel;
     if (decide) begin
       dec_pixel <= decide_pixel;
