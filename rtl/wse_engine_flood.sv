@@ -242,6 +242,8 @@ module wse_engine_flood (
 
   // write events of this cycle, oldest first: push unit link, own write, push, current-level link
   logic [3:0]      event_valid;
+  logic [3:0]      event_ready;
+  logic            commit_go;
   logic [3:0][9:0] event_pixel;
   logic [3:0]      event_link;
   logic [3:0][7:0] event_label;
@@ -264,7 +266,7 @@ module wse_engine_flood (
 
     always_comb begin
       for (int e = 0; e < 4; e++) begin
-        buffer_insert_valid[b][e] = event_valid[e] && (event_pixel[e][5] == 1'(b));
+        buffer_insert_valid[b][e] = event_ready[e] && (event_pixel[e][5] == 1'(b));
       end
     end
 
@@ -275,6 +277,7 @@ module wse_engine_flood (
       .clk          (clk),
       .rst_n        (rst_n),
       .insert_valid (buffer_insert_valid[b]),
+      .insert_go    (commit_go),
       .insert_addr  (event_addr),
       .insert_data  (event_data),
       .insert_mask  (event_mask),
@@ -333,6 +336,7 @@ module wse_engine_flood (
   assign table_rw_wdata = {6'd0, push2_pixel, 6'd0, push2_pixel};
 
   assign event_valid[0] = push2_valid && push2_linked;
+  assign event_ready[0] = event_valid[0];
   assign event_pixel[0] = push2_old_tail;
   assign event_link[0] = 1'b1;
   assign event_label[0] = 8'd0;
@@ -350,7 +354,6 @@ module wse_engine_flood (
   logic [9:0]  commit_pixel;
   logic [7:0]  commit_level;
   logic        commit_current;
-  logic        commit_go;
   logic [1:0][3:0] commit_bank_count;
   logic [7:0]  current_push;
   logic        current_pending;
@@ -395,21 +398,24 @@ module wse_engine_flood (
   // The level cannot change while a commit runs, so the comparison is made at the decide.
   assign commit_current = |(commit_first & dec_current);
 
-  assign event_valid[1] = commit_go && dec_own_pending;
+  assign event_ready[1] = dec_own_pending;
+  assign event_valid[1] = commit_go && event_ready[1];
   assign event_pixel[1] = dec_pixel;
   assign event_link[1] = dec_none;
   assign event_label[1] = contested ? 8'd0 : first_label;
   assign event_next[1] = 10'd0;
   assign event_queued[1] = 1'b0;
 
-  assign event_valid[2] = commit_go && commit_push;
+  assign event_ready[2] = commit_push;
+  assign event_valid[2] = commit_go && event_ready[2];
   assign event_pixel[2] = commit_pixel;
   assign event_link[2] = 1'b1;
   assign event_label[2] = 8'd0;
   assign event_next[2] = 10'd0;
   assign event_queued[2] = 1'b1;
 
-  assign event_valid[3] = commit_go && commit_push && ((commit_current && head_valid) || dual);
+  assign event_ready[3] = commit_push && ((commit_current && head_valid) || dual);
+  assign event_valid[3] = commit_go && event_ready[3];
   // A push at the current level links the old tail, and any other push can
   // only share its cycle as the second one, so the choice needs no room check.
   assign event_pixel[3] = commit_current ? tail_pixel : second_pixel;
@@ -418,23 +424,25 @@ module wse_engine_flood (
   assign event_next[3] = commit_current ? commit_pixel : 10'd0;
   assign event_queued[3] = 1'b1;
 
-  // Room left in each buffer after the push unit's reservations, against this
-  // cycle's writes. A neighbor in the rows above and below lies in the other bank.
-  logic [1:0][3:0] commit_room;
+  // Room in each buffer for this cycle's writes after the push unit's
+  // reservations. The fill and the writes are added first and the push
+  // unit's advance chooses between two limits, because it is found late.
+  // A neighbor in the rows above and below lies in the other bank.
+  logic [1:0][4:0] commit_fill;
+  logic [1:0]      commit_fits;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      commit_room[b] = 4'(BUFFER_DEPTH) - buffer_count[b] - push_inflight - {3'd0, push0_advance};
       commit_bank_count[b] = {3'd0, dec_own_pending && (dec_pixel[5] == 1'(b))} +
                              {3'd0, commit_push && ((dec_pixel[5] ^ !(|(commit_first & 8'b0001_1000))) == 1'(b))} +
                              {3'd0, commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))} +
                              {3'd0, dual && ((dec_pixel[5] ^ !(|(second_first & 8'b0001_1000))) == 1'(b))};
+      commit_fill[b] = {1'b0, buffer_count[b]} + {1'b0, push_inflight} + {1'b0, commit_bank_count[b]};
+      commit_fits[b] = push0_advance ? (commit_fill[b] < 5'(BUFFER_DEPTH)) : (commit_fill[b] <= 5'(BUFFER_DEPTH));
     end
   end
 
-  assign commit_go = commit_active &&
-                     (commit_bank_count[0] <= commit_room[0]) &&
-                     (commit_bank_count[1] <= commit_room[1]) &&
+  assign commit_go = commit_active && (&commit_fits) &&
                      (!commit_push || commit_current || (queue_count < 4'(QUEUE_DEPTH)));
 
   // pushes still to come at the current level, and the first of them
@@ -1038,6 +1046,11 @@ module wse_engine_flood (
 
   always_comb begin
     logic [9:0] address;
+    logic [3:0] hit;
+    logic       link_go;
+    logic       label_go;
+    logic [9:0] link_next;
+    logic       link_queued;
     int source;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 9; p++) begin
@@ -1069,23 +1082,43 @@ module wse_engine_flood (
             win_have_next[s][p] = 1'b1;
           end
         end
+        // This cycle's writes come last. They never share a word, so the
+        // value is formed from the matches alone, and only the final select
+        // waits for the commit's room check.
         address = position_pixel(slot_pixel[s], p);
+        link_go = 1'b0;
+        label_go = 1'b0;
+        link_next = 10'd0;
+        link_queued = 1'b0;
         for (int e = 0; e < 4; e++) begin
-          logic hit;
           case (e)
-            2: hit = commit_hit[s][p];
-            3: hit = commit_current ? (tail_pixel == address) : second_hit[s][p];
-            default: hit = (event_pixel[e] == address);
+            2: hit[e] = commit_hit[s][p];
+            3: hit[e] = commit_current ? (tail_pixel == address) : second_hit[s][p];
+            default: hit[e] = (event_pixel[e] == address);
           endcase
-          if (event_valid[e] && hit) begin
-            if (event_link[e]) begin
-              win_next_next[s][p] = event_next[e];
-              win_queued_next[s][p] = event_queued[e];
-            end else begin
-              win_label_next[s][p] = event_label[e];
-              win_labelled_next[s][p] = (event_label[e] != 8'd0);
+          if (event_valid[e] && hit[e]) begin
+            if (event_link[e]) link_go = 1'b1;
+            else label_go = 1'b1;
+          end
+        end
+        if (event_valid[0] && hit[0]) begin
+          link_next = event_next[0];
+          link_queued = event_queued[0];
+        end else begin
+          for (int e = 1; e < 4; e++) begin
+            if (event_ready[e] && hit[e] && event_link[e]) begin
+              link_next = link_next | event_next[e];
+              link_queued = link_queued | event_queued[e];
             end
           end
+        end
+        if (link_go) begin
+          win_next_next[s][p] = link_next;
+          win_queued_next[s][p] = link_queued;
+        end
+        if (label_go) begin
+          win_label_next[s][p] = event_label[1];
+          win_labelled_next[s][p] = (event_label[1] != 8'd0);
         end
       end
     end

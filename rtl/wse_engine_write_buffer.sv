@@ -3,6 +3,7 @@ module wse_engine_write_buffer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [3:0]       insert_valid,
+  input  logic             insert_go,
   input  logic [3:0][8:0]  insert_addr,
   input  logic [3:0][23:0] insert_data,
   input  logic [3:0][2:0]  insert_mask,
@@ -94,38 +95,66 @@ module wse_engine_write_buffer (
     end
   end
 
-  // merge into a waiting entry or take a free one; the entry being drained takes no merge
+  // Merge into a waiting entry or take a free one; the entry being drained
+  // takes no merge. Writes 1 to 3 count only with insert_go, which comes late,
+  // so the entries are updated both with and without them. Write 0 takes the
+  // same entry either way, so insert_go chooses only for the entries that
+  // writes 1 to 3 take.
+  logic [1:0][DEPTH-1:0]       variant_valid;
+  logic [1:0][DEPTH-1:0][8:0]  variant_addr;
+  logic [1:0][DEPTH-1:0][23:0] variant_data;
+  logic [1:0][DEPTH-1:0][2:0]  variant_mask;
+  logic [DEPTH-1:0]            variant_taken;
+
   always_comb begin
-    logic [1:0] rank;
-    entry_valid_next = entry_valid & ~drain_select;
-    entry_addr_next = entry_addr;
-    entry_data_next = entry_data;
-    entry_mask_next = entry_mask;
-    rank = 2'd0;
-    for (int k = 0; k < 4; k++) begin
-      logic [DEPTH-1:0] hit;
-      logic [DEPTH-1:0] take;
-      for (int i = 0; i < DEPTH; i++) begin
-        hit[i] = entry_valid[i] && !drain_select[i] && (entry_addr[i] == insert_addr[k]);
-      end
-      take = (|hit) ? hit : free_rank[rank];
-      if (!insert_valid[k]) take = '0;
-      if (insert_valid[k]) rank = rank + 2'd1;
-      for (int i = 0; i < DEPTH; i++) begin
-        if (take[i]) begin
-          entry_valid_next[i] = 1'b1;
-          entry_addr_next[i] = insert_addr[k];
-          if (!hit[i]) entry_mask_next[i] = 3'd0;
-          if (insert_mask[k][0]) entry_data_next[i][7:0] = insert_data[k][7:0];
-          if (insert_mask[k][1]) entry_data_next[i][15:8] = insert_data[k][15:8];
-          if (insert_mask[k][2]) entry_data_next[i][23:16] = insert_data[k][23:16];
-          entry_mask_next[i] = entry_mask_next[i] | insert_mask[k];
+    for (int v = 0; v < 2; v++) begin
+      logic [1:0] rank;
+      variant_valid[v] = entry_valid & ~drain_select;
+      variant_addr[v] = entry_addr;
+      variant_data[v] = entry_data;
+      variant_mask[v] = entry_mask;
+      variant_taken = '0;
+      rank = 2'd0;
+      for (int k = 0; k < 4; k++) begin
+        logic [DEPTH-1:0] hit;
+        logic [DEPTH-1:0] take;
+        logic             write;
+        write = insert_valid[k] && ((k == 0) || (v == 1));
+        for (int i = 0; i < DEPTH; i++) begin
+          hit[i] = entry_valid[i] && !drain_select[i] && (entry_addr[i] == insert_addr[k]);
+        end
+        take = (|hit) ? hit : free_rank[rank];
+        if (!write) take = '0;
+        if (write) rank = rank + 2'd1;
+        if (k != 0) variant_taken = variant_taken | take;
+        for (int i = 0; i < DEPTH; i++) begin
+          if (take[i]) begin
+            variant_valid[v][i] = 1'b1;
+            variant_addr[v][i] = insert_addr[k];
+            if (!hit[i]) variant_mask[v][i] = 3'd0;
+            if (insert_mask[k][0]) variant_data[v][i][7:0] = insert_data[k][7:0];
+            if (insert_mask[k][1]) variant_data[v][i][15:8] = insert_data[k][15:8];
+            if (insert_mask[k][2]) variant_data[v][i][23:16] = insert_data[k][23:16];
+            variant_mask[v][i] = variant_mask[v][i] | insert_mask[k];
+          end
         end
       end
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      logic late;
+      late = insert_go && variant_taken[i];
+      entry_valid_next[i] = late ? variant_valid[1][i] : variant_valid[0][i];
+      entry_addr_next[i] = late ? variant_addr[1][i] : variant_addr[0][i];
+      entry_data_next[i] = late ? variant_data[1][i] : variant_data[0][i];
+      entry_mask_next[i] = late ? variant_mask[1][i] : variant_mask[0][i];
+    end
+  end
+
   // writes of this cycle, which never share a word
+  logic [3:0] inserted;
   logic [3:0] incoming;
   logic       repeated;
 
@@ -133,9 +162,12 @@ module wse_engine_write_buffer (
     incoming = 4'd0;
     repeated = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      incoming = incoming + {3'd0, insert_valid[k]};
+      inserted[k] = insert_valid[k] && ((k == 0) || insert_go);
+      incoming = incoming + {3'd0, inserted[k]};
+    end
+    for (int k = 0; k < 4; k++) begin
       for (int j = 0; j < k; j++) begin
-        if (insert_valid[k] && insert_valid[j] && (insert_addr[k] == insert_addr[j])) repeated = 1'b1;
+        if (inserted[k] && inserted[j] && (insert_addr[k] == insert_addr[j])) repeated = 1'b1;
       end
     end
   end
