@@ -128,6 +128,11 @@ module wse_engine_flood (
   logic [2:0]                  queue_read;
   logic [2:0]                  queue_write;
   logic [3:0]                  queue_count;
+  logic [3:0]                  queue_count_next;
+  // queue_count != 0, >= QUEUE_DEPTH and >= QUEUE_DEPTH - 1, registered
+  logic                        queue_busy;
+  logic                        queue_full;
+  logic                        queue_near_full;
 
   // push unit stages
   logic       push1_valid;
@@ -311,7 +316,7 @@ module wse_engine_flood (
   logic [9:0] push2_old_tail;
   logic       table_write;
 
-  assign push0_valid = (queue_count != 4'd0);
+  assign push0_valid = queue_busy;
   assign push0_level = queue_level[queue_read];
   assign push0_pixel = queue_pixel[queue_read];
   assign push0_hit1 = push1_valid && (push1_level == push0_level);
@@ -394,7 +399,7 @@ module wse_engine_flood (
   // Two pushes go in one cycle when both are for levels above the current one;
   // the second one's queued write then takes the link's place.
   assign dual = commit_push && second_push && !commit_current && !(|(second_first & dec_current)) &&
-                (queue_count < 4'(QUEUE_DEPTH - 1));
+                !queue_near_full;
   // The level cannot change while a commit runs, so the comparison is made at the decide.
   assign commit_current = |(commit_first & dec_current);
 
@@ -443,7 +448,7 @@ module wse_engine_flood (
   end
 
   assign commit_go = commit_active && (&commit_fits) &&
-                     (!commit_push || commit_current || (queue_count < 4'(QUEUE_DEPTH)));
+                     (!commit_push || commit_current || !queue_full);
 
   // pushes still to come at the current level, and the first of them
   always_comb begin
@@ -483,8 +488,9 @@ module wse_engine_flood (
   logic        squash_late;
   logic        follow;
 
-  // Three copies of the decide slot select the window words, each for its own group.
-  logic [2:0]      decide_copy;
+  // Four copies of the decide slot select the window words and the slot tests,
+  // each for its own group.
+  logic [3:0]      decide_copy;
   logic [8:0][7:0] decide_label;
   logic [8:0][7:0] decide_gray;
   logic [8:0]      decide_queued;
@@ -515,8 +521,8 @@ module wse_engine_flood (
     end
   end
 
-  assign decide_ready = active && (|slot_busy) && slot_full[decide_copy[2]] && !commit_active && head_valid;
-  assign decide_match = slot_at_head[decide_copy[2]];
+  assign decide_ready = active && (|slot_busy) && slot_full[decide_copy[3]] && !commit_active && head_valid;
+  assign decide_match = slot_at_head[decide_copy[3]];
   assign decide = decide_ready && decide_match;
 
   // A speculative pop is always the youngest. It is dropped as soon as a push
@@ -636,7 +642,7 @@ module wse_engine_flood (
   end
 
   assign level_change = active && !commit_active && fetch_ready &&
-                        (!head_valid || (decide && decide_quiet && slot_at_tail[decide_copy[2]]));
+                        (!head_valid || (decide && decide_quiet && slot_at_tail[decide_copy[3]]));
 
   // The issue view takes the early drop into account. A drop at the decide of
   // the speculative pop holds the issue for a cycle, and a tail that refills its
@@ -655,7 +661,7 @@ module wse_engine_flood (
   assign seq_free = ((seq_need & ~sched_taken) == 9'd0) || squash_early;
   assign spec_confirm = level_change && slot_spec[view_last_slot] &&
                         slot_at_fetch_head[view_last_slot];
-  assign follow = active && decide && decide_follow && slot_at_tail[decide_copy[2]] &&
+  assign follow = active && decide && decide_follow && slot_at_tail[decide_copy[3]] &&
                   ((last_slot == decide_slot) || spec_busy) && ((seq_need & ~sched_taken) == 9'd0 || spec_busy);
 
   // The center word of the last pop is taken from landing data or a copy when
@@ -880,10 +886,10 @@ module wse_engine_flood (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decide_slot <= 1'b0;
-      decide_copy <= 3'b000;
+      decide_copy <= 4'b0000;
     end else begin
       decide_slot <= (slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1];
-      decide_copy <= {3{(slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1]}};
+      decide_copy <= {4{(slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1]}};
     end
   end
 
@@ -1223,6 +1229,9 @@ module wse_engine_flood (
       queue_read <= 3'd0;
       queue_write <= 3'd0;
       queue_count <= 4'd0;
+      queue_busy <= 1'b0;
+      queue_full <= 1'b0;
+      queue_near_full <= 1'b0;
       push1_valid <= 1'b0;
       push2_valid <= 1'b0;
       fetch_valid <= 1'b0;
@@ -1279,7 +1288,7 @@ module wse_engine_flood (
         dec_push <= decide_push;
         commit_first <= lowest(decide_push);
         second_first <= lowest(decide_push & ~lowest(decide_push));
-        if (slot_at_tail[decide_copy[2]]) begin
+        if (slot_at_tail[decide_copy[3]]) begin
           head_valid <= 1'b0;
         end else begin
           head_pixel <= win_next[decide_copy[2]][4];
@@ -1310,7 +1319,10 @@ module wse_engine_flood (
       // push queue
       queue_write <= queue_write_next;
       if (push0_advance) queue_read <= queue_read + 3'd1;
-      queue_count <= queue_count + {3'd0, commit_go && commit_push && !commit_current} + {3'd0, commit_go && dual} - {3'd0, push0_advance};
+      queue_count <= queue_count_next;
+      queue_busy <= queue_busy_after[queue_change];
+      queue_full <= queue_full_after[queue_change];
+      queue_near_full <= queue_near_full_after[queue_change];
 
       // push unit
       push1_valid <= push0_advance;
@@ -1340,6 +1352,28 @@ module wse_engine_flood (
     end
   end
 
+  assign queue_count_next = queue_count + {3'd0, commit_go && commit_push && !commit_current} +
+                            {3'd0, commit_go && dual} - {3'd0, push0_advance};
+
+  // The queue flags are found for each change of the count from registers,
+  // and the change, known late, chooses (index: change plus one).
+  logic [1:0] queue_change;
+  logic [3:0] queue_busy_after;
+  logic [3:0] queue_full_after;
+  logic [3:0] queue_near_full_after;
+
+  assign queue_change = 2'd1 + {1'b0, commit_go && commit_push && !commit_current} +
+                        {1'b0, commit_go && dual} - {1'b0, push0_advance};
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      logic [3:0] count;
+      count = queue_count + 4'(c) - 4'd1;
+      queue_busy_after[c] = (count != 4'd0);
+      queue_full_after[c] = (count >= 4'(QUEUE_DEPTH));
+      queue_near_full_after[c] = (count >= 4'(QUEUE_DEPTH - 1));
+    end
+  end
   assign queue_write_next = queue_write + {2'd0, commit_go && commit_push && !commit_current} + {2'd0, commit_go && dual};
 
   // datapath registers
@@ -1430,6 +1464,11 @@ module wse_engine_flood (
 
   // the registered decide slot is the oldest busy slot
   assert property (@(posedge clk) disable iff (!rst_n) decide_slot == ((slot_busy == 2'b11) ? !last_slot : slot_busy[1]));
+
+  // the queue flags follow the count
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_busy == (queue_count != 4'd0)) &&
+                   (queue_full == (queue_count >= 4'(QUEUE_DEPTH))) &&
+                   (queue_near_full == (queue_count >= 4'(QUEUE_DEPTH - 1))));
 
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
