@@ -15,15 +15,11 @@ set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_s
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Timing-driven global placement, without its buffering and sizing: timing
-# repair comes in a later stage. A plain run stands in if it fails.
-set placement_mode timing-driven
-if {[catch {global_placement -timing_driven -keep_resize_below_overflow 0 \
-        -density $place_density -random_seed $place_seed} message]} {
-    puts "timing-driven global placement failed: $message"
-    set placement_mode plain
-    global_placement -density $place_density -random_seed $place_seed
-}
+# Global placement by wire length and routability. Timing-driven placement
+# pulled the engines' late nets together and left 1,300 tracks of overflow
+# in the middle band, where plain placement left one; setup repair after
+# the clock tree recovers what it gave up.
+global_placement -density $place_density -random_seed $place_seed
 
 source flow/spares.tcl
 source flow/scan_stitch.tcl
@@ -67,7 +63,7 @@ foreach inst [$block getInsts] {
         incr cells
     }
 }
-puts "Placement of wse_top ($placement_mode)"
+puts "Placement of wse_top"
 puts [format "  %d cells, %.0f um2, taps %.0f um2, macros %.0f um2" $cells $cell_area $tap_area $macro_area]
 puts [format "  utilization %.1f%% (cells and taps over core less macros)" \
     [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]]

@@ -24,8 +24,12 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A route with overflow stops here, and the report shows where
-global_route -congestion_report_file build/route/congestion.rpt -verbose
+# A route with overflow stops here, and the report shows where. Nets are
+# routed without timing weights, which sent late nets through the crowded
+# gcells of the engines' logic, and a given round count keeps the router
+# from ending early; each alone left a few gcells over.
+global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
+    -congestion_report_file build/route/congestion.rpt -verbose
 
 proc timing_figures {title} {
     puts $title

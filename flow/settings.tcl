@@ -106,6 +106,7 @@ set setup_margin 0.0
 # margin, decaps before detailed routing and fill after it. Any capacity
 # held back on met1 or met2 left overflow in the middle band.
 set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
+set route_congestion_rounds 200
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_iterations 64
