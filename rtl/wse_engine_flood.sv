@@ -267,6 +267,7 @@ module wse_engine_flood (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic [1:0][8:0] patch_addr_early;
     logic [1:0][8:0] patch_addr;
 
     always_comb begin
@@ -275,6 +276,8 @@ module wse_engine_flood (
       end
     end
 
+    assign patch_addr_early[0] = {tag1_pixel[2*b][9:6], tag1_pixel[2*b][4:0]};
+    assign patch_addr_early[1] = {tag1_pixel[2*b+1][9:6], tag1_pixel[2*b+1][4:0]};
     assign patch_addr[0] = {tag2_pixel[2*b][9:6], tag2_pixel[2*b][4:0]};
     assign patch_addr[1] = {tag2_pixel[2*b+1][9:6], tag2_pixel[2*b+1][4:0]};
 
@@ -294,6 +297,7 @@ module wse_engine_flood (
       .drain_data   (buffer_drain_data[b]),
       .drain_mask   (buffer_drain_mask[b]),
       .count        (buffer_count[b]),
+      .patch_addr_early (patch_addr_early),
       .patch_addr   (patch_addr),
       .patch_in     ({bank_rd_rdata[b], bank_rw_rdata[b]}),
       .patch_out    (landing_word[b]),

@@ -15,6 +15,7 @@ module wse_engine_write_buffer (
   output logic [23:0]      drain_data,
   output logic [2:0]       drain_mask,
   output logic [3:0]       count,
+  input  logic [1:0][8:0]  patch_addr_early,
   input  logic [1:0][8:0]  patch_addr,
   input  logic [1:0][31:0] patch_in,
   output logic [1:0][31:0] patch_out,
@@ -35,6 +36,12 @@ module wse_engine_write_buffer (
   logic [DEPTH-1:0][8:0]  entry_addr_next;
   logic [DEPTH-1:0][23:0] entry_data_next;
   logic [DEPTH-1:0][2:0]  entry_mask_next;
+
+  // Address matches with the words that land in the next cycle, found one
+  // cycle ahead from the next entry addresses, so that the patch of landing
+  // data needs no address compare.
+  logic [1:0][DEPTH-1:0] entry_match;
+  logic [1:0]            log_match;
 
   // last drained write, still unseen by a read issued in the cycle before it
   logic        log_valid;
@@ -105,6 +112,8 @@ module wse_engine_write_buffer (
   logic [1:0][DEPTH-1:0][23:0] variant_data;
   logic [1:0][DEPTH-1:0][2:0]  variant_mask;
   logic [DEPTH-1:0]            variant_taken;
+  logic [1:0][1:0][DEPTH-1:0]  variant_match;
+  logic [1:0][DEPTH-1:0]       entry_match_next;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -114,6 +123,11 @@ module wse_engine_write_buffer (
       variant_data[v] = entry_data;
       variant_mask[v] = entry_mask;
       variant_taken = '0;
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          variant_match[v][p][i] = (entry_addr[i] == patch_addr_early[p]);
+        end
+      end
       rank = 2'd0;
       for (int k = 0; k < 4; k++) begin
         logic [DEPTH-1:0] hit;
@@ -131,6 +145,9 @@ module wse_engine_write_buffer (
           if (take[i]) begin
             variant_valid[v][i] = 1'b1;
             variant_addr[v][i] = insert_addr[k];
+            for (int p = 0; p < 2; p++) begin
+              variant_match[v][p][i] = (insert_addr[k] == patch_addr_early[p]);
+            end
             if (!hit[i]) variant_mask[v][i] = 3'd0;
             if (insert_mask[k][0]) variant_data[v][i][7:0] = insert_data[k][7:0];
             if (insert_mask[k][1]) variant_data[v][i][15:8] = insert_data[k][15:8];
@@ -150,6 +167,9 @@ module wse_engine_write_buffer (
       entry_addr_next[i] = late ? variant_addr[1][i] : variant_addr[0][i];
       entry_data_next[i] = late ? variant_data[1][i] : variant_data[0][i];
       entry_mask_next[i] = late ? variant_mask[1][i] : variant_mask[0][i];
+      for (int p = 0; p < 2; p++) begin
+        entry_match_next[p][i] = late ? variant_match[1][p][i] : variant_match[0][p][i];
+      end
     end
   end
 
@@ -207,6 +227,10 @@ module wse_engine_write_buffer (
     entry_data <= entry_data_next;
     entry_mask <= entry_mask_next;
     log_addr <= drain_addr;
+    for (int p = 0; p < 2; p++) begin
+      entry_match[p] <= entry_match_next[p];
+      log_match[p] <= (drain_addr == patch_addr_early[p]);
+    end
     log_data <= drain_data;
     log_mask <= drain_mask;
   end
@@ -219,13 +243,13 @@ module wse_engine_write_buffer (
       logic [23:0] match_data;
       logic [2:0]  match_mask;
       word = patch_in[p];
-      if (log_valid && (log_addr == patch_addr[p])) begin
+      if (log_valid && log_match[p]) begin
         word = apply(word, log_data, log_mask);
       end
       match_data = 24'd0;
       match_mask = 3'd0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (entry_valid[i] && (entry_addr[i] == patch_addr[p])) begin
+        if (entry_valid[i] && entry_match[p][i]) begin
           match_data = match_data | entry_data[i];
           match_mask = match_mask | entry_mask[i];
         end
@@ -252,13 +276,13 @@ module wse_engine_write_buffer (
       logic match_labelled;
       logic match_label_mask;
       labelled = (patch_in[p][15:8] != 8'd0);
-      if (log_valid && (log_addr == patch_addr[p]) && log_mask[0]) begin
+      if (log_valid && log_match[p] && log_mask[0]) begin
         labelled = log_labelled;
       end
       match_labelled = 1'b0;
       match_label_mask = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (entry_valid[i] && (entry_addr[i] == patch_addr[p])) begin
+        if (entry_valid[i] && entry_match[p][i]) begin
           match_labelled = match_labelled | entry_labelled[i];
           match_label_mask = match_label_mask | entry_mask[i][0];
         end
@@ -269,5 +293,6 @@ module wse_engine_write_buffer (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) (occupied + incoming <= 4'(DEPTH)) && !repeated);
+
 
 endmodule
