@@ -129,6 +129,8 @@ module wse_engine_flood (
   logic [2:0]                  queue_write;
   logic [3:0]                  queue_count;
   logic [3:0]                  queue_count_next;
+  // entries between the read and write pointers, one bit each
+  logic [QUEUE_DEPTH-1:0]      queue_held;
   // queue_count != 0, >= QUEUE_DEPTH and >= QUEUE_DEPTH - 1, registered
   logic                        queue_busy;
   logic                        queue_full;
@@ -623,9 +625,7 @@ module wse_engine_flood (
   always_comb begin
     push_below = (push1_valid && (push1_level <= fetch_level)) || (push2_valid && (push2_level <= fetch_level));
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      logic [2:0] age;
-      age = 3'(i) - queue_read;
-      if ((4'(age) < queue_count) && (queue_level[i] <= fetch_level)) push_below = 1'b1;
+      if (queue_held[i] && (queue_level[i] <= fetch_level)) push_below = 1'b1;
     end
   end
 
@@ -1233,6 +1233,7 @@ module wse_engine_flood (
       queue_read <= 3'd0;
       queue_write <= 3'd0;
       queue_count <= 4'd0;
+      queue_held <= '0;
       queue_busy <= 1'b0;
       queue_full <= 1'b0;
       queue_near_full <= 1'b0;
@@ -1323,6 +1324,9 @@ module wse_engine_flood (
       // push queue
       queue_write <= queue_write_next;
       if (push0_advance) queue_read <= queue_read + 3'd1;
+      if (push0_advance) queue_held[queue_read] <= 1'b0;
+      if (commit_go && commit_push && !commit_current) queue_held[queue_write] <= 1'b1;
+      if (commit_go && dual) queue_held[queue_write + 3'd1] <= 1'b1;
       queue_count <= queue_count_next;
       queue_busy <= queue_busy_after[queue_change];
       queue_full <= queue_full_after[queue_change];
@@ -1473,6 +1477,13 @@ module wse_engine_flood (
   assert property (@(posedge clk) disable iff (!rst_n) (queue_busy == (queue_count != 4'd0)) &&
                    (queue_full == (queue_count >= 4'(QUEUE_DEPTH))) &&
                    (queue_near_full == (queue_count >= 4'(QUEUE_DEPTH - 1))));
+
+  // the held entries are those counted
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_check
+    logic [2:0] age;
+    assign age = 3'(i) - queue_read;
+    assert property (@(posedge clk) disable iff (!rst_n) queue_held[i] == ({1'b0, age} < queue_count));
+  end
 
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
