@@ -135,6 +135,10 @@ module wse_engine_flood (
   logic                        queue_busy;
   logic                        queue_full;
   logic                        queue_near_full;
+  logic [1:0]                  queue_change;
+  logic [3:0]                  queue_busy_after;
+  logic [3:0]                  queue_full_after;
+  logic [3:0]                  queue_near_full_after;
 
   // push unit stages
   logic       push1_valid;
@@ -1365,10 +1369,6 @@ module wse_engine_flood (
 
   // The queue flags are found for each change of the count from registers,
   // and the change, known late, chooses (index: change plus one).
-  logic [1:0] queue_change;
-  logic [3:0] queue_busy_after;
-  logic [3:0] queue_full_after;
-  logic [3:0] queue_near_full_after;
 
   assign queue_change = 2'd1 + {1'b0, commit_go && commit_push && !commit_current} +
                         {1'b0, commit_go && dual} - {1'b0, push0_advance};
