@@ -89,6 +89,7 @@ module wse_engine_flood (
   logic [1:0][8:0]      copy_mask;
   logic [1:0][2:0]      copy_row;
   logic [1:0][2:0]      copy_column;
+  logic [1:0][8:0]      copy_center;
   logic                 last_valid;
   logic                 last_slot;
   logic                 prev_valid;
@@ -618,6 +619,7 @@ module wse_engine_flood (
   logic        issue_slot;
   logic [2:0]  issue_copy_row;
   logic [2:0]  issue_copy_column;
+  logic [8:0]  issue_copy_center;
   logic [8:0]  issue_in_tile;
   logic [8:0]  issue_reuse;
   logic [8:0]  issue_need;
@@ -680,12 +682,13 @@ module wse_engine_flood (
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      int source;
-      source = 4 + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
       center_have[s] = win_have_next[s][4];
       center_next[s] = win_next[s][4];
-      if (copy_go[s] && copy_mask[s][4] && (source >= 0) && (source < 9)) begin
-        center_next[s] = win_next[1 - s][source];
+      if (copy_go[s] && copy_mask[s][4] && (copy_center[s] != 9'd0)) begin
+        center_next[s] = 10'd0;
+        for (int q = 0; q < 9; q++) begin
+          if (copy_center[s][q]) center_next[s] = center_next[s] | win_next[1 - s][q];
+        end
       end
       for (int k = 0; k < 4; k++) begin
         if (land_valid[k] && tag2_target[k][s][4]) begin
@@ -700,6 +703,7 @@ module wse_engine_flood (
   logic [3:0][9:0] candidate_pixel;
   logic [3:0][2:0] candidate_row;
   logic [3:0][2:0] candidate_column;
+  logic [3:0][8:0] candidate_center;
   logic [3:0][8:0] candidate_in_tile;
   logic [3:0][8:0] candidate_reuse;
 
@@ -733,6 +737,7 @@ module wse_engine_flood (
   logic [3:0][9:0]       slot_candidate_pixel;
   logic [1:0][3:0][2:0]  slot_candidate_row;
   logic [1:0][3:0][2:0]  slot_candidate_column;
+  logic [1:0][3:0][8:0]  slot_candidate_center;
   logic [1:0][3:0][8:0]  slot_candidate_reuse;
 
   assign candidate_pixel[0] = center_next[view_last_slot];
@@ -758,6 +763,15 @@ module wse_engine_flood (
         near = (|row_match) && (|column_match);
         slot_candidate_row[s][k] = match_index(row_match);
         slot_candidate_column[s][k] = match_index(column_match);
+        // the previous window's position that holds this window's centre, one-hot
+        slot_candidate_center[s][k] = 9'd0;
+        for (int r = 0; r < 5; r++) begin
+          for (int c = 0; c < 5; c++) begin
+            if ((3 * r + c - 4 >= 0) && (3 * r + c - 4 < 9) && row_match[r] && column_match[c]) begin
+              slot_candidate_center[s][k][3 * r + c - 4] = 1'b1;
+            end
+          end
+        end
         for (int p = 0; p < 9; p++) begin
           slot_candidate_reuse[s][k][p] = near && in_tile(pixel, p) &&
                                           (|(row_match & SHARED_OFFSET[p / 3])) &&
@@ -768,6 +782,7 @@ module wse_engine_flood (
     for (int k = 0; k < 4; k++) begin
       candidate_row[k] = slot_candidate_row[view_last_slot][k];
       candidate_column[k] = slot_candidate_column[view_last_slot][k];
+      candidate_center[k] = slot_candidate_center[view_last_slot][k];
       candidate_reuse[k] = view_last_valid ? slot_candidate_reuse[view_last_slot][k] : 9'd0;
     end
   end
@@ -847,6 +862,7 @@ module wse_engine_flood (
     issue_pixel = 10'd0;
     issue_copy_row = 3'd0;
     issue_copy_column = 3'd0;
+    issue_copy_center = 9'd0;
     issue_in_tile = 9'd0;
     issue_reuse = 9'd0;
     for (int k = 0; k < 4; k++) begin
@@ -854,6 +870,7 @@ module wse_engine_flood (
         issue_pixel = issue_pixel | candidate_pixel[k];
         issue_copy_row = issue_copy_row | candidate_row[k];
         issue_copy_column = issue_copy_column | candidate_column[k];
+        issue_copy_center = issue_copy_center | candidate_center[k];
         issue_in_tile = issue_in_tile | candidate_in_tile[k];
         issue_reuse = issue_reuse | candidate_reuse[k];
       end
@@ -863,6 +880,7 @@ module wse_engine_flood (
         issue_pixel = follow_pixel[n];
         issue_copy_row = 3'(scan_position(n) / 3 + 1);
         issue_copy_column = 3'(scan_position(n) % 3 + 1);
+        issue_copy_center = 9'd1 << scan_position(n);
         issue_in_tile = follow_in_tile[n];
         issue_reuse = follow_reuse[n];
       end
@@ -1392,6 +1410,7 @@ module wse_engine_flood (
       slot_in_tile[issue_slot] <= issue_in_tile;
       copy_row[issue_slot] <= issue_copy_row;
       copy_column[issue_slot] <= issue_copy_column;
+      copy_center[issue_slot] <= issue_copy_center;
     end
     if (issue) begin
       seq_pixel <= issue_pixel;
