@@ -1,6 +1,6 @@
 # Tool commands, shared by the Makefile and flow/flow.mk
 
-THREADS := 4
+THREADS := 8
 
 # synthesis script; words: RTL file list, SDC, output folder, threads
 SYNTH = gatesyn tools/synth.tcl
