@@ -105,15 +105,20 @@ check: $(FLOW_CHECK)
 # summary for comparison with signoff/pending.
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	rm -f build/stage_times.txt
 	$(MAKE) final
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) xcheck xcheck-fault
+	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) equiv equiv-fault
 	@echo "stage times (s):"; cat build/stage_times.txt
 	@cat $(FINAL_SUMMARY)
-	@awk '($$1 == "router_violations" || $$1 == "unrouted_nets") && $$2 != 0 { print "FAIL: " $$1 " " $$2; failed = 1 } \
-	  END { exit failed }' $(FINAL_SUMMARY)
+	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
+	@if python3 scripts/ci_gate.py tests/cases/ci_gate/negative_slack.summary tests/cases/ci_gate/empty.pending \
+	  > build/ci_gate_fault.log; then echo "FAIL: the CI gate passed a negative slack"; exit 1; \
+	  else echo "pass: the CI gate fails on a negative slack that is not listed"; fi
 
 .PHONY: signoff
 signoff: all
