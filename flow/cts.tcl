@@ -83,7 +83,7 @@ set trunk_net [new_clock_net clk_trunk]
 set tap_nets [dict create]
 foreach tap $taps {
     lassign $tap engine x
-    set buffer [new_buffer clk_tap_$engine $trunk_master $x $band_y]
+    set buffer [new_buffer clk_tap_buffer_$engine $trunk_master $x $band_y]
     [$buffer findITerm A] connect $trunk_net
     set net [new_clock_net clk_tap_$engine]
     [$buffer findITerm X] connect $net
@@ -107,7 +107,7 @@ foreach iterm [$clock_net getITerms] {
     incr moved
 }
 [$root findITerm A] connect $clock_net
-set_dont_touch [list clk_trunk_root {*}[lmap tap $taps {format clk_tap_%d [lindex $tap 0]}]]
+set_dont_touch [list clk_trunk_root {*}[lmap tap $taps {format clk_tap_buffer_%d [lindex $tap 0]}]]
 
 puts "Clock trunk: $moved clk sinks on [llength $taps] taps"
 
