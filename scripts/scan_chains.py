@@ -11,7 +11,7 @@ CHAIN_CLOCKS = ["pclk"] + ["clk"] * (CHAINS - 1)
 
 # Cells that a chain may pass through between two flops, with their input and
 # output pins and whether they invert
-BUFFER_KINDS = re.compile(r"^(buf|clkbuf|dlygate4sd[123]|dlymetal6s[246]s|clkdlybuf4s(15|18|25|50))_\d+$")
+BUFFER_KINDS = re.compile(r"^(buf|bufbuf|clkbuf|dlygate4sd[123]|dlymetal6s[246]s|clkdlybuf4s(15|18|25|50))_\d+$")
 INVERTER_KINDS = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)_\d+$")
 SCAN_FLOP_KINDS = re.compile(r"^s(e)?df[a-z]+_\d+$")
 CLOCK_GATE_KINDS = re.compile(r"^(s)?dlclkp_\d+$")
