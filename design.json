@@ -44,7 +44,9 @@
       "+test=registers",
       "+test=resets +seed=3",
       "+test=crossings +seed=4",
-      "+test=enable"
+      "+test=enable",
+      "+test=rough",
+      "+test=resets +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

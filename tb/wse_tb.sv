@@ -8,6 +8,7 @@ module wse_tb;
   localparam int OUT_BEATS_PER_TILE = 128;
   localparam int CYCLE_LIMIT = 4600;
   localparam int CYCLE_FLOOR = 512;
+  localparam int LOAD_LIMIT = 1024 + 64;
   localparam int MAX_IN_BEATS = 32768;
   localparam int MAX_OUT_BEATS = 16384;
   localparam real RESET_NS = 200.0;
@@ -847,6 +848,26 @@ module wse_tb;
     end
   endtask
 
+  // run: rough
+  task automatic run_rough();
+    bit ok;
+    bit complete;
+    int tiles;
+    int cycles_max;
+    load_case("rough", ok);
+    if (!ok) return;
+    if (!regular_case()) fail("rough: input is not whole tiles with TLAST on beat 255");
+    tiles = output_count / OUT_BEATS_PER_TILE;
+    budget_cycles = cycle + 64'(tiles) * 20000 + 200000;
+    for (int t = 0; t < tiles; t++) expect_case_tile(t, $sformatf("rough tile %0d", t));
+    send_case_beats(0, input_count, complete);
+    wait_output_drained();
+    read_cycles("rough", cycles_max);
+    $display("rough: %0d tiles, cycles_max %0d", tiles, cycles_max);
+    if (cycles_max > CYCLE_LIMIT) fail($sformatf("rough: tile_cycles_max %0d over %0d", cycles_max, CYCLE_LIMIT));
+    reg_expect(ADDR_TILES_OUT, tiles, "TILES_OUT after the rough tiles");
+  endtask
+
   // run: stalls
   task automatic run_stalls();
     bit ok;
@@ -1222,6 +1243,44 @@ module wse_tb;
     expect_irq(1'b1, 400, "framing error with IRQ_ENABLE set");
   endtask
 
+  // rst_n in the middle of an all_markers tile, whose load stalls on every
+  // pair, so that the input is backed up and the loading engine has spent its
+  // load credits. Every engine must then take its turn again and give the
+  // right labels.
+  task automatic reset_with_input_backed_up();
+    bit ok;
+    int beat;
+    load_case("all_markers", ok);
+    if (!ok) return;
+    case_tiles = 1;
+    next_case_tile = 0;
+    beat = 64 + random_below(128);
+    fork
+      stream_case_tiles(1000);
+      begin
+        do @(posedge clk);
+        while (!(monitor_beat >= beat && s_axis_tvalid && s_axis_tready === 1'b0));
+        #(clk_period / 3.0);
+        pulse_core_reset(1'b0);
+      end
+    join
+    load_case("workload", ok);
+    if (!ok) return;
+    case_tiles = output_count / OUT_BEATS_PER_TILE;
+    next_case_tile = random_below(case_tiles);
+    repeat (20) @(posedge clk);
+    stream_case_tiles(2 * ENGINES);
+    wait_output_drained();
+    reg_expect(ADDR_TILES_OUT, 2 * ENGINES, "TILES_OUT after rst_n with the input backed up");
+
+    // The first tiles after the reset each find a free engine, which loads a
+    // tile in at most 1,024 cycles. The margin covers the corridor.
+    for (int t = 0; t < ENGINES; t++)
+      if (tile_in_cycles[t] - tile_start_cycles[t] > LOAD_LIMIT)
+        fail($sformatf("tile %0d after rst_n took %0d cycles to enter, over %0d", t,
+                       tile_in_cycles[t] - tile_start_cycles[t], LOAD_LIMIT));
+  endtask
+
   task automatic run_resets();
     logic [31:0] reference;
     logic [31:0] data;
@@ -1319,6 +1378,9 @@ module wse_tb;
       reg_write(ADDR_TILES_IN, 0);
       reg_write(ADDR_TILES_OUT, 0);
     end
+
+    // rst_n with the input backed up
+    repeat (3) reset_with_input_backed_up();
   endtask
 
   // run: crossings
@@ -1506,6 +1568,7 @@ module wse_tb;
       "directed": run_directed();
       "review": run_review();
       "stalls": run_stalls();
+      "rough": run_rough();
       "framing": run_framing();
       "registers": run_registers();
       "resets": run_resets();
