@@ -66,3 +66,37 @@ load_ff = 15
 [[timing.macro_pin]]
 name = ["u_engine*.u_macro/addr0", "u_engine*.u_macro/addr1", "u_engine*.u_macro/wmask0"]
 reason = "the SRAM views limit slew on these pins to 0.04 ns, which no cell of the kit meets; they are held to the SDC's 1.0 ns limit"
+
+# the APB byte lanes: accesses are whole words, so bits 1 and 0 are ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words; the interface ignores address bits 1 and 0"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_registers.acknowledge", "u_registers.irq_request"]
+reason = "the four-phase APB request and acknowledge, and the interrupt, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "core reset pin, asserted asynchronously and released through each block's synchronizer, and into the pclk side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
+reason = "held in pclk flops that load only while request and acknowledge are both low, and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data", "u_registers.read_error"]
+reason = "loaded in the core domain before the acknowledge rises and held until the request falls; the bridge takes them after the synchronized acknowledge"
