@@ -102,6 +102,13 @@ def serpentine_tile():
     return gray, marker
 
 
+def serpentine_levels_tile(rng):
+    """The serpentine with its walls at random levels, so that the walls flood in many level changes."""
+    gray, marker = serpentine_tile()
+    gray = [rng.randint(1, 255) if level == 255 else level for level in gray]
+    return gray, marker
+
+
 def spiral_path():
     """A one-pixel spiral from (0, 0) inward, arms one wall pixel apart."""
     path = [(0, 0)]
@@ -405,6 +412,8 @@ def build_cases():
              serpentine_tile())
     directed("spiral", "one-pixel spiral at gray 0 inside walls at 255, marker at the outer end",
              spiral_tile())
+    directed("serpentine_levels", "one-pixel path at gray 0 between walls at random levels 1 to 255, marker at the start",
+             serpentine_levels_tile(random.Random(11)))
     directed("stripes", "even rows gray 0 with a marker at column 0, odd rows gray 1 to 255",
              stripes_tile(random.Random(0x5753_0002)))
     directed("checkerboard", "gray 0 and 255 alternating, four markers", checkerboard_tile())
