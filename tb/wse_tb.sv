@@ -834,6 +834,23 @@ module wse_tb;
       if (cycles_max < CYCLE_FLOOR) fail($sformatf("%s: %0d cycles, under %0d", names[i], cycles_max, CYCLE_FLOOR));
       if (cycles_max > largest) largest = cycles_max;
     end
+
+    // Every engine must meet the cycle limit on a tile with many level
+    // changes after a long serial path, so the tile runs once on each.
+    for (int e = 0; e < ENGINES; e++) begin
+      reg_write(ADDR_ENGINE_ENABLE, 32'd1 << e);
+      reg_write(ADDR_CYCLES_MAX, 0);
+      run_case_alone("serpentine_levels", ok);
+      if (!ok) continue;
+      read_cycles("serpentine_levels", cycles_max);
+      $display("tile serpentine_levels engine %0d cycles %0d", e, cycles_max);
+      if (cycles_max > CYCLE_LIMIT)
+        fail($sformatf("serpentine_levels on engine %0d: %0d cycles, over %0d", e, cycles_max, CYCLE_LIMIT));
+      if (cycles_max < CYCLE_FLOOR)
+        fail($sformatf("serpentine_levels on engine %0d: %0d cycles, under %0d", e, cycles_max, CYCLE_FLOOR));
+      if (cycles_max > largest) largest = cycles_max;
+    end
+    reg_write(ADDR_ENGINE_ENABLE, ENABLE_ALL);
     $display("FIGURE directed_cycles_max %0d", largest);
   endtask
 
