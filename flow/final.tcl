@@ -10,14 +10,13 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db build/eco/wse_top.odb
+read_db build/route/wse_top.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-source build/eco/figures.tcl
+source build/route/figures.tcl
 
-# Fill after detailed routing, where the decaps did not fit; after the ECO
-# this finds no gap left
+# Fill after detailed routing, where the decaps did not fit
 filler_placement $fill_cells
 global_connect
 check_placement

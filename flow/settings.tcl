@@ -116,19 +116,6 @@ set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# ECO rounds on the routed layout, with the kit's extraction rules for each
-# corner. Repair there sees new wires only as estimates, which came out
-# short on nets across the macro rows, so slew and load get wider margins.
-# A hold margin of 0.1 ns added 300 buffers for one endpoint that met hold
-# by 0.096 ns.
-set eco_rules_slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-set eco_rules_fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-set eco_rounds 2
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05
-set eco_slew_margin 40
-set eco_cap_margin 30
-
 # Spare cells
 set spare_reach 150.0
 set spare_margin 10.0
