@@ -156,7 +156,6 @@ proc tree_leaves {net} {
 }
 
 set rehung 0
-set rebuffered 0
 foreach entry $sram_clocks {
     lassign $entry iterm net
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -179,22 +178,8 @@ foreach entry $sram_clocks {
     }
     $iterm connect $best
     incr rehung
-
-    # A gated tree can have no leaf near the macro, and the wire from a far
-    # leaf broke the 1.0 ns slew limit at the pin, so a buffer halfway along
-    # drives the rest of it
-    if {$best_distance > $sram_clock_reach * $dbu} {
-        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set driver [lindex [lmap term [$best getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        lassign [$driver getAvgXY] - x y
-        set name [string map {. _ / _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $sram_clock_buffer \
-            -location [list [expr {($x + $pin_x) / 2.0 / $dbu}] [expr {($y + $pin_y) / 2.0 / $dbu}]] \
-            -buffer_name sram_clock_buffer_$name -net_name sram_clock_$name
-        incr rebuffered
-    }
 }
-puts [format "SRAM clock pins: %d hung on register tree leaves, %d of them through a buffer" $rehung $rebuffered]
+puts [format "SRAM clock pins: %d hung on register tree leaves" $rehung]
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
@@ -216,12 +201,8 @@ timing_figures "Timing after the tree, before repair"
 report_clock_skew -clock clk -digits 3
 report_clock_skew -clock pclk -digits 3
 
-# Design rules, setup, design rules again and hold. Setup repair rebuilds
-# cones and moves their drivers, so the design rules are repaired again
-# ahead of hold.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Setup first, then hold with a margin at the fast corner
 repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

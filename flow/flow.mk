@@ -81,8 +81,8 @@ $(CTS_DB): build/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # Global and detailed routing
-build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/decaps.tcl FORCE
-	@$(call hash_stamp,$@,flow/route.tcl flow/decaps.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(ROUTE_DB): build/route/inputs.sha256
 	$(call run_stage,route,route)

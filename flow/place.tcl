@@ -24,15 +24,6 @@ global_placement -density $place_density -random_seed $place_seed
 source flow/spares.tcl
 source flow/scan_stitch.tcl
 
-# Port buffers, after the scan chains have joined scan_in to their flops.
-# buffer_ports leaves out the inputs that the functional SDC holds by case
-# analysis, so test_mode and scan_en get theirs one by one.
-buffer_ports -inputs -outputs
-foreach port {test_mode scan_en} {
-    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
-        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
-}
-
 # One tie cell for each tied input, so that no constant spans the die
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI

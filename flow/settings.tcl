@@ -98,8 +98,6 @@ set scan_strip 50.0
 # engine slice in the middle band, and the tree builder grows and balances
 # the local trees below the taps and the pclk tree
 set trunk_master sky130_fd_sc_hd__clkbuf_16
-set sram_clock_reach 150.0
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set tree_max_skew 0.3
 set hold_margin 0.1
 set setup_margin 0.0
