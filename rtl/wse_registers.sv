@@ -75,31 +75,25 @@ module wse_registers #(
   logic select_cycles_max;
   logic select_any;
 
-  // The selects, direction and write data are loaded only in the cycle in
-  // which the synchronized request rises, from bridge flops that have long
-  // settled, so that nothing from the pclk domain loads a register of ours
-  // except under the synchronizer's control.
-  logic request_rise;
-
-  assign request_rise = request_sync & ~request_seen;
-
+  // The selects, direction and write data are loaded in every cycle, so that
+  // in the cycle after the synchronized request they come from bridge flops
+  // that have long settled, and nothing from the pclk domain loads a register
+  // of ours through logic.
   always_ff @(posedge clk) begin
-    if (request_rise) begin
-      held_write <= hold_write;
-      held_wdata <= hold_wdata;
-      select_id <= hold_address == 10'h000;
-      select_engine_enable <= hold_address == 10'h001;
-      select_irq_enable <= hold_address == 10'h002;
-      select_status <= hold_address == 10'h003;
-      select_tiles_in <= hold_address == 10'h004;
-      select_tiles_out <= hold_address == 10'h005;
-      select_framing_errors <= hold_address == 10'h006;
-      select_no_marker_tiles <= hold_address == 10'h007;
-      select_engine_busy <= hold_address == 10'h008;
-      select_cycles_last <= hold_address == 10'h009;
-      select_cycles_max <= hold_address == 10'h00A;
-      select_any <= hold_address <= 10'h00A;
-    end
+    held_write <= hold_write;
+    held_wdata <= hold_wdata;
+    select_id <= hold_address == 10'h000;
+    select_engine_enable <= hold_address == 10'h001;
+    select_irq_enable <= hold_address == 10'h002;
+    select_status <= hold_address == 10'h003;
+    select_tiles_in <= hold_address == 10'h004;
+    select_tiles_out <= hold_address == 10'h005;
+    select_framing_errors <= hold_address == 10'h006;
+    select_no_marker_tiles <= hold_address == 10'h007;
+    select_engine_busy <= hold_address == 10'h008;
+    select_cycles_last <= hold_address == 10'h009;
+    select_cycles_max <= hold_address == 10'h00A;
+    select_any <= hold_address <= 10'h00A;
   end
 
   // Write strobes
