@@ -1,0 +1,63 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 01 first synthesis, five engines
+     - ee496b3
+     - synthesis
+     - -3.65 (estimate)
+     -
+     -
+     -
+     -
+     - 1,119,895
+   * - 02 first floorplan, five engines
+     - 3aea3a2
+     - placement
+     - -104.4 (unbuffered)
+     -
+     -
+     -
+     -
+     -
+   * - 03 engine timing, three engines
+     - eec89be
+     - placement
+     - -3.475
+     - -4,622
+     -
+     -
+     -
+     -
+   * - 04 first route
+     - 35f868f
+     - GDS
+     - -0.95
+     - -27.6
+     - +0.07
+     - 0
+     - 0
+     -
+   * - 05 whole sign-off
+     - 441a988
+     - sign-off
+     - -0.092
+     - -0.17
+     - +0.102
+     - 0
+     - 0 router, 31 npc.2
+     - 1,112,300
+
+Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
+``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``.
