@@ -6,9 +6,9 @@ on a 64-bit AXI4-Stream at the west edge, each pixel carrying an 8-bit gradient
 value (its gray level) and an 8-bit marker. A dispatcher hands each tile to a
 free flooding engine, the engine floods the tile from its markers, and a
 collector at the east edge sends one 8-bit label per pixel out on a second
-64-bit AXI4-Stream, in the order the tiles came in. Five engines work side by
-side, each with two 512x32 SRAM banks for its pixels and one 256x32 SRAM table
-for its gray-level queues, so the block holds fifteen OpenRAM macros. An APB3
+64-bit AXI4-Stream, in the order the tiles came in. Three engines work side
+by side, each with two 512x32 SRAM banks for its pixels and one 256x32 SRAM
+table for its gray-level queues, so the block holds nine OpenRAM macros. An APB3
 port in its own clock domain carries configuration, status and counters.
 
 The block is built flat as one level, ``wse_top``, in sky130hd at 100 MHz. What
@@ -24,11 +24,13 @@ page explains how the block works inside and why it is built that way.
    * - Top module, level
      - ``wse_top``
    * - Engine module, instances
-     - ``wse_engine``, ``u_engine0`` to ``u_engine4``
+     - ``wse_engine``, ``u_engine0`` to ``u_engine2`` (``g_engine3.u_engine3``
+       and ``g_engine4.u_engine4`` with four or five engines)
    * - Engine macros
      - ``u_engineN/u_bank0/u_macro``, ``u_bank1/u_macro``, ``u_table/u_macro``
    * - Sizing parameter
-     - ``NUM_ENGINES``, 5 (3 to 5 accepted)
+     - ``NUM_ENGINES``, 3 (3 to 5 accepted; three come nearest the
+       planned 80,000 cells, see the run records)
    * - Clocks
      - ``clk`` (core, 10 ns), ``pclk`` (APB, 20 ns, asynchronous to ``clk``)
    * - Resets
@@ -624,45 +626,45 @@ margins and is split into five bands.
      - Read-port wiring and capture registers, spare groups
    * - North macro row
      - 417
-     - Six 512x32 banks and one table
+     - Four 512x32 banks
    * - Middle band
      - about 296
      - Engine logic, both corridors, dispatcher (west end), collector (east
        end), APB bridge and register file (centre)
    * - South macro row
      - 417
-     - Four 512x32 banks and four tables
+     - Two 512x32 banks and three tables
    * - South channel
      - 30
      - As the north channel
 
 The 512x32 macro is 683.1 x 416.5 um and the 256x32 macro 479.8 x 397.5 um,
-3.80 mm2 for all fifteen. Three macros cannot be stacked in 1,190 um (they
-need 1,232 um), so the macros form two rows, balanced to make them as short as
+2.28 mm2 for all nine. Three macros cannot be stacked in 1,190 um (they need
+1,232 um), so the macros form two rows, balanced to make them as short as
 possible.
 
-- North row: 6 x 683.1 + 479.8 = 4,578 um of macros.
-- South row: 4 x 683.1 + 4 x 479.8 = 4,651 um of macros.
-- The south row also needs seven gaps of about 25 um for the wires that turn
-  from the outer channels and the side pins (about 55 a gap, on met2 and
-  met4) and one gap of about 60 um near its middle for the APB, interrupt,
-  clock and reset pins. With gaps of the full 25 um that is
-  4,651 + 7 x 25 + 60 = 4,886 um, and about 4,870 um with gaps slightly
-  narrower.
+- North row: 4 x 683.1 = 2,732 um of macros, with three gaps of about 25 um.
+- South row: 2 x 683.1 + 3 x 479.8 = 2,806 um of macros, with three gaps of
+  about 25 um for the wires that turn from the outer channels (about 55 a
+  gap, on met2 and met4) and one gap of about 60 um near its middle for the
+  APB, interrupt, clock, reset and test pins: 2,806 + 3 x 25 + 60 = 2,941 um.
 
-The core is therefore at least about 4.88 mm long. Each engine's three macros
-lie within about 1.2 mm along the die and border its slice of the middle band.
-The floorplan script places them by query from that rule.
+With its margins the die is at least 2,952 um long. Engines 0 and 2 keep one
+bank in each row and span 1.19 mm along the die; engine 1 keeps both banks in
+the north row and spans 1.39 mm, because with four banks in one row one engine
+always keeps two. The floorplan script finds the macros by query and places
+them by this rule.
 
-The length is set by 56% utilization at RTL freeze, where utilization is
+The length is set by utilization at RTL freeze, where utilization is
 standard-cell area (logic, buffers, flops, spares and taps, without fill or
-decap) over core area less macro area. A 4.88 mm core reaches 56% only with at
-least (4.88 x 1.19 - 3.80) x 0.56 = 1.12 mm2 of cells (1.13 mm2 at 4.89 mm).
-Above that the core grows
-to keep 56%. If the cells come out smaller, the outline stays at the rows'
-shortest length and the utilization is a listed miss with its figure, because
-the macros cannot stand closer at this height (R8). The cell area, and so the
-final length and utilization, is to be measured at the first synthesis.
+decap) over core area less macro area. The plan's 56% gives 3,351 um for the
+frozen RTL. At that length global routing overflowed by about 9,100 tracks
+over a third of the die: the macros block met1 to met4, so every wire runs in
+the middle band and the channels, and a vertical cut through both rows leaves
+about 1,350 to 1,470 horizontal tracks, about what one engine's flooding unit
+needs. The die is therefore sized for 43% at the floorplan and is 3,799 um
+long, and the 56% figure stays a listed miss. Routed, the utilization is
+about 52%.
 
 The SRAMs keep their read-write port (bottom and left edge) toward the middle
 band, so the north row is placed in orientation N and the south row in FS. The
@@ -676,11 +678,12 @@ registered next to the macro pins before it crosses a gap to the middle band.
    * - Edge
      - Pins
    * - West
-     - Input stream, ``test_mode``, ``scan_en``, ``scan_in``
+     - Input stream, ``scan_in``
    * - East
      - Output stream, ``scan_out``
    * - South
-     - APB, ``irq``, ``clk``, ``pclk``, ``rst_n`` and ``presetn``, all in the central gap
+     - APB, ``irq``, ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``
+       and ``scan_en``, all in the central gap
    * - North
      - None
 
