@@ -122,6 +122,11 @@ ci:
 
 .PHONY: signoff
 signoff: all
+	$(MAKE) check
+	$(MAKE) xcheck xcheck-fault
+	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) equiv
+	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 .PHONY: tools-check
