@@ -126,6 +126,7 @@ signoff: all
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv
+	$(MAKE) skew skew-fault
 	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 

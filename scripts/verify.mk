@@ -130,3 +130,27 @@ scan-sim-fault: $(SCAN_NETLIST)
 	else \
 	  echo "FAIL: the broken chain $(SCAN_FAULT_CHAIN) was not found (exit $$status), see $(SCAN_FAULT_DIR)/scan.log"; exit 1; \
 	fi
+
+# skew of clk at the slow and fast corners, registers and SRAM clock pins;
+# a miss passes only while signoff/pending lists it as clock_skew
+SKEW_DEF ?= build/final/wse_top.def
+
+.PHONY: skew skew-fault
+skew:
+	@mkdir -p build/skew
+	@failed=0; for corner in slow fast; do \
+	  SKEW_DEF=$(SKEW_DEF) SKEW_CORNER=$$corner timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) scripts/check_skew.tcl > build/skew/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) skew' build/skew/$$corner.log || { echo "FAIL skew $$corner: no verdict"; failed=1; }; \
+	done; \
+	if [ $$failed -eq 1 ]; then \
+	  if grep -q '^clock_skew ' signoff/pending; then echo "open: skew, listed in signoff/pending"; \
+	  else echo "FAIL: skew over its limit and not listed"; exit 1; fi; fi
+
+# the check must fail when the limit is below the measured skew
+skew-fault:
+	@mkdir -p build/skew
+	@if SKEW_DEF=$(SKEW_DEF) SKEW_CORNER=fast SKEW_LIMIT=0.01 timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash \
+	  -exit -threads $(THREADS) scripts/check_skew.tcl > build/skew/fault.log 2>&1; then \
+	  echo "FAIL: the skew check passed a 10 ps limit"; exit 1; \
+	else grep '^FAIL skew' build/skew/fault.log && echo "pass: the skew check fails on a 10 ps limit"; fi
