@@ -120,6 +120,9 @@ ci:
 	  > build/ci_gate_fault.log; then echo "FAIL: the CI gate passed a negative slack"; exit 1; \
 	  else echo "pass: the CI gate fails on a negative slack that is not listed"; fi
 
+# SIGNOFF_ARGS passes options to the whole run, such as --record after a change that moves its figures
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: all
 	$(MAKE) check
@@ -128,7 +131,7 @@ signoff: all
 	$(MAKE) equiv
 	$(MAKE) skew skew-fault
 	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: tools-check
 tools-check:

@@ -21,7 +21,7 @@ FINAL_SUMMARY := build/final/summary.txt
 PICTURES := doc/images/placed.png doc/images/routed.png
 
 FLOW_STAGES := floorplan scan pdn place cts route final gds picture
-FLOW_CHECK := check-floorplan check-floorplan-bad
+FLOW_CHECK := check-floorplan check-floorplan-bad check-utilization-fault
 
 # Kit paths and the place and route command, hashed into every stage's stamp
 FLOW_KIT = $(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A $(PNR)
@@ -134,7 +134,7 @@ doc/images/routed.png: build/pictures/routed.sha256
 picture: $(PICTURES)
 
 # Floorplan and scan targets on the placed layout, and a layout that must fail them
-.PHONY: check-floorplan check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bad check-utilization-fault
 check-floorplan: $(PLACE_DEF)
 	@CHECK_DEF=$(PLACE_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_floorplan.tcl \
 	  | grep -v '^\[INFO\|^read \|^generated-by'
@@ -148,3 +148,13 @@ check-floorplan-bad: $(PLACE_DEF)
 	elif grep -q '^FAIL orientation' build/check/turned_macro.log; then \
 	  echo "pass: the check fails a macro in the wrong orientation"; \
 	else cat build/check/turned_macro.log; echo "FAIL: the check failed for another reason"; exit 1; fi
+
+# With no pending list, the utilization miss must fail the check
+check-utilization-fault: $(PLACE_DEF)
+	@mkdir -p build/check
+	@if CHECK_DEF=$(PLACE_DEF) CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    scripts/check_floorplan.tcl > build/check/utilization.log 2>&1; then \
+	  grep utilization build/check/utilization.log; echo "FAIL: the check passed a utilization miss that is not listed"; exit 1; \
+	elif grep -q '^FAIL utilization' build/check/utilization.log; then \
+	  grep '^FAIL utilization' build/check/utilization.log; echo "pass: the check fails on an unlisted utilization miss"; \
+	else cat build/check/utilization.log; echo "FAIL: the check failed for another reason"; exit 1; fi

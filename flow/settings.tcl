@@ -64,14 +64,13 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set pin_layer_side met3
 set pin_layer_south met2
 
-# Utilization: the plan's target, which the floorplan check holds once the
-# RTL is frozen, and the highest at which the engines' logic routes. At 56%
-# the logic packs the middle band and global routing overflows on a third
-# of the die, so the die is sized for the lower figure until the freeze.
+# Utilization: the plan's target, which the floorplan check holds, and the
+# highest at which the engines' logic routes. At 56% the logic packs the
+# middle band and global routing overflows on a third of the die, so the
+# die is sized for the lower figure and the miss is listed as open.
 set utilization_target 56.0
 set utilization_routable 43.0
 set utilization_tolerance 2.0
-set utilization_frozen 0
 
 # Power grid; the met5 pitch must match the SoC's straps above the block
 set rail_width 0.48

@@ -6,10 +6,28 @@ if {[info exists ::env(CHECK_DEF)]} {
     set def_file $::env(CHECK_DEF)
 }
 
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file $::env(CHECK_PENDING)
+}
+
+# A miss listed in the pending file under its key stays open, not failed
+proc listed {key} {
+    if {![file readable $::pending_file]} {
+        return 0
+    }
+    set stream [open $::pending_file]
+    set text [read $stream]
+    close $stream
+    return [regexp -line "^$key\\s" $text]
+}
+
 set failures 0
-proc result {name passed message} {
+proc result {name passed message {key ""}} {
     if {$passed} {
         puts "PASS $name: $message"
+    } elseif {$key ne "" && [listed $key]} {
+        puts "OPEN $name: $message, listed in $::pending_file as $key"
     } else {
         puts "FAIL $name: $message"
         incr ::failures
@@ -191,11 +209,8 @@ check utilization {
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     set message [format "%.1f%% against %.0f%% (%.0f um2 of cells over %.0f um2)" $utilization \
         $utilization_target $cell_area [expr {$core_area - $macro_area}]]
-    if {$utilization_frozen} {
-        result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $message
-    } else {
-        puts "NOTE utilization: $message, held from RTL freeze"
-    }
+    result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] $message \
+        floorplan_utilization
 }
 
 # Pins by edge and layer
