@@ -154,3 +154,33 @@ skew-fault:
 	  -exit -threads $(THREADS) scripts/check_skew.tcl > build/skew/fault.log 2>&1; then \
 	  echo "FAIL: the skew check passed a 10 ps limit"; exit 1; \
 	else grep '^FAIL skew' build/skew/fault.log && echo "pass: the skew check fails on a 10 ps limit"; fi
+
+# spare cells on the routed layout: area share, reach, clock domains, clock
+# leaves and scan chains
+SPARES_DEF ?= build/final/wse_top.def
+
+.PHONY: spares spares-fault
+spares:
+	@mkdir -p build/spares
+	@SPARES_DEF=$(SPARES_DEF) timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	  scripts/check_spares.tcl > build/spares/spares.log 2>&1 && status=0 || status=$$?; \
+	grep -E '^(PASS|FAIL) spares' build/spares/spares.log || true; \
+	if [ $$status -ne 0 ] || ! grep -qx 'PASS spares' build/spares/spares.log; then \
+	  echo "FAIL: spare cells (exit $$status), see build/spares/spares.log"; exit 1; fi
+
+# The fault run removes the spare groups in a window of the middle band from
+# a copy of the DEF and passes only when cells are left beyond reach.
+SPARES_FAULT_WINDOW := 1900 450 2400 750
+
+spares-fault:
+	@rm -rf build/spares-fault && mkdir -p build/spares-fault
+	@timeout $(VERIFY_TIMEOUT) python3 tests/cases/spares/remove_groups.py $(SPARES_DEF) \
+	  build/spares-fault/wse_top.def --window $(SPARES_FAULT_WINDOW)
+	@SPARES_DEF=build/spares-fault/wse_top.def timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit \
+	  -threads $(THREADS) scripts/check_spares.tcl > build/spares-fault/spares.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep '^FAIL spares reach' build/spares-fault/spares.log && \
+	    grep -qx 'FAIL spares' build/spares-fault/spares.log; then \
+	  echo "pass: the spare check fails without the groups in $(SPARES_FAULT_WINDOW)"; \
+	else \
+	  echo "FAIL: the spare check missed the removed groups (exit $$status), see build/spares-fault/spares.log"; exit 1; \
+	fi
