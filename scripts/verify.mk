@@ -184,3 +184,37 @@ spares-fault:
 	else \
 	  echo "FAIL: the spare check missed the removed groups (exit $$status), see build/spares-fault/spares.log"; exit 1; \
 	fi
+
+# slew at every clock tree pin, each mode at three corners, one session each
+CLOCK_SLEW_DEF ?= build/final/wse_top.def
+CLOCK_SLEW_SPEF ?= build/final/wse_top.spef
+CLOCK_SLEW_MODES := func shift
+CLOCK_SLEW_CORNERS := slow typical fast
+
+define clock_slew_run
+CLOCK_SLEW_DEF=$(CLOCK_SLEW_DEF) CLOCK_SLEW_SPEF=$(CLOCK_SLEW_SPEF) CLOCK_SLEW_MODE=$(1) CLOCK_SLEW_CORNER=$(2) \
+  timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_clock_slew.tcl
+endef
+
+.PHONY: clock-slew clock-slew-fault
+clock-slew:
+	@mkdir -p build/clock-slew
+	@failed=0; for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
+	  log=build/clock-slew/$$mode-$$corner.log; \
+	  $(call clock_slew_run,$$mode,$$corner) > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(clock-slew |  over: |  no slew check |(PASS|FAIL) clock-slew)' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -qx "PASS clock-slew $$mode $$corner" $$log; then \
+	    grep -q '^FAIL clock-slew' $$log || echo "FAIL clock-slew $$mode $$corner: no verdict (exit $$status), see $$log"; \
+	    failed=1; fi; \
+	done; done; exit $$failed
+
+# the check must fail when the limit is below every clock pin's slew
+clock-slew-fault:
+	@mkdir -p build/clock-slew
+	@CLOCK_SLEW_LIMIT=0.05 $(call clock_slew_run,func,fast) > build/clock-slew/fault.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -E '^FAIL clock-slew func fast: [1-9][0-9]* pins over' \
+	    build/clock-slew/fault.log; then \
+	  echo "pass: the clock slew check fails on a 50 ps limit"; \
+	else \
+	  echo "FAIL: the clock slew check passed a 50 ps limit (exit $$status), see build/clock-slew/fault.log"; exit 1; \
+	fi
