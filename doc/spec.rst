@@ -542,8 +542,11 @@ the centre of the middle band. The bridge in the ``pclk`` domain passes each
 access across with a four-phase request and acknowledge through two-flop
 synchronizers. Address, direction and write data are held in ``pclk`` flops
 without reset that load only while request and synchronized acknowledge are
-both low, so the core always sees one intact access. The bridge raises no new
-request until it sees the acknowledge of the previous one low.
+both low, so the core always sees one intact access. The register file copies
+them into ``clk`` flops on a clock gate that opens only in the cycle in which
+the synchronized request rises, so no ``pclk`` data enters the core except
+under the synchronizer's control. The bridge raises no new request until it
+sees the acknowledge of the previous one low.
 
 The interrupt is formed in the ``clk`` domain from ``STATUS`` and
 ``IRQ_ENABLE``, passes a two-flop synchronizer into ``pclk`` and is registered

@@ -10,6 +10,7 @@ module wse_registers #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   request,
   input  logic [9:0]             hold_address,
@@ -75,11 +76,23 @@ module wse_registers #(
   logic select_cycles_max;
   logic select_any;
 
-  // The selects, direction and write data are loaded in every cycle, so that
-  // in the cycle after the synchronized request they come from bridge flops
-  // that have long settled, and nothing from the pclk domain loads a register
-  // of ours through logic.
-  always_ff @(posedge clk) begin
+  // The selects, direction and write data load only at the edge after the
+  // synchronized request rises, on a clock gated by that rise, so that
+  // nothing from the pclk domain reaches a register of ours except under
+  // the synchronizer's control. The bridge flops have long settled by then.
+  logic request_rise;
+  logic held_clk;
+
+  assign request_rise = request_sync & ~request_seen;
+
+  wse_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (request_rise),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     held_write <= hold_write;
     held_wdata <= hold_wdata;
     select_id <= hold_address == 10'h000;

@@ -170,6 +170,7 @@ module wse_top #(
   ) u_registers (
     .clk             (clk),
     .rst_n           (registers_rst_n),
+    .scan_en         (scan_en),
     .request         (bridge_request),
     .hold_address    (hold_address),
     .hold_write      (hold_write),

@@ -94,7 +94,7 @@ reason = "core reset pin, asserted asynchronously and released through each bloc
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.hold_address", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata"]
-reason = "held in pclk flops that load only while request and acknowledge are both low, and read by the core only after the synchronized request"
+reason = "held in pclk flops that load only while request and acknowledge are both low, and copied into clk flops on a clock gate that the synchronized request opens for one cycle"
 
 [[crossing]]
 scheme = "qualified"
