@@ -181,6 +181,92 @@ foreach entry $sram_clocks {
 }
 puts [format "SRAM clock pins: %d hung on register tree leaves" $rehung]
 
+# Spare flops that the builder gave leaves of their own move to the nearest
+# leaf of the same branch that clocks working flops, so that an ECO finds
+# them on a balanced leaf; leaf buffers left without a load are removed
+proc is_spare {inst} {
+    return [string match spare_* [$inst getName]]
+}
+
+proc clocks_working_flops {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![is_spare $inst]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set spare_moves 0
+set emptied {}
+foreach inst [$block getInsts] {
+    if {![is_spare $inst] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    if {$leaf eq "NULL" || [clocks_working_flops $leaf]} {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] - x y
+    set branch $leaf
+    set best ""
+    while {$best eq ""} {
+        set driver [net_driver $branch]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            break
+        }
+        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set branch [$input getNet]
+        set best_distance 1e18
+        foreach candidate [tree_leaves $branch] {
+            if {![clocks_working_flops $candidate]} {
+                continue
+            }
+            lassign [[net_driver $candidate] getAvgXY] - cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $candidate
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "no working leaf for [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend emptied $leaf
+    incr spare_moves
+}
+set removed_buffers 0
+foreach net [lsort -unique $emptied] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set parent [$input getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed_buffers
+        set net $parent
+    }
+}
+puts [format "Spare flops: %d moved to working leaves, %d tree buffers removed" $spare_moves $removed_buffers]
+
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 estimate_parasitics -placement

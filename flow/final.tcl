@@ -10,11 +10,11 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db build/route/wse_top.odb
+read_db build/eco/wse_top.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
-source build/route/figures.tcl
+source build/eco/figures.tcl
 
 # Fill after detailed routing, where the decaps did not fit
 filler_placement $fill_cells

@@ -14,13 +14,14 @@ PLACE_DB := build/place/$(FLOW_TOP).odb
 PLACE_DEF := build/place/$(FLOW_TOP).def
 CTS_DB := build/cts/$(FLOW_TOP).odb
 ROUTE_DB := build/route/$(FLOW_TOP).odb
+ECO_DB := build/eco/$(FLOW_TOP).odb
 FINAL_DEF := build/final/$(FLOW_TOP).def
 FINAL_NETLIST := build/final/$(FLOW_TOP).v
 FINAL_GDS := build/final/$(FLOW_TOP).gds
 FINAL_SUMMARY := build/final/summary.txt
 PICTURES := doc/images/placed.png doc/images/routed.png
 
-FLOW_STAGES := floorplan scan pdn place cts route final gds picture
+FLOW_STAGES := floorplan scan pdn place cts route eco final gds picture
 FLOW_CHECK := check-floorplan check-floorplan-bad check-utilization-fault
 
 # Kit paths and the place and route command, hashed into every stage's stamp
@@ -33,7 +34,7 @@ define run_stage
 	@start=$$(date +%s); $(PNR) flow/$(1).tcl > build/$(2)/$(2).log 2>&1 || \
 	  { tail -n 30 build/$(2)/$(2).log; echo "$(2) failed, see build/$(2)/$(2).log"; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
-	@sed -n '/^Floorplan of\|^Scan \|^Placement of\|^Spare cells\|^Scan chains\|^Placed timing\|^Clock trunk\|^SRAM clock\|^Timing \|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
+	@sed -n '/^Floorplan of\|^Scan \|^Placement of\|^Spare cells\|^Spare flops\|^Scan chains\|^Placed timing\|^Clock trunk\|^SRAM clock\|^Timing \|^Replaced\|^ECO \|^Decaps\|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
 	  build/$(2)/$(2).log | grep -v '^\[\|^wrote\|^read' || true
 endef
 
@@ -81,15 +82,22 @@ $(CTS_DB): build/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # Global and detailed routing
-build/route/inputs.sha256: $(CTS_DB) flow/route.tcl FORCE
-	@$(call hash_stamp,$@,flow/route.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/decaps.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/decaps.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(ROUTE_DB): build/route/inputs.sha256
 	$(call run_stage,route,route)
 
+# Routed ECO: swaps, SRAM clock drivers, port buffers and repair on extracted wires
+build/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/decaps.tcl FORCE
+	@$(call hash_stamp,$@,flow/eco.tcl flow/decaps.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+
+$(ECO_DB): build/eco/inputs.sha256
+	$(call run_stage,eco,eco)
+
 # Fill, final DEF and netlist, routed timing and the summary
-build/final/inputs.sha256: $(ROUTE_DB) flow/final.tcl FORCE
-	@$(call hash_stamp,$@,flow/final.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/final/inputs.sha256: $(ECO_DB) flow/final.tcl FORCE
+	@$(call hash_stamp,$@,flow/final.tcl flow/settings.tcl $(ECO_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY) &: build/final/inputs.sha256
 	$(call run_stage,final,final)
@@ -105,13 +113,14 @@ $(FINAL_GDS): build/gds/inputs.sha256
 	  echo "gds $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
 	@grep '^GDS' build/gds/gds.log || true
 
-.PHONY: floorplan scan pdn place cts route final gds
+.PHONY: floorplan scan pdn place cts route eco final gds
 floorplan: $(FLOORPLAN_DB)
 scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY)
 gds: $(FINAL_GDS)
 

@@ -26,9 +26,11 @@ set table_master sky130_sram_1kbyte_1rw1r_32x256_8
 
 # Floorplan
 # The die length comes from the utilization target, never below the macro
-# rows. Setting die_width_frozen to a length in um fixes it instead.
+# rows. Setting die_width_frozen to a length in um fixes it instead, as it
+# is from the RTL freeze on, since the supply feed points sit at the ends
+# of the met5 straps.
 set die_height 1200.0
-set die_width_frozen ""
+set die_width_frozen 3799.0
 set core_margin 5.0
 set site unithd
 
@@ -60,6 +62,13 @@ set mouth_depth 20.0
 set tap_distance 14
 set row_min_width 15.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# and2_0 draws an npc shape with notches at its edge that break npc.2
+# against its neighbours, so the ECO stage turns every and2_0 into an
+# and2_1, which has the same outline, and its repairs never pick and2_0
+set dont_use_cells {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__and2_0}
+set replaced_masters {sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
 
 set pin_layer_side met3
 set pin_layer_south met2
@@ -98,6 +107,8 @@ set scan_strip 50.0
 # the local trees below the taps and the pclk tree
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set tree_max_skew 0.3
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_inverter sky130_fd_sc_hd__clkinv_16
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -112,6 +123,13 @@ set route_iterations 64
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Routed ECO. New buffers' wires came out up to 26% slower to slew than
+# global routing foresaw, and sign-off's slow extraction reads about 11%
+# over the flow's, so the first round repairs with a margin and the second
+# with half of it.
+set eco_slew_margin 30
+set eco_hold_margin 0.05
 
 # Spare cells
 set spare_reach 150.0

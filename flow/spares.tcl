@@ -228,13 +228,15 @@ set pclk_groups 0
 foreach site $sites {
     lassign $site x y
     set name spare_$group_index
-    set domain clk
+    # Groups round the APB bridge serve both clocks, one flop each, since
+    # the register file's clk flops sit among the bridge's pclk flops
+    set domains {clk clk}
     if {$x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
         $y >= $bridge_y0 - $spare_reach / 2 && $y <= $bridge_y1 + $spare_reach / 2} {
-        set domain pclk
+        set domains {pclk clk}
         incr pclk_groups
     }
-    set leaf [nearest_leaf [dict get $domain_flops $domain] $x $y]
+    set leaves [lmap domain $domains {nearest_leaf [dict get $domain_flops $domain] $x $y}]
 
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set tie_net [odb::dbNet_create $block ${name}_tie_lo]
@@ -251,7 +253,7 @@ foreach site $sites {
                     continue
                 }
                 switch [$mterm getName] {
-                    CLK { $iterm connect $leaf }
+                    CLK { $iterm connect [lindex $leaves [expr {$k % 2}]] }
                     SCE { $iterm connect $scan_enable }
                     SCD { $iterm connect [$block findNet scan_tie_lo] }
                     default { $iterm connect $tie_net }
