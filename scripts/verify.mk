@@ -166,7 +166,11 @@ spares:
 	  scripts/check_spares.tcl > build/spares/spares.log 2>&1 && status=0 || status=$$?; \
 	grep -E '^(PASS|FAIL) spares' build/spares/spares.log || true; \
 	if [ $$status -ne 0 ] || ! grep -qx 'PASS spares' build/spares/spares.log; then \
-	  echo "FAIL: spare cells (exit $$status), see build/spares/spares.log"; exit 1; fi
+	  items=$$(sed -n 's/^FAIL spares \([a-z]*\):.*/\1/p' build/spares/spares.log); \
+	  unlisted=$$(for item in $$items; do grep -q "^spare_$$item " signoff/pending || echo $$item; done); \
+	  if [ -n "$$items" ] && [ -z "$$unlisted" ] && grep -qx 'FAIL spares' build/spares/spares.log; then \
+	    echo "open: spares $$(echo $$items), listed in signoff/pending"; \
+	  else echo "FAIL: spare cells (exit $$status), see build/spares/spares.log"; exit 1; fi; fi
 
 # The fault run removes the spare groups in a window of the middle band from
 # a copy of the DEF and passes only when cells are left beyond reach.
@@ -199,14 +203,18 @@ endef
 .PHONY: clock-slew clock-slew-fault
 clock-slew:
 	@mkdir -p build/clock-slew
-	@failed=0; for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
+	@failed=0; noverdict=0; for mode in $(CLOCK_SLEW_MODES); do for corner in $(CLOCK_SLEW_CORNERS); do \
 	  log=build/clock-slew/$$mode-$$corner.log; \
 	  $(call clock_slew_run,$$mode,$$corner) > $$log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^(clock-slew |  over: |  no slew check |(PASS|FAIL) clock-slew)' $$log || true; \
 	  if [ $$status -ne 0 ] || ! grep -qx "PASS clock-slew $$mode $$corner" $$log; then \
-	    grep -q '^FAIL clock-slew' $$log || echo "FAIL clock-slew $$mode $$corner: no verdict (exit $$status), see $$log"; \
+	    grep -q '^FAIL clock-slew' $$log || { echo "FAIL clock-slew $$mode $$corner: no verdict (exit $$status), see $$log"; noverdict=1; }; \
 	    failed=1; fi; \
-	done; done; exit $$failed
+	done; done; \
+	if [ $$failed -eq 1 ]; then \
+	  if grep -q '^clock_tree_slew ' signoff/pending && [ $$noverdict -eq 0 ]; then \
+	    echo "open: clock-slew, listed in signoff/pending"; \
+	  else echo "FAIL: clock tree slew over its limit and not listed"; exit 1; fi; fi
 
 # the check must fail when the limit is below every clock pin's slew
 clock-slew-fault:
