@@ -108,7 +108,9 @@ Revisions
 
 Revision A is closed with spare cell groups spread over the block (two
 inverters, two NAND2, two NOR2, an XOR2, a MUX2, an AOI21 and two scan flops
-each, inputs tied). Revision B adds two changes in metal only: a contested
+each, inputs tied). The groups round the APB bridge have one scan flop on
+each clock, and every spare flop sits on a clock leaf that also clocks working
+flops. Revision B adds two changes in metal only: a contested
 pixel takes the label of its first labelled neighbor in scan order, and
 ``STATUS.NO_MARKER`` with its interrupt enable. Software tells the
 revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back.

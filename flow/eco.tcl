@@ -17,6 +17,7 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -40,6 +41,8 @@ proc timing_figures {title} {
     set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
     close $stream
     puts "  $count slew and capacitance violations, SRAM pins included"
+    set ::eco_violations $count
+    set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
 
 # Timing reads the extracted wires once they are written and read back
@@ -134,6 +137,25 @@ proc eco_round {title body} {
 source flow/decaps.tcl
 extracted_timing "Timing of the routed layout"
 
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc cell_sense {master} {
+    if {[regexp {__[a-z]*inv} $master]} {
+        return inverter
+    }
+    if {[regexp {__[a-z0-9]*buf} $master]} {
+        return buffer
+    }
+    return ""
+}
+
 # Round 1: swaps, SRAM clock drivers, port buffers and repair
 eco_round 1 {
     # Cells with a twin of the same outline
@@ -152,11 +174,16 @@ eco_round 1 {
     }
 
     # SRAM clock pins
-    # Each pin hung on its nearest register leaf, whose wire round the
-    # macro gave the leaf's flops 600 ps of slew at typical and clocked the
-    # macro late. A strong cell beside the leaf driver, fed from the same
-    # net and of the same sense, now drives the wire to the pin alone.
+    # Each pin hung on its nearest register leaf, up to 970 um away, and the
+    # wire round the macro gave the leaf's flops 600 ps of slew at typical
+    # and clocked the macro late. The pin now gets a chain of its own, one
+    # strong cell for each sram_clock_reach of distance, fed from as many
+    # levels above the leaf, so that it keeps the leaf's stage count and
+    # sense, with the cells spread along the way to the pin. The chain is
+    # of inverters, since a clkbuf_16 stage took 0.35 ns at the slow corner
+    # against 0.2 ns for the tree's own inverters.
     set sram_drivers 0
+    set sram_cells 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
             continue
@@ -167,44 +194,92 @@ eco_round 1 {
                 continue
             }
             set leaf [$iterm getNet]
-            set driver ""
-            foreach term [$leaf getITerms] {
-                if {[$term isOutputSignal]} {
-                    set driver $term
+            set ancestors {}
+            set net $leaf
+            while {1} {
+                set driver [net_driver $net]
+                if {$driver eq ""} {
+                    break
                 }
+                set cell [$driver getInst]
+                set sense [cell_sense [[$cell getMaster] getName]]
+                set input [$cell findITerm A]
+                if {$sense eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
+                    break
+                }
+                lappend ancestors [list $cell $sense [$input getNet]]
+                set net [$input getNet]
             }
-            if {$driver eq ""} {
-                error "[$inst getName]/$pin has no clock driver"
+            if {[llength $ancestors] == 0} {
+                error "[$inst getName]/$pin hangs on no buffered leaf"
             }
-            set driver_inst [$driver getInst]
-            set driver_input [$driver_inst findITerm A]
-            if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL" &&
-                [regexp {__(clk)?(buf|inv)_} [[$driver_inst getMaster] getName] - - kind]} {
-                set source [$driver_input getNet]
-                set master [$db findMaster [expr {$kind eq "inv" ? $sram_clock_inverter : $sram_clock_buffer}]]
-            } else {
-                set source $leaf
-                set master [$db findMaster $sram_clock_buffer]
+
+            lassign [$iterm getAvgXY] - pin_x pin_y
+            lassign [[lindex $ancestors 0 0] getLocation] leaf_x leaf_y
+            set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
+            set stages [expr {min(1 + int($distance / $sram_clock_reach), [llength $ancestors])}]
+            set inverters 0
+            foreach ancestor [lrange $ancestors 0 [expr {$stages - 1}]] {
+                incr inverters [expr {[lindex $ancestor 1] eq "inverter"}]
             }
+            set source [lindex $ancestors [expr {$stages - 1}] 2]
+            lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
+
             set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin
-            set cell [odb::dbInst_create $block $master sram_clock_driver_$name]
-            $cell setLocation {*}[$driver_inst getLocation]
-            $cell setPlacementStatus PLACED
-            set net [odb::dbNet_create $block sram_clock_$name]
-            $net setSigType CLOCK
-            $iterm disconnect
-            [$cell findITerm A] connect $source
-            foreach term [$cell getITerms] {
-                if {[$term isOutputSignal]} {
-                    $term connect $net
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                set master $sram_clock_inverter
+                if {$stage == 0 && ($stages - $inverters) % 2} {
+                    set master $sram_clock_buffer
                 }
+                set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_driver_${name}_$stage]
+                set x [expr {round($start_x + ($pin_x - $start_x) * $stage / double($stages))}]
+                set y [expr {round($start_y + ($pin_y - $start_y) * $stage / double($stages))}]
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                set net [odb::dbNet_create $block sram_clock_${name}_$stage]
+                $net setSigType CLOCK
+                [$cell findITerm A] connect $source
+                foreach term [$cell getITerms] {
+                    if {[$term isOutputSignal]} {
+                        $term connect $net
+                    }
+                }
+                set source $net
+                incr sram_cells
             }
-            $iterm connect $net
+            $iterm disconnect
+            $iterm connect $source
             lappend ::eco_nets $leaf
             incr sram_drivers
         }
     }
-    puts "SRAM clock pins: $sram_drivers on a driver of their own beside the leaf driver"
+    puts "SRAM clock pins: $sram_drivers on chains of their own, $sram_cells cells"
+
+    # Weak clock tree cells
+    # The tree builder drove some leaves and branches with inv_1 or a
+    # low-power inverter, which gave their flops up to 173 ps of slew at
+    # typical and one SRAM chain a 0.9 ns stage; a clkinv_4 or clkbuf_4 of
+    # the same sense takes their place
+    set leaf_swaps 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sky130_fd_sc_hd__(clkinvlp_[0-9]+|clkinv_1|inv_1)$} $master]} {
+            set stronger sky130_fd_sc_hd__clkinv_4
+        } elseif {[regexp {^sky130_fd_sc_hd__(clkbuf_1|buf_1)$} $master]} {
+            set stronger sky130_fd_sc_hd__clkbuf_4
+        } else {
+            continue
+        }
+        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {![$inst swapMaster [$db findMaster $stronger]]} {
+            error "cannot replace [$inst getName] ($master)"
+        }
+        incr leaf_swaps
+    }
+    puts "Clock tree cells: $leaf_swaps weak ones replaced"
 
     # Port buffers; buffer_ports leaves out the inputs that the functional
     # SDC holds by case analysis, so test_mode and scan_en get theirs by name
@@ -215,16 +290,19 @@ eco_round 1 {
     }
 
     repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
 }
 
-# Round 2: the same repairs on the wires that round 1 routed, which run
-# longer than global routing foresaw
-eco_round 2 {
-    repair_design -case_ports -slew_margin [expr {$eco_slew_margin / 2}] -cap_margin [expr {$eco_slew_margin / 2}]
-    repair_timing -setup -setup_margin 0
-    repair_timing -hold -hold_margin $eco_hold_margin
+# Later rounds: the same repairs on the wires that the round before
+# routed, which run longer than global routing foresaw, until nothing is
+# left to repair
+for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
+    eco_round $round {
+        repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
 }
 
 # Router violations and unrouted nets

@@ -107,8 +107,9 @@ set scan_strip 50.0
 # the local trees below the taps and the pclk tree
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set tree_max_skew 0.3
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
-set sram_clock_inverter sky130_fd_sc_hd__clkinv_16
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
+set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
+set sram_clock_reach 300.0
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -125,11 +126,12 @@ set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Routed ECO. New buffers' wires came out up to 26% slower to slew than
-# global routing foresaw, and sign-off's slow extraction reads about 11%
-# over the flow's, so the first round repairs with a margin and the second
-# with half of it.
+# global routing foresaw, so every round repairs with a margin, and rounds
+# go on until nothing is left to repair.
 set eco_slew_margin 30
 set eco_hold_margin 0.05
+set eco_setup_margin 0.05
+set eco_rounds 6
 
 # Spare cells
 set spare_reach 150.0
