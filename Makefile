@@ -130,6 +130,8 @@ signoff: all
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv
 	$(MAKE) skew skew-fault
+	$(MAKE) spares spares-fault
+	$(MAKE) clock-slew clock-slew-fault
 	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
