@@ -58,6 +58,17 @@ Runs
      - 0
      - 0 router, 31 npc.2
      - 1,112,300
+   * - 06 routed ECO, second whole sign-off
+     - 2885044
+     - sign-off
+     - +0.050
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,141,137
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
-``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``.
+``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
+``06-eco-closure.rst``. ``signoff.csv`` holds the figures of the last whole
+sign-off run, which the sign-off command's record check compares with.
