@@ -71,7 +71,16 @@ modes = ["func"]
 output_ns = [0.0, 9.0]
 load_ff = 15
 
-# cycles an engine spends on one tile
+# cycles an engine spends on one tile, in the workload and in the directed tiles
 [[goal]]
 figure = "bench_tile_cycles_max"
 max = 4600
+
+[[goal]]
+figure = "bench_directed_cycles_max"
+max = 4600
+
+# outline from 56% utilization at RTL freeze: 3,351 um long, 1.2 mm high
+[[goal]]
+figure = "die_area_um2"
+max = 4021200
