@@ -327,7 +327,7 @@ def flood_by_words(gray, marker, revision, rng):
             if not seen:
                 set_field(pixel, 26, 1, 0)
                 continue
-            if len(set(seen)) == 1 or revision == "B":
+            if len(set(seen)) == 1 or revision == "b":
                 set_field(pixel, 8, 8, seen[0])
 
         for neighbor in model.NEIGHBORS[pixel]:
@@ -375,7 +375,7 @@ def check_labels(gray, marker, labels, revision):
             problems.append("pixel %d is cut off from every marker of label %d" % (pixel, labels[pixel]))
 
     # In revision A two different labels touch only where both pixels are markers
-    if revision == "A":
+    if revision == "a":
         for pixel in range(PIXELS):
             for neighbor in model.NEIGHBORS[pixel]:
                 if (labels[pixel] and labels[neighbor] and labels[pixel] != labels[neighbor]
@@ -388,14 +388,14 @@ def check_labels(gray, marker, labels, revision):
 # Cases
 
 class Case:
-    def __init__(self, name, text, beats, revision="A"):
+    def __init__(self, name, text, beats, revision=None):
         self.name = name
         self.text = text
         self.beats = beats
         self.revision = revision
 
 
-def build_cases():
+def build_cases(revision="a"):
     cases = []
 
     rng = random.Random(0x5753_0001)
@@ -448,11 +448,13 @@ def build_cases():
     rng = random.Random(0x5753_0005)
     contested = model.pack_tile(*basin_tile()) + model.pack_tile(*blob_tile(rng, seeds=6, marked=6))
     cases.append(Case("revb_contested", "basin tile and a six-basin blob tile, revision B labels",
-                      contested, revision="B"))
+                      contested, revision="b"))
+    for case in cases:
+        case.revision = case.revision or revision
     return cases
 
 
-def directed_checks(name, framing, floods):
+def directed_checks(name, framing, floods, revision):
     """Expectations of the directed tiles that are known without the model."""
     labels = floods[0].labels if floods else None
     problems = []
@@ -460,7 +462,8 @@ def directed_checks(name, framing, floods):
         problems.append("(0, 4) should take label 1 from marker A")
     if name == "basin":
         basin = [labels[at(r, c)] for r in range(3, 13) for c in range(10)]
-        if labels[at(1, 1)] != 0 or sum(1 for label in basin if label) < 80:
+        entrance = 0 if revision == "a" else 1
+        if labels[at(1, 1)] != entrance or sum(1 for label in basin if label) < 80:
             problems.append("the basin behind the contested entrance is not flooded")
     if name == "no_marker" and (floods[0].pops or any(labels)):
         problems.append("a tile without a marker gave labels")
@@ -471,7 +474,7 @@ def directed_checks(name, framing, floods):
     if name == "framing" and (len(framing.tiles) != 5 or framing.framing_errors != 2):
         problems.append("expected 5 tiles and 2 framing errors")
     if name == "revb_contested":
-        revision_a = model.flood_tiles(framing.tiles, "A")
+        revision_a = model.flood_tiles(framing.tiles, "a")
         if all(a.labels == b.labels for a, b in zip(revision_a, floods)):
             problems.append("revision B gives the same labels as revision A")
         if not all(sum(flood.contested) for flood in floods):
@@ -508,7 +511,7 @@ def render(case):
                             % (number, pops, pushes, flood.pops, flood.pushes))
         problems += ["tile %d: %s" % (number, text)
                      for text in check_labels(gray, marker, flood.labels, case.revision)]
-    problems += directed_checks(case.name, framing, floods)
+    problems += directed_checks(case.name, framing, floods, case.revision)
 
     back = model.unpack_labels(output)
     if back != [flood.labels for flood in floods]:
@@ -516,7 +519,7 @@ def render(case):
     if problems:
         raise model.FloodError("case %s: %s" % (case.name, "; ".join(problems)))
 
-    header = "%s (case %s, revision %s)" % (HEADER, case.name, case.revision)
+    header = "%s (case %s, revision %s)" % (HEADER, case.name, case.revision.upper())
     lines_in = ["// " + header] + [model.format_beat(*beat) for beat in case.beats]
     lines_out = ["// " + header] + [model.format_beat(*beat) for beat in output]
     lines_info = ["// " + header, "%08x" % len(case.beats), "%08x" % len(output)]
@@ -528,14 +531,14 @@ def render(case):
     return files, framing, floods
 
 
-def readme(cases, results):
+def readme(cases, results, command):
     lines = [
         ".. " + HEADER + ".",
         "",
         "Test cases",
         "==========",
         "",
-        "These files are written by ``python3 model/gen_cases.py --out tests/cases``",
+        "These files are written by ``%s``" % command,
         "from fixed seeds. Every expected output comes from the reference model,",
         "applied to exactly the beats in the input file. Do not edit them by hand.",
         "",
@@ -559,7 +562,7 @@ def readme(cases, results):
         lines += [
             "   * - ``%s``" % case.name,
             "     - %d" % len(floods),
-            "     - %s" % case.revision,
+            "     - %s" % case.revision.upper(),
             "     - %s" % case.text[0].upper() + case.text[1:],
         ]
     framing, _ = results["framing"]
@@ -575,18 +578,23 @@ def readme(cases, results):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write or verify the test cases.")
     parser.add_argument("--out", default="tests/cases", help="case folder")
+    parser.add_argument("--revision", choices=model.REVISIONS, default="a",
+                        help="rule of the expected labels; the revb_contested case is always b")
     parser.add_argument("--verify", action="store_true",
                         help="compare the folder with a fresh generation instead of writing it")
     arguments = parser.parse_args(argv)
 
-    cases = build_cases()
+    cases = build_cases(arguments.revision)
     files = {}
     results = {}
     for case in cases:
         case_files, framing, floods = render(case)
         files.update(case_files)
         results[case.name] = (framing, floods)
-    files["README.rst"] = readme(cases, results)
+    command = "python3 model/gen_cases.py --out %s" % arguments.out
+    if arguments.revision != "a":
+        command += " --revision " + arguments.revision
+    files["README.rst"] = readme(cases, results, command)
 
     spiral = spiral_path()
     if not check_path(spiral):

@@ -11,6 +11,7 @@ LEVELS = 256
 BEATS_IN = 256
 BEATS_OUT = 128
 PAD_GRAY = 255
+REVISIONS = ("a", "b")
 
 # NW, N, NE, W, E, SW, S, SE
 SCAN_ORDER = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))
@@ -79,10 +80,10 @@ class Flood:
                    self.load_stalls, load, flood, unload, load + flood + unload))
 
 
-def flood_tile(gray, marker, revision="A", check=False):
+def flood_tile(gray, marker, revision="a", check=False):
     """Flood one tile given as 1,024 gray levels and markers in raster order."""
-    if revision not in ("A", "B"):
-        raise ValueError("revision must be A or B")
+    if revision not in REVISIONS:
+        raise ValueError("revision must be a or b")
     if len(gray) != PIXELS or len(marker) != PIXELS:
         raise ValueError("a tile has %d pixels" % PIXELS)
 
@@ -140,7 +141,7 @@ def flood_tile(gray, marker, revision="A", check=False):
                 labels[pixel] = neighbor_labels[0]
             else:
                 result.contested[pixel] = True
-                if revision == "B":
+                if revision == "b":
                     labels[pixel] = neighbor_labels[0]
 
         decided[pixel] += 1
@@ -183,11 +184,11 @@ def _check_final(result, gray, marker, queued, in_list, decided, revision):
             raise FloodError("pixel %d has label %d, not a marker's" % (pixel, labels[pixel]))
     if not marker_labels and (result.pops or any(labels)):
         raise FloodError("a tile without a marker was flooded")
-    if revision == "B" and result.requeues:
+    if revision == "b" and result.requeues:
         raise FloodError("revision B left a pixel with no labelled neighbor")
 
 
-def flood_tiles(tiles, revision="A", check=False):
+def flood_tiles(tiles, revision="a", check=False):
     return [flood_tile(gray, marker, revision, check) for gray, marker in tiles]
 
 
@@ -279,7 +280,7 @@ def frame_stream(beats):
     return framing
 
 
-def expected_output(beats, revision="A", check=False):
+def expected_output(beats, revision="a", check=False):
     """Expected output beats and the framing result for a raw input stream."""
     framing = frame_stream(beats)
     floods = flood_tiles(framing.tiles, revision, check)
@@ -342,7 +343,8 @@ def compare(expected, actual):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Flood the tiles of an input beat file.")
     parser.add_argument("input", help="input beats, one a line: TLAST then 64-bit TDATA in hex")
-    parser.add_argument("--revision", choices=("A", "B"), default="A")
+    parser.add_argument("--revision", choices=REVISIONS, default="a",
+                        help="a, or b where a contested pixel takes its first labelled neighbor's label")
     parser.add_argument("--out", help="write the expected output beats here")
     parser.add_argument("--compare", help="output beats to check against the model")
     parser.add_argument("--show", type=int, action="append", default=[],
@@ -366,7 +368,7 @@ def main(argv=None):
     if arguments.out:
         write_beats(arguments.out, output,
                     "Expected by model/wse_model.py, revision %s, from %s"
-                    % (arguments.revision, arguments.input))
+                    % (arguments.revision.upper(), arguments.input))
     if arguments.compare:
         message = compare(output, read_beats(arguments.compare))
         if message:
