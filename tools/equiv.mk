@@ -3,11 +3,16 @@
 EQUIV_DIR := build/equiv
 EQUIV_BUDGET := 900
 EQUIV_TIMEOUT := 1200
+EQUIV_THREADS ?= $(THREADS)
 
 # The routed netlist is taken once the flow writes it, and the placed one until then.
 EQUIV_FINAL := build/final/$(TOP).v
 EQUIV_PLACED := $(EQUIV_DIR)/placed/$(TOP).v
 EQUIV_NETLIST ?= $(if $(wildcard $(EQUIV_FINAL)),$(EQUIV_FINAL),$(EQUIV_PLACED))
+
+# RTL file list of the reference, and the synthesis stages that guide the search if present
+EQUIV_RTL_LIST = $(SYNTH_DIR)/rtl.f
+EQUIV_HINTS = $(SYNTH_DIR)/stages
 
 # design and libraries
 EQUIV_CLOCKS = $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
@@ -39,13 +44,14 @@ $(EQUIV_PLACED): $(PLACE_DEF) scripts/write_netlist.tcl
 define equiv_prepare
 run=$$(realpath -m $(EQUIV_DIR)/$(1)); rm -rf $$run; mkdir -p $$run/in; \
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) \
-  --threads $(THREADS) --findings $$run/findings.txt -o $$run/in/ref.v -f $(SYNTH_DIR)/rtl.f > $$run/ref.log 2>&1 || \
+  --threads $(EQUIV_THREADS) --findings $$run/findings.txt -o $$run/in/ref.v -f $(EQUIV_RTL_LIST) > $$run/ref.log 2>&1 || \
   { tail -n 20 $$run/ref.log; echo "FAIL equivalence: the reference could not be written"; exit 1; }; \
 python3 tools/equiv_netlist.py $(EQUIV_NETLIST) $$run/in/net.v $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS)) $(2) \
   || { echo "FAIL equivalence: the netlist could not be copied"; exit 1; }; \
 python3 tools/equiv_job.py --reference in/ref.v --netlist in/net.v --top $(TOP) $(addprefix --liberty ,$(EQUIV_LIBS)) \
-  $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --hold ,$(EQUIV_HOLD)) --hints $$(realpath $(SYNTH_DIR)/stages) \
-  --golden-x $(EQUIV_GOLDEN_X) --budget $(EQUIV_BUDGET) --threads $(THREADS) -o $$run/job.yaml
+  $(addprefix --clock ,$(EQUIV_CLOCKS)) $(addprefix --hold ,$(EQUIV_HOLD)) \
+  $(if $(wildcard $(EQUIV_HINTS)),--hints $$(realpath $(EQUIV_HINTS))) \
+  --golden-x $(EQUIV_GOLDEN_X) --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $$run/job.yaml
 endef
 
 # equiv_run: runs the job in $run and sets status and seconds
@@ -60,18 +66,23 @@ EQUIV_EXIT = case $$status in 1) echo "not equivalent";; 2) echo "no answer";; 3
   4) echo "job, library or reference refused";; 5) echo "the tool could not run";; 124) echo "time-out";; \
   *) echo "exit $$status";; esac
 
+# equiv_proof RUN: proves EQUIV_NETLIST against EQUIV_RTL_LIST in build/equiv/RUN.
 # Only exit 0 with an EQUIVALENT verdict passes. No answer (exit 2) is a failure.
+define equiv_proof
+$(call equiv_prepare,$(1),)
+run=$$(realpath $(EQUIV_DIR)/$(1)); $(equiv_run); \
+echo "$$verdict"; \
+if [ $$status -eq 0 ] && [[ "$$verdict" == "Verdict: EQUIVALENT (exit 0)"* ]]; then \
+  echo "EQUIV PASS on $(EQUIV_NETLIST) against $(EQUIV_RTL_LIST) in $$seconds s"; \
+else \
+  grep 'diagnosis:' $$run/eqcheck.out | cut -c 1-300 | head -n 12 || true; \
+  echo "FAIL equivalence on $(EQUIV_NETLIST) against $(EQUIV_RTL_LIST): $$($(EQUIV_EXIT)) after $$seconds s, see $$run/eqcheck.out"; exit 1; \
+fi
+endef
+
 .PHONY: equiv
 equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/$(TOP).v
-	@$(call equiv_prepare,proof,)
-	@run=$$(realpath $(EQUIV_DIR)/proof); $(equiv_run); \
-	echo "$$verdict"; \
-	if [ $$status -eq 0 ] && [[ "$$verdict" == "Verdict: EQUIVALENT (exit 0)"* ]]; then \
-	  echo "EQUIV PASS on $(EQUIV_NETLIST) in $$seconds s"; \
-	else \
-	  grep 'diagnosis:' $$run/eqcheck.out | cut -c 1-300 | head -n 12 || true; \
-	  echo "FAIL equivalence on $(EQUIV_NETLIST): $$($(EQUIV_EXIT)) after $$seconds s, see $$run/eqcheck.out"; exit 1; \
-	fi
+	@$(call equiv_proof,proof)
 
 # The fault run passes only when eqcheck proves the changed netlist not equivalent (exit 1).
 .PHONY: equiv-fault
