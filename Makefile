@@ -53,6 +53,9 @@ include flow/flow.mk
 # own checks: four-state reset check and scan shift simulation
 include scripts/verify.mk
 
+# revision B copies, bench, synthesis and equivalence
+include eco/revb.mk
+
 .PHONY: all
 all: synth $(FLOW_STAGES)
 
