@@ -275,14 +275,10 @@ Registers
      - 0
      - [12:0] largest engine cycles of any tile since reset or the last write
 
-Bits not listed read 0 and ignore writes. In revision A, bit 1 of
-``IRQ_ENABLE`` and of ``STATUS`` reads 0. In revision B, ``STATUS.NO_MARKER``
-is set in the cycle ``NO_MARKER_TILES`` increments, is cleared by writing 1,
-and is sticky like ``FRAMING``; ``IRQ_ENABLE[1]`` is a read-write bit that
-resets to 0. The ``ID`` register is the same in both revisions, since a
-metal-only change cannot alter it cheaply; revision B is told apart by
-``IRQ_ENABLE[1]`` reading back what was written. ``ENGINE_ENABLE`` and
-``ENGINE_BUSY`` bits from ``NUM_ENGINES`` up read 0. The counters are 32 bits and wrap.
+Bits not listed read 0 and ignore writes. In revision A this includes bit 1
+of ``IRQ_ENABLE`` and of ``STATUS``, which revision B adds (see section
+Revision B). ``ENGINE_ENABLE`` and ``ENGINE_BUSY`` bits from ``NUM_ENGINES``
+up read 0. The counters are 32 bits and wrap.
 
 ``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero. It is formed in
 the core domain and passes a two-flop synchronizer and one ``pclk`` register,
@@ -359,3 +355,55 @@ After ``presetn`` alone, or both resets together, the access in the first
 ``pclk`` cycle after the release is served normally. After ``rst_n`` alone,
 the first access that starts 80 ns or more after the release is served
 normally, and any earlier one is refused as above.
+
+Revision B
+----------
+
+Revision B adds one status bit and its interrupt enable. Everything else in
+the register map, including ``ID``, is the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Bit
+     - Reset
+     - Behavior
+   * - ``STATUS[1]`` ``NO_MARKER``
+     - 0
+     - Set in the cycle in which ``NO_MARKER_TILES`` increments, that is when
+       the last beat of a tile without a marker is accepted. Sticky, cleared
+       by writing 1 to bit 1. Writing 0 leaves it unchanged.
+   * - ``IRQ_ENABLE[1]`` ``NO_MARKER``
+     - 0
+     - Read-write. Enables ``STATUS.NO_MARKER`` onto ``irq``.
+
+``irq`` is high while ``STATUS & IRQ_ENABLE`` is nonzero, so either bit can
+raise it on its own and each is masked only by its own enable. For example,
+after a tile without a marker with ``IRQ_ENABLE`` at 1, ``STATUS`` reads 2
+and ``irq`` stays low. Writing 2 to ``IRQ_ENABLE`` then raises it within the
+usual two to four ``pclk`` cycles, and writing 2 to ``STATUS`` drops it again.
+
+The bit follows the ``FRAMING`` rules. A clear that reaches the register in
+the same ``clk`` cycle as a new tile without a marker leaves the bit at 1,
+because the set wins. A clear in the cycle before the event also leaves it at
+1, and one in the cycle after leaves it at 0.
+
+Both bits are cleared by ``rst_n`` and kept through ``presetn``. After
+``presetn`` alone, ``irq`` comes back within ten ``pclk`` cycles if the bit and
+its enable are still set.
+
+Because revision B is a metal-only change, the two bits are held in spare
+scan flops (``sky130_fd_sc_hd__sdfxtp_1``), which have no reset pin. They
+therefore take the core reset synchronously. The synchronized ``rst_n`` of the
+register file is gated into their data input, so they clear at the first
+``clk`` edge after ``rst_n`` falls rather than at once. This adds one
+``clk`` cycle (10 ns) to what the reset must cover, well inside the 200 ns
+minimum, but it does mean that ``clk`` must run while ``rst_n`` is low, which
+the minimum already asks for. Until that first edge, such as at power-up,
+the two flops hold any value. Nothing can read them or see them on ``irq``
+in that time, since accesses are refused during the reset and the
+interrupt request flop is cleared asynchronously.
+
+Software tells the revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and
+reading it back: revision A returns 0 there, revision B returns 1.
