@@ -52,6 +52,7 @@ include flow/flow.mk
 
 # own checks: four-state reset check and scan shift simulation
 include scripts/verify.mk
+include tb/cycles.mk
 
 .PHONY: all
 all: synth $(FLOW_STAGES)

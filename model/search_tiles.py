@@ -2,6 +2,7 @@
 """Searches for legal tiles that keep an engine busy longest, and writes the slowest as test cases."""
 
 import argparse
+import collections
 import os
 import random
 import sys
@@ -219,24 +220,98 @@ def random_tile(rng, markers, spread):
 
 # Candidates
 
+# Pop sequence of the model
+# The model gives counts, not the order of its pops, so its level lists are
+# swapped for lists that log every pop while a tile floods. The log is checked
+# against the model's own counts, so that a change in the model shows up as an
+# error here rather than as wrong counts.
+
+class _PopLog:
+    def __init__(self):
+        self.created = 0
+        self.pops = []
+
+
+_log = _PopLog()
+
+
+class _LoggedList(collections.deque):
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.level = _log.created % model.LEVELS
+        _log.created += 1
+
+    def popleft(self):
+        pixel = super().popleft()
+        _log.pops.append((pixel, self.level))
+        return pixel
+
+
+class _LoggedCollections:
+    deque = _LoggedList
+
+    def __getattr__(self, name):
+        return getattr(collections, name)
+
+
+def flood_with_sequence(gray, marker):
+    """The model's flood of one tile and its pops in order, as (pixel, level)."""
+    _log.created = 0
+    _log.pops = []
+    original = model.collections
+    model.collections = _LoggedCollections()
+    try:
+        flood = model.flood_tile(gray, marker, check=True)
+    finally:
+        model.collections = original
+    if len(_log.pops) != flood.pops:
+        raise model.FloodError("logged %d pops, the model counts %d" % (len(_log.pops), flood.pops))
+    return flood, list(_log.pops)
+
+
+def near(first, second, distance):
+    row_a, column_a = divmod(first, SIZE)
+    row_b, column_b = divmod(second, SIZE)
+    return abs(row_a - row_b) <= distance and abs(column_a - column_b) <= distance
+
+
 class Candidate:
     def __init__(self, name, family, tile):
         self.name = name
         self.family = family
         self.gray, self.marker = tile
-        flood = model.flood_tile(self.gray, self.marker, check=True)
+        flood, sequence = flood_with_sequence(self.gray, self.marker)
         self.labels = flood.labels
-        self.pops = flood.pops
-        self.serial = flood.serial_pops
-        self.level_changes = flood.level_changes
         self.load_stalls = flood.load_stalls
-        # Pops of a pixel beyond its first; only a pop without a labelled neighbor repeats.
-        self.second_pops = sum(count - 1 for count in flood.pop_count if count > 1)
         load, fill, unload = flood.estimated_cycles()
         self.load = load
         self.flood = fill
         self.unload = unload
         self.estimate = load + fill + unload
+
+        # Counts from the sequence. A serial pop takes a pixel that the pop
+        # before pushed, which is a neighbor at the same level. A window is
+        # read whole when the pixel is more than two rows or columns from the
+        # pixel before, since no row or column of the windows is shared then.
+        self.pops = len(sequence)
+        self.serial = flood.serial_pops
+        self.level_changes = 0
+        self.second_pops = 0
+        self.window_misses = 0
+        popped = set()
+        for number, (pixel, level) in enumerate(sequence):
+            if pixel in popped:
+                self.second_pops += 1
+            popped.add(pixel)
+            if number == 0 or not near(pixel, sequence[number - 1][0], 2):
+                self.window_misses += 1
+            if number and level != sequence[number - 1][1]:
+                self.level_changes += 1
+        if self.level_changes < flood.level_changes:
+            raise model.FloodError("%d level changes in the sequence, the model counts %d"
+                                   % (self.level_changes, flood.level_changes))
+        if self.second_pops != sum(count - 1 for count in flood.pop_count if count > 1):
+            raise model.FloodError("second pops in the sequence differ from the model's pop counts")
 
 
 def candidates(seed):
@@ -380,6 +455,102 @@ def table(rows, title):
             candidate.second_pops, candidate.load_stalls, candidate.flood, candidate.estimate))
 
 
+# Measured counts beside the model's
+
+CLASS_EVENTS = (
+    # class, event that it is divided by
+    ("serial", "serial_pops"),
+    ("level", "level_changes"),
+    ("squash", "squashes"),
+    ("window", "full_windows"),
+    ("bank", "withheld"),
+    ("drain", "blocked"),
+    ("second", "second_pops"),
+)
+
+
+def read_bench_log(path):
+    """TILE and CLASSES lines of the cycle bench as {tile: {word: number}}, in order."""
+    tiles = {}
+    for line in open(path):
+        words = line.split()
+        if not words or words[0] not in ("TILE", "CLASSES"):
+            continue
+        if len(words) % 2:
+            raise ValueError("%s: unparsed line: %s" % (path, line.strip()))
+        values = tiles.setdefault(words[1], {})
+        for key, value in zip(words[2::2], words[3::2]):
+            values[key] = int(value)
+    return tiles
+
+
+def model_tile(folder, name, labels):
+    """The model's view of a measured tile, found from its case file."""
+    case, _, number = name.partition(".")
+    framing = model.frame_stream(model.read_beats(os.path.join(folder, case + ".in.hex")))
+    number = int(number) if number else 0
+    title = labels.get(name, name)
+    return Candidate(title, "case", framing.tiles[number])
+
+
+def report(log, folder):
+    measured = read_bench_log(log)
+    if not measured:
+        print("error: no TILE line in %s" % log)
+        return 1
+    labels = {}
+    listing = os.path.join(folder, "candidates.txt")
+    if os.path.exists(listing):
+        for line in open(listing):
+            number, name = line.split()[:2]
+            labels["candidates." + number] = name
+
+    print("%-24s %5s %5s %5s | %5s %5s %5s %5s %5s %5s %5s %5s %5s %5s | "
+          "%5s %5s %5s %5s %5s %5s %5s %5s %5s %5s %5s %5s"
+          % ("tile", "meas", "model", "diff", "pops", "(m)", "ser", "(m)", "lvl", "(m)", "2nd", "(m)", "miss",
+             "(m)", "issue", "succ", "windw", "bank", "drain", "commt", "level", "serl", "sqush", "secnd",
+             "other", "tail"))
+    rows = []
+    for name, values in measured.items():
+        tile = model_tile(folder, name, labels)
+        rows.append((tile, values))
+        print("%-24s %5d %5d %5d | %5d %5d %5d %5d %5d %5d %5d %5d %5d %5d | "
+              "%5d %5d %5d %5d %5d %5d %5d %5d %5d %5d %5d %5d"
+              % (tile.name, values["cycles"], tile.estimate, values["cycles"] - tile.estimate,
+                 values["pops"], tile.pops, values["serial_pops"], tile.serial, values["level_changes"],
+                 tile.level_changes, values["second_pops"], tile.second_pops, values["full_windows"],
+                 tile.window_misses, values["issue"], values["successor"], values["window"], values["bank"],
+                 values["drain"], values["commit"], values["level"], values["serial"], values["squash"],
+                 values["second"], values["other"], values["tail"]))
+
+    # cycles of each stall class over its events, all tiles together
+    print()
+    print("%-10s %8s %8s %8s" % ("class", "cycles", "events", "cost"))
+    base = sum(values["issue"] + values["successor"] for _, values in rows)
+    pops = sum(values["pops"] for _, values in rows)
+    print("%-10s %8d %8d %8.2f" % ("pop", base, pops, base / pops if pops else 0.0))
+    for kind, event in CLASS_EVENTS:
+        cycles = sum(values[kind] for _, values in rows)
+        events = sum(values[event] for _, values in rows)
+        print("%-10s %8d %8d %8s" % (kind, cycles, events, "%.2f" % (cycles / events) if events else "-"))
+
+    # the model's counts fitted to the measured flood
+    flooded = [(tile, values) for tile, values in rows if tile.pops]
+    if len(flooded) >= 6:
+        import numpy
+        terms = ("pops", "serial pops", "level changes", "second pops", "window misses", "constant")
+        matrix = numpy.array([[tile.pops, tile.serial, tile.level_changes, tile.second_pops, tile.window_misses,
+                               1.0] for tile, _ in flooded])
+        target = numpy.array([values["flood"] for _, values in flooded], dtype=float)
+        costs, _, _, _ = numpy.linalg.lstsq(matrix, target, rcond=None)
+        worst = numpy.max(numpy.abs(matrix @ costs - target))
+        print()
+        print("flood cycles fitted to the model's counts over %d tiles (worst residual %.0f):" % (len(flooded), worst))
+        for term, cost in zip(terms, costs):
+            print("  %-14s %8.2f" % (term, cost))
+    return 0
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Rank legal tiles by the model's cycle estimate.")
     parser.add_argument("--out", help="write the kept cases and their README rows into this case folder")
@@ -387,23 +558,12 @@ def main(argv=None):
     parser.add_argument("--top", type=int, default=20, help="tiles taken from the top of the ranking")
     parser.add_argument("--per-family", type=int, default=2, help="further tiles taken from each family")
     parser.add_argument("--show", type=int, default=30, help="rows of the ranking to print")
-    parser.add_argument("--counts", action="store_true",
-                        help="print the model's counts of every existing case tile named on the command line")
-    parser.add_argument("cases", nargs="*", help="case files (NAME.in.hex) for --counts")
+    parser.add_argument("--report", help="log of the cycle bench: print the model's counts beside the measured ones")
+    parser.add_argument("--cases-folder", default="tests/cases", help="case folder that the cycle bench read")
     arguments = parser.parse_args(argv)
 
-    if arguments.counts:
-        print("%-28s %5s %5s %6s %6s %6s %6s %6s" % ("tile", "pops", "serial", "levels", "second", "stalls",
-                                                     "flood", "total"))
-        for path in arguments.cases:
-            framing = model.frame_stream(model.read_beats(path))
-            base = os.path.basename(path).split(".")[0]
-            for number, (gray, marker) in enumerate(framing.tiles):
-                tile = Candidate("%s.%d" % (base, number), "case", (gray, marker))
-                print("%-28s %5d %5d %6d %6d %6d %6d %6d" % (
-                    tile.name, tile.pops, tile.serial, tile.level_changes, tile.second_pops,
-                    tile.load_stalls, tile.flood, tile.estimate))
-        return 0
+    if arguments.report:
+        return report(arguments.report, arguments.cases_folder)
 
     found = candidates(0x5753_0007)
     names = [candidate.name for candidate in found]
