@@ -67,8 +67,17 @@ Runs
      - 0
      - 0
      - 1,141,137
+   * - 07 tile cycles, simulation only
+     - f60cf81
+     - testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
-``06-eco-closure.rst``. ``signoff.csv`` holds the figures of the last whole
+``06-eco-closure.rst``, ``07-tile-cycles.rst``. ``signoff.csv`` holds the figures of the last whole
 sign-off run, which the sign-off command's record check compares with.
