@@ -37,3 +37,31 @@ $(REVB_GDS): $(REVB_DIR)/gds/inputs.sha256
 	@grep '^GDS' $(REVB_DIR)/gds/gds.log || true
 
 revb-gds: $(REVB_GDS)
+
+# Base layers of revision B against revision A; every XOR must be empty
+XOR_RUN = klayout -b -r scripts/xor_base_layers.py -rd threads=$(REVB_THREADS)
+
+.PHONY: revb-xor revb-xor-fault
+revb-xor: $(FINAL_GDS) $(REVB_GDS)
+	@mkdir -p $(REVB_DIR)/xor
+	@$(XOR_RUN) -rd reference=$(FINAL_GDS) -rd revised=$(REVB_GDS) -rd report=$(REVB_DIR)/xor/xor.txt \
+	  > $(REVB_DIR)/xor/xor.log 2>&1 && status=0 || status=$$?; \
+	grep -v '^XOR \|^\s*$$' $(REVB_DIR)/xor/xor.log | grep -E '^[a-z0-9]+\.[a-z]+ |^(PASS|FAIL) xor|absent|unnamed|not base' || true; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS xor' $(REVB_DIR)/xor/xor.log; then \
+	  echo "FAIL: base layers of revision B differ from revision A (exit $$status), see $(REVB_DIR)/xor/xor.log"; exit 1; fi
+
+# The fault run moves one spare cell in a copy of the revision B DEF, and
+# passes only when the XOR fails on a base layer
+REVB_FAULT_DIR := $(REVB_DIR)/xor-fault
+
+revb-xor-fault: $(FINAL_GDS) $(REVB_DEF)
+	@rm -rf $(REVB_FAULT_DIR) && mkdir -p $(REVB_FAULT_DIR)
+	@python3 tests/faults/move_spare.py $(REVB_DEF) $(REVB_FAULT_DIR)/$(FLOW_TOP).def
+	@klayout -b -r flow/gds.py -rd def_file=$(REVB_FAULT_DIR)/$(FLOW_TOP).def -rd gds_file=$(REVB_FAULT_DIR)/$(FLOW_TOP).gds \
+	  > $(REVB_FAULT_DIR)/gds.log 2>&1 || { tail -n 20 $(REVB_FAULT_DIR)/gds.log; echo "FAIL: no GDS for the fault run"; exit 1; }
+	@$(XOR_RUN) -rd reference=$(FINAL_GDS) -rd revised=$(REVB_FAULT_DIR)/$(FLOW_TOP).gds \
+	  > $(REVB_FAULT_DIR)/xor.log 2>&1 && status=0 || status=$$?; \
+	grep 'DIFFERS' $(REVB_FAULT_DIR)/xor.log || true; \
+	if [ $$status -eq 1 ] && grep -qE '^FAIL xor: [1-9][0-9]* base layers differ' $(REVB_FAULT_DIR)/xor.log; then \
+	  echo "pass: the XOR fails on a moved spare cell"; \
+	else echo "FAIL: the XOR missed the moved spare cell (exit $$status), see $(REVB_FAULT_DIR)/xor.log"; exit 1; fi
