@@ -198,7 +198,9 @@ proc move_pin {iterm net} {
     $iterm connect $net
     dict set ::touched [$net getName] $net
     $inst setDoNotTouch $kept
+    lappend ::moved_pins [list $::change [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
 }
+set moved_pins {}
 
 set used [open $out/spares_used.txt w]
 global_route -start_incremental
@@ -206,6 +208,7 @@ global_route -start_incremental
 # Change a: the contested select of each engine is tied off
 # Its loads move to the tie net of the nearest spare group; the register
 # stays on its scan chain and drives only the next shift input.
+set change a
 set tied 0
 set ties {}
 foreach name [lsort [dict keys $registers *.u_flood.contested]] {
@@ -247,6 +250,7 @@ if {$gates_a == 0} {
 }
 
 # Change b: STATUS[1] NO_MARKER and IRQ_ENABLE[1]
+set change b
 set signal [dict create]
 foreach {key name pin} {
     request_seen u_registers.request_seen Q
@@ -360,6 +364,12 @@ foreach inst $patch_cells {
 puts "ECO change b: $gates_b gates, status_no_marker on [[dict get $flop_of status_no_marker] getName],\
  irq_enable_no_marker on [[dict get $flop_of irq_enable_no_marker] getName]"
 close $used
+
+set pins_file [open $out/pins.txt w]
+foreach entry $moved_pins {
+    puts $pins_file [join $entry]
+}
+close $pins_file
 
 set registers_file [open $out/registers.txt w]
 foreach key {status_no_marker irq_enable_no_marker} {

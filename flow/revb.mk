@@ -65,3 +65,23 @@ revb-xor-fault: $(FINAL_GDS) $(REVB_DEF)
 	if [ $$status -eq 1 ] && grep -qE '^FAIL xor: [1-9][0-9]* base layers differ' $(REVB_FAULT_DIR)/xor.log; then \
 	  echo "pass: the XOR fails on a moved spare cell"; \
 	else echo "FAIL: the XOR missed the moved spare cell (exit $$status), see $(REVB_FAULT_DIR)/xor.log"; exit 1; fi
+
+# Setup and hold before and after the ECO, each mode at three corners, on the
+# extracted wires of each revision; three sessions run side by side
+REVB_TIMING_DIR := $(REVB_DIR)/timing
+REVB_TIMING_RUNS := $(foreach revision,a b,$(foreach mode,func shift,$(foreach corner,slow typical fast,$(revision)-$(mode)-$(corner))))
+
+.PHONY: revb-timing
+revb-timing: $(FINAL_DEF) $(REVB_DEF)
+	@mkdir -p $(REVB_TIMING_DIR)
+	@echo $(REVB_TIMING_RUNS) | tr ' ' '\n' | xargs -P $(REVB_THREADS) -I {} bash -c 'IFS=- read revision mode corner <<< "{}"; \
+	  if [ $$revision = a ]; then def=$(FINAL_DEF); spef=build/final/$(FLOW_TOP).spef; \
+	  else def=$(REVB_DEF); spef=$(REVB_DIR)/eco/$(FLOW_TOP).spef; fi; \
+	  ECO_TIMING_DEF=$$def ECO_TIMING_SPEF=$$spef ECO_TIMING_PINS=$(REVB_DIR)/eco/pins.txt \
+	  ECO_TIMING_CORNER=$$corner ECO_TIMING_MODE=$$mode timeout 900 openroad -no_init -no_splash -exit -threads 1 \
+	  scripts/eco_timing.tcl > $(REVB_TIMING_DIR)/{}.log 2>&1 || echo "FAIL eco-timing {} (exit $$?)" >> $(REVB_TIMING_DIR)/{}.log'
+	@failed=0; for run in $(REVB_TIMING_RUNS); do \
+	  log=$(REVB_TIMING_DIR)/$$run.log; \
+	  if grep -q '^FAIL' $$log || ! grep -q '^eco-timing ' $$log; then echo "FAIL eco-timing $$run, see $$log"; failed=1; \
+	  else echo "revision $${run%%-*} $$(grep -A2 '^eco-timing ' $$log | tr -s ' ' | tr '\n' ' ')"; fi; \
+	done | tee $(REVB_TIMING_DIR)/summary.txt; ! grep -q '^FAIL' $(REVB_TIMING_DIR)/summary.txt
