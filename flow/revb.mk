@@ -85,3 +85,11 @@ revb-timing: $(FINAL_DEF) $(REVB_DEF)
 	  if grep -q '^FAIL' $$log || ! grep -q '^eco-timing ' $$log; then echo "FAIL eco-timing $$run, see $$log"; failed=1; \
 	  else echo "revision $${run%%-*} $$(grep -A2 '^eco-timing ' $$log | tr -s ' ' | tr '\n' ' ')"; fi; \
 	done | tee $(REVB_TIMING_DIR)/summary.txt; ! grep -q '^FAIL' $(REVB_TIMING_DIR)/summary.txt
+
+# Spare-cell map of a routed DEF: groups, cells, clocks and use, as tables and a picture
+SPARE_MAP_DEF ?= $(REVB_DEF)
+SPARE_MAP_DIR ?= $(REVB_DIR)/spare_map
+
+.PHONY: spare-map
+spare-map: $(SPARE_MAP_DEF)
+	@python3 scripts/spare_map.py $(SPARE_MAP_DEF) --out $(SPARE_MAP_DIR) --lef $(MACRO_DIR)/*.lef
