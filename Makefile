@@ -49,6 +49,7 @@ synth: $(SYNTH_DIR)/$(TOP).v
 
 # floorplan, power grid, placement, scan and the later stages
 include flow/flow.mk
+include flow/handoff.mk
 
 # own checks: four-state reset check and scan shift simulation
 include scripts/verify.mk
