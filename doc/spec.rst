@@ -267,14 +267,13 @@ its own 3 x 3 window of bank words.
      - Work
    * - issue
      - 0
-     - Take the head, the serial refill or the prefetched head, and form the window addresses
+     - Take the list successor, the serial refill or the prefetched head, and form the window addresses
    * - read
      - 1 to 3
-     - Centre, west and east column (fewer when the window is reused)
+     - Words not shared with the other slot's window, up to two a cycle from each bank
    * - capture
      - 3 to 5
-     - Read data lands in the window, patched from the write buffers. A serial
-       refill is chosen here.
+     - Read data lands in the window, patched from the write buffers
    * - decide
      - 4 to 6
      - Pick the label and the pushes, register ``contested`` and ``first_label``
@@ -282,46 +281,38 @@ its own 3 x 3 window of bank words.
      - 5 and on
      - Label write, push writes, tail links, push queue toward the table
 
-A window is read one column a cycle, centre column first. For column x the
-engine reads (r-1, x) and (r+1, x) on both ports of the other bank and (r, x)
-on the read port of the pixel's own bank. When the new pixel lies within two
-rows and two columns of the previous one, the words that both windows share are
-copied from the other slot, with every write since applied, and only the rest
-is read. The copy is a row shift followed by a column shift, each a 3-way
-select by the offset, so a window word has six copy sources instead of a
-select over 25 offsets.
+For a window around (r, c) the engine reads rows r-1 and r+1 on both ports of
+the other bank and row r on the read port of the pixel's own bank, centre
+column first. When the new pixel lies within two rows and two columns of the
+previous one, the words that both windows share are copied from the other slot
+with every write since applied, and only the rest is read. A step along a row
+reads one new column (three words in two banks, one cycle). A step along a
+column reads one new row, whose three words lie in one bank, so it takes two
+cycles.
 
 A full window takes 3 read cycles, which is the rate of pops that share
-nothing. The next pop is issued while the current one is read, so its reads
-follow without a gap. A pop decides only when the commit of the previous one
-has ended, because its window must see that commit's queued flags and label.
-The commit writes two things a cycle, the label counting as one, so a pop with
-k pushes and w label writes (1 for a pixel that takes its label, 0 for a
-marker) holds the decide for ceil((k + w) / 2) cycles. Pushes of one pop to one
-level are chained through their own next pointers, with one tail link per
-level. In cycles after the first, the second push takes the event slot that
-the label write used.
-Pushes above the current level go through a push queue to the push unit, which
-links them into their lists through the table.
+nothing. The next pop is issued while the current one is read. A pop decides
+only when the commit of the previous one has ended, because its window must see
+that commit's queued flags and label. The commit writes the label and one push
+a cycle, or two pushes when both go above the current level. Pushes of one pop
+to one level are chained through their own next pointers, with one tail link
+per level. Pushes above the current level go through a push queue to the push
+unit, which links them into their lists through the table.
 
 Serial refill
-   When the level holds nothing but the pushes of the pop being decided, the
-   first push at the current level is the next pop. It is chosen at capture,
-   from the landed queued and above-level flags of the window, when no commit
-   is running in that cycle, and issued one cycle before the decide. The
-   decide checks it (same position, still the tail, pixel not contested) and
-   squashes it otherwise, in which case the refill issues from the decide as
-   before. A serial pop then costs 3 cycles, the same as a plain one.
+   When the decided pop is the tail of its level and pushes at the current
+   level, its first such push issues in the decide cycle and reuses the
+   window. The refill waits for its read data, so a serial pop costs 4 cycles
+   along a row and 5 along a column.
 
 Level change
    The table read port prefetches two levels: the lowest nonempty level above
    the current one (the fetch) and the lowest nonempty level above that (the
    next fetch). When the current level runs dry, the fetch head issues in the
-   slot that the next pop would have taken. The next fetch moves into the
-   fetch in the same cycle, and a new next fetch is read in the following 3
-   cycles, so levels that hold a single pixel still change every 3 cycles. A
-   push to a level at or below a prefetched one corrects or drops that entry,
-   as for the fetch alone.
+   next free slot, speculatively while pops are still in flight. At the level
+   change the next fetch moves into the fetch, and a new next fetch is read
+   over the following 4 cycles. A fetch that no longer names the lowest level
+   is replaced by the next fetch when that one does, and read again otherwise.
 
 Hazards
 ~~~~~~~
@@ -353,26 +344,23 @@ Same address on both ports
    checks it.
 
 Line pixels
-   A line pixel pushes nothing, but the decide chooses its pushes and its
-   serial refill before ``contested`` is known. The commit therefore drops the
-   line pixel's writes and pushes in its first cycle, and a refill issued from
-   it is squashed in the same cycle. Every pending-push test (the refill, the
-   early squash of a speculative pop) is gated by ``contested`` as well.
-
-Serial refill at capture
-   The refill is chosen from flags that no write of its cycle may change, so
-   it is taken only in a cycle without a commit event. A push unit link in
-   that cycle only sets a queued flag that is already set. Any difference at
-   the decide squashes the refill.
+   A line pixel pushes nothing, but its pushes and its serial refill are chosen
+   at the decide, before ``contested`` is registered. Every gate on
+   ``contested`` uses the flop output in the commit's first cycle: the commit
+   drops the pixel's writes and pushes, a refill issued from it is squashed,
+   and the pending-push tests (issue from a pending push, early squash of a
+   speculative pop) ignore its pushes. Revision B ties that one net to 0.
 
 Speculative level change and squash
    When the current level runs dry, the fetch head issues at once. If a pop
    still in flight then pushes at or below that level, the speculative pop is
    squashed before its commit, nothing it decided is written, and issue
-   restarts at the lower level. The squash is taken in the cycle in which the
-   replacement issues. The lowest nonempty level is found in one cycle from the
-   nonempty register, and the next fetch from the same register with the fetch
-   level masked.
+   restarts at the lower level. A level change waits while a pop is in its
+   commit and while any push at or below the fetch level is still in the push
+   queue or the push unit, so a push decided in the same cycle is never
+   passed over (``level_race`` test case). The lowest nonempty level is found
+   in one cycle from the nonempty register, and the next fetch from the same
+   register with the fetch level masked.
 
 Load table writes (R6)
    The table has one write port, so two markers of two levels in one pair stall
@@ -474,88 +462,184 @@ each wall pixel at a random level 1 to 255, seed 0) took 4,796 cycles.
      - 0
      - 3,516
 
-Serial pops cost 4.4 cycles on the spiral, because the refill issued at the
-decide waits for its read data (issue, read, SRAM, capture, decide). On the
-spiral with random walls each wall level holds one to three pixels, and its
-level-change pops cost 4.2 cycles, because the prefetch of the next level
-only starts when the level changes and takes 3 cycles. That is the 250 cycles
-by which the tile exceeds the model's estimate. The commit column of the
+Serial pops cost 4.4 cycles on the spiral (4 along a row, 4 or 5 along a
+column or a diagonal), because the refill issued at the decide waits for its
+read data. On the spiral with random walls each wall level holds one to three
+pixels, and its level-change pops cost 4.2 cycles, because the single prefetch
+only restarted at a level change and took 3 cycles. That is the 250 cycles by
+which the tile exceeded the model's estimate. The commit column of the
 monitor (own write and one push a cycle) accounts for 1,519 of the spiral's
 flood cycles, but it overlaps the reads of the next pop. With the old rule the
 model counts 27 second pops in ``r1_neighbors`` and 1 in ``basin``. None is
 left with the line rule.
 
-Bound
-^^^^^
+After this change
+^^^^^^^^^^^^^^^^^
 
-The bound adds the worst count of every event, each with its cost in the
-engine after this change. P is the number of pops, M the number of markers and
-K = P - M the number of pushes (every non-marker pops exactly once, pushed
-exactly once).
+With the line rule and the two-level prefetch every test tile gives the
+model's labels. The level-change pops of the spiral with random walls now cost
+3.5 cycles, and the tile takes 4,641 cycles, still over the limit because of
+its 496 serial pops. The ``stair`` tile (a column serpentine whose path rises
+one level a pixel, between walls of markers at 254 and 255, 241 load stalls)
+takes 6,691 cycles. Each of its path pixels is the only entry of its level and
+pushes its successor one level up, so no serial refill applies, the fetch head
+at 254 issues speculatively and is squashed at every step.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 14 28 30
+   :widths: 34 14 14
+
+   * - Tile
+     - Before
+     - After
+   * - ``ramp``
+     - 3,478
+     - 3,478
+   * - ``serpentine``
+     - 3,888
+     - 3,888
+   * - ``spiral``
+     - 4,189
+     - 4,189
+   * - ``stripes``
+     - 4,132
+     - 3,955
+   * - ``checkerboard``
+     - 4,199
+     - 4,197
+   * - ``all_markers``
+     - 4,343
+     - 4,343
+   * - ``one_marker``
+     - 3,467
+     - 3,467
+   * - ``no_marker``
+     - 769
+     - 769
+   * - ``flat0``, ``flat255``
+     - 3,516, 3,526
+     - 3,527, 3,538
+   * - ``serpentine_levels`` (every engine)
+     - 4,579
+     - 4,431
+   * - ``spiral`` with random walls (seed 0)
+     - 4,796
+     - 4,641
+   * - ``stair``
+     -
+     - 6,691
+   * - ``pocket``, ``level_race``
+     -
+     - 3,321, 3,183
+   * - Workload, largest of 25 tiles
+     - 4,287
+     - 4,242
+   * - ``rough``, largest of 96 tiles
+     -
+     - 4,268
+
+Bound
+^^^^^
+
+The bound adds the worst count of every event, each with its cost. P is the
+number of pops, M the number of markers and K = P - M the number of pushes
+(every non-marker that pops is pushed exactly once). The costs are those of
+the engine as built, and the last column gives the cost that the planned
+pipeline needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 24 14 20
 
    * - Event
      - Cost
      - Count bound
      - Worst term
+     - Needed cost
    * - Load of a pair
      - 1
      - 512
      - 512
+     - 1
    * - Load stall (pair of markers at two levels)
      - 1
      - M / 2
      - M / 2
-   * - Pop, also serial
+     - 1
+   * - Pop
      - 3
      - 1,024
      - 3,072
-   * - Long commit (k + w over 4)
-     - ceil((k + w) / 2) - 2
-     - see below
+     - 3
+   * - Serial pop along a row, extra
+     - 1
+     - 512
+     - 512
+     - 0
+   * - Serial pop along a column, extra
+     - 2
+     - 512
+     - 1,024
+     - 1
+   * - Long commit, extra
+     - k - 2
+     - 3K / 4
+     - 3K / 4
      - 2K / 7
    * - Level change
-     - 0
+     - 0 to 1
+     - 255
      - 255
      - 0
    * - Squash
-     - 0
-     - 255 plus one per push
-     - 0
+     - about 11 (``stair``)
+     - 255
+     - 2,805
+     - 1
+   * - Drain
+     - 1
+     - not derived
+     -
+     - 1
    * - Pipeline fill and drain
      - 16
      - 1
+     - 16
      - 16
    * - Unload word
      - 1
      - 256
      - 256
+     - 1
 
-A pop takes 1 + ceil((k + w) / 2) cycles from its decide to the next one,
-which is within its 3 cycles for k + w up to 4. A marker can push all 8
-neighbors (2 extra cycles). Any other pixel pushes at most 5, because its
-pusher and at least two of the pusher's other neighbors are queued, so it
-takes at most 1 extra cycle. The extra cycles are therefore at most 2/7 of the
-pushes that cause them, and at most 2K / 7 in all.
+Every pixel pushed by another pixel has that pusher and at least two of the
+pusher's neighbors queued, so it pushes at most 5, and a marker at most 8. With
+one push a commit cycle a pop with k pushes takes 1 + k cycles, and with two
+writes a cycle 1 + ceil((k + w) / 2), where w is 1 for a label write.
+Serial pops are at most two in every 2 x 2 block (a serial pixel has no
+neighbor popped before its pusher), so at most 512.
 
-The load stalls need markers and the long commits need pushes, and M + K is
-at most 1,024. The sum M / 2 + 2K / 7 is largest at M = 1,024, K = 0 (the
-``all_markers`` tile), where it is 512. A tile that mixes serial paths with
-marker pairs gets the stalls of its marker pairs and 3 cycles for each serial
-pop, so the same sum holds for it.
+With the costs of the engine as built there is no bound within 4,600, and the
+``stair`` tile shows it. With the needed costs the sum is largest where marker
+pairs and serial paths mix, as in ``stair``. With 256 stalled pairs there are
+at most 512 pushes, so the long commits add at most 146:
 
-  512 + 512 + 3,072 + 16 + 256 = 4,368 cycles
+  512 + 256 + 3,072 + 512 + 146 + 255 + 16 + 256 = 5,025 cycles
 
-The drain term is not in this sum. A commit waits for room only when a write
-buffer holds more than 5 words, and a buffer that holds more than 4 gives its
-read-write port to drains in every cycle, so drains stall only bursts of more
-than one write a cycle into one bank. The worst measured drain is 97 cycles
-(``checkerboard``), and the margin to 4,600 is 232 cycles. A count bound for
-drains is not derived yet.
+so even the planned pipeline, with a serial refill at capture and one cycle a
+squash, does not give a bound within 4,600 from these counts. The counts are
+loose (a tile cannot have 512 serial pops along columns and 256 stalled marker
+pairs at once), but no tighter joint count is derived yet. Three changes
+remain open:
 
+- A serial refill chosen at capture, and a refill of a push one level up when
+  that level is the lowest nonempty one, so that neither a path along a column
+  nor a rising path waits on its read data or on a squash.
+- A serial step along a column that costs no more than one along a row,
+  which needs its new row of three words (one bank) read while the previous
+  pop commits.
+- A count bound for drains, measured against the engine with two commit
+  writes a cycle.
 
 Dispatcher, corridors and collector
 -----------------------------------
