@@ -21,7 +21,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the clock tree recovers what it gave up.
 source flow/regions.tcl
 set region_groups [make_regions]
-global_placement -density $place_density -random_seed $place_seed
+global_placement -density $place_density -random_seed $place_seed {*}$place_options
 remove_regions $region_groups
 
 source flow/spares.tcl
