@@ -67,8 +67,18 @@ Runs
      - 0
      - 0
      - 1,141,137
+   * - 08 die at 3,351 um, attempts at global routing
+     - cbf7f1d
+     - global routing
+     - +0.399 (after the tree)
+     -
+     -
+     - 3,107
+     -
+     -
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
-``06-eco-closure.rst``. ``signoff.csv`` holds the figures of the last whole
-sign-off run, which the sign-off command's record check compares with.
+``06-eco-closure.rst``, ``08-die-3351.rst``. ``signoff.csv`` holds the
+figures of the last whole sign-off run, which the sign-off command's record
+check compares with.
