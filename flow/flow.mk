@@ -158,10 +158,11 @@ check-floorplan-bad: $(PLACE_DEF)
 	  echo "pass: the check fails a macro in the wrong orientation"; \
 	else cat build/check/turned_macro.log; echo "FAIL: the check failed for another reason"; exit 1; fi
 
-# With no pending list, the utilization miss must fail the check
-check-utilization-fault: $(PLACE_DEF)
+# The floorplan, before scan flops, spares and repair, sits well under the
+# utilization target, and with no pending list that miss must fail the check
+check-utilization-fault: $(FLOORPLAN_DB)
 	@mkdir -p build/check
-	@if CHECK_DEF=$(PLACE_DEF) CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit -threads $(THREADS) \
+	@if CHECK_DEF=build/floorplan/$(FLOW_TOP).def CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    scripts/check_floorplan.tcl > build/check/utilization.log 2>&1; then \
 	  grep utilization build/check/utilization.log; echo "FAIL: the check passed a utilization miss that is not listed"; exit 1; \
 	elif grep -q '^FAIL utilization' build/check/utilization.log; then \
