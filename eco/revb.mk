@@ -25,7 +25,7 @@ $(REVB_DESIGN): design.json $(REVB_SOURCES) $(REVB_PATCHES) eco/revb.mk
 	@echo "revision B sources in $(REVB_DIR), patched by $(notdir $(REVB_PATCHES))"
 
 # revision B cases, expected outputs from the model's revision b
-$(REVB_CASES): model/wse_model.py model/gen_cases.py eco/revb_cases.py
+$(REVB_CASES): model/wse_model.py model/gen_cases.py eco/revb_cases.py $(wildcard tests/cases/*.in.hex)
 	@python3 eco/revb_cases.py --out $(REVB_DIR)/cases
 
 .PHONY: revb-rtl

@@ -528,9 +528,9 @@ def directed_checks(name, framing, floods, revision):
         entrance = 0 if revision == "a" else 1
         if labels[at(1, 1)] != entrance or sum(1 for label in basin if label) < 80:
             problems.append("the basin behind the contested entrance is not flooded")
-    if name == "pocket" and (labels[at(10, 10)] != 0 or floods[0].pops != PIXELS - 1):
+    if name == "pocket" and revision == "a" and (labels[at(10, 10)] != 0 or floods[0].pops != PIXELS - 1):
         problems.append("the sealed pixel should never pop")
-    if name == "level_race" and labels[at(0, 2)] != 0:
+    if name == "level_race" and revision == "a" and labels[at(0, 2)] != 0:
         problems.append("(0, 2) should meet labels 1 and 2 and become line")
     if name == "revb_refill" and labels[at(2, 1)] != 1:
         problems.append("(2, 1) should take label 1 through the contested pixel")

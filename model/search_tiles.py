@@ -396,7 +396,7 @@ def case_files(name, tiles, text):
         expected += model.pack_labels(tile.labels)
 
     # the framing and flood of the model again, from the beats themselves
-    output, framing, _ = model.expected_output(beats, "A", check=True)
+    output, framing, _ = model.expected_output(beats, "a", check=True)
     if output != expected or len(framing.tiles) != len(tiles):
         raise model.FloodError("case %s: the beats do not give back the tiles" % name)
 
