@@ -7,7 +7,7 @@ patience = 4
 [files]
 synth = "build/revb/synth/wse_top.v"
 def = "build/revb/eco/wse_top.def"
-gds = "build/revb/eco/wse_top.gds"
+gds = "build/revb/gds/wse_top.gds"
 
 # A metal-only change: against the routed revision A layout, no cell moves and
 # the base layers, pins, outline and the met5 grid with its vias stay as they are
