@@ -292,8 +292,8 @@ set status_patch {
     access nor2_2 {A acknowledge B request_seen_n}
     write_n nand2_2 {A access B held_write}
     write inv_2 {A write_n}
-    status_clear a21oi_2 {A1 select_status A2 held_wdata1 B1 write_n}
-    status_keep inv_2 {A status_clear}
+    status_select_n nand2_2 {A select_status B held_wdata1}
+    status_keep mux2_2 {A0 status_select_n A1 write_n S write_n}
     status_hold_n a21oi_2 {A1 status_no_marker A2 status_keep B1 no_marker_event}
     reset inv_2 {A reset_n}
     status_next nor2_2 {A status_hold_n B reset}
