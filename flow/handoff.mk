@@ -9,7 +9,7 @@ HANDOFF_THREADS := 2
 
 REVA_DB := build/final/$(FLOW_TOP).odb
 REVB_DB ?= build/revb/eco/$(FLOW_TOP).odb
-REVB_GDS ?= build/revb/$(FLOW_TOP).gds
+REVB_GDS ?= build/revb/gds/$(FLOW_TOP).gds
 
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_abstract.tcl flow/handoff_timing.tcl \
   flow/handoff_check_abstract.tcl flow/handoff_check_netlist.tcl flow/handoff_check_liberty.tcl

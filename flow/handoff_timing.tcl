@@ -21,19 +21,20 @@ link_design wse_top
 read_spef $out/wse_top.[dict get $corners $corner].spef
 
 # Drivers that OpenSTA finds without wires must drive nothing: unused
-# outputs of adders, tie cells of the spares and SRAM read ports
+# outputs of adders, tie cells of the spares, SRAM read ports and the
+# unread address bits
 with_output_to_variable text {
     report_parasitic_annotation -report_unannotated
 }
 set loaded {}
 set listed 0
 foreach line [split $text \n] {
-    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
         continue
     }
     incr listed
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
         error "unannotated driver $name is not in the netlist"
     }
     set net [$pin net]
