@@ -9,25 +9,256 @@ registers of the Lesath-WSE interface page.
 Views
 -----
 
-``make`` builds every view from the repository. The hand-off views land in
-``build/final/``.
+Chip integration takes each revision as a hard block. ``make handoff`` writes
+the views of revision A into ``build/handoff/reva/`` from the routed database,
+and those of revision B into ``build/handoff/revb/`` from the database of its
+ECO stage, once that stage and its GDS have run. Both folders hold the same
+files, and each lists them with their size and SHA-256 in its own
+``MANIFEST.txt``. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``wse_top.gds``
+     - Layout with the kit's cells and the SRAMs merged, pin shapes on the
+       pin and drawing datatypes
+   * - ``wse_top.lef``
+     - Abstract, 3,799 x 1,200 um. The 238 signal pins, and ``VDD`` and
+       ``VSS`` as the block's met5 straps (12 and 13 of them). Every layer
+       up to met4 is blocked over the whole die, which covers the nine SRAMs.
+       Nothing is blocked on met5, so that the SoC straps can land on ours.
+   * - ``wse_top__ss_100C_1v60.lib``, ``wse_top__tt_025C_1v80.lib``,
+       ``wse_top__ff_n40C_1v95.lib``
+     - Timing models of the functional mode, one corner each
+   * - ``wse_top.v``
+     - Netlist without supply pins, taps, decaps and fill
+   * - ``wse_top.pg.v``
+     - Netlist with supply pins and every physical cell, for LVS
+   * - ``wse_top.max.spef``, ``wse_top.nom.spef``, ``wse_top.min.spef``
+     - Parasitics of the routed wires
+   * - ``wse_top.func.sdc``, ``wse_top.shift.sdc``
+     - Constraints of both modes as read on the routed layout at the
+       typical corner
+   * - ``timing/``
+     - Setup and hold reports of both modes at the three corners, five worst
+       paths per group, and ``summary.txt``
+
+Corners
+~~~~~~~
+
+Every view of a corner comes from a session of its own, in which only that
+corner's Liberty is loaded. With several corners loaded, a fast model takes
+the slow clock-to-output and hides hold misses at the top. The SRAMs have a
+typical view only, which the SDC derates by 10% each way.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - Layout
-     - ``wse_top.gds`` (cells and SRAMs merged, pin shapes on the pin and
-       label datatypes)
-   * - Placed and routed database, as DEF
-     - ``wse_top.def``
-   * - Netlist
-     - ``wse_top.v`` (scan inserted, with fill, taps, spares and decaps)
-   * - Parasitics
-     - ``wse_top.spef``, one per corner, written by the sign-off run
-   * - Constraints
-     - ``constraints/wse_top.func.sdc``, ``constraints/wse_top.shift.sdc``
+   * - Corner
+     - Cells
+     - Extraction rules
+     - SPEF
+     - Judged for
+   * - ``ss_100C_1v60``
+     - ss, 1.60 V, 100 C
+     - max
+     - ``wse_top.max.spef``
+     - setup
+   * - ``tt_025C_1v80``
+     - tt, 1.80 V, 25 C
+     - nom
+     - ``wse_top.nom.spef``
+     - clock slew
+   * - ``ff_n40C_1v95``
+     - ff, 1.95 V, -40 C
+     - min
+     - ``wse_top.min.spef``
+     - hold
+
+The three SPEF files describe the same wires. Each is extracted with the
+PDK's OpenRCX rules of its corner (max, nom or min), which set the resistance
+and capacitance of every layer and via. Over the 118,358 nets of revision A the wires hold 1,660 pF at max, 1,483 pF
+at nom and 1,291 pF at min, that is 12% above and 13% below nominal, and
+their summed resistance is 15% above nominal at max and 11% below at min.
+
+Timing models
+~~~~~~~~~~~~~
+
+A model is written from the functional SDC without its ``set_driving_cell``
+lines, so that the delays at the inputs come from the SoC's own drivers. Its
+arcs include the clock tree, so clock-to-output runs from the ``clk`` pin,
+and setup and hold of an input count against that pin. Exceptions that end
+inside the block (the crossings between ``clk`` and ``pclk``) are not in the
+model. The models cover the functional mode only, and scan shift is timed
+in the reports below.
+
+The stream figures below are read back from each model with ideal clocks,
+0.1 ns input slew and 15 fF on the outputs. They are the worst over
+``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``
+for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
+``m_axis_tlast`` and ``s_axis_tready`` for clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, A / B (ns)
+     - Hold, A / B (ns)
+     - Clock-to-output, latest, A / B (ns)
+     - Clock-to-output, earliest, A / B (ns)
+   * - ``ss_100C_1v60``
+     - 4.189 / 4.186
+     - -1.185 / -1.192
+     - 1.745 / 1.739
+     - 1.519 / 1.519
+   * - ``tt_025C_1v80``
+     - 2.311 / 2.311
+     - -0.611 / -0.615
+     - 0.881 / 0.877
+     - 0.808 / 0.808
+   * - ``ff_n40C_1v95``
+     - 1.369 / 1.368
+     - -0.361 / -0.363
+     - 0.556 / 0.554
+     - 0.500 / 0.500
+
+A negative hold means that an input may change before the ``clk`` edge at
+the pin. With the 4.5 ns input budget of the west edge, for example, the
+stream inputs keep 10 - 4.5 - 4.189 = 1.3 ns of setup at ss, before
+the clock uncertainty of the SoC.
+
+SDC
+~~~
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the committed SDC works out on the layout. The hand-off SDC is written
+after that, with each port delay referred to the clock pin of the register
+nearest the mean, so it needs no script of ours. Each corner picks its own
+register, and the typical one is handed off. The SoC should keep these
+delays as they are and time its side against the budgets given under
+Timing budgets below.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+The reports come from OpenSTA on the hand-off netlist and SPEF, with the
+committed SDC of each mode. A driver without parasitics is allowed only on a
+net without loads, and the summary counts them (1,945 in revision A and 1,918
+in revision B, which uses some of the spare tie cells). They are unused adder
+outputs, tie cells, SRAM read ports and the unread address bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup, A / B (ns)
+     - Worst hold, A / B (ns)
+   * - func
+     - ``ss_100C_1v60``
+     - -0.093 / -0.093
+     - 0.386 / 0.386
+   * - func
+     - ``tt_025C_1v80``
+     - 2.392 / 2.392
+     - 0.181 / 0.181
+   * - func
+     - ``ff_n40C_1v95``
+     - 3.223 / 3.223
+     - 0.105 / 0.105
+   * - shift
+     - ``ss_100C_1v60``
+     - 0.622 / 0.579
+     - 0.560 / 0.560
+   * - shift
+     - ``tt_025C_1v80``
+     - 4.827 / 4.802
+     - 0.223 / 0.223
+   * - shift
+     - ``ff_n40C_1v95``
+     - 6.625 / 6.611
+     - 0.107 / 0.107
+
+Note that functional setup at ss misses by 93 ps on these views, on 11
+endpoints (TNS -0.280 ns) led by paths from ``u_engine2.u_flood`` into the
+SRAM ``u_engine2.u_bank1.u_macro``, while sign-off passes the same layout
+at +0.050 ns. The difference is the extractor. The hand-off SPEF comes from
+the router's own extraction, and OpenRCX run on the routed DEF with the same
+max rules gives +0.055 ns in OpenSTA for the same netlist and SDC. The
+hand-off SPEF is the pessimistic one of the two.
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff`` writes a manifest only when every view reads back:
+
+- The abstract is read into OpenROAD. Its outline must match the die, its
+  signal pins the netlist ports by name and direction, its supply pins the
+  met5 straps of the layout, and an obstruction must cover each SRAM on met1
+  to met4.
+- Both netlists are linked in OpenROAD against the kit's LEF and slow
+  Liberty. Every instance must have a Liberty cell, apart from taps, decaps
+  and fill in ``wse_top.pg.v``, whose supply pins must all be on ``VDD`` or
+  ``VSS``.
+- Each timing model is read into OpenSTA and placed in a wrapper with every
+  netlist port. It must have each port bit with the same direction, and
+  setup, hold and clock-to-output arcs on the stream ports.
+- The GDS must have ``wse_top`` as its only top cell, on the die.
+
+``make handoff-fault`` breaks a copy of the revision A views in three ways
+(the pin ``irq`` taken out of the abstract, renamed in the tt model, and one
+cell of the netlist given an unknown master) and passes only when each check
+fails on its own fault.
+
+What differs between revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B is a metal-only change of revision A, so the two blocks can be
+swapped in the SoC with nothing else changed. Pins, outline and supply straps
+are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Label of a contested pixel
+     - 0, as a watershed line
+     - The label of its first labelled neighbor in scan order (NW, N, NE, W,
+       E, SW, S, SE)
+   * - ``STATUS[1]``
+     - Reads 0
+     - ``NO_MARKER``, set by a tile without a marker, cleared by writing 1
+   * - ``IRQ_ENABLE[1]``
+     - Reads 0, ignores writes
+     - Read-write, resets to 0, and enables ``STATUS[1]`` onto ``irq``
+   * - ``ID``
+     - Same
+     - Same
+
+The timing views differ only where the ECO's new wires or the router's
+moved neighbors touch a port's path. No stream figure of the models moves by
+more than 7 ps (see the table above). The largest change at any pin is at
+``scan_in[0]``, 0.12 ns at ss, and apart from it and ``rst_n`` (22 ps) no
+pin moves by more than 10 ps. Inside the block, shift setup at ss drops from
+0.622 to 0.579 ns and the functional figures do not change. The abstracts
+differ only in the antenna areas of the pin ``apb_paddr[2]``, whose wire was
+routed again.
+
+Rebuilding
+~~~~~~~~~~
+
+``make handoff`` rebuilds a revision's views when the hash of their inputs
+changes (its database and GDS, the SDC, the SRAM views and the scripts
+``flow/handoff_*.tcl``). It runs revision B only when
+``build/revb/eco/wse_top.odb`` and ``build/revb/gds/wse_top.gds`` exist.
+``make handoff-reva`` and ``make handoff-revb`` build one revision each, and
+``make handoff-revb`` fails with a message naming the missing file. A
+revision takes about ten minutes at two threads.
 
 Pins
 ----
