@@ -53,6 +53,7 @@ class Flood:
         self.contested = [False] * PIXELS
         self.pops = 0
         self.pushes = 0
+        self.requeues = 0
         self.serial_pops = 0
         self.level_changes = 0
         self.load_stalls = 0
@@ -72,29 +73,11 @@ class Flood:
 
     def summary(self):
         load, flood, unload = self.estimated_cycles()
-        return ("pops %d pushes %d contested %d line %d serial %d "
+        return ("pops %d pushes %d requeues %d contested %d line %d serial %d "
                 "level_changes %d load_stalls %d estimate %d+%d+%d=%d"
-                % (self.pops, self.pushes, sum(self.contested),
+                % (self.pops, self.pushes, self.requeues, sum(self.contested),
                    self.line_pixels(), self.serial_pops, self.level_changes,
                    self.load_stalls, load, flood, unload, load + flood + unload))
-
-
-def decide(labels, pixel, revision):
-    """Label, contested flag and push flag of an unlabelled pixel at its pop.
-
-    Only a labelled pixel pushes, so every popped pixel has a labelled
-    neighbor. A contested pixel becomes line in revision A and pushes nothing,
-    and a basin behind it is flooded later from a labelled rim. In revision B
-    it takes the first label in scan order and pushes like any labelled pixel.
-    """
-    neighbor_labels = [labels[n] for n in NEIGHBORS[pixel] if labels[n]]
-    if not neighbor_labels:
-        raise FloodError("pixel %d popped without a labelled neighbor" % pixel)
-    first = neighbor_labels[0]
-    contested = any(label != first for label in neighbor_labels)
-    if contested and revision == "a":
-        return 0, True, False
-    return first, contested, True
 
 
 def flood_tile(gray, marker, revision="a", check=False):
@@ -145,15 +128,25 @@ def flood_tile(gray, marker, revision="a", check=False):
         result.pops += 1
         result.pop_count[pixel] += 1
 
-        pushes = True
         if labels[pixel] == 0:
-            labels[pixel], result.contested[pixel], pushes = decide(labels, pixel, revision)
+            neighbor_labels = [labels[n] for n in NEIGHBORS[pixel] if labels[n]]
+            if not neighbor_labels:
+                # Nothing labelled around it yet. Leave it for a labelled
+                # neighbor to push again, or a basin behind a contested
+                # entrance would turn into line.
+                queued[pixel] = False
+                result.requeues += 1
+                continue
+            if all(label == neighbor_labels[0] for label in neighbor_labels):
+                labels[pixel] = neighbor_labels[0]
+            else:
+                result.contested[pixel] = True
+                if revision == "b":
+                    labels[pixel] = neighbor_labels[0]
 
         decided[pixel] += 1
         if check and decided[pixel] != 1:
             raise FloodError("pixel %d decided twice" % pixel)
-        if not pushes:
-            continue
 
         # Push
         for neighbor in NEIGHBORS[pixel]:
@@ -191,8 +184,8 @@ def _check_final(result, gray, marker, queued, in_list, decided, revision):
             raise FloodError("pixel %d has label %d, not a marker's" % (pixel, labels[pixel]))
     if not marker_labels and (result.pops or any(labels)):
         raise FloodError("a tile without a marker was flooded")
-    if any(count > 1 for count in result.pop_count):
-        raise FloodError("a pixel popped twice")
+    if revision == "b" and result.requeues:
+        raise FloodError("revision B left a pixel with no labelled neighbor")
 
 
 def flood_tiles(tiles, revision="a", check=False):

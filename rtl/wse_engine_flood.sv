@@ -5,9 +5,8 @@
 // bank's write buffer, and read data is patched from that buffer when it lands,
 // so every neighbor test sees the labels and queued flags of all earlier pops.
 // Pushes to levels above the current one are linked into their lists through
-// the level table by a small push unit, while the heads of the next two
-// nonempty levels are prefetched so that a level change can be issued
-// speculatively. A line pixel commits nothing.
+// the level table by a small push unit, while the head of the next nonempty
+// level is prefetched so that a level change can be issued speculatively.
 module wse_engine_flood (
   input  logic              clk,
   input  logic              rst_n,
@@ -116,9 +115,9 @@ module wse_engine_flood (
   logic           commit_active;
   logic [9:0]     dec_pixel;
   logic [7:0][9:0] dec_neighbor;
-  // Revision B ties the loads of this flop to 0 by a metal change
   logic           contested;
   logic [7:0]     first_label;
+  logic           dec_none;
   logic           dec_own_pending;
   logic [7:0]     dec_push;
   logic [7:0][7:0] dec_level;
@@ -169,16 +168,6 @@ module wse_engine_flood (
   logic [7:0] fetch1_level;
   logic       fetch2_valid;
   logic [7:0] fetch2_level;
-
-  // prefetch of the level after the prefetched one
-  logic       next_valid;
-  logic [7:0] next_level;
-  logic [9:0] next_head;
-  logic [9:0] next_tail;
-  logic       next1_valid;
-  logic [7:0] next1_level;
-  logic       next2_valid;
-  logic [7:0] next2_level;
 
   // ---------------------------------------------------------------------
   // level search
@@ -428,7 +417,7 @@ module wse_engine_flood (
   assign event_ready[1] = dec_own_pending;
   assign event_valid[1] = commit_go && event_ready[1];
   assign event_pixel[1] = dec_pixel;
-  assign event_link[1] = 1'b0;
+  assign event_link[1] = dec_none;
   assign event_label[1] = contested ? 8'd0 : first_label;
   assign event_next[1] = 10'd0;
   assign event_queued[1] = 1'b0;
@@ -469,15 +458,7 @@ module wse_engine_flood (
     end
   end
 
-  // A line pixel commits nothing. Its pushes were chosen before the label,
-  // so they are dropped here, together with a serial refill issued from it.
-  logic commit_drop;
-  logic follow_check;
-  logic squash_line;
-
-  assign commit_drop = commit_active && contested;
-  assign squash_line = commit_drop && follow_check;
-  assign commit_go = commit_active && !contested && (&commit_fits) &&
+  assign commit_go = commit_active && (&commit_fits) &&
                      (!commit_push || commit_current || !queue_full);
 
   // pushes still to come at the current level, and the first of them
@@ -491,7 +472,7 @@ module wse_engine_flood (
     end
   end
 
-  assign current_pending = commit_active && !contested && (|current_push);
+  assign current_pending = commit_active && (|current_push);
 
   // ---------------------------------------------------------------------
   // decide the oldest undecided pop
@@ -506,6 +487,7 @@ module wse_engine_flood (
   logic        any_labelled;
   logic [7:0]  decide_first_label;
   logic        decide_contested;
+  logic        decide_none;
   logic        own_labelled;
   logic [7:0]  decide_push;
   logic [7:0][7:0] decide_level;
@@ -560,7 +542,7 @@ module wse_engine_flood (
   assign spec_busy = last_valid && slot_busy[last_slot] && slot_spec[last_slot];
   assign squash_early = spec_busy && current_pending;
   assign squash_late = decide_ready && !decide_match;
-  assign squash = squash_late || squash_early || (spec_busy && follow) || squash_line;
+  assign squash = squash_late || squash_early || (spec_busy && follow);
 
   always_comb begin
     for (int n = 0; n < 8; n++) begin
@@ -576,8 +558,9 @@ module wse_engine_flood (
       if (neighbor_labelled[n] && (decide_label[scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
     end
     own_labelled = decide_labelled[4];
+    decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
-      decide_push[n] = decide_in_tile[scan_position(n)] && !decide_queued[scan_position(n)];
+      decide_push[n] = !decide_none && decide_in_tile[scan_position(n)] && !decide_queued[scan_position(n)];
       if (decide_above[scan_position(n)]) begin
         decide_level[n] = decide_gray[scan_position(n)];
       end else begin
@@ -831,7 +814,7 @@ module wse_engine_flood (
     pick = 4'b0000;
     issue_level = level_current;
     issue_spec = 1'b0;
-    if (active && seq_free && !squash_late && !squash_line && (view_busy != 2'b11)) begin
+    if (active && seq_free && !squash_late && (view_busy != 2'b11)) begin
       if (last_busy) begin
         if (slot_spec[view_last_slot] && !spec_confirm) begin
           issue = 1'b0;
@@ -1047,40 +1030,10 @@ module wse_engine_flood (
                        !(fetch_valid && (fetch_level == target_level)) &&
                        !(fetch1_valid && (fetch1_level == target_level)) &&
                        !(fetch2_valid && (fetch2_level == target_level)) &&
-                       !(next_valid && (next_level == target_level)) &&
-                       !(next1_valid && (next1_level == target_level)) &&
-                       !(next2_valid && (next2_level == target_level)) &&
                        !(table_write && (push2_level == target_level));
 
-  // The level after the fetch is read whenever the port is free, so that a
-  // level change can hand it over to the fetch at once. Right after a level
-  // change the registered search still names the new fetch, so it waits a cycle.
-  logic next_found;
-  logic next_issue;
-  logic next_land;
-  logic next_open;
-  logic next_take;
-
-  assign next_found = fetch_valid && !level_changed && after_found && (after_level != fetch_level);
-  assign next_issue = active && next_found && !push0_read && !fetch_issue &&
-                      !(next_valid && (next_level == after_level)) &&
-                      !(next1_valid && (next1_level == after_level)) &&
-                      !(next2_valid && (next2_level == after_level)) &&
-                      !(table_write && (push2_level == after_level));
-  assign next_land = next2_valid && !(table_write && (push2_level == next2_level));
-  assign next_open = next_found && table_write && !push2_linked && (push2_level == after_level) && !fetch_open;
-  assign next_take = level_change && next_valid && (next_level != fetch_level);
-
-  // A fetch that was dropped at a level change, or holds a level that is no
-  // longer the lowest, takes the next entry when that one holds the target.
-  logic next_promote;
-
-  assign next_promote = active && !(fetch_valid && (fetch_level == target_level)) && next_valid && target_found &&
-                        (next_level == target_level) &&
-                        !level_change && !fetch_open && !(fetch2_valid && !(table_write && (push2_level == fetch2_level)));
-
-  assign table_rd_en = (push0_advance && push0_read) || fetch_issue || next_issue;
-  assign table_rd_addr = (push0_advance && push0_read) ? push0_level : (fetch_issue ? target_level : after_level);
+  assign table_rd_en = (push0_advance && push0_read) || fetch_issue;
+  assign table_rd_addr = (push0_advance && push0_read) ? push0_level : target_level;
 
   // ---------------------------------------------------------------------
   // window update: issue, copy, landing data, then this cycle's writes
@@ -1291,7 +1244,6 @@ module wse_engine_flood (
       tag1_valid <= 4'd0;
       tag2_valid <= 4'd0;
       commit_active <= 1'b0;
-      follow_check <= 1'b0;
       dec_own_pending <= 1'b0;
       dec_push <= 8'd0;
       commit_first <= 8'd0;
@@ -1312,9 +1264,6 @@ module wse_engine_flood (
       fetch_valid <= 1'b0;
       fetch1_valid <= 1'b0;
       fetch2_valid <= 1'b0;
-      next_valid <= 1'b0;
-      next1_valid <= 1'b0;
-      next2_valid <= 1'b0;
       nonempty <= '0;
     end else begin
       if (start) active <= 1'b1;
@@ -1343,14 +1292,6 @@ module wse_engine_flood (
         prev_valid <= 1'b0;
       end
       // commit
-      follow_check <= follow;
-      if (commit_drop) begin
-        commit_active <= 1'b0;
-        dec_own_pending <= 1'b0;
-        dec_push <= 8'd0;
-        commit_first <= 8'd0;
-        second_first <= 8'd0;
-      end
       if (commit_go) begin
         dec_own_pending <= 1'b0;
         dec_push <= commit_rest;
@@ -1431,15 +1372,9 @@ module wse_engine_flood (
         fetch_valid <= 1'b1;
       end
       if (fetch_open) fetch_valid <= 1'b1;
-      if (level_change) fetch_valid <= next_take;
-      if (next_promote) fetch_valid <= 1'b1;
-      next1_valid <= next_issue;
-      next2_valid <= next1_valid && !(table_write && (push2_level == next1_level));
-      if (level_change || next_promote) next_valid <= 1'b0;
-      if (next_land || next_open) next_valid <= 1'b1;
+      if (level_change) fetch_valid <= 1'b0;
       if (start) begin
         fetch_valid <= 1'b0;
-        next_valid <= 1'b0;
         head_valid <= 1'b0;
         last_valid <= 1'b0;
         prev_valid <= 1'b0;
@@ -1501,8 +1436,9 @@ module wse_engine_flood (
     if (decide) begin
       dec_pixel <= decide_pixel;
       dec_neighbor <= follow_pixel;
-      contested <= decide_contested && !own_labelled;
+      contested <= decide_contested;
       first_label <= decide_first_label;
+      dec_none <= decide_none;
       dec_level <= decide_level;
       for (int n = 0; n < 8; n++) begin
         dec_current[n] <= (decide_level[n] == level_current);
@@ -1530,27 +1466,7 @@ module wse_engine_flood (
     push2_forward <= push1_forward;
     fetch1_level <= target_level;
     fetch2_level <= fetch1_level;
-    next1_level <= after_level;
-    next2_level <= next1_level;
-    if (next_open) begin
-      next_level <= push2_level;
-      next_head <= push2_pixel;
-      next_tail <= push2_pixel;
-    end else if (next_land) begin
-      next_level <= next2_level;
-      next_head <= table_rd_rdata[9:0];
-      next_tail <= table_rd_rdata[25:16];
-    end else if (next_valid && table_write && (push2_level == next_level)) begin
-      next_tail <= push2_pixel;
-      if (!push2_linked) next_head <= push2_pixel;
-    end
-    if (next_take || next_promote) begin
-      fetch_level <= next_level;
-      fetch_group <= 16'd1 << next_level[7:4];
-      fetch_bit <= 16'd1 << next_level[3:0];
-      fetch_head <= next_head;
-      fetch_tail <= (table_write && (push2_level == next_level)) ? push2_pixel : next_tail;
-    end else if (fetch_open) begin
+    if (fetch_open) begin
       fetch_level <= push2_level;
       fetch_group <= 16'd1 << push2_level[7:4];
       fetch_bit <= 16'd1 << push2_level[3:0];
@@ -1591,10 +1507,7 @@ module wse_engine_flood (
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
 
-  // only a pop issued past a level change, or refilled from a line pixel, can be dropped
-  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy || squash_line);
-
-  // every popped pixel that is not a marker has a labelled neighbor
-  assert property (@(posedge clk) disable iff (!rst_n) !(decide) || own_labelled || any_labelled);
+  // only a pop issued past a level change can be dropped
+  assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
 
 endmodule
