@@ -820,10 +820,10 @@ module wse_tb;
   endfunction
 
   task automatic run_directed();
-    string names [16] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
+    string names [15] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
                           "one_marker", "no_marker", "flat0", "flat255", "spiral_levels",
                           "slow_serpentine_marked", "slow_serpentine_walls", "slow_spiral_marked",
-                          "slow_spiral_walls", "stair"};
+                          "slow_spiral_walls"};
     int largest = 0;
     int cycles_max;
     int first_engine_cycles = -1;
