@@ -85,9 +85,18 @@ Runs
      - 3,107
      -
      -
+   * - 09 line rule and two-level prefetch, taken back
+     - 2996432
+     - ECO stage
+     - -2.050
+     - -612.7
+     - +0.105
+     - 0
+     - 0
+     - 1,126,468
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
-``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``. ``signoff.csv`` holds the
+``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
