@@ -116,3 +116,14 @@ the finding.
      - Both resets are held at least 200 ns, and the bridge raises no new
        request until the synchronized acknowledge is low.
      - ``test=resets``
+
+Engine change of run 09
+-----------------------
+
+A change to the flooding rule and the level prefetch, made for the cycle
+limit, was reviewed the same way before its RTL. Its six findings (A1 to
+A6), with their cases and state, are in the record of run 09. The change
+missed setup by 2 ns after routing and was taken back, so none of them
+applies to the current engine; A1 and A3 name the costs that any later
+change must remove (a serial pop on a column step, and a one-pixel level
+step).
