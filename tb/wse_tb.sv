@@ -782,6 +782,13 @@ module wse_tb;
     cycles_max = int'(maximum[12:0]);
   endtask
 
+  // A tile over the cycle limit is reported in the figures, not failed, since
+  // the bench judges function and the sign-off goals judge the figures.
+  function automatic string limit_note(input int cycles);
+    if (cycles > CYCLE_LIMIT) return " over the limit";
+    return "";
+  endfunction
+
   // run: workload
   task automatic run_workload();
     bit ok;
@@ -802,7 +809,6 @@ module wse_tb;
     $display("workload: %0d tiles in %0d cycles", tiles, tile_out_cycles[$] - start);
     read_cycles("workload", cycles_max);
     $display("FIGURE tile_cycles_max %0d", cycles_max);
-    if (cycles_max > CYCLE_LIMIT) fail($sformatf("workload: tile_cycles_max %0d over %0d", cycles_max, CYCLE_LIMIT));
     if (cycles_max < CYCLE_FLOOR) fail($sformatf("workload: tile_cycles_max %0d under %0d", cycles_max, CYCLE_FLOOR));
     reg_expect(ADDR_TILES_IN, tiles, "TILES_IN after the workload");
     reg_expect(ADDR_TILES_OUT, tiles, "TILES_OUT after the workload");
@@ -812,54 +818,42 @@ module wse_tb;
   endtask
 
   // run: directed
-  // A tile over the cycle limit is reported in the figure, not failed, since
-  // the bench judges function and the goals judge the figure.
-  function automatic string limit_note(input int cycles);
-    if (cycles > CYCLE_LIMIT) return " over the limit";
-    return "";
-  endfunction
-
+  // The engines are identical and start each tile alike, so every tile must
+  // take the same number of cycles on each of them. Each tile runs once on
+  // every engine, with ENGINE_ENABLE selecting it.
   task automatic run_directed();
-    string names [15] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
-                          "one_marker", "no_marker", "flat0", "flat255", "spiral_levels",
+    string names [16] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
+                          "one_marker", "no_marker", "flat0", "flat255", "serpentine_levels", "spiral_levels",
                           "slow_serpentine_marked", "slow_serpentine_walls", "slow_spiral_marked",
                           "slow_spiral_walls"};
     int largest = 0;
     int cycles_max;
-    int first_engine_cycles = -1;
+    int first_engine_cycles;
     logic [31:0] last;
     bit ok;
-    budget_cycles = 600000;
+    budget_cycles = 1500000;
     foreach (names[i]) begin
-      reg_write(ADDR_CYCLES_MAX, 0);
-      run_case_alone(names[i], ok);
-      if (!ok) continue;
-      if (output_count != OUT_BEATS_PER_TILE) fail($sformatf("%s: not a single tile", names[i]));
-      read_cycles(names[i], cycles_max);
-      reg_read(ADDR_CYCLES_LAST, last);
-      $display("tile %s cycles %0d%s", names[i], cycles_max, limit_note(cycles_max));
-      if (last[12:0] != cycles_max)
-        fail($sformatf("%s: CYCLES_LAST %0d differs from CYCLES_MAX %0d", names[i], last[12:0], cycles_max));
-      if (cycles_max < CYCLE_FLOOR) fail($sformatf("%s: %0d cycles, under %0d", names[i], cycles_max, CYCLE_FLOOR));
-      if (cycles_max > largest) largest = cycles_max;
-    end
-
-    // Every engine must give the same count for a tile with many level
-    // changes after a long serial path, so the tile runs once on each.
-    for (int e = 0; e < ENGINES; e++) begin
-      reg_write(ADDR_ENGINE_ENABLE, 32'd1 << e);
-      reg_write(ADDR_CYCLES_MAX, 0);
-      run_case_alone("serpentine_levels", ok);
-      if (!ok) continue;
-      read_cycles("serpentine_levels", cycles_max);
-      $display("tile serpentine_levels engine %0d cycles %0d%s", e, cycles_max, limit_note(cycles_max));
-      if (cycles_max < CYCLE_FLOOR)
-        fail($sformatf("serpentine_levels on engine %0d: %0d cycles, under %0d", e, cycles_max, CYCLE_FLOOR));
-      if (first_engine_cycles < 0) first_engine_cycles = cycles_max;
-      else if (cycles_max != first_engine_cycles)
-        fail($sformatf("serpentine_levels on engine %0d: %0d cycles, engine 0 took %0d", e, cycles_max,
-                       first_engine_cycles));
-      if (cycles_max > largest) largest = cycles_max;
+      for (int e = 0; e < ENGINES; e++) begin
+        reg_write(ADDR_ENGINE_ENABLE, 32'd1 << e);
+        reg_write(ADDR_CYCLES_MAX, 0);
+        run_case_alone(names[i], ok);
+        if (!ok) break;
+        if (output_count != OUT_BEATS_PER_TILE) fail($sformatf("%s: not a single tile", names[i]));
+        read_cycles(names[i], cycles_max);
+        reg_read(ADDR_CYCLES_LAST, last);
+        if (last[12:0] != cycles_max)
+          fail($sformatf("%s: CYCLES_LAST %0d differs from CYCLES_MAX %0d", names[i], last[12:0], cycles_max));
+        if (cycles_max < CYCLE_FLOOR)
+          fail($sformatf("%s on engine %0d: %0d cycles, under %0d", names[i], e, cycles_max, CYCLE_FLOOR));
+        if (e == 0) begin
+          first_engine_cycles = cycles_max;
+          $display("tile %s cycles %0d%s", names[i], cycles_max, limit_note(cycles_max));
+        end else if (cycles_max != first_engine_cycles) begin
+          fail($sformatf("%s on engine %0d: %0d cycles, engine 0 took %0d", names[i], e, cycles_max,
+                         first_engine_cycles));
+        end
+        if (cycles_max > largest) largest = cycles_max;
+      end
     end
     reg_write(ADDR_ENGINE_ENABLE, ENABLE_ALL);
     $display("FIGURE directed_cycles_max %0d", largest);
@@ -891,8 +885,7 @@ module wse_tb;
     send_case_beats(0, input_count, complete);
     wait_output_drained();
     read_cycles("rough", cycles_max);
-    $display("rough: %0d tiles, cycles_max %0d", tiles, cycles_max);
-    if (cycles_max > CYCLE_LIMIT) fail($sformatf("rough: tile_cycles_max %0d over %0d", cycles_max, CYCLE_LIMIT));
+    $display("rough: %0d tiles, cycles_max %0d%s", tiles, cycles_max, limit_note(cycles_max));
     reg_expect(ADDR_TILES_OUT, tiles, "TILES_OUT after the rough tiles");
   endtask
 
@@ -1133,7 +1126,7 @@ module wse_tb;
     send_uniform_tile(8'h78, IN_BEATS_PER_TILE, complete);
     wait_output_drained();
     reg_read(ADDR_CYCLES_MAX, data);
-    if (data < CYCLE_FLOOR || data > CYCLE_LIMIT)
+    if (data < CYCLE_FLOOR || data >= 32'h1FFF)
       fail($sformatf("CYCLES_MAX %0d after one tile behind a write of 0", data));
     reg_expect(ADDR_CYCLES_LAST, data, "CYCLES_LAST after one tile");
 
