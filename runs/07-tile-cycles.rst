@@ -26,8 +26,8 @@ orientations. The tiles are ranked by the model's cycle estimate, and the top
 
 The ten slowest measured tiles are all one family, a serpentine that runs
 along the columns, with walls at random levels that are marked with the
-path's label. Orientation 4 is the transposed serpentine starting at (0, 0),
-orientation 5 starts at (31, 0), and 6 and 7 start at the far end.
+path's label. Orientation 4 is the transposed serpentine starting at (0, 0), and
+orientations 5, 6 and 7 start at (31, 0), (0, 31) and (31, 31).
 
 .. list-table::
    :header-rows: 1
@@ -74,8 +74,8 @@ against 4,610, and 3,508 against 4,125).
 
 The directed run now holds the spiral with walls at random levels
 (``spiral_levels``) and the slowest tile of each of the four slowest groups.
-A tile over 4,600 is printed, not failed, because the sign-off goal judges
-the figure.
+A tile over 4,600 is printed, not failed, in every run, because the sign-off
+goals judge the figures.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,10 @@ the figure.
      - 4,789 (model 4,557)
    * - Directed run, wall time
      - 0.9 s
-     - 1.2 s
+     - 2.3 s (every tile on each engine)
    * - All twelve runs, wall time
      - 23.8 s
-     - 23.0 s
+     - 26.4 s
 
 The goal ``bench_directed_cycles_max`` is therefore open and listed as
 pending.
@@ -416,11 +416,152 @@ or no speculative issue while a push to the current level may still come),
 and the model's estimate needs a cost for a row step and for a full window
 read before it can rank such tiles correctly.
 
+Surviving mutants
+-----------------
+
+Seven mutants survived the mutant check of run 06. The check injects each
+mutant into one instance, so a mutant of the flooding unit sits in one engine
+and leaves the other two as they were. We repeated every survivor in a build
+of the mutated netlist with the new bench. Mutants 18 and 23 were also
+applied to a copy of the RTL in all engines and run through the cycle bench
+on 189 tiles (directed, review, searched, workload, rough and the 48 measured
+candidates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Number
+     - Mutant
+     - Result
+   * - 14
+     - Read-port chip select of engine 2's bank 0 held on (``!rd_en`` stuck
+       at 0)
+     - Equivalent, see below
+   * - 18
+     - Candidate-centre match of engine 0 inverted
+     - Not caught, open
+   * - 23
+     - Candidate-centre match of engine 2 without its upper bound
+       (``target <= 31`` stuck at 1)
+     - Equivalent, see below
+   * - 27
+     - Write-buffer hit on a draining entry, in the mask logic of engine 1
+       (``!drain_select[i]`` stuck at 1)
+     - Equivalent, see below
+   * - 100
+     - Upper bound of the window copy's source in engine 1
+       (``source < 9`` stuck at 1)
+     - Equivalent, see below
+   * - 102
+     - Last-slot view of engine 0 (``last_slot`` stuck at 0 in
+       ``!last_slot``)
+     - Caught by the directed run, which now runs every tile on each engine
+       and compares the counts. The mutant only slows engine 0 (``spiral``
+       4,197 cycles against 4,189 on engines 1 and 2), and the labels of
+       every tile up to that point were right.
+   * - 103
+     - Push pipeline's advance of engine 0 held on as the load condition of
+       the ``push1`` registers
+     - Equivalent at the outputs, see below
+
+Mutant 14. With ``csb1`` held low the bank's read port reads every cycle, and
+``dout1`` carries a word (or x on a collision) where it would otherwise carry
+x. Two users read the registered data. The flooding unit takes a landing
+word only when ``land_valid`` is set, which follows ``tag1_valid`` and
+``tag2_valid`` from ``read_valid``, and ``read_valid`` is exactly the
+unmutated ``rd_en`` (``port_read_rd``). The unload takes its data only when
+``valid`` is set, two cycles after ``send``, and ``send`` drives ``rd_en``.
+The load never uses the banks' read ports. No output depends on a read the
+port would not have made, so only the macro's pins change, in cycles whose
+data nobody uses.
+
+Mutant 23. Without the upper bound, a match index j also matches when base
++ j - 2 is 32 or 33, which wraps to value 0 or 1. That needs base 30 or 31
+and value 0 or 1. ``slot_candidate_center`` only matters through
+``copy_center``, which ``center_next`` reads only with ``copy_mask[s][4]``
+set, and the centre is reused only when the new pixel lies within one row and
+one column of the previous one (``SHARED_OFFSET[1]`` holds offsets -1 to
++1). A value within one of a base of 30 or 31 is 29 or more, so a wrapped
+match can never stand beside a real one where the centre is copied. The
+changed bits are never read. The cycle bench found the same labels and counts
+on all 189 tiles with the change in all engines.
+
+Mutant 27. The mutated copy of ``hit`` feeds only ``if (!hit[i])
+variant_mask[v][i] = 3'd0`` inside ``if (take[i])``. ``take`` itself uses
+the unmutated ``hit``, so an entry is taken either because its unmutated
+``hit`` is 1, where the mutated one is 1 too, or because it is the lowest
+free entry, where ``entry_valid`` is 0 and both copies are 0. The two copies
+differ only on the entry being drained, which is never taken. The mask, and
+so every entry, is unchanged.
+
+Mutant 100. ``copy_mask``, ``copy_row`` and ``copy_column`` of a slot are
+written together at issue (``copy_mask`` from ``issue_reuse``, reset to 0,
+and cleared on a copy or a squash). A position p is reused only when the row
+match bit j of the new pixel is in ``SHARED_OFFSET[p / 3]``, that is when
+p / 3 + j - 2 lies in 0 to 2, and likewise for the column. The follow push
+gives the same for its direction through ``follow_reuse``. The source
+position 3 (p / 3 + j - 2) + (p % 3 + k - 2) is then always 0 to 8, so
+``source < 9`` is true wherever ``copy_go[s] && copy_mask[s][p]`` holds, and
+the mutant changes nothing. The same bound in the other copy loop is
+redundant for the same reason.
+
+Mutant 103. With the condition held on, ``push1_level``, ``push1_pixel``,
+``push1_linked``, ``push1_from_table`` and ``push1_forward`` load every cycle
+instead of only with ``push0_advance``. ``push1_valid`` still follows
+``push0_advance``. Every reader of the ``push1`` fields is gated by
+``push1_valid`` (``push0_hit1``, ``push_below``, ``push1_forward``), and
+every reader of the ``push2`` fields that they feed is gated by
+``push2_valid`` (``event_valid[0]``, ``table_write``, ``fetch_open`` and the
+fetch update). What remains is ``table_rw_addr``, ``table_rw_wmask`` and
+``table_rw_wdata``, which reach the table macro while its write enable is
+low, where the macro ignores them.
+
+Mutant 18 is open. The mutant inverts one bit of the centre match in engine
+0, and the report names the expression but not the call or the bit. With the
+whole centre match inverted in all engines, the first tile already fails the
+flooding unit's queue assertions, because ``center_next`` then takes the next
+pointer of the wrong window position. The single-bit mutant passes all twelve
+runs, the directed run with its per-engine comparison, and a rough run of the
+48 searched tiles. The loop that forms ``slot_candidate_center`` sets
+position 3r + c - 4 for row bit r and column bit c, and only (r, c) = (0, 4)
+uses row bit 0 and only (4, 0) uses row bit 4. Both need a column offset of
+two, where the centre is never copied, so an inverted row bit 0 or 4 would be
+equivalent. Any other bit adds a second position beside the true one
+whenever the centre is copied, which the runs would be expected to catch. We
+did not trace the bit in the mutated netlist to confirm this.
+
+The check on the final bench, ``signoff run signoff/wse_top.toml --only
+mutants -j 2``, on the RTL of f60cf81::
+
+  PASS  mutants      4 of 4 items passed, 1222 s
+  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06
+     - This run
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 18 of 20
+   * - Survivors
+     - 7
+     - 6 (14, 18, 23, 27, 100, 103)
+
+Five of the six survivors are equivalent by the reasoning above, which the
+check's own proof did not finish. Mutant 18 stays open.
+
 Not checked
 -----------
 
-- The tiles were measured on engine 0 alone, except ``serpentine_levels``,
-  which the directed run repeats on all three engines with the same count.
+- The cycle bench measures each tile on engine 0. The directed run repeats
+  every directed tile on all three engines and finds the same count.
 - The search covers the families above. A slower legal tile may exist, and
   the ranking by the model's estimate misses row steps, so families with
   many of them were measured only through the best two of each family.
