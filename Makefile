@@ -140,6 +140,21 @@ signoff: all
 	$(MAKE) clock-slew clock-slew-fault
 	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(MAKE) signoff-revb
+
+# revision B: the metal-only ECO on the routed revision A, its own checks, and
+# the sign-off run of its configuration
+REVB_SIGNOFF_CONFIG := signoff/$(TOP)_revb.toml
+
+.PHONY: signoff-revb
+signoff-revb: all
+	$(MAKE) revb-rtl revb-synth
+	$(MAKE) revb-eco revb-gds
+	$(MAKE) revb-xor revb-xor-fault
+	$(MAKE) revb-equiv
+	$(MAKE) revb-timing
+	$(MAKE) spare-map
+	signoff run $(REVB_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 .PHONY: tools-check
 tools-check:
