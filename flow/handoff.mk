@@ -11,7 +11,7 @@ REVA_DB := build/final/$(FLOW_TOP).odb
 REVB_DB ?= build/revb/eco/$(FLOW_TOP).odb
 REVB_GDS ?= build/revb/gds/$(FLOW_TOP).gds
 
-HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/handoff_abstract.tcl flow/handoff_timing.tcl \
+HANDOFF_SCRIPTS := flow/handoff_extract.tcl flow/handoff_views.tcl flow/handoff_abstract.tcl flow/handoff_timing.tcl \
   flow/handoff_check_abstract.tcl flow/handoff_check_netlist.tcl flow/handoff_check_liberty.tcl
 HANDOFF_INPUTS := $(HANDOFF_SCRIPTS) flow/handoff.mk flow/settings.tcl constraints/$(FLOW_TOP).func.sdc \
   constraints/$(FLOW_TOP).shift.sdc $(MACRO_DIR)/*.lib $(MACRO_DIR)/*.lef
@@ -20,10 +20,10 @@ HANDOFF_KIT = $(FLOW_KIT) openroad sta klayout $(HANDOFF_THREADS) $(HANDOFF_CORN
 # handoff_run COMMAND,LOG: one tool session into its log, with the log's tail on a failure
 handoff_run = $(1) > $(2) 2>&1 || { tail -n 20 $(2); echo "handoff failed, see $(2)"; exit 1; }
 
-# handoff_rules REV,DB,GDS: the views of one revision, rebuilt when the hash of their inputs changes
+# handoff_rules REV,DB,GDS,DEF: the views of one revision, rebuilt when the hash of their inputs changes
 define handoff_rules
-$(HANDOFF_DIR)/work/$(1)/inputs.sha256: $(2) $(3) $(HANDOFF_SCRIPTS) FORCE
-	@$$(call hash_stamp,$$@,$(HANDOFF_INPUTS) $(2) $(3),$(HANDOFF_KIT))
+$(HANDOFF_DIR)/work/$(1)/inputs.sha256: $(2) $(3) $(4) $(HANDOFF_SCRIPTS) FORCE
+	@$$(call hash_stamp,$$@,$(HANDOFF_INPUTS) $(2) $(3) $(4),$(HANDOFF_KIT))
 
 $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(HANDOFF_DIR)/work/$(1)/inputs.sha256
 	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_DIR)/work/$(1)/*.log $(HANDOFF_DIR)/work/$(1)/*.txt
@@ -36,6 +36,8 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(HANDOFF_DIR)/work/$(1)/inputs.sha256
 	  grep -v '^ *set_driving_cell' constraints/$(FLOW_TOP).func.sdc > $$$$work/$(FLOW_TOP).func.model.sdc; \
 	  $$(call handoff_run,$(PNR) flow/handoff_abstract.tcl,$$$$work/abstract.log); \
 	  for corner in $(HANDOFF_CORNERS); do \
+	    $$(call handoff_run,HANDOFF_CORNER=$$$$corner HANDOFF_DEF=$(4) openroad -no_init -no_splash -exit \
+	      -threads $(HANDOFF_THREADS) flow/handoff_extract.tcl,$$$$work/extract.$$$$corner.log); \
 	    $$(call handoff_run,HANDOFF_CORNER=$$$$corner HANDOFF_SDC=$$$$work/$(FLOW_TOP).func.model.sdc \
 	      $(PNR) flow/handoff_views.tcl,$$$$work/views.$$$$corner.log); \
 	  done; \
@@ -78,8 +80,8 @@ $(HANDOFF_DIR)/$(1)/MANIFEST.txt: $(HANDOFF_DIR)/work/$(1)/inputs.sha256
 	@echo "handoff $(1): $$$$(wc -l < $(HANDOFF_DIR)/$(1)/MANIFEST.txt) files listed in $(HANDOFF_DIR)/$(1)/MANIFEST.txt"
 endef
 
-$(eval $(call handoff_rules,reva,$(REVA_DB),$(FINAL_GDS)))
-$(eval $(call handoff_rules,revb,$(REVB_DB),$(REVB_GDS)))
+$(eval $(call handoff_rules,reva,$(REVA_DB),$(FINAL_GDS),$(FINAL_DEF)))
+$(eval $(call handoff_rules,revb,$(REVB_DB),$(REVB_GDS),$(REVB_DEF)))
 
 # The database comes with the final DEF
 $(REVA_DB): $(FINAL_DEF)

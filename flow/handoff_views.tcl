@@ -15,7 +15,6 @@ set corners {
 if {![dict exists $corners $corner]} {
     error "unknown corner $corner, expected one of [dict keys $corners]"
 }
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $corners $corner].calibre
 
 # Views
 # Only this corner's Liberty is loaded. With several corners in one
@@ -26,11 +25,8 @@ read_liberty build/macros/${bank_master}_TT_1p8V_25C.lib
 read_liberty build/macros/${table_master}_TT_1p8V_25C.lib
 read_db $::env(HANDOFF_DB)
 
-# Extraction
-set spef $out/wse_top.[dict get $corners $corner].spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+# Parasitics of this corner, extracted by flow/handoff_extract.tcl
+read_spef $out/wse_top.[dict get $corners $corner].spef
 
 # The port budgets count from the mean clock arrival, so the SDC is read
 # once the wires are annotated
