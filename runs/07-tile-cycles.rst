@@ -439,8 +439,10 @@ candidates).
        at 0)
      - Equivalent, see below
    * - 18
-     - Candidate-centre match of engine 0 inverted
-     - Not caught, open
+     - Column match of engine 0 for an offset of zero, candidate 3 (the
+       first pending push) against slot 1, inverted
+       (``column_match[2]``)
+     - Equivalent, see below
    * - 23
      - Candidate-centre match of engine 2 without its upper bound
        (``target <= 31`` stuck at 1)
@@ -517,19 +519,75 @@ fetch update). What remains is ``table_rw_addr``, ``table_rw_wmask`` and
 ``table_rw_wdata``, which reach the table macro while its write enable is
 low, where the macro ignores them.
 
-Mutant 18 is open. The mutant inverts one bit of the centre match in engine
-0, and the report names the expression but not the call or the bit. With the
-whole centre match inverted in all engines, the first tile already fails the
-flooding unit's queue assertions, because ``center_next`` then takes the next
-pointer of the wrong window position. The single-bit mutant passes all twelve
-runs, the directed run with its per-engine comparison, and a rough run of the
-48 searched tiles. The loop that forms ``slot_candidate_center`` sets
-position 3r + c - 4 for row bit r and column bit c, and only (r, c) = (0, 4)
-uses row bit 0 and only (4, 0) uses row bit 4. Both need a column offset of
-two, where the centre is never copied, so an inverted row bit 0 or 4 would be
-equivalent. Any other bit adds a second position beside the true one
-whenever the centre is copied, which the runs would be expected to catch. We
-did not trace the bit in the mutated netlist to confirm this.
+Mutant 18. The check reports only the expression::
+
+  18,all,survived,,"rtl/wse_engine_flood.sv:716: '(target >= 0) && (target <= 31)
+    && (value == 5'(target))' inverted, in the logic of u_engine0.u_flood.slot_candidate_center"
+
+Its own files name the bit. In ``mutants/mutated.v`` select bit 18 inverts
+``match[2]`` of the ``offset_match`` call that compares the column of
+candidate 3 (``dec_neighbor[current_index]``, the first pending push at the
+current level) with the column of slot 1, and ``mutants/rtl.json`` names the
+net ``column_match[2]`` of that loop pass (s = 1, k = 3). It is a column bit,
+set when the candidate stands in the same column as the slot's pixel, and not
+row bit 0 or 4. The bit feeds
+``near``, ``match_index`` and the reuse mask of that pass, and bits 1, 4 and 7
+of ``slot_candidate_center[1][3]``. All of them reach a register only through
+``issue_copy_*`` and ``issue_reuse``, and only when ``pick`` is 4'b1000, that
+is when a pop issues from the pending push.
+
+That pick is never taken. It needs a pending push at the current level while
+``head_valid`` is low and the last pop is not busy. During a commit the head
+can only have gone invalid at the decide of the tail, because a level change
+waits until no commit is active. A push at the current level is one whose
+neighbor is not above the current level, so the same decide also had
+``decide_follow`` set, and ``follow`` issued that push in the decide cycle
+itself. Every pop issued after the tail is speculative (a successor is not
+issued past the tail, and a level change waits for the tail's decide), so at
+that decide either ``spec_busy`` is set or the tail is the youngest pop, and its
+full window means that none of its reads is still waiting. The follow
+condition holds in both cases. The follow pop then stays busy and youngest
+until the commit writes its push and sets ``head_valid`` again: its own decide
+needs a valid head, no drop applies to a pop that is not speculative, and
+nothing else issues while the head is invalid. ``last_busy`` is therefore set
+in every cycle in which the pending-push pick could be chosen, and the mutant
+changes no register.
+
+We applied the same change to a copy of the RTL, in engine 0 only, as one
+line after the column match in the candidate loop::
+
+  if ((s == 1) && (k == 3)) column_match[2] = !column_match[2];
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Result
+   * - Mutated copy, all twelve bench runs (``make THREADS=4 sim``)
+     - pass, with the same ``tile`` and ``FIGURE`` lines as the committed
+       RTL and equal counts on the three engines
+   * - Mutated copy, cycle bench on engine 0: the 45 tiles of ``make
+       cycles`` and 2,724 more
+     - every ``TILE`` and ``CLASSES`` line equal to the committed RTL
+   * - The check's own build of the mutant (``+signoff_mutant=18``), directed
+       run
+     - pass, the same counts as with no mutant
+   * - Committed RTL with a count of issues by pick, all twelve runs
+     - no pending-push issue on any engine (3,963 follow issues on each
+       engine in the directed run)
+   * - Copy with the same bit inverted for candidate 0 (the list successor)
+       of slot 1 instead
+     - 11 of 12 runs fail, at the assertion that only a speculative pop is
+       dropped or on the output watchdog
+
+The 2,724 tiles are the 676 candidates of ``model/search_tiles.py`` and 2,048
+tiles made from seeds 1 to 4 with its random, marker-dense and contested
+generators, and plateaus of two to four levels with 1 to 20 markers. They ran
+as multi-tile cases through the cycle bench, and through the main bench's rough
+run with and without the check's mutant. The last row shows that the bench
+catches this bit where the candidate is used. No tile can catch mutant 18, so
+no case was added for it.
 
 The check on the final bench, ``signoff run signoff/wse_top.toml --only
 mutants -j 2``, on the RTL of f60cf81::
@@ -554,11 +612,14 @@ mutants -j 2``, on the RTL of f60cf81::
      - 7
      - 6 (14, 18, 23, 27, 100, 103)
 
-Five of the six survivors are equivalent by the reasoning above, which the
-check's own proof did not finish. Mutant 18 stays open.
+All six survivors are equivalent by the reasoning above, which the
+check's own proof did not finish.
 
 Not checked
 -----------
+
+- No formal proof shows that the pending-push pick is never taken. The
+  argument above and the runs with the mutated copy stand in for it.
 
 - The cycle bench measures each tile on engine 0. The directed run repeats
   every directed tile on all three engines and finds the same count.
