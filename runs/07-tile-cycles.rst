@@ -615,6 +615,16 @@ mutants -j 2``, on the RTL of f60cf81::
 All six survivors are equivalent by the reasoning above, which the
 check's own proof did not finish.
 
+The same check after the record of mutant 18, with the RTL and bench
+unchanged, draws the same 50 mutants and gives the same verdicts::
+
+  PASS  mutants      4 of 4 items passed, 851 s
+  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The figures stay at 26 of 30 and 18 of 20, because the check counts an
+equivalent mutant that its proof did not settle as a survivor.
+
 Not checked
 -----------
 
