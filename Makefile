@@ -119,6 +119,9 @@ ci:
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv equiv-fault
+	$(MAKE) revb-rtl revb-synth
+	$(MAKE) revb-eco revb-gds revb-xor
+	$(MAKE) revb-equiv
 	@echo "stage times (s):"; cat build/stage_times.txt
 	@cat $(FINAL_SUMMARY)
 	python3 scripts/ci_gate.py $(FINAL_SUMMARY) signoff/pending
