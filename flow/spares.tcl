@@ -194,9 +194,12 @@ foreach row {south north} {
     }
 }
 
+# The share is taken of the logic at global placement, which grows by
+# spare_growth until the layout is routed
+set placed_share [expr {$spare_share * $spare_growth}]
 set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
 set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
-set share_groups [expr {max($spare_share * $logic_area / $group_area - [llength $sites], 1)}]
+set share_groups [expr {max($placed_share * $logic_area / $group_area - [llength $sites], 1)}]
 set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
 set pitch [expr {min($reach_pitch, $share_pitch)}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
@@ -282,8 +285,10 @@ global_connect
 
 set spare_area [expr {$group_index * $group_area}]
 puts "Spare cells"
-puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2 of cells" \
-    $group_index $group_area $pclk_groups $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2" $group_index $group_area $pclk_groups $spare_area]
+puts [format "  %.2f%% of %.0f um2 of cells now, %.2f%% of the %.0f um2 expected after routing" \
+    [expr {100.0 * $spare_area / $logic_area}] $logic_area \
+    [expr {100.0 * $spare_area / ($logic_area * $spare_growth)}] [expr {$logic_area * $spare_growth}]]
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
 set spare_pitch $pitch
 
