@@ -84,6 +84,7 @@ set free_nets [dict create]
 
 # Flops by clock domain
 set domain_flops [dict create clk {} pclk {}]
+set logic_flops {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} {
@@ -93,6 +94,7 @@ foreach inst [$block getInsts] {
     set root [clock_root $net]
     if {[dict exists $domain_flops $root]} {
         dict lappend domain_flops $root [concat [inst_centre $inst] [list $net [free_running $net]]]
+        lappend logic_flops $inst
     }
 }
 foreach domain {clk pclk} {
@@ -132,6 +134,7 @@ proc group_area {cells} {
     return $area
 }
 set group_area [group_area $spare_cells]
+set anchor_area [group_area $spare_anchor_cells]
 
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -231,12 +234,41 @@ foreach row {south north} {
     }
 }
 
+# Anchored groups at the centre of the flops that each pattern finds in a
+# block (u_registers, u_engine0 and so on), side by side where there are more
+set anchor_width [expr {$anchor_area * $dbu / [$tie_master getHeight]}]
+set anchored {}
+foreach anchor $spare_anchors {
+    set patterns [lassign $anchor count]
+    set found [dict create]
+    foreach inst $logic_flops {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict lappend found [lindex [split $name .] 0] [inst_centre $inst]
+                break
+            }
+        }
+    }
+    if {[dict size $found] == 0} {
+        error "no flop matches the spare anchor $patterns"
+    }
+    dict for {owner points} $found {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend anchored [list [expr {$x + ($k - ($count - 1) / 2.0) * $anchor_width}] $y $owner]
+        }
+    }
+}
+
 # The share is taken of the logic at global placement, which grows by
 # spare_growth until the layout is routed
 set placed_share [expr {$spare_share * $spare_growth}]
 set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
 set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
-set share_groups [expr {max($placed_share * $logic_area / $group_area - [llength $sites], 1)}]
+set share_groups [expr {max(($placed_share * $logic_area - [llength $anchored] * $anchor_area) / $group_area \
+    - [llength $sites], 1)}]
 set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
 set pitch [expr {min($reach_pitch, $share_pitch)}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
@@ -271,6 +303,7 @@ proc nearest_leaf {flops x y free_only} {
 # its second on the nearest leaf of any kind, often behind an engine's gate.
 # Groups round the APB bridge serve both clocks, one free-running flop each,
 # since the register file's clk flops sit among the bridge's pclk flops.
+# Anchored groups ask for two free-running clk flops.
 set groups {}
 foreach site $sites {
     lassign $site x y
@@ -280,6 +313,10 @@ foreach site $sites {
         set leaves {{pclk 1} {clk 1}}
     }
     lappend groups [list $x $y $spare_cells $leaves]
+}
+foreach site $anchored {
+    lassign $site x y
+    lappend groups [list $x $y $spare_anchor_cells {{clk 1} {clk 1}}]
 }
 
 set scan_enable [$block findNet scan_en]
@@ -363,12 +400,17 @@ foreach group $groups {
 global_connect
 
 puts "Spare cells"
-puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2" $group_index $group_area $pclk_groups $spare_area]
+puts [format "  %d groups of %.1f um2 (%d on pclk) and %d anchored of %.1f um2, %.0f um2" \
+    [expr {$group_index - [llength $anchored]}] $group_area $pclk_groups [llength $anchored] $anchor_area $spare_area]
 puts [format "  %.2f%% of %.0f um2 of cells now, %.2f%% of the %.0f um2 expected after routing" \
     [expr {100.0 * $spare_area / $logic_area}] $logic_area \
     [expr {100.0 * $spare_area / ($logic_area * $spare_growth)}] [expr {$logic_area * $spare_growth}]]
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
 puts [format "  %d of %d spare flops on free-running clock nets" $free_flops $spare_flops]
+foreach site $anchored {
+    lassign $site x y owner
+    puts [format "  anchored group at %.1f %.1f for %s" $x $y $owner]
+}
 set spare_pitch $pitch
 
 # Reach: every placed logic cell within spare_reach of a cell of a group,
