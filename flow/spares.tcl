@@ -52,49 +52,16 @@ proc inst_centre {inst} {
         [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A free-running clock net reaches its port through buffers and inverters
-# alone; a clock gate (a cell with a GCLK pin) on the way stops it
-proc free_running {net} {
-    if {[dict exists $::free_nets [$net getName]]} {
-        return [dict get $::free_nets [$net getName]]
-    }
-    set start [$net getName]
-    set free 0
-    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-        if {[llength [$net getBTerms]] > 0} {
-            set free 1
-            break
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-            break
-        }
-        set input [[$driver getInst] findITerm A]
-        set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    }
-    dict set ::free_nets $start $free
-    return $free
-}
-set free_nets [dict create]
-
 # Flops by clock domain
 set domain_flops [dict create clk {} pclk {}]
-set logic_flops {}
 foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} {
         continue
     }
-    set net [$clock_pin getNet]
-    set root [clock_root $net]
+    set root [clock_root [$clock_pin getNet]]
     if {[dict exists $domain_flops $root]} {
-        dict lappend domain_flops $root [concat [inst_centre $inst] [list $net [free_running $net]]]
-        lappend logic_flops $inst
+        dict lappend domain_flops $root [concat [inst_centre $inst] [list [$clock_pin getNet]]]
     }
 }
 foreach domain {clk pclk} {
@@ -119,22 +86,15 @@ foreach flop [dict get $domain_flops pclk] {
 # Group contents and area; each group ties its inputs low through its own
 # tie cell, so that a later change only cuts and adds metal
 set tie_master [$db findMaster ${prefix}conb_1]
-proc group_area {cells} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set tie $::tie_master
-    set area [expr {[$tie getWidth] * [$tie getHeight] / double($dbu * $dbu)}]
-    foreach entry $cells {
-        lassign $entry cell count
-        set master [[ord::get_db] findMaster $::prefix$cell]
-        if {$master eq "NULL"} {
-            error "no spare master $::prefix$cell"
-        }
-        set area [expr {$area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+set group_area [expr {[$tie_master getWidth] * [$tie_master getHeight] / double($dbu * $dbu)}]
+foreach entry $spare_cells {
+    lassign $entry cell count
+    set master [$db findMaster $prefix$cell]
+    if {$master eq "NULL"} {
+        error "no spare master $prefix$cell"
     }
-    return $area
+    set group_area [expr {$group_area + $count * [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set group_area [group_area $spare_cells]
-set anchor_area [group_area $spare_anchor_cells]
 
 set logic_area 0.0
 foreach inst [$block getInsts] {
@@ -234,41 +194,9 @@ foreach row {south north} {
     }
 }
 
-# Anchored groups at the centre of the flops that each pattern finds in a
-# block (u_registers, u_engine0 and so on), side by side where there are more
-set anchor_width [expr {$anchor_area * $dbu / [$tie_master getHeight]}]
-set anchored {}
-foreach anchor $spare_anchors {
-    set patterns [lassign $anchor count]
-    set found [dict create]
-    foreach inst $logic_flops {
-        set name [string map {\\ {}} [$inst getName]]
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                dict lappend found [lindex [split $name .] 0] [inst_centre $inst]
-                break
-            }
-        }
-    }
-    if {[dict size $found] == 0} {
-        error "no flop matches the spare anchor $patterns"
-    }
-    dict for {owner points} $found {
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-        for {set k 0} {$k < $count} {incr k} {
-            lappend anchored [list [expr {$x + ($k - ($count - 1) / 2.0) * $anchor_width}] $y $owner]
-        }
-    }
-}
-
-# The share is taken of the logic at global placement, which grows by
-# spare_growth until the layout is routed
-set placed_share [expr {$spare_share * $spare_growth}]
 set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
 set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
-set share_groups [expr {max(($placed_share * $logic_area - [llength $anchored] * $anchor_area) / $group_area \
-    - [llength $sites], 1)}]
+set share_groups [expr {max($spare_share * $logic_area / $group_area - [llength $sites], 1)}]
 set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
 set pitch [expr {min($reach_pitch, $share_pitch)}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
@@ -280,82 +208,41 @@ foreach y $levels {
     }
 }
 
-proc nearest_leaf {flops x y free_only} {
+proc nearest_leaf {flops x y} {
     set best_distance 1e12
     set best_net NULL
     foreach flop $flops {
-        lassign $flop fx fy net free
-        if {$free_only && !$free} {
-            continue
-        }
+        lassign $flop fx fy net
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best_net $net
         }
     }
-    return [list $best_net $best_distance]
-}
-
-# Clocks of the flops of a group, as pairs of domain and free-running flag.
-# A grid group puts its first flop on the nearest free-running clk leaf, so
-# that a new register that must never stop finds a spare flop nearby, and
-# its second on the nearest leaf of any kind, often behind an engine's gate.
-# Groups round the APB bridge serve both clocks, one free-running flop each,
-# since the register file's clk flops sit among the bridge's pclk flops.
-# Anchored groups ask for two free-running clk flops.
-set groups {}
-foreach site $sites {
-    lassign $site x y
-    set leaves {{clk 1} {clk 0}}
-    if {$x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
-        $y >= $bridge_y0 - $spare_reach / 2 && $y <= $bridge_y1 + $spare_reach / 2} {
-        set leaves {{pclk 1} {clk 1}}
-    }
-    lappend groups [list $x $y $spare_cells $leaves]
-}
-foreach site $anchored {
-    lassign $site x y
-    lappend groups [list $x $y $spare_anchor_cells {{clk 1} {clk 1}}]
+    return $best_net
 }
 
 set scan_enable [$block findNet scan_en]
 set group_index 0
 set pclk_groups 0
-set spare_area 0.0
-set free_flops 0
-set spare_flops 0
-foreach group $groups {
-    lassign $group x y cells leaves
+foreach site $sites {
+    lassign $site x y
     set name spare_$group_index
-    if {[lsearch -index 0 $leaves pclk] >= 0} {
+    # Groups round the APB bridge serve both clocks, one flop each, since
+    # the register file's clk flops sit among the bridge's pclk flops
+    set domains {clk clk}
+    if {$x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
+        $y >= $bridge_y0 - $spare_reach / 2 && $y <= $bridge_y1 + $spare_reach / 2} {
+        set domains {pclk clk}
         incr pclk_groups
     }
-    # Nearly all engine logic is behind the engines' gates. A spare flop with
-    # no free-running flop within reach got a leaf of its own from the tree
-    # builder, then a clock wire of up to 960 um to a far leaf, and with 114
-    # such wires global routing overflowed, so it takes the nearest leaf.
-    set leaf_nets {}
-    foreach leaf $leaves {
-        lassign $leaf domain free
-        set flops [dict get $domain_flops $domain]
-        lassign [nearest_leaf $flops $x $y 0] net
-        if {$free} {
-            lassign [nearest_leaf $flops $x $y 1] free_net distance
-            if {$distance <= $spare_reach} {
-                set net $free_net
-            }
-        }
-        lappend leaf_nets $net
-    }
-    set spare_area [expr {$spare_area + [group_area $cells]}]
+    set leaves [lmap domain $domains {nearest_leaf [dict get $domain_flops $domain] $x $y}]
 
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set tie_net [odb::dbNet_create $block ${name}_tie_lo]
     [$tie findITerm LO] connect $tie_net
     set members [list $tie]
-    set flop_index 0
-    foreach entry $cells {
+    foreach entry $spare_cells {
         lassign $entry cell count
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $prefix$cell] ${name}_${cell}_$k]
@@ -366,13 +253,7 @@ foreach group $groups {
                     continue
                 }
                 switch [$mterm getName] {
-                    CLK {
-                        set net [lindex $leaf_nets [expr {$flop_index % [llength $leaf_nets]}]]
-                        $iterm connect $net
-                        incr flop_index
-                        incr spare_flops
-                        incr free_flops [free_running $net]
-                    }
+                    CLK { $iterm connect [lindex $leaves [expr {$k % 2}]] }
                     SCE { $iterm connect $scan_enable }
                     SCD { $iterm connect [$block findNet scan_tie_lo] }
                     default { $iterm connect $tie_net }
@@ -399,18 +280,11 @@ foreach group $groups {
 }
 global_connect
 
+set spare_area [expr {$group_index * $group_area}]
 puts "Spare cells"
-puts [format "  %d groups of %.1f um2 (%d on pclk) and %d anchored of %.1f um2, %.0f um2" \
-    [expr {$group_index - [llength $anchored]}] $group_area $pclk_groups [llength $anchored] $anchor_area $spare_area]
-puts [format "  %.2f%% of %.0f um2 of cells now, %.2f%% of the %.0f um2 expected after routing" \
-    [expr {100.0 * $spare_area / $logic_area}] $logic_area \
-    [expr {100.0 * $spare_area / ($logic_area * $spare_growth)}] [expr {$logic_area * $spare_growth}]]
+puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2 of cells" \
+    $group_index $group_area $pclk_groups $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
-puts [format "  %d of %d spare flops on free-running clock nets" $free_flops $spare_flops]
-foreach site $anchored {
-    lassign $site x y owner
-    puts [format "  anchored group at %.1f %.1f for %s" $x $y $owner]
-}
 set spare_pitch $pitch
 
 # Reach: every placed logic cell within spare_reach of a cell of a group,
