@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import search_tiles  # noqa: E402
 import wse_model as model  # noqa: E402
 
 SIZE = model.SIZE
@@ -434,6 +435,10 @@ def build_cases(revision="a"):
     directed("r3_order", "gray 0, marker 1 at (0, 5) and marker 2 at (1, 2)",
              flat_tile(0, {(0, 5): 1, (1, 2): 2}))
     directed("basin", "a 10 x 10 basin behind a contested entrance", basin_tile())
+    # A push lands in the window that the other slot is reading, so the landing
+    # word must be patched from the write buffer in the cycle the push is posted.
+    directed("dense_markers", "random gray, a tenth of the pixels marked with four labels",
+             search_tiles.marker_dense_tile(random.Random(100092), 0.1, 4))
 
     cases.append(Case("framing", "early TLAST on beat 100, missing TLAST with 7 extra beats, normal tiles between",
                       framing_stream(random.Random(0x5753_0004))))
