@@ -625,6 +625,70 @@ unchanged, draws the same 50 mutants and gives the same verdicts::
 The figures stay at 26 of 30 and 18 of 20, because the check counts an
 equivalent mutant that its proof did not settle as a survivor.
 
+Revision B mutant 1
+-------------------
+
+The mutant check on revision B (``signoff/wse_top_revb.toml``) caught 25 of
+30 and drew one survivor that revision A's draw did not have::
+
+  1,all,survived,,"build/revb/rtl/wse_engine_write_buffer.sv:149:
+    u_engine0.u_flood.g_buffer[0].u_write_buffer.patch_addr_early[4] stuck at 1
+    in 'insert_addr[k] == patch_addr_early[p]', in the logic of
+    u_engine0.u_flood.g_buffer[0].u_write_buffer.variant_match (Yosys's $eq, pin B, bit 4 of 9)"
+
+The write buffer is the same in both revisions. In ``mutants/mutated.v``
+select bit 1 ORs bit 4 of the early patch address of port 0 (the read-write
+port of bank 0, that is ``tag1_pixel[0]``) in one compare. That compare sits
+in the mux chain of entry 1 in the late variant (``v = 1``) and belongs to
+write 2, the commit's push. Bit 4 of a bank address is pixel column bit 4.
+The match says whether a word that lands in the next cycle must be patched
+from an entry written in the cycle its read was in flight. The mutant makes
+two errors. A push to a column below 16 no longer patches its own word as it
+lands (the word shows no queued flag and the old next pointer). A push to a
+column of 16 or more patches the word 16 columns to its left.
+
+The directed tiles, workload and rough tiles do set the bit, but the landing
+was either not used (a stale ``tag1_pixel`` with no read, or a dropped pop)
+or changed nothing that reached a label or the count. We applied the change
+to a copy of the RTL in engine 0 alone and ran the cycle bench on about
+1,750 random, contested, plateau and marker-dense tiles. Some of them gave
+another count on engine 0, three gave wrong labels, two never finished, and
+some failed the write buffer's own assertion (two writes of one word in a
+cycle). In
+``marker_dense_tile(random.Random(100092), 0.1, 4)`` of
+``model/search_tiles.py``, pixel (22, 15) is pushed while the pop at (21, 14)
+reads it on port 0. The word lands without its queued flag, so (21, 14)
+pushes it a second time and the level list is corrupted.
+
+That tile is now the case ``dense_markers`` (``model/gen_cases.py``) and the
+last tile of the directed run. It takes 4,525 cycles in revision A and 4,435
+in revision B, under the directed maximum of 5,278, so no listed figure
+changes. The directed run of revision B grows from 204,475 to 218,401
+cycles (2.0 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Result
+   * - Committed RTL, ``make THREADS=4 sim``
+     - all twelve runs pass, ``tile dense_markers cycles 4525`` on each engine
+   * - Committed RTL, ``make revb-sim``
+     - all twelve runs pass, ``dense_markers`` 4,435 cycles
+   * - Mutated copy, ``make THREADS=4 sim``
+     - directed fails at ``dense_markers``, output beat 66; rough fails on
+       the write buffer's assertion
+   * - Mutated copy, ``make revb-sim``
+     - directed fails at ``dense_markers``, output beat 77; rough as above
+   * - The check's netlist of revision B with ``+signoff_mutant=1``, revision
+       B bench, directed run
+     - fails at ``dense_markers``, output beat 77; the same netlist with no
+       mutant passes
+
+The rough run fails only on an assertion, which the check's netlist does
+not carry, so the directed case is what catches the mutant there.
+
 Not checked
 -----------
 
