@@ -323,21 +323,164 @@ set status_loads {
     u_registers.read_data[1] D read_next
 }
 
-# Spares are taken in order, each nearest to the cells that drive its inputs
-set gates_b [llength $new_flops]
-set patch_cells $new_flops
+# Weight of a wire by its driver: the added wire counts more on a weak one
+proc drive_weight {inst} {
+    if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] - strength]} {
+        return 1.0
+    }
+    return [expr {$strength == 0 ? 8.0 : 4.0 / $strength}]
+}
+
+# A signal from a weak driver that also feeds a buffer is tapped after the
+# buffer, since the patch can add a few hundred microns of wire to it
+foreach key [dict keys $signal] {
+    set net [dict get $signal $key]
+    set driver [driver_inst $net]
+    if {$driver eq "" || [drive_weight $driver] < 4.0} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
+            dict set signal $key [[output_iterm $load] getNet]
+            puts "ECO change b: $key tapped after [plain_name $load]"
+            break
+        }
+    }
+}
+
+# Candidate spares: of each kind, the free ones nearest the read-back register
+lassign [anchor [concat $new_flops [list [register u_registers.read_data[1]]]]] centre_x centre_y
+set pool [dict create]
 foreach {name cell pins} $status_patch {
-    set drivers {}
+    if {[dict exists $pool $cell]} {
+        continue
+    }
+    set ranked {}
+    foreach inst [dict get $spares $cell] {
+        lassign [centre $inst] x y
+        lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
+    }
+    dict set pool $cell [lmap entry [lrange [lsort -real -index 0 $ranked] 0 23] {lindex $entry 1}]
+}
+
+# Nets of the patch: a fixed driver or a patch gate, and the gates and
+# registers that it feeds
+set fixed_loads [dict create]
+foreach {target pin key} $status_loads {
+    set inst [expr {[dict exists $flop_of $target] ? [dict get $flop_of $target] : [register $target]}]
+    dict lappend fixed_loads $key [centre $inst]
+}
+set patch_nets [dict create]
+foreach {name cell pins} $status_patch {
     foreach {pin key} $pins {
-        if {[dict exists $signal $key]} {
-            set driver [driver_inst [dict get $signal $key]]
-            if {$driver ne ""} {
-                lappend drivers $driver
+        if {$key ne "tie"} {
+            dict lappend patch_nets $key $name
+        }
+    }
+}
+foreach key [dict keys $fixed_loads] {
+    if {![dict exists $patch_nets $key]} {
+        dict set patch_nets $key {}
+    }
+}
+set gate_cell [dict create]
+foreach {name cell pins} $status_patch {
+    dict set gate_cell $name $cell
+}
+set net_source [dict create]
+dict for {key loads} $patch_nets {
+    if {[dict exists $gate_cell $key]} {
+        dict set net_source $key [list gate $key 2.0]
+    } elseif {[dict exists $flop_of $key]} {
+        set flop [dict get $flop_of $key]
+        dict set net_source $key [list fixed [centre $flop] [drive_weight $flop]]
+    } else {
+        set driver [driver_inst [dict get $signal $key]]
+        if {$driver eq ""} {
+            error "no driver on the patch input $key"
+        }
+        dict set net_source $key [list fixed [centre $driver] [drive_weight $driver]]
+    }
+}
+
+# Weighted square of the half-perimeter of every patch net, in um, for an
+# assignment of spares; slew grows faster than length, so long nets count more
+proc patch_cost {assign} {
+    set cost 0.0
+    dict for {key loads} $::patch_nets {
+        lassign [dict get $::net_source $key] kind source weight
+        set points [expr {[dict exists $::fixed_loads $key] ? [dict get $::fixed_loads $key] : {}}]
+        lappend points [expr {$kind eq "gate" ? [centre [dict get $assign $source]] : $source}]
+        foreach gate $loads {
+            lappend points [centre [dict get $assign $gate]]
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+        set cost [expr {$cost + $weight * $length * $length}]
+    }
+    return $cost
+}
+
+# Start from the nearest spares, then move or swap gates among the
+# candidates while the cost falls
+set assign [dict create]
+set taken [dict create]
+foreach {name cell pins} $status_patch {
+    foreach inst [dict get $pool $cell] {
+        if {![dict exists $taken $inst]} {
+            dict set assign $name $inst
+            dict set taken $inst $name
+            break
+        }
+    }
+    if {![dict exists $assign $name]} {
+        error "no free spare $cell left"
+    }
+}
+set cost [patch_cost $assign]
+set start_cost $cost
+for {set pass 0} {$pass < 20} {incr pass} {
+    set improved 0
+    foreach {name cell pins} $status_patch {
+        foreach inst [dict get $pool $cell] {
+            set current [dict get $assign $name]
+            if {$inst eq $current} {
+                continue
+            }
+            set trial $assign
+            dict set trial $name $inst
+            set other [expr {[dict exists $taken $inst] ? [dict get $taken $inst] : ""}]
+            if {$other ne ""} {
+                dict set trial $other $current
+            }
+            set trial_cost [patch_cost $trial]
+            if {$trial_cost < $cost * 0.999} {
+                set assign $trial
+                set cost $trial_cost
+                dict unset taken $current
+                dict set taken $inst $name
+                if {$other ne ""} {
+                    dict set taken $current $other
+                }
+                set improved 1
             }
         }
     }
-    lassign [anchor $drivers] x y
-    set inst [take_spare $cell $x $y]
+    if {!$improved} {
+        break
+    }
+}
+puts [format "ECO change b: weighted wire cost %.3g from %.3g at the nearest spares, %d passes" \
+    $cost $start_cost [expr {$pass + 1}]]
+
+set gates_b [llength $new_flops]
+set patch_cells $new_flops
+foreach {name cell pins} $status_patch {
+    set inst [dict get $assign $name]
+    dict set spares $cell [lsearch -all -inline -not -exact [dict get $spares $cell] $inst]
     set tie [$block findNet [regsub {_[a-z0-9]+_[0-9]+_[0-9]+$} [$inst getName] {}]_tie_lo]
     foreach {pin key} $pins {
         set net [expr {$key eq "tie" ? $tie : [dict get $signal $key]}]
@@ -475,3 +618,5 @@ foreach corner {slow fast} {
     puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
         [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
 }
+
+source flow/eco_electrical.tcl
