@@ -689,6 +689,17 @@ cycles (2.0 s).
 The rough run fails only on an assertion, which the check's netlist does
 not carry, so the directed case is what catches the mutant there.
 
+The check on revision B with the new bench, ``signoff run
+signoff/wse_top_revb.toml --only mutants -j 2``, draws the same mutants and
+catches mutant 1 in the directed run::
+
+  PASS  mutants      4 of 4 items passed, 865 s
+  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control  95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The four survivors left in the draw are 14, 18, 23 and 27, and 103 in control,
+all shown equivalent above.
+
 Not checked
 -----------
 
