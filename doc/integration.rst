@@ -78,11 +78,12 @@ typical view only, which the SDC derates by 10% each way.
      - ``wse_top.min.spef``
      - hold
 
-The three SPEF files describe the same wires. Each is extracted with the
-PDK's OpenRCX rules of its corner (max, nom or min), which set the resistance
-and capacitance of every layer and via. Over the 118,358 nets of revision A the wires hold 1,660 pF at max, 1,483 pF
-at nom and 1,291 pF at min, that is 12% above and 13% below nominal, and
-their summed resistance is 15% above nominal at max and 11% below at min.
+The three SPEF files describe the same wires. Each is extracted by OpenRCX
+on the routed DEF with the PDK's rules of its corner (max, nom or min), as
+the sign-off command extracts them. Over the 118,356 nets of revision A the
+wires hold 1,558 pF at max, 1,412 pF at nom and 1,235 pF at min, that is 10%
+above and 13% below nominal, the same totals as the sign-off run's, and
+their summed resistance is 34% above nominal at max and 25% below at min.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -110,24 +111,24 @@ for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
      - Clock-to-output, latest, A / B (ns)
      - Clock-to-output, earliest, A / B (ns)
    * - ``ss_100C_1v60``
-     - 4.189 / 4.186
-     - -1.185 / -1.192
-     - 1.745 / 1.739
-     - 1.519 / 1.519
+     - 3.987 / 3.984
+     - -1.170 / -1.188
+     - 1.734 / 1.716
+     - 1.522 / 1.522
    * - ``tt_025C_1v80``
-     - 2.311 / 2.311
-     - -0.611 / -0.615
-     - 0.881 / 0.877
-     - 0.808 / 0.808
+     - 2.240 / 2.240
+     - -0.605 / -0.617
+     - 0.884 / 0.872
+     - 0.816 / 0.816
    * - ``ff_n40C_1v95``
-     - 1.369 / 1.368
-     - -0.361 / -0.363
-     - 0.556 / 0.554
-     - 0.500 / 0.500
+     - 1.322 / 1.322
+     - -0.355 / -0.362
+     - 0.562 / 0.554
+     - 0.506 / 0.506
 
 A negative hold means that an input may change before the ``clk`` edge at
 the pin. With the 4.5 ns input budget of the west edge, for example, the
-stream inputs keep 10 - 4.5 - 4.189 = 1.3 ns of setup at ss, before
+stream inputs keep 10 - 4.5 - 3.987 = 1.5 ns of setup at ss, before
 the clock uncertainty of the SoC.
 
 SDC
@@ -146,7 +147,7 @@ Timing reports
 
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
 committed SDC of each mode. A driver without parasitics is allowed only on a
-net without loads, and the summary counts them (1,945 in revision A and 1,918
+net without loads, and the summary counts them (1,947 in revision A and 1,920
 in revision B, which uses some of the spare tie cells). They are unused adder
 outputs, tie cells, SRAM read ports and the unread address bits.
 
@@ -159,36 +160,33 @@ outputs, tie cells, SRAM read ports and the unread address bits.
      - Worst hold, A / B (ns)
    * - func
      - ``ss_100C_1v60``
-     - -0.093 / -0.093
-     - 0.386 / 0.386
+     - 0.055 / 0.055
+     - 0.365 / 0.365
    * - func
      - ``tt_025C_1v80``
-     - 2.392 / 2.392
-     - 0.181 / 0.181
+     - 2.436 / 2.435
+     - 0.170 / 0.170
    * - func
      - ``ff_n40C_1v95``
-     - 3.223 / 3.223
-     - 0.105 / 0.105
+     - 3.202 / 3.202
+     - 0.099 / 0.099
    * - shift
      - ``ss_100C_1v60``
-     - 0.622 / 0.579
-     - 0.560 / 0.560
+     - 0.805 / 0.755
+     - 0.547 / 0.547
    * - shift
      - ``tt_025C_1v80``
-     - 4.827 / 4.802
-     - 0.223 / 0.223
+     - 4.896 / 4.868
+     - 0.216 / 0.216
    * - shift
      - ``ff_n40C_1v95``
-     - 6.625 / 6.611
-     - 0.107 / 0.107
+     - 6.665 / 6.650
+     - 0.103 / 0.103
 
-Note that functional setup at ss misses by 93 ps on these views, on 11
-endpoints (TNS -0.280 ns) led by paths from ``u_engine2.u_flood`` into the
-SRAM ``u_engine2.u_bank1.u_macro``, while sign-off passes the same layout
-at +0.050 ns. The difference is the extractor. The hand-off SPEF comes from
-the router's own extraction, and OpenRCX run on the routed DEF with the same
-max rules gives +0.055 ns in OpenSTA for the same netlist and SDC. The
-hand-off SPEF is the pessimistic one of the two.
+An earlier hand-off took its SPEF from the router's own extraction, which
+read functional setup at ss as -0.093 ns on this layout (11 endpoints into
+``u_engine2.u_bank1.u_macro``), where sign-off read +0.050 ns. With the
+OpenRCX extraction the views read +0.055 ns, within 5 ps of sign-off.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -242,12 +240,9 @@ are the same.
 
 The timing views differ only where the ECO's new wires or the router's
 moved neighbors touch a port's path. No stream figure of the models moves by
-more than 7 ps (see the table above). The largest change at any pin is at
-``scan_in[0]``, 0.12 ns at ss, and apart from it and ``rst_n`` (22 ps) no
-pin moves by more than 10 ps. Inside the block, shift setup at ss drops from
-0.622 to 0.579 ns and the functional figures do not change. The abstracts
-differ only in the antenna areas of the pin ``apb_paddr[2]``, whose wire was
-routed again.
+more than 18 ps (see the table above). Inside the block, shift setup at ss
+drops from 0.805 to 0.755 ns and the functional figures do not change. The
+views of the two revisions were not compared pin by pin in run 11.
 
 Rebuilding
 ~~~~~~~~~~

@@ -9,9 +9,8 @@ groups' tie nets to signals and by hanging existing pins on spare outputs.
 Only the wires of the nets that gained or lost a pin are destroyed and
 routed again.
 
-The figures below come from the run 06 layout (commit 2885044) and are
-marked as such. They will be regenerated once the final revision A layout
-is routed, by the same targets.
+The figures below come from run 11 (``make signoff`` at commit ed24c69),
+on the revision A layout that the flow builds, the layout of run 06.
 
 The flow
 --------
@@ -28,7 +27,11 @@ pins, SPEF, and lists of the spares, pins and nets it used.
 
 The stage fails if a change takes more than 30 gates, if any cell was added,
 removed, moved, turned or given another master, or if the router leaves a
-violation, an open net or an antenna violation. Antennas must be mended in
+violation, an open net or an antenna violation. It then checks slew and
+load on every pin outside the SRAMs at ss and ff (``flow/eco_electrical.tcl``),
+and ``make revb-eco`` fails on a miss that ``signoff/pending`` does not list.
+On the ECO database of the first patch it found 47 misses, and none on
+revision A's. Antennas must be mended in
 metal, because a diode would be a new cell. Vias are kept inside the cells'
 li1 pins so that li1 does not change.
 
@@ -117,12 +120,12 @@ synthesis chose.
      - 1308.93, 39.44
    * - ``access``
      - ``request_seen & ~acknowledge`` (inv, nor2)
-     - ``spare_53_inv_2_0``, ``spare_53_nor2_2_0``
-     - 1449.69, 23.12
+     - ``spare_53_inv_2_0``, ``spare_54_nor2_2_0``
+     - 1449.69, 23.12 and 1629.09, 23.12
    * - ``write_n``, ``write``
      - access and ``held_write`` (nand2, inv)
-     - ``spare_53_nand2_2_0``, ``spare_53_inv_2_1``
-     - 1451.53, 23.12
+     - ``spare_54_nand2_2_0``, ``spare_53_inv_2_1``
+     - 1626.79, 23.12 and 1453.37, 23.12
    * - ``status_select_n``, ``status_keep``
      - no write of 1 to ``STATUS[1]`` (nand2, and a mux2 whose select and
        second input share ``write_n``, which makes an OR)
@@ -130,55 +133,65 @@ synthesis chose.
      - 1282.25, 23.12 and 1457.97, 25.84
    * - ``status_hold_n``
      - set or hold, inverted (a21oi)
-     - ``spare_52_a21oi_2_0``
-     - 1300.65, 23.12
+     - ``spare_51_a21oi_2_0``
+     - 1118.95, 12.24
    * - ``reset``, ``status_next``
      - reset taken as data (inv, nor2)
-     - ``spare_52_inv_2_0``, ``spare_52_nor2_2_0``
-     - 1278.11, 25.84
+     - ``spare_52_inv_2_0``, ``spare_51_nor2_2_0``
+     - 1278.11, 25.84 and 1105.61, 20.40
    * - ``enable_write_n``, ``enable_hold``
      - write of ``IRQ_ENABLE[1]`` (nand2, mux2)
      - ``spare_52_nand2_2_1``, ``spare_52_mux2_2_0``
-     - 1284.55, 23.12
+     - 1284.55, 23.12 and 1296.97, 23.12
    * - ``enable_next``
      - reset taken as data, the mux's other input on its tie net (mux2)
-     - ``spare_51_mux2_2_0``
-     - 1117.11, 17.68
+     - ``spare_54_mux2_2_0``
+     - 1638.75, 25.84
    * - ``irq_n``, ``irq_next``
      - new D of ``irq_request`` (a21oi, inv)
-     - ``spare_51_a21oi_2_0``, ``spare_51_inv_2_0``
-     - 1118.95, 12.24
+     - ``spare_52_a21oi_2_0``, ``spare_52_inv_2_1``
+     - 1300.65, 23.12 and 1280.41, 23.12
    * - ``later``
      - any select that overrides bit 1 (four nor2, two nand2)
-     - ``spare_52_nor2_2_1``, ``spare_53_nor2_2_1``, ``spare_51_nor2_2_1``,
-       ``spare_53_nand2_2_1``, ``spare_51_nor2_2_0``, ``spare_51_nand2_2_1``
-     - 1105.61 to 1454.75, 17.68 to 25.84
+     - ``spare_53_nor2_2_0``, ``spare_53_nor2_2_1``, ``spare_52_nor2_2_0``,
+       ``spare_53_nand2_2_1``, ``spare_52_nor2_2_1``, ``spare_51_nand2_2_1``
+     - 1107.91 to 1454.75, 23.12 to 25.84
    * - ``read_enable_n``
      - read of ``IRQ_ENABLE`` or ``STATUS`` that bit 1 answers (three nor2,
        two nand2)
-     - ``spare_50_nor2_2_1``, ``spare_54_nand2_2_0``, ``spare_50_nor2_2_0``,
-       ``spare_54_nor2_2_0``, ``spare_51_nand2_2_0``
-     - 942.31 to 1629.09, 23.12
+     - ``spare_51_nor2_2_1``, ``spare_53_nand2_2_0``, ``spare_50_nor2_2_0``,
+       ``spare_50_nor2_2_1``, ``spare_50_nand2_2_1``
+     - 940.01 to 1451.53, 17.68 to 23.12
    * - ``read_bit``, ``read_next``
      - new D of ``read_data[1]`` (two mux2)
-     - ``spare_50_mux2_2_0``, ``spare_49_mux2_2_0``
-     - 951.51, 23.12 and 775.79, 20.40
+     - ``spare_51_mux2_2_0``, ``spare_50_mux2_2_0``
+     - 1117.11, 17.68 and 951.51, 23.12
 
 The script counts 29 gates for this change: 27 logic gates and the 2 flops
-(4 inv, 7 nand2, 9 nor2, 2 a21oi, 5 mux2). The gates come from groups 49 to
-54 along the south edge, up to 850 um apart, because the select registers
-that drive them are spread along the register file. Anchored groups next to
-the register file would shorten these wires.
+(4 inv, 7 nand2, 9 nor2, 2 a21oi, 5 mux2). The gates come from groups 50 to
+54 along the south edge, about 700 um apart, because the groups within
+reach of the register file hold one mux2 and two nor2 each. The stage
+chooses the spares by a search that weighs the wire it adds to each net by
+the strength of the net's driver, since a long wire on a weak driver breaks
+the slew limit, and it taps a signal from a weak driver after that driver's
+buffer where there is one (``no_marker_event`` after ``load_slew1329``).
+The search cut its cost from 1.17e7 to 4.7e6 (square microns, weighted),
+but the layout leaves no choice that meets every limit. The read-back mux
+``read_next`` sits 286 um from the ``o21ai_0`` that drives the old bit,
+which gives 2.79 ns of slew and 52 fF on a 27 fF limit at ss. This miss is
+listed in ``signoff/pending``. Anchored groups at the register file removed
+every miss (run 10), but they were taken back on clock skew.
 
 Routing
 -------
 
-59 nets were routed again: the 27 new ones, the 9 tie nets that lost pins,
-the 3 ``contested`` nets, the two spare flops' scan outputs, the D nets of
-``irq_request`` and ``read_data[1]``, the reset net and 15 register outputs
-that gained loads. The router also moved the wires of 139 neighboring nets to
-make way, in metal only, so 171 nets of revision A have new wires. The power grid (every special net) is unchanged.
-The router left no violation and no antenna violation.
+58 nets were routed again: the 27 new ones, and the nets that gained or
+lost a pin (tie nets, the three ``contested`` nets, the spare flops' scan
+outputs, the D nets of ``irq_request`` and ``read_data[1]``, the reset net
+and the register outputs that gained loads). Only these nets lost their
+wires, and the router may move neighboring wires in metal to make way. The
+power grid (every special net) is unchanged. The router left no violation
+and no antenna violation.
 
 Base layers
 -----------
@@ -233,64 +246,63 @@ and, in revision B, the two new flops). Slack is in ns.
      - 0.378
      - 0.378
      - 1.388 / 1.636
-     - 4.487 / 0.474
+     - 4.487 / 1.739
      - 1.508 / 2.111
-     - 1.117 / 1.882
+     - 1.117 / 1.562
    * - func, tt
      - 2.322
      - 2.322
      - 0.185
      - 0.185
      - 5.302 / 5.383
-     - 6.887 / 5.107
+     - 6.887 / 5.545
      - 0.791 / 1.045
-     - 0.525 / 0.955
+     - 0.525 / 0.779
    * - func, ff
      - 3.047
      - 3.048
      - 0.108
      - 0.108
      - 6.778 / 6.864
-     - 7.905 / 6.740
+     - 7.905 / 7.135
      - 0.499 / 0.629
-     - 0.304 / 0.614
+     - 0.304 / 0.479
    * - shift, ss
      - 0.717
-     - 0.672
+     - 0.659
      - 0.552
      - 0.552
      - 30.488 / 30.736
-     - 33.587 / 5.678
+     - 33.587 / 5.124
      - 1.508 / 2.111
-     - 1.117 / 1.882
+     - 1.117 / 1.562
    * - shift, tt
      - 4.697
-     - 4.670
+     - 4.663
      - 0.221
      - 0.221
      - 34.402 / 34.483
-     - 35.987 / 7.707
+     - 35.987 / 7.294
      - 0.791 / 1.045
-     - 0.525 / 0.955
+     - 0.525 / 0.779
    * - shift, ff
      - 6.394
-     - 6.375
+     - 6.371
      - 0.108
      - 0.108
      - 35.878 / 35.964
-     - 37.005 / 8.486
+     - 37.005 / 8.216
      - 0.499 / 0.629
-     - 0.304 / 0.614
+     - 0.304 / 0.479
 
 The functional worst slack does not move. The label-write path gains a
 little, because the tied select no longer switches. The read-back path of
-change b loses 4 ns of setup at ss to its wires: its worst path runs from
-``select_any`` through groups 54, 51 and 49, about 850 um apart, into
-``read_data[1]``, and keeps 0.474 ns. The worst shift setup at ss drops by
-45 ps and stays positive. Its path has not been traced yet.
+change b loses 2.7 ns of setup at ss to its wires and keeps 1.739 ns. The
+worst shift setup at ss drops by 58 ps and stays positive.
 
 These figures use the flow's own extraction (one RC corner). The sign-off
-run, with its own parasitics for each corner, is still to run on revision B.
+run of revision B, with its own parasitics for each corner, gives the same
+worst setup and hold as revision A (``runs/11-release.rst``).
 
 Equivalence
 -----------
@@ -298,7 +310,7 @@ Equivalence
 The revision B netlist (``build/revb/eco/wse_top.v``) was proved equal to
 the revision B RTL by an equivalence job written as ``make equiv`` writes it
 (clocks ``clk`` and ``pclk``, ``scan_en`` and ``test_mode`` held at 0,
-``scan_out`` removed, three threads): EQUIVALENT in 196 s. The new registers
+``scan_out`` removed): EQUIVALENT in 72 s in run 11. The new registers
 are matched by behavior, not by name: ``u_registers.status_no_marker`` is
 ``spare_52_sdfxtp_1_0`` and ``u_registers.irq_enable_no_marker`` is
 ``spare_52_sdfxtp_1_1`` (``build/revb/eco/registers.txt``).
@@ -311,16 +323,16 @@ The first patch failed this proof at ``irq``, because its clear term for
 Runs
 ----
 
-Every figure above comes from commit 2ec7bda on the run 06 layout of
-commit 2885044: the ECO stage, the GDS, both XOR runs, the timing and the
-spare map. The equivalence job read the revision B RTL as ``make revb-rtl``
-patches it.
+Every figure above comes from run 11, ``make signoff`` at commit ed24c69 on
+the revision A layout of run 06: the ECO stage, the GDS, both XOR runs, the
+timing, the spare map and equivalence. The sign-off run of revision B is in
+``runs/11-release.rst``.
 
-What is not checked yet
------------------------
+What is not checked
+-------------------
 
-- The sign-off run of revision B (DRC, LVS, per-corner parasitics and the
-  ``[frozen]`` check against revision A) has not run.
-- The bench has not run on the revision B netlist.
-- The figures come from the run 06 layout. The final revision A layout will
-  move every place and slack above, and the stage will pick its spares anew.
+- Slew and load on change (b)'s patch nets break the limits at ss and tt
+  (see above), so revision B is not signed off.
+- The sign-off run's gate-level check passes the bench on revision B's
+  synthesized and final netlists; our own bench targets run it on the RTL
+  only.
