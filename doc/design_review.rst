@@ -127,3 +127,13 @@ missed setup by 2 ns after routing and was taken back, so none of them
 applies to the current engine; A1 and A3 name the costs that any later
 change must remove (a serial pop on a column step, and a one-pixel level
 step).
+
+State at release 1.0
+--------------------
+
+Run 11 (commit ed24c69) ran the bench with every case named above, and the
+cases of runs 07 and 11, on both revisions. The directed run passes on
+every engine with equal counts, and its slowest tile takes 5,278 cycles,
+over the 4,600-cycle limit, which stays open. The mutant check catches 26
+of 30 mutants on either revision (18 and 19 of 20 in control), and run 07
+shows every survivor of both draws equivalent or caught.

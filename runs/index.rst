@@ -94,9 +94,28 @@ Runs
      - 0
      - 0
      - 1,126,468
+   * - 10 spare cells at 2% of the routed area, taken back
+     - d59556f
+     - ECO stage
+     - +0.011
+     - 0
+     - +0.105
+     - 0
+     - 0
+     -
+   * - 11 release 1.0, both revisions signed off as far as they go
+     - ed24c69
+     - sign-off
+     - +0.050
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,106,374
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
-``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``. ``signoff.csv`` holds the
+``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
+``11-release.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
