@@ -101,9 +101,14 @@ Release bars
 ------------
 
 ``signoff run --release`` ran once on each configuration at commit
-@REL_COMMIT@, with its own output folder:
+434da29, with its own output folder:
 
-@RELEASE_TEXT@
+::
+
+    SIGNOFF FAIL wse_top (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL wse_top_revb (not signed off): 29 passed; failed: electrical, goals; not applicable: rebuilt, levels, faults
+
+Both fail only on items that ``signoff/pending`` lists, since the release bars allow no open item. The record check, not applicable in the recording run, passes in both.
 
 Not run
 -------
