@@ -181,21 +181,13 @@ foreach entry $sram_clocks {
 }
 puts [format "SRAM clock pins: %d hung on register tree leaves" $rehung]
 
-# Spare flops that the builder gave leaves of their own move to the nearest
-# leaf of the same branch that clocks working flops, so that an ECO finds
-# them on a balanced leaf; leaf buffers left without a load are removed
+# Spare flops that the builder gave leaves of their own move to the leaf of
+# the same clock branch whose nearest working flop is closest, so that an
+# ECO finds them on a balanced leaf; leaf buffers left without a load are
+# removed. The whole branch below its tap or clock gate is searched, since
+# the nearest subtree with a working flop was once 990 um away.
 proc is_spare {inst} {
     return [string match spare_* [$inst getName]]
-}
-
-proc clocks_working_flops {net} {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![is_spare $inst]} {
-            return 1
-        }
-    }
-    return 0
 }
 
 proc net_driver {net} {
@@ -207,33 +199,60 @@ proc net_driver {net} {
     return ""
 }
 
+proc branch_top {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            return $net
+        }
+        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+        set net [$input getNet]
+    }
+}
+
+proc working_sinks {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![is_spare $inst]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
 set spare_moves 0
+set longest_move 0.0
 set emptied {}
+set branch_leaves [dict create]
 foreach inst [$block getInsts] {
     if {![is_spare $inst] || ![[$inst getMaster] isSequential]} {
         continue
     }
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
-    if {$leaf eq "NULL" || [clocks_working_flops $leaf]} {
+    if {$leaf eq "NULL" || [llength [working_sinks $leaf]] > 0} {
         continue
     }
     lassign [$clock_pin getAvgXY] - x y
-    set branch $leaf
-    set best ""
-    while {$best eq ""} {
-        set driver [net_driver $branch]
-        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
-            break
-        }
-        set input [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-        set branch [$input getNet]
-        set best_distance 1e18
-        foreach candidate [tree_leaves $branch] {
-            if {![clocks_working_flops $candidate]} {
-                continue
+    set top [branch_top $leaf]
+    if {![dict exists $branch_leaves [$top getName]]} {
+        set found {}
+        foreach candidate [tree_leaves $top] {
+            set points [working_sinks $candidate]
+            if {[llength $points]} {
+                lappend found [list $candidate $points]
             }
-            lassign [[net_driver $candidate] getAvgXY] - cx cy
+        }
+        dict set branch_leaves [$top getName] $found
+    }
+    set best ""
+    set best_distance 1e18
+    foreach entry [dict get $branch_leaves [$top getName]] {
+        lassign $entry candidate points
+        foreach point $points {
+            lassign $point cx cy
             set distance [expr {abs($cx - $x) + abs($cy - $y)}]
             if {$distance < $best_distance} {
                 set best_distance $distance
@@ -248,6 +267,7 @@ foreach inst [$block getInsts] {
     $clock_pin connect $best
     lappend emptied $leaf
     incr spare_moves
+    set longest_move [expr {max($longest_move, $best_distance / double($dbu))}]
 }
 set removed_buffers 0
 foreach net [lsort -unique $emptied] {
@@ -265,7 +285,8 @@ foreach net [lsort -unique $emptied] {
         set net $parent
     }
 }
-puts [format "Spare flops: %d moved to working leaves, %d tree buffers removed" $spare_moves $removed_buffers]
+puts [format "Spare flops: %d moved to working leaves, up to %.1f um from a working flop, %d tree buffers removed" \
+    $spare_moves $longest_move $removed_buffers]
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1

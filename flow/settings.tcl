@@ -134,9 +134,26 @@ set eco_setup_margin 0.05
 set eco_rounds 6
 
 # Spare cells
+# The share is of the routed logic; spare_growth scales it to the logic
+# at global placement, where the groups are added.
 set spare_reach 150.0
 set spare_margin 10.0
 set spare_share 0.02
+# Logic grew 1.215 times from global placement to routing (894,996 to 1,087,681 um2, layout of commit f77691a)
+set spare_growth 1.215
 set spare_cells {
     {inv_2 2} {nand2_2 2} {nor2_2 2} {xor2_1 1} {mux2_2 1} {a21oi_2 1} {sdfxtp_1 2}
+}
+
+# Anchored groups for control changes in the register file and in each
+# engine's label write and pop decision; the count is per block, side by
+# side at the pitch given
+set spare_anchor_cells {
+    {inv_2 4} {nand2_2 4} {nor2_2 5} {xor2_1 1} {mux2_2 3} {a21oi_2 2} {sdfxtp_1 2}
+}
+set spare_anchor_pitch 30.0
+set spare_anchors {
+    {2 u_registers.status_* u_registers.irq_*}
+    {1 u_engine*.u_flood.contested* u_engine*.u_flood.first_label*}
+    {1 u_engine*.u_flood.decide_*}
 }

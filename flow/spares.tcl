@@ -194,9 +194,12 @@ foreach row {south north} {
     }
 }
 
+# The share is taken of the logic at global placement, which grows by
+# spare_growth until the layout is routed
+set placed_share [expr {$spare_share * $spare_growth}]
 set level_spacing [expr {($band_top - $band_bottom) / ceil(($band_top - $band_bottom) / $grid_reach)}]
 set reach_pitch [expr {2.0 * ($grid_reach - $level_spacing / 2.0)}]
-set share_groups [expr {max($spare_share * $logic_area / $group_area - [llength $sites], 1)}]
+set share_groups [expr {max($placed_share * $logic_area / $group_area - [llength $sites], 1)}]
 set share_pitch [expr {[llength $levels] * ($core_x1 - $core_x0) / $share_groups}]
 set pitch [expr {min($reach_pitch, $share_pitch)}]
 set columns [expr {int(ceil(($core_x1 - $core_x0) / $pitch))}]
@@ -205,6 +208,38 @@ set pitch [expr {($core_x1 - $core_x0) / $columns}]
 foreach y $levels {
     for {set i 0} {$i < $columns} {incr i} {
         lappend sites [list [expr {$core_x0 + ($i + 0.5) * $pitch}] $y]
+    }
+}
+
+# Anchored groups, richer in gates, at the centre of the flops that each
+# pattern finds in a block, so that a control change there stays short
+set anchored 0
+foreach anchor $spare_anchors {
+    set patterns [lassign $anchor count]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                dict lappend found [lindex [split $name .] 0] [inst_centre $inst]
+                break
+            }
+        }
+    }
+    if {[dict size $found] == 0} {
+        error "no flop matches the spare anchor $patterns"
+    }
+    dict for {owner points} $found {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend sites [list [expr {$x + ($k - ($count - 1) / 2.0) * $spare_anchor_pitch}] $y $spare_anchor_cells]
+            puts [format "  anchored spare group at %.1f %.1f for %s" [lindex $sites end 0] $y $owner]
+            incr anchored
+        }
     }
 }
 
@@ -226,12 +261,16 @@ set scan_enable [$block findNet scan_en]
 set group_index 0
 set pclk_groups 0
 foreach site $sites {
-    lassign $site x y
+    lassign $site x y cells
+    set grid [expr {$cells eq ""}]
+    if {$grid} {
+        set cells $spare_cells
+    }
     set name spare_$group_index
     # Groups round the APB bridge serve both clocks, one flop each, since
     # the register file's clk flops sit among the bridge's pclk flops
     set domains {clk clk}
-    if {$x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
+    if {$grid && $x >= $bridge_x0 - $spare_reach / 2 && $x <= $bridge_x1 + $spare_reach / 2 &&
         $y >= $bridge_y0 - $spare_reach / 2 && $y <= $bridge_y1 + $spare_reach / 2} {
         set domains {pclk clk}
         incr pclk_groups
@@ -242,7 +281,7 @@ foreach site $sites {
     set tie_net [odb::dbNet_create $block ${name}_tie_lo]
     [$tie findITerm LO] connect $tie_net
     set members [list $tie]
-    foreach entry $spare_cells {
+    foreach entry $cells {
         lassign $entry cell count
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $prefix$cell] ${name}_${cell}_$k]
@@ -280,10 +319,18 @@ foreach site $sites {
 }
 global_connect
 
-set spare_area [expr {$group_index * $group_area}]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
 puts "Spare cells"
-puts [format "  %d groups of %.1f um2 (%d on pclk), %.0f um2, %.2f%% of %.0f um2 of cells" \
-    $group_index $group_area $pclk_groups $spare_area [expr {100.0 * $spare_area / $logic_area}] $logic_area]
+puts [format "  %d groups (%d anchored, %d on pclk), %.0f um2" $group_index $anchored $pclk_groups $spare_area]
+puts [format "  %.2f%% of %.0f um2 of cells now, %.2f%% of the %.0f um2 expected after routing" \
+    [expr {100.0 * $spare_area / $logic_area}] $logic_area \
+    [expr {100.0 * $spare_area / ($logic_area * $spare_growth)}] [expr {$logic_area * $spare_growth}]]
 puts [format "  grid pitch %.1f um on %d levels, and up the gaps" $pitch [llength $levels]]
 set spare_pitch $pitch
 
