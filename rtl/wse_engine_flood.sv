@@ -610,6 +610,7 @@ module wse_engine_flood (
   logic [3:0]           land_labelled;
   logic [1:0][8:0][9:0] win_next_next;
   logic [1:0][8:0]      win_queued_next;
+  logic [1:0][8:0]      win_gray_above_fetch;
 
   logic        last_busy;
   logic        issue;
@@ -1076,6 +1077,65 @@ module wse_engine_flood (
     end
   end
 
+  // window copy
+  // Both slots share one copy network. A slot copies only once the other
+  // slot's window is full, and while a slot waits to copy, the positions it
+  // will copy are still empty, so the two slots never copy in the same cycle.
+  // The source slot is therefore the one whose copy is not pending.
+  typedef struct packed {
+    logic [7:0] gray;
+    logic [7:0] label;
+    logic       labelled;
+    logic [9:0] next;
+    logic       queued;
+    logic       above;
+    logic       above_fetch;
+  } window_word_t;
+
+  logic               copy_from;
+  logic [2:0]         shift_row;
+  logic [2:0]         shift_column;
+  window_word_t [8:0] copy_source;
+  window_word_t [8:0] copy_rows;
+  window_word_t [8:0] copy_word;
+
+  assign copy_from = (copy_mask[0] != 9'd0);
+  assign shift_row = copy_row[!copy_from];
+  assign shift_column = copy_column[!copy_from];
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      copy_source[p].gray = win_gray[copy_from][p];
+      copy_source[p].label = win_label[copy_from][p];
+      copy_source[p].labelled = win_labelled[copy_from][p];
+      copy_source[p].next = win_next[copy_from][p];
+      copy_source[p].queued = win_queued[copy_from][p];
+      copy_source[p].above = win_above[copy_from][p];
+      copy_source[p].above_fetch = win_gray_above_fetch[copy_from][p];
+    end
+  end
+
+  // Rows first, then columns. Window row r takes source row r + shift_row - 2,
+  // and only shifts that keep the source inside the window are ever used.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        copy_rows[3 * r + c] = '0;
+        copy_word[3 * r + c] = '0;
+        for (int q = 0; q < 3; q++) begin
+          if (shift_row == 3'(q - r + 2)) copy_rows[3 * r + c] = copy_rows[3 * r + c] | copy_source[3 * q + c];
+        end
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int q = 0; q < 3; q++) begin
+          if (shift_column == 3'(q - c + 2)) copy_word[3 * r + c] = copy_word[3 * r + c] | copy_rows[3 * r + q];
+        end
+      end
+    end
+  end
+
   always_comb begin
     logic [9:0] address;
     logic [3:0] hit;
@@ -1083,7 +1143,6 @@ module wse_engine_flood (
     logic       label_go;
     logic [9:0] link_next;
     logic       link_queued;
-    int source;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 9; p++) begin
         win_have_next[s][p] = win_have[s][p];
@@ -1092,16 +1151,12 @@ module wse_engine_flood (
         win_labelled_next[s][p] = win_labelled[s][p];
         win_next_next[s][p] = win_next[s][p];
         win_queued_next[s][p] = win_queued[s][p];
-        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
         if (copy_go[s] && copy_mask[s][p]) begin
-          source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
-          if ((source >= 0) && (source < 9)) begin
-            win_gray_next[s][p] = win_gray[1 - s][source];
-            win_label_next[s][p] = win_label[1 - s][source];
-            win_labelled_next[s][p] = win_labelled[1 - s][source];
-            win_next_next[s][p] = win_next[1 - s][source];
-            win_queued_next[s][p] = win_queued[1 - s][source];
-          end
+          win_gray_next[s][p] = copy_word[p].gray;
+          win_label_next[s][p] = copy_word[p].label;
+          win_labelled_next[s][p] = copy_word[p].labelled;
+          win_next_next[s][p] = copy_word[p].next;
+          win_queued_next[s][p] = copy_word[p].queued;
           win_have_next[s][p] = 1'b1;
         end
         for (int k = 0; k < 4; k++) begin
@@ -1160,7 +1215,6 @@ module wse_engine_flood (
   // The level changes only to the prefetched one, so every source of a word
   // is compared with both levels, and the level change chooses last.
   logic [1:0][8:0] win_above_fetch_next;
-  logic [1:0][8:0] win_gray_above_fetch;
   logic [3:0]      land_above;
   logic [3:0]      land_above_fetch;
 
@@ -1177,15 +1231,13 @@ module wse_engine_flood (
   end
 
   always_comb begin
-    int source;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 9; p++) begin
         win_above_next[s][p] = win_above[s][p];
         win_above_fetch_next[s][p] = win_gray_above_fetch[s][p];
-        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
-        if (copy_go[s] && copy_mask[s][p] && (source >= 0) && (source < 9)) begin
-          win_above_next[s][p] = win_above[1 - s][source];
-          win_above_fetch_next[s][p] = win_gray_above_fetch[1 - s][source];
+        if (copy_go[s] && copy_mask[s][p]) begin
+          win_above_next[s][p] = copy_word[p].above;
+          win_above_fetch_next[s][p] = copy_word[p].above_fetch;
         end
         for (int k = 0; k < 4; k++) begin
           if (land_valid[k] && tag2_target[k][s][p]) begin
@@ -1506,6 +1558,16 @@ module wse_engine_flood (
 
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
+
+  // the slots never copy in the same cycle, and a copy takes positions inside the window
+  assert property (@(posedge clk) disable iff (!rst_n) !(copy_go[0] && copy_go[1]));
+  for (genvar s = 0; s < 2; s++) begin : g_copy_check
+    for (genvar p = 0; p < 9; p++) begin : g_position
+      assert property (@(posedge clk) disable iff (!rst_n) !(copy_go[s] && copy_mask[s][p]) ||
+                       ((p / 3 + int'(copy_row[s]) - 2 >= 0) && (p / 3 + int'(copy_row[s]) - 2 < 3) &&
+                        (p % 3 + int'(copy_column[s]) - 2 >= 0) && (p % 3 + int'(copy_column[s]) - 2 < 3)));
+    end
+  end
 
   // only a pop issued past a level change can be dropped
   assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
