@@ -24,17 +24,22 @@ module wse_engine_write_buffer (
 
   localparam int DEPTH = 8;
 
+  // The flooding unit writes only bits 8 to 26 (label, next, queued) and
+  // leaves bits 27 to 31 at zero, so an entry keeps the low 19 bits of its
+  // data and drains and patches the rest as zero.
+  localparam int KEPT = 19;
+
   // Entries hold bytes 1 to 3 of a word (label, next, queued). A write to a word
   // that already waits is merged into its entry, so every word has at most one
   // entry and the entries need no order. The writes of one cycle never share a word.
   logic [DEPTH-1:0]       entry_valid;
   logic [DEPTH-1:0][8:0]  entry_addr;
-  logic [DEPTH-1:0][23:0] entry_data;
+  logic [DEPTH-1:0][KEPT-1:0] entry_data;
   logic [DEPTH-1:0][2:0]  entry_mask;
   logic [DEPTH-1:0][1:0]  entry_age;
   logic [DEPTH-1:0]       entry_valid_next;
   logic [DEPTH-1:0][8:0]  entry_addr_next;
-  logic [DEPTH-1:0][23:0] entry_data_next;
+  logic [DEPTH-1:0][KEPT-1:0] entry_data_next;
   logic [DEPTH-1:0][2:0]  entry_mask_next;
 
   // Address matches with the words that land in the next cycle, found one
@@ -46,7 +51,7 @@ module wse_engine_write_buffer (
   // last drained write, still unseen by a read issued in the cycle before it
   logic        log_valid;
   logic [8:0]  log_addr;
-  logic [23:0] log_data;
+  logic [KEPT-1:0] log_data;
   logic [2:0]  log_mask;
 
   function automatic logic [31:0] apply(input logic [31:0] word, input logic [23:0] data, input logic [2:0] mask);
@@ -81,7 +86,7 @@ module wse_engine_write_buffer (
     for (int i = 0; i < DEPTH; i++) begin
       if (drain_candidate[i]) begin
         drain_addr = entry_addr[i];
-        drain_data = entry_data[i];
+        drain_data = 24'(entry_data[i]);
         drain_mask = entry_mask[i];
       end
     end
@@ -109,7 +114,7 @@ module wse_engine_write_buffer (
   // writes 1 to 3 take.
   logic [1:0][DEPTH-1:0]       variant_valid;
   logic [1:0][DEPTH-1:0][8:0]  variant_addr;
-  logic [1:0][DEPTH-1:0][23:0] variant_data;
+  logic [1:0][DEPTH-1:0][KEPT-1:0] variant_data;
   logic [1:0][DEPTH-1:0][2:0]  variant_mask;
   logic [DEPTH-1:0]            variant_taken;
   logic [1:0][1:0][DEPTH-1:0]  variant_match;
@@ -151,7 +156,7 @@ module wse_engine_write_buffer (
             if (!hit[i]) variant_mask[v][i] = 3'd0;
             if (insert_mask[k][0]) variant_data[v][i][7:0] = insert_data[k][7:0];
             if (insert_mask[k][1]) variant_data[v][i][15:8] = insert_data[k][15:8];
-            if (insert_mask[k][2]) variant_data[v][i][23:16] = insert_data[k][23:16];
+            if (insert_mask[k][2]) variant_data[v][i][KEPT-1:16] = insert_data[k][KEPT-1:16];
             variant_mask[v][i] = variant_mask[v][i] | insert_mask[k];
           end
         end
@@ -231,7 +236,7 @@ module wse_engine_write_buffer (
       entry_match[p] <= entry_match_next[p];
       log_match[p] <= (drain_addr == patch_addr_early[p]);
     end
-    log_data <= drain_data;
+    log_data <= drain_data[KEPT-1:0];
     log_mask <= drain_mask;
   end
 
@@ -240,13 +245,13 @@ module wse_engine_write_buffer (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       logic [31:0] word;
-      logic [23:0] match_data;
+      logic [KEPT-1:0] match_data;
       logic [2:0]  match_mask;
       word = patch_in[p];
       if (log_valid && log_match[p]) begin
-        word = apply(word, log_data, log_mask);
+        word = apply(word, 24'(log_data), log_mask);
       end
-      match_data = 24'd0;
+      match_data = '0;
       match_mask = 3'd0;
       for (int i = 0; i < DEPTH; i++) begin
         if (entry_valid[i] && entry_match[p][i]) begin
@@ -254,7 +259,7 @@ module wse_engine_write_buffer (
           match_mask = match_mask | entry_mask[i];
         end
       end
-      patch_out[p] = apply(word, match_data, match_mask);
+      patch_out[p] = apply(word, 24'(match_data), match_mask);
     end
   end
 
@@ -293,6 +298,11 @@ module wse_engine_write_buffer (
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) (occupied + incoming <= 4'(DEPTH)) && !repeated);
+
+  // nothing is written above the kept bits
+  for (genvar k = 0; k < 4; k++) begin : g_insert_check
+    assert property (@(posedge clk) disable iff (!rst_n) !insert_valid[k] || (insert_data[k][23:KEPT] == '0));
+  end
 
 
 endmodule
