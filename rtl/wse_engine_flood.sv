@@ -599,6 +599,7 @@ module wse_engine_flood (
   logic [3:0]  read_valid;
   logic [3:0][3:0] read_pos;
   logic [1:0]           copy_go;
+  logic                 copy_slot;
   logic [3:0]           land_valid;
   logic [3:0][31:0]     land_word;
   logic [1:0][8:0]      win_have_next;
@@ -914,9 +915,11 @@ module wse_engine_flood (
     if (!rst_n) begin
       decide_slot <= 1'b0;
       decide_copy <= 4'b0000;
+      copy_slot <= 1'b0;
     end else begin
       decide_slot <= (slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1];
       decide_copy <= {4{(slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1]}};
+      copy_slot <= last_slot_next;
     end
   end
 
@@ -1078,10 +1081,10 @@ module wse_engine_flood (
   end
 
   // window copy
-  // Both slots share one copy network. A slot copies only once the other
-  // slot's window is full, and while a slot waits to copy, the positions it
-  // will copy are still empty, so the two slots never copy in the same cycle.
-  // The source slot is therefore the one whose copy is not pending.
+  // Both slots share one copy network. A slot copies from the other one once
+  // that window is full, and an older pop's window is full before a younger
+  // pop can take the other slot, so only the slot of the last issue ever
+  // copies. copy_slot is a copy of last_slot for the network's selects.
   typedef struct packed {
     logic [7:0] gray;
     logic [7:0] label;
@@ -1092,26 +1095,24 @@ module wse_engine_flood (
     logic       above_fetch;
   } window_word_t;
 
-  logic               copy_from;
   logic [2:0]         shift_row;
   logic [2:0]         shift_column;
   window_word_t [8:0] copy_source;
   window_word_t [8:0] copy_rows;
   window_word_t [8:0] copy_word;
 
-  assign copy_from = (copy_mask[0] != 9'd0);
-  assign shift_row = copy_row[!copy_from];
-  assign shift_column = copy_column[!copy_from];
+  assign shift_row = copy_row[copy_slot];
+  assign shift_column = copy_column[copy_slot];
 
   always_comb begin
     for (int p = 0; p < 9; p++) begin
-      copy_source[p].gray = win_gray[copy_from][p];
-      copy_source[p].label = win_label[copy_from][p];
-      copy_source[p].labelled = win_labelled[copy_from][p];
-      copy_source[p].next = win_next[copy_from][p];
-      copy_source[p].queued = win_queued[copy_from][p];
-      copy_source[p].above = win_above[copy_from][p];
-      copy_source[p].above_fetch = win_gray_above_fetch[copy_from][p];
+      copy_source[p].gray = win_gray[!copy_slot][p];
+      copy_source[p].label = win_label[!copy_slot][p];
+      copy_source[p].labelled = win_labelled[!copy_slot][p];
+      copy_source[p].next = win_next[!copy_slot][p];
+      copy_source[p].queued = win_queued[!copy_slot][p];
+      copy_source[p].above = win_above[!copy_slot][p];
+      copy_source[p].above_fetch = win_gray_above_fetch[!copy_slot][p];
     end
   end
 
@@ -1559,8 +1560,8 @@ module wse_engine_flood (
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
 
-  // the slots never copy in the same cycle, and a copy takes positions inside the window
-  assert property (@(posedge clk) disable iff (!rst_n) !(copy_go[0] && copy_go[1]));
+  // only the slot of the last issue copies, and a copy takes positions inside the window
+  assert property (@(posedge clk) disable iff (!rst_n) (copy_slot == last_slot) && !copy_go[!copy_slot]);
   for (genvar s = 0; s < 2; s++) begin : g_copy_check
     for (genvar p = 0; p < 9; p++) begin : g_position
       assert property (@(posedge clk) disable iff (!rst_n) !(copy_go[s] && copy_mask[s][p]) ||
