@@ -156,6 +156,62 @@ proc cell_sense {master} {
     return ""
 }
 
+proc logic_flop_sinks {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] &&
+            ![string match spare_* [$inst getName]]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+proc is_tree_cell {inst} {
+    return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [[$inst getMaster] getName]]
+}
+
+proc tree_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
+proc branch_top {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc branch_leaves {top} {
+    set leaves {}
+    set queue [list $top]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend leaves $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+                set output [tree_output $inst]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
 # Round 1: swaps, SRAM clock drivers, port buffers and repair
 eco_round 1 {
     # Cells with a twin of the same outline
@@ -172,6 +228,42 @@ eco_round 1 {
         }
         puts [format "Replaced %d %s by %s" $count $from $to]
     }
+
+    # Spare flops on a leaf that clocks no logic flop
+    # The tree stage left spare flops on a leaf where an SRAM clock pin had
+    # been hung; they move to the leaf of the nearest logic flop below the
+    # same tap or clock gate, so that each spare flop shares its leaf
+    set spare_moves 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        if {[llength [logic_flop_sinks $leaf]] > 0} {
+            continue
+        }
+        lassign [$clock_pin getAvgXY] - x y
+        set best ""
+        set best_distance 1e18
+        foreach candidate [branch_leaves [branch_top $leaf]] {
+            foreach point [logic_flop_sinks $candidate] {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $candidate
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf with a logic flop for [$inst getName]"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        lappend ::eco_nets $leaf $best
+        incr spare_moves
+    }
+    puts "Spare flops: $spare_moves moved to a leaf with logic flops"
 
     # SRAM clock pins
     # Each pin hung on its nearest register leaf, up to 970 um away, and the
@@ -300,6 +392,126 @@ eco_round 1 {
 for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     eco_round $round {
         repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
+# Clock skew trim
+# The tree builder balances the taps' free flops against the gated engine
+# trees only to about 0.7 ns, and an SRAM chain of round 1 can end past the
+# latest flop. On the extracted wires, an SRAM chain that ends late gets
+# stronger cells, and the flops that come earliest get a clock buffer of
+# their own in front of them, until every clk sink lies within
+# skew_target at ss. Setup and hold are repaired again in the same round.
+proc clk_sinks {} {
+    set sinks {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dlclkp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        if {[lsearch [get_property [get_property $pin clocks] name] clk] < 0} {
+            continue
+        }
+        set arrival [get_property -object_type pin $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        lappend sinks [list $arrival $pin [sta::sta_to_db_pin $pin] [string match *clk? [get_full_name $pin]]]
+    }
+    return [lsort -real -index 0 $sinks]
+}
+
+proc skew_span {sinks} {
+    return [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+}
+
+proc skew_trim {pass} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sinks [clk_sinks]
+    set latest_flop [lindex $sinks 0 0]
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {!$is_sram} {
+            set latest_flop [expr {max($latest_flop, $arrival)}]
+        }
+    }
+
+    # SRAM chains that end after the latest flop
+    set stronger {
+        sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    }
+    set upsized 0
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {!$is_sram || $arrival <= $latest_flop} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match sram_clock_driver_* [[$driver getInst] getName]]} {
+                break
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[dict exists $stronger $master]} {
+                $cell swapMaster [$db findMaster [dict get $stronger $master]]
+                incr upsized
+            }
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    set sinks [clk_sinks]
+
+    # Early flops, by leaf: one buffer in front of the early loads of each
+    set floor [expr {[lindex $sinks end 0] - $::skew_target + $::skew_trim_margin}]
+    set early [dict create]
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {$arrival >= $floor} {
+            break
+        }
+        dict lappend early [[$iterm getNet] getName] $pin
+    }
+    # Spare flops go with their leaf's early flops, so that every spare
+    # flop keeps a leaf with logic flops on it
+    dict for {name pins} $early {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins [$inst getName]/CLK]
+                if {$pin ni $pins} {
+                    dict lappend early $name $pin
+                }
+            }
+        }
+    }
+    set buffered 0
+    set flops 0
+    dict for {name pins} $early {
+        insert_buffer -buffer_cell $::skew_trim_buffer -load_pins $pins \
+            -buffer_name skew_trim_${pass}_$buffered -net_name skew_trim_${pass}_$buffered
+        lappend ::eco_nets [$block findNet $name]
+        incr buffered
+        incr flops [llength $pins]
+    }
+    puts [format "Skew trim %d: %d SRAM chain cells upsized, %d flops on %d leaves buffered below %.3f ns" \
+        $pass $upsized $flops $buffered $floor]
+}
+
+for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
+    set sinks [clk_sinks]
+    puts [format "Clock skew at ss before trim %d: %.3f ns, %s %.3f to %s %.3f" $pass [skew_span $sinks] \
+        [get_full_name [lindex $sinks 0 1]] [lindex $sinks 0 0] [get_full_name [lindex $sinks end 1]] [lindex $sinks end 0]]
+    if {[skew_span $sinks] <= $skew_target} {
+        break
+    }
+    eco_round "skew $pass" {
+        skew_trim $pass
         repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin
     }

@@ -133,6 +133,14 @@ set eco_hold_margin 0.05
 set eco_setup_margin 0.05
 set eco_rounds 6
 
+# Clock skew trim after the repairs, to a target under the core clock's
+# limit of 0.7 ns; the stage's extraction and the skew check agreed within
+# 1 ps on the layout that brought this in
+set skew_target 0.64
+set skew_trim_margin 0.02
+set skew_trim_buffer sky130_fd_sc_hd__clkbuf_2
+set skew_trim_rounds 2
+
 # Spare cells
 # The share is of the routed logic; spare_growth scales it to the logic
 # at global placement, where the groups are added.
