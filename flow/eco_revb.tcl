@@ -608,9 +608,15 @@ write_def $out/wse_top.def
 write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] $out/wse_top.v
 write_verilog -include_pwr_gnd -remove_cells [concat $tap_master $decap_cells $fill_cells] $out/wse_top.pwr.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/wse_top.spef
-read_spef $out/wse_top.spef
+# Sign-off's extraction rules at each corner; wse_top.spef holds the slow corner's
+foreach {corner rules} [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre] {
+    extract_parasitics -ext_model_file $rules
+    write_spef [expr {$corner eq "slow" ? "$out/wse_top.spef" : "$out/wse_top.$corner.spef"}]
+}
+read_spef -corner slow $out/wse_top.spef
+read_spef -corner fast $out/wse_top.fast.spef
 puts "Routed timing"
 foreach corner {slow fast} {
     set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]

@@ -39,10 +39,17 @@ write_db build/final/wse_top.odb
 write_def build/final/wse_top.def
 write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] build/final/wse_top.v
 
-# Routed timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/final/wse_top.spef
-read_spef build/final/wse_top.spef
+# Routed timing on extracted wires, with sign-off's rules at each corner;
+# wse_top.spef holds the slow corner's parasitics
+set extraction_rules [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+foreach {corner rules} $extraction_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef [expr {$corner eq "slow" ? "build/final/wse_top.spef" : "build/final/wse_top.$corner.spef"}]
+}
+read_spef -corner slow build/final/wse_top.spef
+read_spef -corner fast build/final/wse_top.fast.spef
 puts "Routed timing"
 set figures [dict create]
 foreach corner {slow fast} {

@@ -8,6 +8,9 @@ set corner slow
 if {[info exists ::env(SKEW_CORNER)]} {
     set corner $::env(SKEW_CORNER)
 }
+if {$corner eq "fast" && [file exists build/final/wse_top.fast.spef]} {
+    set spef_file build/final/wse_top.fast.spef
+}
 if {[info exists ::env(SKEW_DEF)]} {
     set def_file $::env(SKEW_DEF)
 }
