@@ -45,11 +45,22 @@ proc timing_figures {title} {
     set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
 
-# Timing reads the extracted wires once they are written and read back
+# Timing reads the extracted wires once they are written and read back.
+# Each corner takes the PDK's extraction rules that sign-off takes there:
+# with the platform's rules, three nets round the macros read 0.92 ns of
+# slew at ss where sign-off read 1.24 ns.
+set extraction_rules [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
 proc extracted_timing {title} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef build/eco/wse_top.spef
-    read_spef build/eco/wse_top.spef
+    foreach {corner rules} $::extraction_rules {
+        extract_parasitics -ext_model_file $rules
+        write_spef build/eco/wse_top.$corner.spef
+    }
+    foreach {corner rules} $::extraction_rules {
+        read_spef -corner $corner build/eco/wse_top.$corner.spef
+    }
     timing_figures $title
 }
 
@@ -392,6 +403,74 @@ eco_round 1 {
 for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     eco_round $round {
         repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
+# Nets round the macros
+# Where the gaps between the north macros are full, the router takes some
+# nets from the north channel round the end of the row, about 2.1 mm for a
+# 0.45 mm pin box, and their slew misses the limit at ss. Repair buffers
+# such a net by its pin box and so never mends it. A slew miss on a net
+# whose route runs over twice its pin box gets a buffer at the corner of
+# the route's box farthest from both ends.
+proc detoured_misses {} {
+    set misses {}
+    set stream [open build/eco/violators.rpt]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name] || [string match *u_macro* $name]} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1 || [get_property $pins direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pins]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        set driver [net_driver $net]
+        if {$wire eq "NULL" || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] - driver_x driver_y
+        lassign [$iterm getAvgXY] - load_x load_y
+        set box [$net getTermBBox]
+        set pin_box [expr {[$box dx] + [$box dy]}]
+        if {[$wire getLength] > 2 * $pin_box} {
+            lappend misses [list $pins $net $driver_x $driver_y $load_x $load_y]
+        }
+    }
+    close $stream
+    return $misses
+}
+
+set detour_buffer sky130_fd_sc_hd__buf_8
+set detours [detoured_misses]
+if {[llength $detours] > 0} {
+    eco_round "detours" {
+        set index 0
+        foreach miss $detours {
+            lassign $miss pin net driver_x driver_y load_x load_y
+            set route [[$net getWire] getBBox]
+            set length [expr {[[$net getWire] getLength] / double($dbu)}]
+            set best ""
+            set best_distance -1
+            foreach x [list [$route xMin] [$route xMax]] {
+                foreach y [list [$route yMin] [$route yMax]] {
+                    set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+                    if {$distance > $best_distance} {
+                        set best_distance $distance
+                        set best [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                    }
+                }
+            }
+            insert_buffer -buffer_cell $detour_buffer -load_pins $pin -location $best \
+                -buffer_name detour_$index -net_name detour_$index
+            lappend ::eco_nets $net
+            puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
+            incr index
+        }
         repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin
     }
