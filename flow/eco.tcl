@@ -476,6 +476,52 @@ if {[llength $detours] > 0} {
     }
 }
 
+# Leaves that reach far spare flops
+# The tree stage hangs a spare flop on the leaf of its nearest logic flop,
+# and a clkbuf_4 whose leaf ran 304 um along the north channel to four
+# spare flops gave them 179 ps of clock slew at typical (limit 150). After
+# the repair rounds, the driver of a leaf with spare flops and over 200 um
+# of wire takes the size 16 cell of its kind. Done in the first round, the
+# swaps sent the repair elsewhere and cost 0.8 ns of setup.
+proc far_spare_leaves {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= 200 * $dbu} {
+            continue
+        }
+        set spares 0
+        foreach iterm [$net getITerms] {
+            incr spares [string match spare_* [[$iterm getInst] getName]]
+        }
+        set driver [net_driver $net]
+        if {$spares == 0 || $driver eq ""} {
+            continue
+        }
+        set cell [$driver getInst]
+        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_([0-9]+)$} [[$cell getMaster] getName] - - size] && $size < 16} {
+            lappend drivers $cell
+        }
+    }
+    return $drivers
+}
+
+set far_leaf_drivers [far_spare_leaves]
+if {[llength $far_leaf_drivers] > 0} {
+    eco_round "far spare leaves" {
+        foreach cell $far_leaf_drivers {
+            regexp {^(sky130_fd_sc_hd__[a-z]+)_[0-9]+$} [[$cell getMaster] getName] - kind
+            if {![$cell swapMaster [$db findMaster ${kind}_16]]} {
+                error "cannot replace [$cell getName]"
+            }
+        }
+        puts "Clock leaves with far spare flops: [llength $far_leaf_drivers] drivers upsized"
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
 # Clock skew trim
 # The tree builder balances the taps' free flops against the gated engine
 # trees only to about 0.7 ns, and an SRAM chain of round 1 can end past the
@@ -572,7 +618,11 @@ proc skew_trim {pass} {
     set buffered 0
     set flops 0
     dict for {name pins} $early {
-        insert_buffer -buffer_cell $::skew_trim_buffer -load_pins $pins \
+        # Beside the leaf's driver, so that its wires keep the leaf's shape
+        lassign [[net_driver [$block findNet $name]] getAvgXY] - x y
+        set x [expr {$x / double([$block getDbUnitsPerMicron])}]
+        set y [expr {$y / double([$block getDbUnitsPerMicron])}]
+        insert_buffer -buffer_cell $::skew_trim_buffer -load_pins $pins -location [list $x $y] \
             -buffer_name skew_trim_${pass}_$buffered -net_name skew_trim_${pass}_$buffered
         lappend ::eco_nets [$block findNet $name]
         incr buffered

@@ -138,7 +138,9 @@ set eco_rounds 6
 # 1 ps on the layout that brought this in
 set skew_target 0.64
 set skew_trim_margin 0.02
-set skew_trim_buffer sky130_fd_sc_hd__clkbuf_2
+# A clkbuf_2 gave its corridor flops 298 ps of clock slew at typical, and a
+# clkbuf_8 at the loads' centre gave far spare flops 179 ps
+set skew_trim_buffer sky130_fd_sc_hd__clkbuf_16
 set skew_trim_rounds 2
 
 # Spare cells
