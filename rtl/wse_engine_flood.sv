@@ -599,6 +599,7 @@ module wse_engine_flood (
   logic [3:0]  read_valid;
   logic [3:0][3:0] read_pos;
   logic [1:0]           copy_go;
+  logic                 copy_slot;
   logic [3:0]           land_valid;
   logic [3:0][31:0]     land_word;
   logic [1:0][8:0]      win_have_next;
@@ -610,6 +611,7 @@ module wse_engine_flood (
   logic [3:0]           land_labelled;
   logic [1:0][8:0][9:0] win_next_next;
   logic [1:0][8:0]      win_queued_next;
+  logic [1:0][8:0]      win_gray_above_fetch;
 
   logic        last_busy;
   logic        issue;
@@ -913,9 +915,11 @@ module wse_engine_flood (
     if (!rst_n) begin
       decide_slot <= 1'b0;
       decide_copy <= 4'b0000;
+      copy_slot <= 1'b0;
     end else begin
       decide_slot <= (slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1];
       decide_copy <= {4{(slot_busy_next == 2'b11) ? !last_slot_next : slot_busy_next[1]}};
+      copy_slot <= last_slot_next;
     end
   end
 
@@ -1076,6 +1080,63 @@ module wse_engine_flood (
     end
   end
 
+  // window copy
+  // Both slots share one copy network. A slot copies from the other one once
+  // that window is full, and an older pop's window is full before a younger
+  // pop can take the other slot, so only the slot of the last issue ever
+  // copies. copy_slot is a copy of last_slot for the network's selects.
+  typedef struct packed {
+    logic [7:0] gray;
+    logic [7:0] label;
+    logic       labelled;
+    logic [9:0] next;
+    logic       queued;
+    logic       above;
+    logic       above_fetch;
+  } window_word_t;
+
+  logic [2:0]         shift_row;
+  logic [2:0]         shift_column;
+  window_word_t [8:0] copy_source;
+  window_word_t [8:0] copy_rows;
+  window_word_t [8:0] copy_word;
+
+  assign shift_row = copy_row[copy_slot];
+  assign shift_column = copy_column[copy_slot];
+
+  always_comb begin
+    for (int p = 0; p < 9; p++) begin
+      copy_source[p].gray = win_gray[!copy_slot][p];
+      copy_source[p].label = win_label[!copy_slot][p];
+      copy_source[p].labelled = win_labelled[!copy_slot][p];
+      copy_source[p].next = win_next[!copy_slot][p];
+      copy_source[p].queued = win_queued[!copy_slot][p];
+      copy_source[p].above = win_above[!copy_slot][p];
+      copy_source[p].above_fetch = win_gray_above_fetch[!copy_slot][p];
+    end
+  end
+
+  // Rows first, then columns. Window row r takes source row r + shift_row - 2,
+  // and only shifts that keep the source inside the window are ever used.
+  always_comb begin
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        copy_rows[3 * r + c] = '0;
+        copy_word[3 * r + c] = '0;
+        for (int q = 0; q < 3; q++) begin
+          if (shift_row == 3'(q - r + 2)) copy_rows[3 * r + c] = copy_rows[3 * r + c] | copy_source[3 * q + c];
+        end
+      end
+    end
+    for (int r = 0; r < 3; r++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int q = 0; q < 3; q++) begin
+          if (shift_column == 3'(q - c + 2)) copy_word[3 * r + c] = copy_word[3 * r + c] | copy_rows[3 * r + q];
+        end
+      end
+    end
+  end
+
   always_comb begin
     logic [9:0] address;
     logic [3:0] hit;
@@ -1083,7 +1144,6 @@ module wse_engine_flood (
     logic       label_go;
     logic [9:0] link_next;
     logic       link_queued;
-    int source;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 9; p++) begin
         win_have_next[s][p] = win_have[s][p];
@@ -1092,16 +1152,12 @@ module wse_engine_flood (
         win_labelled_next[s][p] = win_labelled[s][p];
         win_next_next[s][p] = win_next[s][p];
         win_queued_next[s][p] = win_queued[s][p];
-        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
         if (copy_go[s] && copy_mask[s][p]) begin
-          source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
-          if ((source >= 0) && (source < 9)) begin
-            win_gray_next[s][p] = win_gray[1 - s][source];
-            win_label_next[s][p] = win_label[1 - s][source];
-            win_labelled_next[s][p] = win_labelled[1 - s][source];
-            win_next_next[s][p] = win_next[1 - s][source];
-            win_queued_next[s][p] = win_queued[1 - s][source];
-          end
+          win_gray_next[s][p] = copy_word[p].gray;
+          win_label_next[s][p] = copy_word[p].label;
+          win_labelled_next[s][p] = copy_word[p].labelled;
+          win_next_next[s][p] = copy_word[p].next;
+          win_queued_next[s][p] = copy_word[p].queued;
           win_have_next[s][p] = 1'b1;
         end
         for (int k = 0; k < 4; k++) begin
@@ -1160,7 +1216,6 @@ module wse_engine_flood (
   // The level changes only to the prefetched one, so every source of a word
   // is compared with both levels, and the level change chooses last.
   logic [1:0][8:0] win_above_fetch_next;
-  logic [1:0][8:0] win_gray_above_fetch;
   logic [3:0]      land_above;
   logic [3:0]      land_above_fetch;
 
@@ -1177,15 +1232,13 @@ module wse_engine_flood (
   end
 
   always_comb begin
-    int source;
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 9; p++) begin
         win_above_next[s][p] = win_above[s][p];
         win_above_fetch_next[s][p] = win_gray_above_fetch[s][p];
-        source = p + 3 * (int'(copy_row[s]) - 2) + (int'(copy_column[s]) - 2);
-        if (copy_go[s] && copy_mask[s][p] && (source >= 0) && (source < 9)) begin
-          win_above_next[s][p] = win_above[1 - s][source];
-          win_above_fetch_next[s][p] = win_gray_above_fetch[1 - s][source];
+        if (copy_go[s] && copy_mask[s][p]) begin
+          win_above_next[s][p] = copy_word[p].above;
+          win_above_fetch_next[s][p] = copy_word[p].above_fetch;
         end
         for (int k = 0; k < 4; k++) begin
           if (land_valid[k] && tag2_target[k][s][p]) begin
@@ -1506,6 +1559,16 @@ module wse_engine_flood (
 
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
+
+  // only the slot of the last issue copies, and a copy takes positions inside the window
+  assert property (@(posedge clk) disable iff (!rst_n) (copy_slot == last_slot) && !copy_go[!copy_slot]);
+  for (genvar s = 0; s < 2; s++) begin : g_copy_check
+    for (genvar p = 0; p < 9; p++) begin : g_position
+      assert property (@(posedge clk) disable iff (!rst_n) !(copy_go[s] && copy_mask[s][p]) ||
+                       ((p / 3 + int'(copy_row[s]) - 2 >= 0) && (p / 3 + int'(copy_row[s]) - 2 < 3) &&
+                        (p % 3 + int'(copy_column[s]) - 2 >= 0) && (p % 3 + int'(copy_column[s]) - 2 < 3)));
+    end
+  end
 
   // only a pop issued past a level change can be dropped
   assert property (@(posedge clk) disable iff (!rst_n) !(squash) || spec_busy);
