@@ -273,7 +273,7 @@ def flood_by_words(gray, marker, revision, rng):
 
     def place(pixel):
         row, column = divmod(pixel, SIZE)
-        return banks[row & 1], ((row >> 1) << 5) | column
+        return banks[(row + column) & 1], ((row >> 1) << 5) | column
 
     def field(pixel, low, width):
         bank, address = place(pixel)
