@@ -112,10 +112,19 @@ Runs
      - 0
      - 0
      - 1,106,374
+   * - 12 pixel banks as a checkerboard
+     - 008eb09
+     - ECO stage
+     - +0.060
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 1,138,880
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
-``11-release.rst``. ``signoff.csv`` holds the
+``11-release.rst``, ``12-checkerboard-banks.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
