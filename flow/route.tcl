@@ -51,7 +51,12 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file build/route/congestion.rpt
+# Where the repaired nets crowd the die, the incremental route gives up
+# after a few rounds, so every net is then routed again with the rounds of
+# the first route, which stops on any overflow that is left
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
+    -congestion_report_file build/route/congestion.rpt
 estimate_parasitics -global_routing
 timing_figures "Timing at global route after repair"
 
