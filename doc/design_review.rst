@@ -137,3 +137,202 @@ every engine with equal counts, and its slowest tile takes 5,278 cycles,
 over the 4,600-cycle limit, which stays open. The mutant check catches 26
 of 30 mutants on either revision (18 and 19 of 20 in control), and run 07
 shows every survivor of both draws equivalent or caught.
+
+Engine change of run 12
+-----------------------
+
+After release 1.0 we proposed holding the pixels as a checkerboard. Pixel
+(r, c) goes to bank (r + c) mod 2, and its word address stays {r[4:1], c}.
+The specification is at commit 323d149, the RTL at 12f0365 and the record
+in run 12. With this mapping a new window row or column is two words in the
+pixel's own bank and one in the other, so a column step takes one read cycle,
+as a row step does. Before the change was merged we worked it through by
+concrete cases. We used the reference model, the bench and the cycle bench on
+the RTL of 008eb09.
+
+The hazards still hold. Every write event, window port, patch compare and the
+commit's room check takes the bank from bit 5 XOR bit 0 of the pixel index.
+The two pixels that share a word address, (2p, c) and (2p+1, c), are still in
+different banks, so an address compare inside one bank cannot alias. Take the
+case of R1. Pop (1, 3) is in bank 0 and pushes (1, 2), which is in bank 1 at
+address {0, 2}. Pop (1, 1), also in bank 0, reads (1, 2) as window position 5
+on a bank 1 port. If the push drains on bank 1's read-write port after that
+read, the early patch in bank 1's write buffer matches {0, 2}, and the word
+lands with its queued flag set. For R2, ``r2_tail`` keeps the tail links of
+the markers at (1, 1) and (2, 10) in bank 0 and the one of (3, 20) in bank 1,
+and the case passes.
+
+The load order (R3) is also unchanged. A pair is still (2p, c) followed by
+(2p+1, c), and on an odd column only the write enables and data of the two
+banks are swapped. The level search and the speculative issue never look at
+a bank, so neither changes, and a squash costs what it did before
+(``slow_diagonal_marked`` squashes 350 pops, against 345 before). The unload
+reads {p, c} on the read-write ports and {p, c+1} on the read ports, so no
+port pair shares an address, and each word still carries four labels. All
+twelve bench runs pass.
+
+A window read takes the following number of cycles. The figure in
+parentheses applies when the bank that needs its second port has a write
+buffer more than half full, so that the bank's read-write port gives up its
+read slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Words, own and other bank, r mod 2
+     - Cycles
+     - Words, own and other bank, checkerboard
+     - Cycles
+   * - Row step
+     - 1 and 2
+     - 1 (2)
+     - 2 and 1
+     - 1 (2)
+   * - Column step
+     - 0 and 3
+     - 2 (3)
+     - 2 and 1
+     - 1 (2)
+   * - Diagonal step
+     - 1 and 4
+     - 2 (4)
+     - 3 and 2
+     - 2 (3)
+   * - Full window
+     - 3 and 6
+     - 3 (6)
+     - 5 and 4
+     - 3 (5)
+
+We measured the 676 tiles of the search of run 07 and 96 new tiles on
+diagonal paths, in each of the two mappings. The checkerboard makes 695 of
+these 772 tiles faster, by 129 cycles on average, and cuts the slowest tile
+from 5,278 to 4,844 cycles. However, 260 tiles still take more than 4,600
+cycles (325 before). All 24 diagonal ramps are slower, by up to 674 cycles,
+and two marker-dense tiles are slower by one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - State or Fix
+     - Covered by
+   * - C1
+     - Each diagonal of a tile lies in one bank. In a ramp rising toward
+       (31, 0), every level is one diagonal, so every pop of the level is
+       in the same bank. Most of these pops read a full window, five words
+       of which lie in that bank, and each writes its label and its
+       south-west push to the same bank. The bank's write buffer therefore
+       stays over half full, and a full window takes up to 5 cycles. The
+       tile rises from 3,950 to 4,621 cycles, with 1,548 withheld reads
+       against 25 before.
+     - blocking
+     - Open. No change to the read-port rule or to the buffer depth has
+       been measured.
+     - ``ramp_diagonal`` in the directed run and the cycle bench, printed
+       over the limit
+   * - C2
+     - The specification still gives no upper bound for a legal tile. The
+       slowest measured tiles take 4,844 cycles (``slow_serpentine_marked``
+       and ``slow_diagonal_marked``). The bound would need these missing
+       items. The first is a count of repeat pops, each of which needs a
+       push from a contested neighbor. The second is the cost of a full
+       window (3 read cycles, 5 with a withheld read), of a diagonal step and
+       of a squash. The third is a limit on withheld reads and blocked
+       commits (A4).
+     - blocking
+     - Open
+     - ``FIGURE directed_cycles_max``, 4,844
+   * - C3
+     - The estimate is said not to depend on the direction of a step, but a
+       diagonal step still takes two read cycles. A path along every third
+       diagonal takes 4,844 cycles, and the model estimates 4,575. For
+       ``ramp_diagonal`` the model gives 3,908 against 4,621 measured. The
+       search of run 07 had no diagonal paths.
+     - major
+     - Diagonal families added to ``model/search_tiles.py``. The estimate
+       still has no term for them (open).
+     - ``slow_diagonal_marked`` in the directed run and the cycle bench
+   * - C4
+     - No case showed the order of two markers of one level in one pair on
+       an odd column. In the model, a load that put a pair's bank 0 pixel
+       first changed the output of no earlier case. In a copy of the RTL
+       with that load, eleven of the twelve runs passed.
+     - major
+     - Case ``r3_pair``. Markers 1 at (2, 5) and 2 at (3, 5) have corridors
+       that meet at (2, 9) and (3, 9). (3, 5) pops first, so (3, 9) takes
+       label 2 and (2, 9) becomes a line pixel. The copy fails the directed
+       run on this case, at output beat 8.
+     - ``test=directed`` (``r3_pair``) and the case generator's own check
+   * - C5
+     - The stripes paragraph of the specification and the case of R5 no
+       longer describe the tile. The pushes of ``stripes`` alternate banks
+       by column, not by pop. The level list takes (30, c), (28, c) and so
+       on to (0, c), which are 16 pops in a row in bank c mod 2. Each of
+       them writes its label and two diagonal pushes to that bank. Withheld
+       reads rise from 1 to 217, and the tile still takes 4,132 cycles.
+     - minor
+     - Open, text only
+     - ``stripes``, class ``bank`` of the cycle bench
+   * - C6
+     - With a marker on every bank 0 pixel at gray 0 and gray 1 on the rest,
+       all 512 pushes go to bank 1. The tile takes 3,364 cycles against
+       3,354 before, with 19 blocked commits against none.
+     - minor
+     - No change
+     - ``one_bank`` in the cycle bench
+   * - C7
+     - No assertion ties a window read or a buffered write to the bank of
+       its pixel. If either were routed by the old select, (2p, c) and
+       (2p+1, c) would share a compare.
+     - minor
+     - Proposed assertion. Every valid read on a port of bank b, and every
+       event inserted into buffer b, has ``pixel_bank`` equal to b.
+     - Not covered
+
+.. list-table:: Cycles per tile
+   :header-rows: 1
+
+   * - Case
+     - Bank r mod 2
+     - Checkerboard
+     - Model estimate
+   * - ``slow_serpentine_marked``
+     - 5,278
+     - 4,844
+     - 4,799
+   * - ``slow_diagonal_marked``
+     - 4,861
+     - 4,844
+     - 4,575
+   * - ``ramp_diagonal``
+     - 3,950
+     - 4,621
+     - 3,908
+   * - ``stripes``
+     - 4,132
+     - 4,132
+     - 4,069
+   * - ``one_bank``
+     - 3,354
+     - 3,364
+     - 3,847
+   * - ``r3_pair``
+     - 3,169
+     - 3,030
+     - 3,847
+   * - Workload, slowest tile
+     - 4,288
+     - 4,284
+     -
+
+The new cases come from the case generators. ``model/gen_cases.py`` writes
+``r3_pair`` and ``one_bank``, and ``model/search_tiles.py`` writes
+``slow_diagonal_marked`` and ``ramp_diagonal``. All twelve runs of both
+revisions' benches pass with them (``make sim``, ``make revb-sim``). Timing
+gives no finding, since run 12 met setup after the routed ECO stage
+(+0.060 ns against +0.058 ns). The review did not repeat it.
