@@ -138,13 +138,13 @@ over the 4,600-cycle limit, which stays open. The mutant check catches 26
 of 30 mutants on either revision (18 and 19 of 20 in control), and run 07
 shows every survivor of both draws equivalent or caught.
 
-Engine change of run 12
+Engine change of run 13
 -----------------------
 
 After release 1.0 we proposed holding the pixels as a checkerboard. Pixel
 (r, c) goes to bank (r + c) mod 2, and its word address stays {r[4:1], c}.
 The specification is at commit 323d149, the RTL at 12f0365 and the record
-in run 12. With this mapping a new window row or column is two words in the
+in run 13. With this mapping a new window row or column is two words in the
 pixel's own bank and one in the other, so a column step takes one read cycle,
 as a row step does. Before the change was merged we worked it through by
 concrete cases. We used the reference model, the bench and the cycle bench on
@@ -334,5 +334,5 @@ The new cases come from the case generators. ``model/gen_cases.py`` writes
 ``r3_pair`` and ``one_bank``, and ``model/search_tiles.py`` writes
 ``slow_diagonal_marked`` and ``ramp_diagonal``. All twelve runs of both
 revisions' benches pass with them (``make sim``, ``make revb-sim``). Timing
-gives no finding, since run 12 met setup after the routed ECO stage
+gives no finding, since run 13 met setup after the routed ECO stage
 (+0.060 ns against +0.058 ns). The review did not repeat it.
