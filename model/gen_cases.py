@@ -438,7 +438,7 @@ def build_cases(revision="a"):
     # A push lands in the window that the other slot is reading, so the landing
     # word must be patched from the write buffer in the cycle the push is posted.
     directed("dense_markers", "random gray, a tenth of the pixels marked with four labels",
-             search_tiles.marker_dense_tile(random.Random(100092), 0.1, 4))
+             search_tiles.marker_dense_tile(random.Random(101233), 0.1, 4))
 
     cases.append(Case("framing", "early TLAST on beat 100, missing TLAST with 7 extra beats, normal tiles between",
                       framing_stream(random.Random(0x5753_0004))))
