@@ -105,9 +105,9 @@ waiting moves. Counts on engine 0, before at commit 3798148:
    * - ``slow_spiral_walls``
      - 4,852
      - 4,656
-   * - ``dense_markers``
-     - 4,525
-     - 4,480
+   * - ``dense_markers`` (seed 101233, see below)
+     - 4,481
+     - 4,445
    * - ``FIGURE directed_cycles_max``
      - 5,278
      - 4,844
@@ -232,6 +232,46 @@ that holds the next path pixel has not landed when the speculative pop
 issues. No version gains a cycle, so none was committed. The second pops and
 requeues stayed as before in every trial.
 
+Mutant 1 and the case ``dense_markers``
+---------------------------------------
+
+The mutant check (``signoff run signoff/wse_top.toml --only mutants -j
+4``) on commit 0ed4984 failed with 25 of 30 caught. The change of the
+flooding unit's text moved the draw, which now takes revision B's mutant 1
+of run 07 into revision A as well::
+
+  1,all,survived,,"rtl/wse_engine_write_buffer.sv:149:
+    u_engine0.u_flood.g_buffer[0].u_write_buffer.patch_addr_early[4] stuck at 1
+    in 'insert_addr[k] == patch_addr_early[p]', ..."
+
+The net behind the select bit in ``mutants/mutated.v`` is the same
+compare as in run 07: the commit's push (write 2) against the early patch
+address of port 0, in the entry 1 chain of the late variant. With the
+checkerboard the tile of ``dense_markers`` no longer makes that push land on
+a word that bank 0's read-write port is reading. We applied the mutant to a
+copy of the RTL, in buffer 0 only, through a parameter of the write buffer.
+On the RTL of 3798148 that copy still fails the old tile at output beat 66,
+as in run 07, and on this branch it passes it. We then ran 2,000
+marker-dense tiles from ``marker_dense_tile`` (seeds 100000 to 101999)
+through the cycle bench on the mutated copy. Six gave wrong labels, 15 of
+the first 400 gave another count, and many failed the write buffer's
+assertion, which the check's netlist does not carry. Seed 101233 has the
+settings of the old case (a tenth of the pixels marked, four labels) and
+gives a wrong label at output beat 44 with the mutant and the right labels
+without it, so it is now the tile of ``dense_markers`` (commit 0a23568).
+
+The same check on commit 0a23568 catches mutant 1 in the directed run::
+
+  PASS  mutants      4 of 4 items passed, 714 s
+  all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The survivors are 14, 18, 24, 28, 100 and 103. Mutants 24 and 28 change the
+same expressions as 23 and 27 of run 07 under new numbers, and the
+reasoning of run 07 shows all six equivalent. None of them lies in the
+code that this change touched. All twelve bench runs and revision B's
+twelve runs (``make revb-sim``) pass with the new tile.
+
 Area and timing
 ---------------
 
@@ -277,13 +317,18 @@ synthesized with the same script settings and a 10 ns clock.
      - 147,265, 1,141,137, 51.3%
      - 148,530, 1,138,880, 51.2%
 
-The flooding unit grows by 0.3%. The new logic is an XOR of two register
-bits for each bank select and a count compare for the far bank's read-write
-port, next to the one the own bank already had, so no late signal enters
-the commit's go condition. The worst synthesis estimate of the branch runs
-from ``dec_push`` to ``queue_near_full`` (+0.081 ns), a path that the change
-does not touch. The first ECO round fell to -1.067 ns and the later ones
-recovered it.
+The flooding unit grows by 0.3%. The new logic is an XOR of two pixel bits
+for each bank select and a count compare for the far bank's read-write
+port, next to the one the own bank already had. In the commit's room check
+the XOR takes register bits (``dec_pixel``, ``tail_pixel``), so no late
+signal enters the commit's go condition. The worst synthesis estimate of
+``wse_top`` runs from ``dec_push`` to ``queue_near_full`` (+0.081 ns), a
+path that the change does not touch. In the flooding unit synthesized
+alone, the worst path by ideal clocks and fan-out wires now runs from
+``seq_need`` through the read-port choice into a write buffer's drain,
+-1.56 ns against -0.96 ns before any repair, and neither the estimate of
+``wse_top`` nor the flow shows it among the worst paths. The first ECO
+round fell to -1.067 ns and the later ones recovered it.
 
 Not done
 --------
@@ -293,10 +338,11 @@ Not done
   is the serial pop itself (issue, read, landing and capture, about 4
   cycles), the full window read after each level change and the load
   stalls of marked walls.
-- The whole sign-off was not run on the branch: no coverage, mutant,
-  equivalence, sign-off timing, IR drop or layout checks. The mutant draw
-  may move, since the changed expressions are part of it.
-- Revision B was checked by its bench only.
+- The whole sign-off was not run on the branch. The design, bench and
+  coverage checks pass (99.64% of lines, 99.12% of branches, as before),
+  and the mutant check is given above. Equivalence, sign-off timing, IR
+  drop and the layout checks were not run.
+- Revision B was checked by its bench only, not by its own mutant draw.
 - The search of run 07 was not repeated with the new layout, so a tile
   slower than ``slow_serpentine_marked`` may now exist among other
   families.
