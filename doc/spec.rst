@@ -185,14 +185,9 @@ Storage
 
 Each bank is a ``sky130_sram_2kbyte_1rw1r_32x512_8`` (port 0 read-write with a
 byte write mask, port 1 read-only), and the table is a
-``sky130_sram_1kbyte_1rw1r_32x256_8``. The banks hold the pixels as a
-checkerboard. Pixel (r, c) lives in bank (r + c) mod 2 at address
-{r[4:1], c[4:0]}, and its index in a list is {r[4:0], c[4:0]}. The bank of a
-pixel is therefore bit 5 XOR bit 0 of its index. A pixel's four diagonal
-neighbors lie in its own bank, and its neighbors to the north, west, east and
-south lie in the other bank. For example, pixel (5, 8) is in bank 1 at address
-{2, 8}, pixel (5, 9) is in bank 0 at address {2, 9}, and pixel (4, 8) is in
-bank 0 at address {2, 8}.
+``sky130_sram_1kbyte_1rw1r_32x256_8``. Pixel (r, c) lives in bank r mod 2 at
+address {r[4:1], c[4:0]}, and its index in a list is {r[4:0], c[4:0]}. Rows r-1
+and r+1 of a pixel therefore lie in the other bank.
 
 .. list-table:: Bank word
    :header-rows: 1
@@ -246,12 +241,10 @@ level drains.
 Load
 ~~~~
 
-A pixel pair arrives as pixels (2p, c) and (2p+1, c), which lie in different
-banks at the same address {p, c}, so both are written in one cycle through the
-read-write ports. On an even column pixel (2p, c) goes to bank 0 and pixel
-(2p+1, c) to bank 1, and on an odd column the banks are swapped. A marker is
-linked in at the head of its level with one table write, and its next pointer
-is the level's previous head. Two markers of one
+A pixel pair arrives as pixel (2p, c) for bank 0 and pixel (2p+1, c) for bank
+1, both at address {p, c}, and both are written in one cycle through the
+read-write ports. A marker is linked in at the head of its level with one table
+write, and its next pointer is the level's previous head. Two markers of one
 level in one pair share that write, with the row 2p+1 pixel ahead. Two markers
 of two levels need two table writes, so the load stalls one cycle. A tile loads
 in 512 cycles, or up to 1,024 when every pair holds markers of two levels.
@@ -259,10 +252,9 @@ in 512 cycles, or up to 1,024 when every pair holds markers of two levels.
 Unload
 ~~~~~~
 
-After the flood the engine reads addresses {p, c} on the read-write ports and
-{p, c+1} on the read ports of both banks, for p = 0 to 15 and even c. Bank 0
-gives pixels (2p, c) and (2p+1, c+1), and bank 1 gives pixels (2p+1, c) and
-(2p, c+1). Each cycle gives one word
+After the flood the engine reads pixels (2p, c) and (2p, c+1) from bank 0 and
+(2p+1, c) and (2p+1, c+1) from bank 1, both ports of each bank, for p = 0 to 15
+and even c. Each cycle gives one word
 {label(2p+1, c+1), label(2p+1, c), label(2p, c+1), label(2p, c)}, so a tile
 leaves in 256 words. A word is sent only against a credit from the collector.
 
@@ -284,7 +276,7 @@ will be replaced by the RTL's when it lands.
      - Take the head, form the window addresses
    * - read
      - 1 to 3
-     - Window words, centre first (fewer when the window is reused)
+     - Centre, west and east column (fewer when the window is reused)
    * - capture
      - 4
      - Register the read data, patch the window, choose the pushes and their levels
@@ -295,26 +287,12 @@ will be replaced by the RTL's when it lands.
      - 6
      - Label write, push writes, tail links, table and nonempty updates
 
-A window position p lies at row offset p / 3 and column offset p % 3 from the
-window's north-west corner, so the pixel itself is position 4. Positions 0, 2,
-4, 6 and 8 (the pixel and its diagonal neighbors) lie in the pixel's own bank,
-and positions 1, 3, 5 and 7 in the other bank. A full window is therefore five
-words in the own bank and four in the other, read in three cycles on both
-ports of each bank. The centre word is read first on the own bank's read port,
-because the next pop may follow its next pointer, and then the other words in
-the order centre column, west column, east column. For the pixel (5, 8) of the
-example above, the first cycle reads (5, 8) and (4, 7) from bank 1 and (4, 8)
-and (6, 8) from bank 0.
-
-A bank's read-write port reads only when that bank would otherwise take longer
-than the other bank with both of its ports. It also gives up its read slot
-while its bank's write buffer is more than half full, so that a busy bank still
-drains. When the new pixel is a neighbor of the previous one, the columns or
-rows that both windows share are kept, with the previous pop's own results
-applied, and only the new words are read. A new column or a new row is two
-words in one bank and one in the other, so a step along a row and a step along
-a column both take one read cycle. A diagonal step reads five words, three in
-one bank, and takes two.
+A window is read one column a cycle, centre column first. For column x the
+engine reads (r-1, x) and (r+1, x) on both ports of the other bank and (r, x)
+on the read port of the pixel's own bank. When the new pixel is a neighbor of
+the previous one, the columns or rows that both windows share are kept, with
+the previous pop's own results applied, and only the new column (one cycle) or
+row (two cycles) is read.
 
 A pop reaches its label write 6 cycles after issue, within the limit of 7. A
 new pop issues every 3 cycles while the current level holds more than the pixel
@@ -389,9 +367,7 @@ interface*, section Engine cycles). The budget splits as follows.
 
 We estimate the flood as 3 cycles a pop, 1 more for a serial pop (the pixel was
 pushed by the pop just before it), 1 more for a level change, and 6 to drain the
-last pop. The estimate does not depend on the direction of a step, because a
-window step along a row and one along a column read the same number of words
-from each bank. The pop, serial-pop and level-change counts below come from the
+last pop. The pop, serial-pop and level-change counts below come from the
 reference model. The cycle figures are estimates until the testbench measures
 them.
 
@@ -522,10 +498,9 @@ Two tiles need care. The ``all_markers`` tile (every pixel a marker, gray
 cycle a level change it comes to about 4,613, just over the limit. It meets
 4,600 only if most level changes cost no cycle, which means that the prefetched
 head must issue in the slot the next pop would have taken anyway. The
-``stripes`` tile pushes the pixels of its odd rows from the gray-0 rows
-between them. With the checkerboard these pushes alternate between the banks,
-but the drain cycles they cost while windows hold the read-write ports are
-still not in the estimate. Up to about 350 of them fit in the budget.
+``stripes`` tile sends most pushes to bank 1 while every window holds both of
+its ports, and the drain cycles that this costs are not in the estimate. Up to
+about 350 of them still fit in the budget.
 
 Dispatcher, corridors and collector
 -----------------------------------

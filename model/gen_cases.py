@@ -165,13 +165,6 @@ def checkerboard_tile():
     return gray, marker
 
 
-def one_bank_tile():
-    # Every marker sits in bank 0 and every pixel they push in bank 1.
-    gray = [0 if (pixel // SIZE + pixel % SIZE) % 2 == 0 else 1 for pixel in range(PIXELS)]
-    marker = [1 if level == 0 else 0 for level in gray]
-    return gray, marker
-
-
 def all_markers_tile():
     gray = [(32 * (pixel // SIZE) + pixel % SIZE) % 256 for pixel in range(PIXELS)]
     marker = [(31 * (pixel // SIZE) + 7 * (pixel % SIZE)) % 255 + 1 for pixel in range(PIXELS)]
@@ -196,21 +189,6 @@ def r1_neighbors_tile():
             gray[at(row, column)] = 5
     for row in range(9, 24, 2):
         marker[at(row, 16)] = 20 + row // 4
-    return gray, marker
-
-
-def r3_pair_tile():
-    # Markers 1 and 2 share the load pair of column 5, where row 2 lies in bank 1.
-    # Each leads into a one-pixel corridor at gray 0, and the corridors meet at
-    # (2, 9) and (3, 9), so the marker popped first claims the meeting point.
-    gray = [255] * PIXELS
-    corridors = ((1, 5), (0, 6), (0, 7), (0, 8), (1, 9), (2, 9),
-                 (4, 5), (5, 6), (5, 7), (5, 8), (4, 9), (3, 9))
-    for row, column in ((2, 5), (3, 5)) + corridors:
-        gray[at(row, column)] = 0
-    marker = [0] * PIXELS
-    marker[at(2, 5)] = 1
-    marker[at(3, 5)] = 2
     return gray, marker
 
 
@@ -295,7 +273,7 @@ def flood_by_words(gray, marker, revision, rng):
 
     def place(pixel):
         row, column = divmod(pixel, SIZE)
-        return banks[(row + column) & 1], ((row >> 1) << 5) | column
+        return banks[row & 1], ((row >> 1) << 5) | column
 
     def field(pixel, low, width):
         bank, address = place(pixel)
@@ -441,8 +419,6 @@ def build_cases(revision="a"):
              stripes_tile(random.Random(0x5753_0002)))
     directed("checkerboard", "gray 0 and 255 alternating, four markers", checkerboard_tile())
     directed("all_markers", "every pixel a marker, gray (32r + c) mod 256", all_markers_tile())
-    directed("one_bank", "gray 0 and a marker on every pixel of bank 0, (r + c) even, gray 1 elsewhere",
-             one_bank_tile())
 
     rng = random.Random(0x5753_0003)
     directed("one_marker", "blob tile with four basins and one marker", blob_tile(rng, seeds=4, marked=1))
@@ -458,13 +434,11 @@ def build_cases(revision="a"):
              flat_tile(0, {(1, 1): 1, (2, 10): 2, (3, 20): 3}))
     directed("r3_order", "gray 0, marker 1 at (0, 5) and marker 2 at (1, 2)",
              flat_tile(0, {(0, 5): 1, (1, 2): 2}))
-    directed("r3_pair", "markers 1 at (2, 5) and 2 at (3, 5), one load pair on an odd column, "
-             "with corridors at gray 0 that meet at (2, 9) and (3, 9)", r3_pair_tile())
     directed("basin", "a 10 x 10 basin behind a contested entrance", basin_tile())
     # A push lands in the window that the other slot is reading, so the landing
     # word must be patched from the write buffer in the cycle the push is posted.
     directed("dense_markers", "random gray, a tenth of the pixels marked with four labels",
-             search_tiles.marker_dense_tile(random.Random(101233), 0.1, 4))
+             search_tiles.marker_dense_tile(random.Random(100092), 0.1, 4))
 
     cases.append(Case("framing", "early TLAST on beat 100, missing TLAST with 7 extra beats, normal tiles between",
                       framing_stream(random.Random(0x5753_0004))))
@@ -491,10 +465,6 @@ def directed_checks(name, framing, floods, revision):
     problems = []
     if name == "r3_order" and labels[at(0, 4)] != 1:
         problems.append("(0, 4) should take label 1 from marker A")
-    if name == "r3_pair" and labels[at(3, 9)] != 2:
-        problems.append("(3, 9) should take label 2 from the row 2p+1 marker")
-    if name == "r3_pair" and revision == "a" and labels[at(2, 9)] != 0:
-        problems.append("(2, 9) should be a line pixel")
     if name == "basin":
         basin = [labels[at(r, c)] for r in range(3, 13) for c in range(10)]
         entrance = 0 if revision == "a" else 1

@@ -1,9 +1,9 @@
 // One flooding engine. A tile arrives as 512 pixel pairs through a 16-entry
-// FIFO and is written into two pixel banks laid out as a checkerboard, with
-// each marker put on the list of its gray level in the level table. The
-// flooding unit then pops the lowest nonempty level until every list is empty,
-// and the labels leave as 256 words of four against credits from the
-// collector; the engine's clock is gated off while it has nothing to do.
+// FIFO and is written into two row-interleaved pixel banks, with each marker put
+// on the list of its gray level in the level table. The flooding unit then pops
+// the lowest nonempty level until every list is empty, and the labels leave as
+// 256 words of four against credits from the collector; the engine's clock is
+// gated off while it has nothing to do.
 module wse_engine (
   input  logic        clk,
   input  logic        rst_n,

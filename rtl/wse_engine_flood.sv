@@ -53,11 +53,6 @@ module wse_engine_flood (
            !(((p % 3) == 2) && (column == 5'd31));
   endfunction
 
-  // pixels lie in the banks as a checkerboard, bank (row + column) mod 2
-  function automatic logic pixel_bank(input logic [9:0] pixel);
-    return pixel[5] ^ pixel[0];
-  endfunction
-
   function automatic logic [9:0] position_pixel(input logic [9:0] pixel, input int p);
     logic [4:0] row;
     logic [4:0] column;
@@ -284,7 +279,7 @@ module wse_engine_flood (
 
     always_comb begin
       for (int e = 0; e < 4; e++) begin
-        buffer_insert_valid[b][e] = event_ready[e] && (pixel_bank(event_pixel[e]) == 1'(b));
+        buffer_insert_valid[b][e] = event_ready[e] && (event_pixel[e][5] == 1'(b));
       end
     end
 
@@ -448,16 +443,16 @@ module wse_engine_flood (
   // Room in each buffer for this cycle's writes after the push unit's
   // reservations. The fill and the writes are added first and the push
   // unit's advance chooses between two limits, because it is found late.
-  // A diagonal neighbor lies in the pixel's own bank, any other in the other bank.
+  // A neighbor in the rows above and below lies in the other bank.
   logic [1:0][4:0] commit_fill;
   logic [1:0]      commit_fits;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      commit_bank_count[b] = {3'd0, dec_own_pending && (pixel_bank(dec_pixel) == 1'(b))} +
-                             {3'd0, commit_push && ((pixel_bank(dec_pixel) ^ !(|(commit_first & 8'b1010_0101))) == 1'(b))} +
-                             {3'd0, commit_push && commit_current && head_valid && (pixel_bank(tail_pixel) == 1'(b))} +
-                             {3'd0, dual && ((pixel_bank(dec_pixel) ^ !(|(second_first & 8'b1010_0101))) == 1'(b))};
+      commit_bank_count[b] = {3'd0, dec_own_pending && (dec_pixel[5] == 1'(b))} +
+                             {3'd0, commit_push && ((dec_pixel[5] ^ !(|(commit_first & 8'b0001_1000))) == 1'(b))} +
+                             {3'd0, commit_push && commit_current && head_valid && (tail_pixel[5] == 1'(b))} +
+                             {3'd0, dual && ((dec_pixel[5] ^ !(|(second_first & 8'b0001_1000))) == 1'(b))};
       commit_fill[b] = {1'b0, buffer_count[b]} + {1'b0, push_inflight} + {1'b0, commit_bank_count[b]};
       commit_fits[b] = push0_advance ? (commit_fill[b] < 5'(BUFFER_DEPTH)) : (commit_fill[b] <= 5'(BUFFER_DEPTH));
     end
@@ -929,24 +924,24 @@ module wse_engine_flood (
   end
 
   // ---------------------------------------------------------------------
-  // read scheduler: the pixel and its diagonals from the own bank, the rest from the far bank
+  // read scheduler: the far bank on both ports, the own bank on its read port
 
 
   // The reads of a dropped pop stop one cycle late; their data lands with a stale generation.
   assign sched_need = seq_need;
   assign sched_pixel = seq_pixel;
   assign sched_slot = seq_slot;
-  assign own_bank = pixel_bank(sched_pixel);
-  assign far_need = sched_need & 9'b010_101_010;
-  assign own_need = sched_need & 9'b101_010_101;
+  assign own_bank = sched_pixel[5];
+  assign far_need = sched_need & 9'b111_000_111;
+  assign own_need = sched_need & 9'b000_111_000;
 
   always_comb begin
     logic [8:0] far_rest;
     logic [8:0] own_rest;
-    int far_order[4];
-    int own_order[5];
-    far_order = '{1, 7, 3, 5};
-    own_order = '{4, 0, 6, 2, 8};
+    int far_order[6];
+    int own_order[3];
+    far_order = '{1, 7, 0, 6, 2, 8};
+    own_order = '{4, 3, 5};
     far_count = 4'd0;
     own_count = 4'd0;
     for (int p = 0; p < 9; p++) begin
@@ -954,30 +949,30 @@ module wse_engine_flood (
       own_count = own_count + {3'd0, own_need[p]};
     end
     far_first = 4'hf;
-    for (int k = 3; k >= 0; k--) begin
+    for (int k = 5; k >= 0; k--) begin
       if (far_need[far_order[k]]) far_first = 4'(far_order[k]);
     end
     far_rest = far_need;
     if (far_first != 4'hf) far_rest[far_first] = 1'b0;
     far_second = 4'hf;
-    for (int k = 3; k >= 0; k--) begin
+    for (int k = 5; k >= 0; k--) begin
       if (far_rest[far_order[k]]) far_second = 4'(far_order[k]);
     end
     own_first = 4'hf;
-    for (int k = 4; k >= 0; k--) begin
+    for (int k = 2; k >= 0; k--) begin
       if (own_need[own_order[k]]) own_first = 4'(own_order[k]);
     end
     own_rest = own_need;
     if (own_first != 4'hf) own_rest[own_first] = 1'b0;
     own_second = 4'hf;
-    for (int k = 4; k >= 0; k--) begin
+    for (int k = 2; k >= 0; k--) begin
       if (own_rest[own_order[k]]) own_second = 4'(own_order[k]);
     end
   end
 
-  // A read-write port reads only when its bank would take longer than the other
-  // bank on both ports. It also gives up its read slot while its bank's write
-  // buffer is more than half full, so that a busy bank still drains.
+  // The own read-write port reads only when the own row would take longer than
+  // the far rows. A read-write port also gives up its read slot while its bank's
+  // write buffer is more than half full, so that a busy bank still drains.
   logic far_both;
   logic [3:0] far_buffer;
   logic [3:0] own_buffer;
@@ -985,7 +980,7 @@ module wse_engine_flood (
   assign far_buffer = own_bank ? buffer_count[0] : buffer_count[1];
   assign own_buffer = own_bank ? buffer_count[1] : buffer_count[0];
   assign own_both = (own_count > ((far_count + 4'd1) >> 1)) && (own_buffer <= 4'(BUFFER_DEPTH / 2));
-  assign far_both = (far_count > ((own_count + 4'd1) >> 1)) && (far_buffer <= 4'(BUFFER_DEPTH / 2));
+  assign far_both = (far_buffer <= 4'(BUFFER_DEPTH / 2));
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

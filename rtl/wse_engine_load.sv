@@ -202,22 +202,13 @@ module wse_engine_load (
     if (stage2_link == 2'b11) next_pointer[1] = stage2_pair0;
   end
 
-  // Row 2p goes to bank 0 on an even column and to bank 1 on an odd one, row 2p+1 to the other bank.
-  logic       odd_column;
-  logic [1:0] pair_we;
-
-  assign odd_column = stage2_addr[0];
-  assign pair_we = stage2_valid ? stage2_write : 2'b00;
-
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      int member;
-      member = b ^ int'(odd_column);
-      bank_wdata[b] = {5'd0, stage2_link[member], next_pointer[member], stage2_pixel[member]};
-      bank_we[b] = pair_we[member];
+      bank_wdata[b] = {5'd0, stage2_link[b], next_pointer[b], stage2_pixel[b]};
     end
   end
 
+  assign bank_we = stage2_valid ? stage2_write : 2'b00;
   assign bank_addr = stage2_addr;
 
   assign table_we = stage2_valid && stage2_list;

@@ -64,9 +64,8 @@ module wse_engine_unload (
     end
   end
 
-  // Bank 0 holds (2p, c) and (2p+1, c+1), bank 1 holds (2p+1, c) and (2p, c+1).
-  // Labels of (2p, c), (2p, c+1), (2p+1, c), (2p+1, c+1); zero between words.
-  assign data = valid ? {bank_rd_rdata[0][15:8], bank_rw_rdata[1][15:8], bank_rd_rdata[1][15:8], bank_rw_rdata[0][15:8]} : 32'd0;
+  // labels of (2p, c), (2p, c+1), (2p+1, c), (2p+1, c+1); zero between words
+  assign data = valid ? {bank_rd_rdata[1][15:8], bank_rw_rdata[1][15:8], bank_rd_rdata[0][15:8], bank_rw_rdata[0][15:8]} : 32'd0;
 
   assign busy = active || stage1_valid || valid || request;
 

@@ -21,9 +21,8 @@
 `define SQUASH(F)               F.squash
 `define LEVEL_CHANGE(F)         F.level_change
 `define READS_PENDING(F)        !F.seq_free
-`define READ_PORT_WITHHELD(F)   (((F.far_count >= 4'd2) && (F.far_count > ((F.own_count + 4'd1) >> 1)) && \
-                                  (F.far_buffer > 4'(F.BUFFER_DEPTH / 2))) || \
-                                 ((F.own_count >= 4'd2) && (F.own_count > ((F.far_count + 4'd1) >> 1)) && \
+`define READ_PORT_WITHHELD(F)   (((F.far_count >= 4'd2) && !F.far_both) || \
+                                 ((F.own_count > ((F.far_count + 4'd1) >> 1)) && \
                                   (F.own_buffer > 4'(F.BUFFER_DEPTH / 2))))
 `define SLOTS_FULL(F)           (F.view_busy == 2'b11)
 `define COMMIT_ACTIVE(F)        F.commit_active
