@@ -336,3 +336,9 @@ The new cases come from the case generators. ``model/gen_cases.py`` writes
 revisions' benches pass with them (``make sim``, ``make revb-sim``). Timing
 gives no finding, since run 13 met setup after the routed ECO stage
 (+0.060 ns against +0.058 ns). The review did not repeat it.
+
+C1 and C2 stay open, and the change was taken back (run 13, "Taken back").
+The four review cases are on the branch merged at bfd13ac, together with the
+RTL they were run on. Of them, ``slow_diagonal_marked`` (4,861 cycles) and
+``r3_pair`` also apply to the release's bank layout and are not yet in its
+directed run.

@@ -346,3 +346,17 @@ Not done
 - The search of run 07 was not repeated with the new layout, so a tile
   slower than ``slow_serpentine_marked`` may now exist among other
   families.
+
+Taken back
+----------
+
+The change did not bring the directed tiles within 4,600 cycles, and the
+review (design review, section "Engine change of run 13") found a blocking
+case, ``ramp_diagonal``, which it takes from 3,950 to 4,621 cycles. Built
+with the spare cells of run 15 at 3,799 um, the change missed setup by
+0.322 ns after the ECO stage, and together with the smaller flooding unit of
+run 12 global routing after repair left 4 gcell edges over. We therefore
+kept it out of the release. The RTL, specification, bench, model and the
+review cases are on the branch merged at bfd13ac and taken back in the
+commit after it, so the engine, cases and figures of the release are those
+of run 12.
