@@ -336,3 +336,70 @@ proc remove_regions {groups} {
         odb::dbRegion_destroy $region
     }
 }
+
+# Streets across the band at the port 1 corner of each wide gap. The macro
+# west of a wide gap has its port 1 address on its east edge and its read
+# data round the outer corner, so these wires come up the gap along that
+# edge, and the engine's logic on both sides of the gap's mouth crosses the
+# band beside them. With the band packed there, detailed routing left
+# thousands of shorts at the corners. A street runs from street_depth inside
+# the gap across the band to the far row, street_half_width to each side of
+# the macro edge, and global placement keeps it at street_density percent.
+# The blockages hold only for global placement, like the regions.
+proc add_streets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set band_y0 -1e9
+    set band_y1 1e9
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($dbu)}]
+        set y0 [expr {[$box yMin] / double($dbu)}]
+        set x1 [expr {[$box xMax] / double($dbu)}]
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        if {$y1 <= $::south_top_edge + 1e-3} {
+            lappend boxes [list south $x0 $y0 $x1 $y1]
+            set band_y0 [expr {max($band_y0, $y1)}]
+        } else {
+            lappend boxes [list north $x0 $y0 $x1 $y1]
+            set band_y1 [expr {min($band_y1, $y0)}]
+        }
+    }
+
+    set streets {}
+    set reports {}
+    foreach side {north south} {
+        set row [lsort -real -index 1 [lsearch -all -inline -index 0 $boxes $side]]
+        for {set i 0} {$i < [llength $row] - 1} {incr i} {
+            set edge [lindex $row $i 3]
+            if {[lindex $row $i+1 1] - $edge <= $::open_gap_width} {
+                continue
+            }
+            if {$side eq "north"} {
+                set y0 $band_y0
+                set y1 [expr {$band_y1 + $::street_depth}]
+            } else {
+                set y0 [expr {$band_y0 - $::street_depth}]
+                set y1 $band_y1
+            }
+            set blockage [odb::dbBlockage_create $block \
+                [micron [expr {$edge - $::street_half_width}]] [micron $y0] \
+                [micron [expr {$edge + $::street_half_width}]] [micron $y1]]
+            $blockage setMaxDensity $::street_density
+            lappend streets $blockage
+            lappend reports [format "x %.0f y %.0f to %.0f" $edge $y0 $y1]
+        }
+    }
+    puts "  streets at [format %.0f $::street_density]%: [join $reports {, }]"
+    return $streets
+}
+
+proc remove_streets {streets} {
+    foreach blockage $streets {
+        odb::dbBlockage_destroy $blockage
+    }
+}

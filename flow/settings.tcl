@@ -113,6 +113,12 @@ set place_options {-routability_driven}
 set owner_fanout_limit 40
 set corridor_height 20.0
 set end_density 0.6
+# Streets of lower density across the band at the port 1 corner of every
+# wide gap (regions.tcl). Corner boxes alone moved the crowding 100 um up
+# the band, where detailed routing failed instead.
+set street_half_width 80.0
+set street_depth 80.0
+set street_density 50.0
 set repair_slew_margin 20
 set repair_cap_margin 20
 set scan_chains 8
