@@ -118,7 +118,7 @@ set end_density 0.6
 # the band, where detailed routing failed instead.
 set street_half_width 80.0
 set street_depth 80.0
-set street_density 50.0
+set street_density 40.0
 set repair_slew_margin 20
 set repair_cap_margin 20
 set scan_chains 8
