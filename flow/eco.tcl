@@ -45,11 +45,22 @@ proc timing_figures {title} {
     set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
 
-# Timing reads the extracted wires once they are written and read back
+# Timing reads the extracted wires once they are written and read back.
+# Each corner takes the PDK's extraction rules that sign-off takes there:
+# with the platform's rules, three nets round the macros read 0.92 ns of
+# slew at ss where sign-off read 1.24 ns.
+set extraction_rules [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+
 proc extracted_timing {title} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef build/eco/wse_top.spef
-    read_spef build/eco/wse_top.spef
+    foreach {corner rules} $::extraction_rules {
+        extract_parasitics -ext_model_file $rules
+        write_spef build/eco/wse_top.$corner.spef
+    }
+    foreach {corner rules} $::extraction_rules {
+        read_spef -corner $corner build/eco/wse_top.$corner.spef
+    }
     timing_figures $title
 }
 
@@ -156,48 +167,60 @@ proc cell_sense {master} {
     return ""
 }
 
-# Way from a chain's start to its SRAM clock pin. A pin on the macro's
-# outer edge is reached round the end of the macro nearer to it, through
-# the gap there. On a straight line across the macro the legalizer left the
-# chain's cells on the band side, and clk1 of engine 1's second bank came
-# 0.17 ns after every other sink at ss.
-proc chain_path {macro x0 y0 x1 y1} {
-    set box [$macro getBBox]
-    set clearance [expr {round(($::macro_halo + 2.0) * $::dbu)}]
-    set points [list [list $x0 $y0]]
-    if {($y1 >= [$box yMax] - $clearance && $y0 <= [$box yMin]) ||
-        ($y1 <= [$box yMin] + $clearance && $y0 >= [$box yMax])} {
-        if {$x1 - [$box xMin] > [$box xMax] - $x1} {
-            set end [expr {[$box xMax] + $clearance}]
-        } else {
-            set end [expr {[$box xMin] - $clearance}]
+proc logic_flop_sinks {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] &&
+            ![string match spare_* [$inst getName]]} {
+            lassign [$iterm getAvgXY] - x y
+            lappend points [list $x $y]
         }
-        lappend points [list $end $y0] [list $end $y1]
     }
-    return [lappend points [list $x1 $y1]]
+    return $points
 }
 
-proc path_length {points} {
-    set length 0.0
-    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
-    }
-    return $length
+proc is_tree_cell {inst} {
+    return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [[$inst getMaster] getName]]
 }
 
-# Point at a share of the way along a path
-proc path_point {points share} {
-    set left [expr {$share * [path_length $points]}]
-    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
-        lassign $a ax ay
-        lassign $b bx by
-        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
-        if {$left <= $step && $step > 0} {
-            return [list [expr {round($ax + ($bx - $ax) * $left / $step)}] [expr {round($ay + ($by - $ay) * $left / $step)}]]
+proc tree_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
         }
-        set left [expr {$left - $step}]
     }
-    return [lindex $points end]
+    return ""
+}
+
+proc branch_top {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+proc branch_leaves {top} {
+    set leaves {}
+    set queue [list $top]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend leaves $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
+                set output [tree_output $inst]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $leaves
 }
 
 # Round 1: swaps, SRAM clock drivers, port buffers and repair
@@ -216,6 +239,42 @@ eco_round 1 {
         }
         puts [format "Replaced %d %s by %s" $count $from $to]
     }
+
+    # Spare flops on a leaf that clocks no logic flop
+    # The tree stage left spare flops on a leaf where an SRAM clock pin had
+    # been hung; they move to the leaf of the nearest logic flop below the
+    # same tap or clock gate, so that each spare flop shares its leaf
+    set spare_moves 0
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        if {[llength [logic_flop_sinks $leaf]] > 0} {
+            continue
+        }
+        lassign [$clock_pin getAvgXY] - x y
+        set best ""
+        set best_distance 1e18
+        foreach candidate [branch_leaves [branch_top $leaf]] {
+            foreach point [logic_flop_sinks $candidate] {
+                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $candidate
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf with a logic flop for [$inst getName]"
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        lappend ::eco_nets $leaf $best
+        incr spare_moves
+    }
+    puts "Spare flops: $spare_moves moved to a leaf with logic flops"
 
     # SRAM clock pins
     # Each pin hung on its nearest register leaf, up to 970 um away, and the
@@ -258,37 +317,26 @@ eco_round 1 {
                 error "[$inst getName]/$pin hangs on no buffered leaf"
             }
 
-            # The chain starts at the tree cell it replaces, so its length
-            # is measured from there, one level further up while the way
-            # asks for more stages
             lassign [$iterm getAvgXY] - pin_x pin_y
-            set stages 1
-            while 1 {
-                lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
-                set path [chain_path $inst $start_x $start_y $pin_x $pin_y]
-                set wanted [expr {1 + int([path_length $path] / double($dbu) / $sram_clock_reach)}]
-                if {$wanted <= $stages || $stages == [llength $ancestors]} {
-                    break
-                }
-                incr stages
-            }
+            lassign [[lindex $ancestors 0 0] getLocation] leaf_x leaf_y
+            set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
+            set stages [expr {min(1 + int($distance / $sram_clock_reach), [llength $ancestors])}]
             set inverters 0
             foreach ancestor [lrange $ancestors 0 [expr {$stages - 1}]] {
                 incr inverters [expr {[lindex $ancestor 1] eq "inverter"}]
             }
             set source [lindex $ancestors [expr {$stages - 1}] 2]
+            lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
 
-            # Where the tree has fewer levels than the distance asks for,
-            # pairs of inverters make up the rest and keep the sense
-            set cells [expr {$stages + 2 * (($wanted - $stages + 1) / 2)}]
             set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin
-            for {set stage 0} {$stage < $cells} {incr stage} {
+            for {set stage 0} {$stage < $stages} {incr stage} {
                 set master $sram_clock_inverter
                 if {$stage == 0 && ($stages - $inverters) % 2} {
                     set master $sram_clock_buffer
                 }
                 set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_driver_${name}_$stage]
-                lassign [path_point $path [expr {$stage / double($cells)}]] x y
+                set x [expr {round($start_x + ($pin_x - $start_x) * $stage / double($stages))}]
+                set y [expr {round($start_y + ($pin_y - $start_y) * $stage / double($stages))}]
                 $cell setLocation $x $y
                 $cell setPlacementStatus PLACED
                 set net [odb::dbNet_create $block sram_clock_${name}_$stage]
@@ -355,6 +403,194 @@ eco_round 1 {
 for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     eco_round $round {
         repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
+# Nets round the macros
+# Where the gaps between the north macros are full, the router takes some
+# nets from the north channel round the end of the row, about 2.1 mm for a
+# 0.45 mm pin box, and their slew misses the limit at ss. Repair buffers
+# such a net by its pin box and so never mends it. A slew miss on a net
+# whose route runs over twice its pin box gets a buffer at the corner of
+# the route's box farthest from both ends.
+proc detoured_misses {} {
+    set misses {}
+    set stream [open build/eco/violators.rpt]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name] || [string match *u_macro* $name]} {
+            continue
+        }
+        set pins [get_pins -quiet $name]
+        if {[llength $pins] != 1 || [get_property $pins direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pins]
+        set net [$iterm getNet]
+        set wire [$net getWire]
+        set driver [net_driver $net]
+        if {$wire eq "NULL" || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] - driver_x driver_y
+        lassign [$iterm getAvgXY] - load_x load_y
+        set box [$net getTermBBox]
+        set pin_box [expr {[$box dx] + [$box dy]}]
+        if {[$wire getLength] > 2 * $pin_box} {
+            lappend misses [list $pins $net $driver_x $driver_y $load_x $load_y]
+        }
+    }
+    close $stream
+    return $misses
+}
+
+set detour_buffer sky130_fd_sc_hd__buf_8
+set detours [detoured_misses]
+if {[llength $detours] > 0} {
+    eco_round "detours" {
+        set index 0
+        foreach miss $detours {
+            lassign $miss pin net driver_x driver_y load_x load_y
+            set route [[$net getWire] getBBox]
+            set length [expr {[[$net getWire] getLength] / double($dbu)}]
+            set best ""
+            set best_distance -1
+            foreach x [list [$route xMin] [$route xMax]] {
+                foreach y [list [$route yMin] [$route yMax]] {
+                    set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+                    if {$distance > $best_distance} {
+                        set best_distance $distance
+                        set best [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                    }
+                }
+            }
+            insert_buffer -buffer_cell $detour_buffer -load_pins $pin -location $best \
+                -buffer_name detour_$index -net_name detour_$index
+            lappend ::eco_nets $net
+            puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
+            incr index
+        }
+        repair_timing -setup -setup_margin $eco_setup_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+}
+
+# Clock skew trim
+# The tree builder balances the taps' free flops against the gated engine
+# trees only to about 0.7 ns, and an SRAM chain of round 1 can end past the
+# latest flop. On the extracted wires, an SRAM chain that ends late gets
+# stronger cells, and the flops that come earliest get a clock buffer of
+# their own in front of them, until every clk sink lies within
+# skew_target at ss. Setup and hold are repaired again in the same round.
+proc clk_sinks {} {
+    set sinks {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dlclkp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        if {[lsearch [get_property [get_property $pin clocks] name] clk] < 0} {
+            continue
+        }
+        set arrival [get_property -object_type pin $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        lappend sinks [list $arrival $pin [sta::sta_to_db_pin $pin] [string match *clk? [get_full_name $pin]]]
+    }
+    return [lsort -real -index 0 $sinks]
+}
+
+proc skew_span {sinks} {
+    return [expr {[lindex $sinks end 0] - [lindex $sinks 0 0]}]
+}
+
+proc skew_trim {pass} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sinks [clk_sinks]
+    set latest_flop [lindex $sinks 0 0]
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {!$is_sram} {
+            set latest_flop [expr {max($latest_flop, $arrival)}]
+        }
+    }
+
+    # SRAM chains that end after the latest flop
+    set stronger {
+        sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+        sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    }
+    set upsized 0
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {!$is_sram || $arrival <= $latest_flop} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match sram_clock_driver_* [[$driver getInst] getName]]} {
+                break
+            }
+            set cell [$driver getInst]
+            set master [[$cell getMaster] getName]
+            if {[dict exists $stronger $master]} {
+                $cell swapMaster [$db findMaster [dict get $stronger $master]]
+                incr upsized
+            }
+            set net [[$cell findITerm A] getNet]
+        }
+    }
+    set sinks [clk_sinks]
+
+    # Early flops, by leaf: one buffer in front of the early loads of each
+    set floor [expr {[lindex $sinks end 0] - $::skew_target + $::skew_trim_margin}]
+    set early [dict create]
+    foreach sink $sinks {
+        lassign $sink arrival pin iterm is_sram
+        if {$arrival >= $floor} {
+            break
+        }
+        dict lappend early [[$iterm getNet] getName] $pin
+    }
+    # Spare flops go with their leaf's early flops, so that every spare
+    # flop keeps a leaf with logic flops on it
+    dict for {name pins} $early {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {[string match spare_* [$inst getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set pin [get_pins [$inst getName]/CLK]
+                if {$pin ni $pins} {
+                    dict lappend early $name $pin
+                }
+            }
+        }
+    }
+    set buffered 0
+    set flops 0
+    dict for {name pins} $early {
+        insert_buffer -buffer_cell $::skew_trim_buffer -load_pins $pins \
+            -buffer_name skew_trim_${pass}_$buffered -net_name skew_trim_${pass}_$buffered
+        lappend ::eco_nets [$block findNet $name]
+        incr buffered
+        incr flops [llength $pins]
+    }
+    puts [format "Skew trim %d: %d SRAM chain cells upsized, %d flops on %d leaves buffered below %.3f ns" \
+        $pass $upsized $flops $buffered $floor]
+}
+
+for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
+    set sinks [clk_sinks]
+    puts [format "Clock skew at ss before trim %d: %.3f ns, %s %.3f to %s %.3f" $pass [skew_span $sinks] \
+        [get_full_name [lindex $sinks 0 1]] [lindex $sinks 0 0] [get_full_name [lindex $sinks end 1]] [lindex $sinks end 0]]
+    if {[skew_span $sinks] <= $skew_target} {
+        break
+    }
+    eco_round "skew $pass" {
+        skew_trim $pass
         repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin
     }
