@@ -304,3 +304,10 @@ Nothing past global routing was checked in the main flow. Equivalence, the
 scan shift simulation, the four-state reset check, sign-off timing and
 revision B on this netlist were not run. The floorplan check's utilization
 item is open, as above.
+
+State in the release
+--------------------
+
+The three RTL commits (cfd58b1, 5d8568f and ede7af9) are in the release and
+were signed off in run 15 at 3,799 um. The floorplan revert of this run is
+not.

@@ -336,3 +336,16 @@ What remains
   those entries wait for a sign-off run. Equivalence, the scan shift
   simulation, the four-state reset check, the spare check and revision B
   were not run on this layout.
+
+State in the release
+--------------------
+
+The release of run 15 keeps the 3,799 um floorplan, since this layout was
+not signed off and fails the clock-pin slew at typical. Its branch is merged
+at cda67f9 and taken back in the commit after it. It was built on the
+checkerboard banks of run 13, which the release does not hold, and without
+the release's ECO changes of run 15 (sign-off's extraction rules, the buffers
+on nets routed round the macros and the clock skew trim). The next step is
+this floorplan on the release RTL and ECO stage, with the pclk leaf of the
+spare flops and the collector, dispatcher and bridge leaves sized for the
+150 ps clock slew, and then a whole sign-off of both revisions.
