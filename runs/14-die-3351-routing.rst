@@ -341,7 +341,8 @@ State in the release
 --------------------
 
 The release of run 15 keeps the 3,799 um floorplan, since this layout was
-not signed off and fails the clock-pin slew at typical. Its branch is merged
+not signed off, and ``make clock-slew`` found 1,013 clock pins over the
+150 ps at typical that sign-off holds. Its branch is merged
 at cda67f9 and taken back in the commit after it. It was built on the
 checkerboard banks of run 13, which the release does not hold, and without
 the release's ECO changes of run 15 (sign-off's extraction rules, the buffers
