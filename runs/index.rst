@@ -139,11 +139,20 @@ Runs
      - 0
      - 0
      - 1,039,283
+   * - 15 release 1.1: spares at 2%, skew trim, sign-off's parasitics in the ECO stage
+     - 1b45cc9
+     - sign-off
+     - +0.195
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 1,066,130
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
-``14-die-3351-routing.rst``. ``signoff.csv`` holds the
+``14-die-3351-routing.rst``, ``15-release-closure.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
