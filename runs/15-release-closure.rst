@@ -122,25 +122,25 @@ skew, spares and clock slew, each with its fault run) passed or were listed:
      - Revision B
    * - Verdict
      - SIGNOFF OPEN, 28 checks passed, open: goals
-     - @@RB_VERDICT@@
+     - SIGNOFF OPEN, 29 checks passed, open: goals
    * - Setup at ss, hold at ff
      - +0.195 ns, +0.103 ns
-     - @@RB_TIMING@@
+     - +0.195 ns, +0.103 ns
    * - Slew and load (electrical)
      - 19 of 19 items
-     - @@RB_ELEC@@
+     - 19 of 19 items
    * - Clock-pin slew at typical, skew figure
      - 112.9 ps, 0.527 ns
-     - @@RB_CLOCKS@@
+     - 112.9 ps, 0.527 ns
    * - IR drop, VDD and VSS
      - 1.93%, 1.60%
-     - @@RB_IR@@
+     - 1.93%, 1.60%
    * - Mutants, all and control
      - 26 of 30, 19 of 20
-     - @@RB_MUT@@
+     - 26 of 30, 19 of 20
    * - Coverage, lines and branches
      - 99.6%, 99.3%
-     - @@RB_COV@@
+     - 99.6%, 99.3%
 
 The open goals are ``die_area_um2`` and ``bench_directed_cycles_max``, both
 listed in ``signoff/pending``. Revision B's ECO took 3 tie cells (8 pins)
