@@ -223,6 +223,50 @@ proc branch_leaves {top} {
     return $leaves
 }
 
+# Way from a chain's start to its SRAM clock pin. A pin on the macro's
+# outer edge is reached round the end of the macro nearer to it, through
+# the gap there. On a straight line across the macro the legalizer left the
+# chain's cells on the band side, and clk1 of engine 1's second bank came
+# 0.17 ns after every other sink at ss.
+proc chain_path {macro x0 y0 x1 y1} {
+    set box [$macro getBBox]
+    set clearance [expr {round(($::macro_halo + 2.0) * $::dbu)}]
+    set points [list [list $x0 $y0]]
+    if {($y1 >= [$box yMax] - $clearance && $y0 <= [$box yMin]) ||
+        ($y1 <= [$box yMin] + $clearance && $y0 >= [$box yMax])} {
+        if {$x1 - [$box xMin] > [$box xMax] - $x1} {
+            set end [expr {[$box xMax] + $clearance}]
+        } else {
+            set end [expr {[$box xMin] - $clearance}]
+        }
+        lappend points [list $end $y0] [list $end $y1]
+    }
+    return [lappend points [list $x1 $y1]]
+}
+
+proc path_length {points} {
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# Point at a share of the way along a path
+proc path_point {points share} {
+    set left [expr {$share * [path_length $points]}]
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set step [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$left <= $step && $step > 0} {
+            return [list [expr {round($ax + ($bx - $ax) * $left / $step)}] [expr {round($ay + ($by - $ay) * $left / $step)}]]
+        }
+        set left [expr {$left - $step}]
+    }
+    return [lindex $points end]
+}
+
 # Round 1: swaps, SRAM clock drivers, port buffers and repair
 eco_round 1 {
     # Cells with a twin of the same outline
@@ -317,26 +361,37 @@ eco_round 1 {
                 error "[$inst getName]/$pin hangs on no buffered leaf"
             }
 
+            # The chain starts at the tree cell it replaces, so its length
+            # is measured from there, one level further up while the way
+            # asks for more stages
             lassign [$iterm getAvgXY] - pin_x pin_y
-            lassign [[lindex $ancestors 0 0] getLocation] leaf_x leaf_y
-            set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
-            set stages [expr {min(1 + int($distance / $sram_clock_reach), [llength $ancestors])}]
+            set stages 1
+            while 1 {
+                lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
+                set path [chain_path $inst $start_x $start_y $pin_x $pin_y]
+                set wanted [expr {1 + int([path_length $path] / double($dbu) / $sram_clock_reach)}]
+                if {$wanted <= $stages || $stages == [llength $ancestors]} {
+                    break
+                }
+                incr stages
+            }
             set inverters 0
             foreach ancestor [lrange $ancestors 0 [expr {$stages - 1}]] {
                 incr inverters [expr {[lindex $ancestor 1] eq "inverter"}]
             }
             set source [lindex $ancestors [expr {$stages - 1}] 2]
-            lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
 
+            # Where the tree has fewer levels than the distance asks for,
+            # pairs of inverters make up the rest and keep the sense
+            set cells [expr {$stages + 2 * (($wanted - $stages + 1) / 2)}]
             set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin
-            for {set stage 0} {$stage < $stages} {incr stage} {
+            for {set stage 0} {$stage < $cells} {incr stage} {
                 set master $sram_clock_inverter
                 if {$stage == 0 && ($stages - $inverters) % 2} {
                     set master $sram_clock_buffer
                 }
                 set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_driver_${name}_$stage]
-                set x [expr {round($start_x + ($pin_x - $start_x) * $stage / double($stages))}]
-                set y [expr {round($start_y + ($pin_y - $start_y) * $stage / double($stages))}]
+                lassign [path_point $path [expr {$stage / double($cells)}]] x y
                 $cell setLocation $x $y
                 $cell setPlacementStatus PLACED
                 set net [odb::dbNet_create $block sram_clock_${name}_$stage]

@@ -19,7 +19,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # pulled the engines' late nets together and left 1,300 tracks of overflow
 # in the middle band, where plain placement left one; setup repair after
 # the clock tree recovers what it gave up.
-global_placement -density $place_density -random_seed $place_seed
+source flow/regions.tcl
+set region_groups [make_regions]
+set streets [add_streets]
+global_placement -density $place_density -random_seed $place_seed {*}$place_options
+remove_regions $region_groups
+remove_streets $streets
 
 source flow/spares.tcl
 source flow/scan_stitch.tcl
