@@ -34,7 +34,7 @@ define run_stage
 	@start=$$(date +%s); $(PNR) flow/$(1).tcl > build/$(2)/$(2).log 2>&1 || \
 	  { tail -n 30 build/$(2)/$(2).log; echo "$(2) failed, see build/$(2)/$(2).log"; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
-	@sed -n '/^Floorplan of\|^Scan \|^Placement regions\|^Placement of\|^Spare cells\|^Spare flops\|^Scan chains\|^Placed timing\|^Clock trunk\|^SRAM clock\|^Timing \|^Replaced\|^ECO \|^Decaps\|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
+	@sed -n '/^Floorplan of\|^Scan \|^Placement regions\|^Placement of\|^Spare cells\|^Spare flops\|^Scan chains\|^Placed timing\|^Clock trunk\|^Clock leaves\|^Clock tree cells\|^SRAM clock\|^Timing \|^Replaced\|^ECO \|^Decaps\|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
 	  build/$(2)/$(2).log | grep -v '^\[\|^wrote\|^read' || true
 endef
 

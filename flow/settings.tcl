@@ -129,6 +129,11 @@ set scan_strip 50.0
 # the local trees below the taps and the pclk tree
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set tree_max_skew 0.3
+# Clock pins at ss: the builder's aim, and the leaf drivers' bound on the
+# placed wires, under the 150 ps that sign-off holds at typical (typical
+# slew runs at 0.61 times that at ss on the extracted layout)
+set tree_sink_slew 0.22
+set tree_leaf_slew 0.2
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
 set sram_clock_reach 300.0
