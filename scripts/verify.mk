@@ -226,3 +226,39 @@ clock-slew-fault:
 	else \
 	  echo "FAIL: the clock slew check passed a 50 ps limit (exit $$status), see build/clock-slew/fault.log"; exit 1; \
 	fi
+
+# supply feed points: both sign-off configurations against the met5 strap
+# ends of the power grid, and the fault run with the strap ends of the
+# 3,799 um die
+FEED_CONFIGS := signoff/wse_top.toml signoff/wse_top_revb.toml
+FEED_POINTS := build/feed-points/points.txt
+
+$(FEED_POINTS): $(PDN_DB) scripts/feed_points.tcl
+	@mkdir -p build/feed-points
+	@FEED_DB=$(PDN_DB) timeout $(VERIFY_TIMEOUT) $(PNR) scripts/feed_points.tcl > build/feed-points/points.log 2>&1 || \
+	  { tail -n 5 build/feed-points/points.log; echo "FAIL feed-points: the generator stopped"; exit 1; }
+	@sed -n '/^sources\./,/^\]/p' build/feed-points/points.log > $@
+
+.PHONY: feed-points feed-points-fault
+feed-points: $(FEED_POINTS)
+	@python3 scripts/check_feed_points.py $(FEED_POINTS) $(FEED_CONFIGS)
+
+feed-points-fault: $(FEED_POINTS)
+	@if python3 scripts/check_feed_points.py $(FEED_POINTS) tests/cases/feed_points/die_3799.toml \
+	    > build/feed-points/fault.log 2>&1; then \
+	  cat build/feed-points/fault.log; echo "FAIL: the feed-point check passed the strap ends of the 3,799 um die"; exit 1; \
+	elif grep -q '^FAIL feed-points tests' build/feed-points/fault.log; then \
+	  echo "pass: the feed-point check fails the strap ends of the 3,799 um die"; \
+	else cat build/feed-points/fault.log; echo "FAIL: the feed-point check failed for another reason"; exit 1; fi
+
+# global routing of the final placement with 0.05 of met1 and met2 held
+# back: a figure for the room that later ECOs have, not a pass or fail
+MARGIN_DB ?= build/final/wse_top.odb
+MARGIN_ADJUSTMENTS ?= met1 0.05 met2 0.05
+
+.PHONY: route-margin
+route-margin:
+	@mkdir -p build/route-margin
+	@MARGIN_DB=$(MARGIN_DB) MARGIN_ADJUSTMENTS="$(MARGIN_ADJUSTMENTS)" timeout 1800 $(PNR) scripts/route_margin.tcl \
+	  > build/route-margin/margin.log 2>&1 || { tail -n 5 build/route-margin/margin.log; echo "FAIL route-margin: the router stopped"; exit 1; }
+	@python3 scripts/route_margin.py build/route-margin/margin.log
