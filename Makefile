@@ -111,11 +111,11 @@ check: $(FLOW_CHECK)
 # summary for comparison with signoff/pending.
 .PHONY: ci
 ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	rm -f build/stage_times.txt
-	$(MAKE) final
+	$(MAKE) -j 2 --output-sync=target ci-function final
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) feed-points feed-points-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv equiv-fault
@@ -129,12 +129,21 @@ ci:
 	  > build/ci_gate_fault.log; then echo "FAIL: the CI gate passed a negative slack"; exit 1; \
 	  else echo "pass: the CI gate fails on a negative slack that is not listed"; fi
 
+# The function checks need no layout, so CI runs them beside the layout
+# stages, with half the threads
+.PHONY: ci-function
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_FUNCTION_THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+CI_FUNCTION_THREADS ?= 4
+
 # SIGNOFF_ARGS passes options to the whole run, such as --record after a change that moves its figures
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: all
 	$(MAKE) check
+	$(MAKE) feed-points feed-points-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv
