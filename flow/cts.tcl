@@ -532,6 +532,79 @@ proc timing_figures {title} {
     }
     report_tns -digits 3
 }
+# SRAM chains that end early
+# A chain of strong inverters arrives up to 0.7 ns before the flops at ss,
+# which alone breaks the skew limit. A chain that ends more than
+# sram_clock_lead before the flops' median gets a delay cell at its head,
+# a round at a time, on the placed wires.
+proc clk_arrivals {} {
+    set flops {}
+    set srams {}
+    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match *dlclkp* [get_property [get_lib_cells -of_objects $cell] name]] ||
+            [lsearch [get_property [get_property $pin clocks] name] clk] < 0} {
+            continue
+        }
+        set arrival [get_property -object_type pin $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {[string match *clk? [get_full_name $pin]]} {
+            lappend srams [list $arrival [sta::sta_to_db_pin $pin]]
+        } else {
+            lappend flops $arrival
+        }
+    }
+    return [list [lsort -real $flops] $srams]
+}
+
+set sram_delays 0
+for {set round 1} {$round <= $sram_delay_rounds} {incr round} {
+    lassign [clk_arrivals] flops srams
+    set median [lindex $flops [expr {[llength $flops] / 2}]]
+    set added 0
+    foreach entry $srams {
+        lassign $entry arrival iterm
+        set lag [expr {$median - $sram_clock_lead - $arrival}]
+        if {$lag <= 0.05} {
+            continue
+        }
+        set head [$iterm getNet]
+        while 1 {
+            set driver [net_driver $head]
+            set inst [$driver getInst]
+            if {![string match sram_clock_driver_* [$inst getName]] && ![string match sram_clock_delay_* [$inst getName]]} {
+                break
+            }
+            set first $inst
+            set head [[$inst findITerm A] getNet]
+        }
+        set master [expr {$lag > 0.3 ? $sram_delay_long : $sram_delay_short}]
+        set name [string map {. _ / _ [ _ ] _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]_$round
+        set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_delay_$name]
+        $cell setLocation {*}[$first getLocation]
+        $cell setPlacementStatus PLACED
+        set delayed [new_clock_net sram_clock_delayed_$name]
+        [$first findITerm A] disconnect
+        [$cell findITerm A] connect $head
+        [$cell findITerm X] connect $delayed
+        [$first findITerm A] connect $delayed
+        incr added
+    }
+    if {$added == 0} {
+        break
+    }
+    incr sram_delays $added
+    estimate_parasitics -placement
+}
+lassign [clk_arrivals] flops srams
+set earliest [lindex [lsort -real [lmap entry $srams {lindex $entry 0}]] 0]
+puts [format "SRAM clock chains: %d delay cells, earliest SRAM pin %.3f ns at ss, flops %.3f to %.3f ns (median %.3f)" \
+    $sram_delays $earliest [lindex $flops 0] [lindex $flops end] [lindex $flops [expr {[llength $flops] / 2}]]]
+detailed_placement
+estimate_parasitics -placement
+
 timing_figures "Timing after the tree, before repair"
 report_clock_skew -clock clk -digits 3
 report_clock_skew -clock pclk -digits 3

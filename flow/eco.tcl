@@ -1,4 +1,4 @@
-# Routed ECO of wse_top: cell swaps, port buffers and repair on
+# Routed ECO of wse_top: cell swaps and repair on
 # extracted wires, then incremental routing
 
 source flow/settings.tcl
@@ -157,7 +157,7 @@ proc net_driver {net} {
     return ""
 }
 
-# Round 1: swaps, port buffers and repair
+# Round 1: swaps and repair
 eco_round 1 {
     # Cells with a twin of the same outline
     foreach {from to} $replaced_masters {
@@ -172,14 +172,6 @@ eco_round 1 {
             }
         }
         puts [format "Replaced %d %s by %s" $count $from $to]
-    }
-
-    # Port buffers; buffer_ports leaves out the inputs that the functional
-    # SDC holds by case analysis, so test_mode and scan_en get theirs by name
-    buffer_ports -inputs -outputs
-    foreach port {test_mode scan_en} {
-        insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
-            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
     }
 
     repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -261,52 +253,6 @@ if {[llength $detours] > 0} {
             puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
             incr index
         }
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
-}
-
-# Leaves that reach far spare flops
-# The tree stage hangs a spare flop on the leaf of its nearest logic flop,
-# and a clkbuf_4 whose leaf ran 304 um along the north channel to four
-# spare flops gave them 179 ps of clock slew at typical (limit 150). After
-# the repair rounds, the driver of a leaf with spare flops and over 200 um
-# of wire takes the size 16 cell of its kind. Done in the first round, the
-# swaps sent the repair elsewhere and cost 0.8 ns of setup.
-proc far_spare_leaves {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set drivers {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= 200 * $dbu} {
-            continue
-        }
-        set spares 0
-        foreach iterm [$net getITerms] {
-            incr spares [string match spare_* [[$iterm getInst] getName]]
-        }
-        set driver [net_driver $net]
-        if {$spares == 0 || $driver eq ""} {
-            continue
-        }
-        set cell [$driver getInst]
-        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_([0-9]+)$} [[$cell getMaster] getName] - - size] && $size < 16} {
-            lappend drivers $cell
-        }
-    }
-    return $drivers
-}
-
-set far_leaf_drivers [far_spare_leaves]
-if {[llength $far_leaf_drivers] > 0} {
-    eco_round "far spare leaves" {
-        foreach cell $far_leaf_drivers {
-            regexp {^(sky130_fd_sc_hd__[a-z]+)_[0-9]+$} [[$cell getMaster] getName] - kind
-            if {![$cell swapMaster [$db findMaster ${kind}_16]]} {
-                error "cannot replace [$cell getName]"
-            }
-        }
-        puts "Clock leaves with far spare flops: [llength $far_leaf_drivers] drivers upsized"
         repair_timing -setup -setup_margin $eco_setup_margin
         repair_timing -hold -hold_margin $eco_hold_margin
     }

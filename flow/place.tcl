@@ -33,6 +33,16 @@ source flow/scan_stitch.tcl
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
 
+# Port buffers; buffer_ports leaves out the inputs that the functional SDC
+# holds by case analysis, so test_mode and scan_en get theirs by name. Put
+# in by the routed ECO, they and their repair took 1,800 nets through the
+# crowded band again at 3,351 um.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # Design rules: buffer trees on the reset, scan_en and wide enables, and
 # slew and load repair. scan_en is held by case analysis in the functional
 # SDC, so its net is buffered only with -case_ports.

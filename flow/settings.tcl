@@ -137,6 +137,11 @@ set tree_leaf_slew 0.2
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
 set sram_clock_reach 300.0
+# SRAM chains end no earlier than this before the flops' median at ss
+set sram_clock_lead 0.25
+set sram_delay_short sky130_fd_sc_hd__clkdlybuf4s25_2
+set sram_delay_long sky130_fd_sc_hd__clkdlybuf4s50_2
+set sram_delay_rounds 4
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -145,6 +150,9 @@ set setup_margin 0.0
 # held back on met1 or met2 left overflow in the middle band.
 set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set route_congestion_rounds 200
+# Repair at global routing takes the routed ECO's margin, since every net
+# that the ECO changes is routed again through the crowded band
+set route_repair_margin 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_iterations 64
