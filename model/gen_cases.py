@@ -192,6 +192,21 @@ def r1_neighbors_tile():
     return gray, marker
 
 
+def r3_pair_tile():
+    # Markers 1 and 2 share the load pair of column 5 at one level. Each leads
+    # into a one-pixel corridor at gray 0, and the corridors meet at (2, 9) and
+    # (3, 9), so the marker popped first claims the meeting point.
+    gray = [255] * PIXELS
+    corridors = ((1, 5), (0, 6), (0, 7), (0, 8), (1, 9), (2, 9),
+                 (4, 5), (5, 6), (5, 7), (5, 8), (4, 9), (3, 9))
+    for row, column in ((2, 5), (3, 5)) + corridors:
+        gray[at(row, column)] = 0
+    marker = [0] * PIXELS
+    marker[at(2, 5)] = 1
+    marker[at(3, 5)] = 2
+    return gray, marker
+
+
 def basin_tile():
     gray = [200] * PIXELS
     for row, column in ((0, 0), (0, 2), (1, 1), (2, 1)):
@@ -434,6 +449,8 @@ def build_cases(revision="a"):
              flat_tile(0, {(1, 1): 1, (2, 10): 2, (3, 20): 3}))
     directed("r3_order", "gray 0, marker 1 at (0, 5) and marker 2 at (1, 2)",
              flat_tile(0, {(0, 5): 1, (1, 2): 2}))
+    directed("r3_pair", "markers 1 at (2, 5) and 2 at (3, 5), one load pair at one level, "
+             "with corridors at gray 0 that meet at (2, 9) and (3, 9)", r3_pair_tile())
     directed("basin", "a 10 x 10 basin behind a contested entrance", basin_tile())
     # A push lands in the window that the other slot is reading, so the landing
     # word must be patched from the write buffer in the cycle the push is posted.
@@ -465,6 +482,8 @@ def directed_checks(name, framing, floods, revision):
     problems = []
     if name == "r3_order" and labels[at(0, 4)] != 1:
         problems.append("(0, 4) should take label 1 from marker A")
+    if name == "r3_pair":
+        problems += r3_pair_checks(framing.tiles[0], labels, revision)
     if name == "basin":
         basin = [labels[at(r, c)] for r in range(3, 13) for c in range(10)]
         entrance = 0 if revision == "a" else 1
@@ -484,6 +503,24 @@ def directed_checks(name, framing, floods, revision):
             problems.append("revision B gives the same labels as revision A")
         if not all(sum(flood.contested) for flood in floods):
             problems.append("a tile without a contested pixel")
+    return problems
+
+
+def r3_pair_checks(tile, labels, revision):
+    """The two markers form one load pair at one level, so one table write
+    links both, with the row 2p+1 marker (bank 1) ahead of the row 2p one
+    (bank 0). The row 2p+1 marker then reaches the meeting point first."""
+    gray, marker = tile
+    upper, lower = at(2, 5), at(3, 5)
+    order = list(model.load_order())
+    problems = []
+    if order.index(lower) // 2 != order.index(upper) // 2 or gray[upper] != gray[lower] or not (
+            marker[upper] and marker[lower]):
+        problems.append("(2, 5) and (3, 5) are not two markers of one level in one load pair")
+    if labels[at(3, 9)] != marker[lower]:
+        problems.append("(3, 9) should take label 2 from the row 2p+1 marker, which pops first")
+    if revision == "a" and labels[at(2, 9)] != 0:
+        problems.append("(2, 9) should be a line pixel")
     return problems
 
 

@@ -33,6 +33,10 @@ KEPT = {
                            "path's label"),
     "slow_spiral_walls": ("spiral.walls.s5.t5",
                           "spiral wound inward from (31, 0), walls at random levels"),
+    "slow_diagonal_marked": ("diagonal.marked.s3.t1",
+                             "path at gray 0 from (0, 0) along every third anti-diagonal, joined at the "
+                             "border, so that every step inside a lane is diagonal, walls at random "
+                             "levels and marked with the path's label"),
 }
 
 
@@ -93,6 +97,34 @@ def serpentine_path():
         path += [(row, column) for column in columns]
         if row + 2 < SIZE:
             path.append((row + 1, SIZE - 1 if row % 4 == 0 else 0))
+    return path
+
+
+def border_steps(start, end):
+    """Pixels along the border from start to the one beside end."""
+    row, column = start
+    steps = []
+    while max(abs(row - end[0]), abs(column - end[1])) > 1:
+        if row in (0, SIZE - 1) and column != end[1]:
+            column += 1 if end[1] > column else -1
+        else:
+            row += 1 if end[0] > row else -1
+        steps.append((row, column))
+    return steps
+
+
+def diagonal_path():
+    """Lanes along the diagonals r - c = d, three apart, taken down and up in
+    turn and joined along the border. Every step inside a lane is diagonal, so
+    each new window needs a new row and a new column."""
+    path = []
+    for number, offset in enumerate(range(1 - SIZE, SIZE, 3)):
+        lane = [(column + offset, column) for column in range(SIZE) if 0 <= column + offset < SIZE]
+        if number % 2:
+            lane.reverse()
+        if path:
+            path += border_steps(path[-1], lane[0])
+        path += lane
     return path
 
 
@@ -335,6 +367,12 @@ def candidates(seed):
             level = tile_rng.randint(1, 60)
             add("%s.raised.s%d" % (shape, variant), shape + ".raised",
                 walled_tile(path, tile_rng, path_level=level))
+
+    path = diagonal_path()
+    for variant in range(1, 7):
+        add("diagonal.walls.s%d" % variant, "diagonal.walls", walled_tile(path, random.Random(8000 + variant)))
+        add("diagonal.marked.s%d" % variant, "diagonal.marked",
+            walled_tile(path, random.Random(9000 + variant), walls_marked=True))
 
     for variant in range(1, 13):
         maze_rng = random.Random(4000 + variant)
