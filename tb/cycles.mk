@@ -6,8 +6,8 @@ CYCLES_DIR := build/cycles
 CYCLES_TIMEOUT := 600
 CYCLES_FOLDER ?= tests/cases
 CYCLES_CASES ?= ramp serpentine spiral stripes checkerboard all_markers one_marker no_marker flat0 flat255 \
-  serpentine_levels r1_neighbors r2_tail r3_order basin spiral_levels slow_serpentine_marked \
-  slow_serpentine_walls slow_spiral_marked slow_spiral_walls workload
+  serpentine_levels r1_neighbors r2_tail r3_order r3_pair basin dense_markers spiral_levels \
+  slow_serpentine_marked slow_serpentine_walls slow_spiral_marked slow_spiral_walls slow_diagonal_marked workload
 CYCLES_EMPTY :=
 CYCLES_LIST = $(subst $(CYCLES_EMPTY) $(CYCLES_EMPTY),$(comma),$(strip $(CYCLES_CASES)))
 comma := ,

@@ -822,10 +822,10 @@ module wse_tb;
   // take the same number of cycles on each of them. Each tile runs once on
   // every engine, with ENGINE_ENABLE selecting it.
   task automatic run_directed();
-    string names [17] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
+    string names [19] = '{"ramp", "serpentine", "spiral", "stripes", "checkerboard", "all_markers",
                           "one_marker", "no_marker", "flat0", "flat255", "serpentine_levels", "spiral_levels",
                           "slow_serpentine_marked", "slow_serpentine_walls", "slow_spiral_marked",
-                          "slow_spiral_walls", "dense_markers"};
+                          "slow_spiral_walls", "slow_diagonal_marked", "dense_markers", "r3_pair"};
     int largest = 0;
     int cycles_max;
     int first_engine_cycles;
