@@ -357,150 +357,216 @@ Cycle budget
 An engine may take at most 4,600 cycles a tile, counted from the cycle the
 first pair leaves its input FIFO to the cycle the last label word is sent.
 Cycles spent waiting on the outside are left out (see the *Lesath-WSE
-interface*, section Engine cycles). The budget splits as follows.
+interface*, section Engine cycles). A tile loads in 512 cycles, plus one
+for each pair of markers at two levels, and unloads in 256, so the flood of
+an ordinary tile has 3,832 cycles. At one pop every 3 cycles its 1,024 pops
+would take 3,072 of them.
 
-- Load takes 512 cycles, plus one for each pair of markers at two levels.
-- Unload takes 256 cycles.
-- That leaves 4,600 - 512 - 256 = 3,832 cycles for the flood of an ordinary
-  tile. Its 1,024 pops at 3 cycles take 3,072, so 760 cycles remain for serial
-  pops, level changes and write-buffer drains.
+The table gives the cycles of every tile that ``make cycles`` counts, at
+commit f2c6c8d. These are the directed tiles, the review tiles and the
+workload. Load, flood and unload are the figures of the cycle bench's
+``TILE`` lines on engine 0, and the total is their sum, which the bench
+checks against the engine's own count. For the tiles of the directed run,
+``make sim`` prints the same totals and finds them on all three engines.
 
-We estimate the flood as 3 cycles a pop, 1 more for a serial pop (the pixel was
-pushed by the pop just before it), 1 more for a level change, and 6 to drain the
-last pop. The pop, serial-pop and level-change counts below come from the
-reference model. The cycle figures are estimates until the testbench measures
-them.
-
-.. list-table::
+.. list-table:: Measured cycles per tile, ``make cycles`` at commit f2c6c8d
    :header-rows: 1
-   :widths: 18 9 9 11 10 10 9 10 14
+   :widths: 26 9 9 9 9 10 28
 
    * - Tile
      - Pops
-     - Serial
-     - Level changes
      - Load
-     - Flood (est.)
+     - Flood
      - Unload
-     - Total (est.)
-     - Measured
+     - Total
+     - Limit of 4,600
    * - ``ramp``
      - 1,024
-     - 31
-     - 248
      - 512
-     - 3,357
+     - 2,710
      - 256
-     - 4,125
-     - to be measured
+     - 3,478
+     - met
    * - ``serpentine``
      - 1,024
-     - 488
-     - 1
      - 512
-     - 3,567
+     - 3,120
      - 256
-     - 4,335
-     - to be measured
+     - 3,888
+     - met
    * - ``spiral``
      - 1,024
-     - 496
-     - 1
      - 512
-     - 3,575
+     - 3,421
      - 256
-     - 4,343
-     - to be measured
+     - 4,189
+     - met
    * - ``stripes``
      - 1,024
-     - 0
-     - 223
      - 512
-     - 3,301
+     - 3,364
      - 256
-     - 4,069
-     - to be measured
+     - 4,132
+     - met
    * - ``checkerboard``
      - 1,024
-     - 0
-     - 1
      - 512
-     - 3,079
+     - 3,431
      - 256
-     - 3,847
-     - to be measured
+     - 4,199
+     - met
    * - ``all_markers``
      - 1,024
-     - 0
-     - 255
-     - 1,024
-     - 3,333
+     - 1,023
+     - 3,064
      - 256
-     - 4,613
-     - to be measured
+     - 4,343
+     - met
    * - ``one_marker``
      - 1,024
-     - 1
-     - 8
      - 512
-     - 3,087
+     - 2,699
      - 256
-     - 3,855
-     - to be measured
+     - 3,467
+     - met
    * - ``no_marker``
      - 0
-     - 0
-     - 0
      - 512
-     - 0
+     - 1
      - 256
-     - 768
-     - to be measured
-   * - ``flat0``, ``flat255``
+     - 769
+     - met
+   * - ``flat0``
      - 1,024
-     - 0
-     - 0
      - 512
-     - 3,078
+     - 2,748
      - 256
-     - 3,846
-     - to be measured
+     - 3,516
+     - met
+   * - ``flat255``
+     - 1,024
+     - 512
+     - 2,758
+     - 256
+     - 3,526
+     - met
+   * - ``serpentine_levels``
+     - 1,024
+     - 512
+     - 3,811
+     - 256
+     - 4,579
+     - met
+   * - ``spiral_levels``
+     - 1,024
+     - 512
+     - 4,021
+     - 256
+     - 4,789
+     - miss, 189 over
+   * - ``slow_serpentine_marked``
+     - 1,024
+     - 753
+     - 4,269
+     - 256
+     - 5,278
+     - miss, 678 over
+   * - ``slow_serpentine_walls``
+     - 1,024
+     - 512
+     - 4,273
+     - 256
+     - 5,041
+     - miss, 441 over
+   * - ``slow_spiral_marked``
+     - 1,024
+     - 631
+     - 4,043
+     - 256
+     - 4,930
+     - miss, 330 over
+   * - ``slow_spiral_walls``
+     - 1,024
+     - 512
+     - 4,084
+     - 256
+     - 4,852
+     - miss, 252 over
+   * - ``slow_diagonal_marked``
+     - 1,024
+     - 673
+     - 3,932
+     - 256
+     - 4,861
+     - miss, 261 over
+   * - ``dense_markers``
+     - 1,048
+     - 516
+     - 3,753
+     - 256
+     - 4,525
+     - met
+   * - ``r3_pair``
+     - 1,024
+     - 512
+     - 2,401
+     - 256
+     - 3,169
+     - met
    * - ``r1_neighbors``
      - 1,051
-     - 0
-     - 75
      - 512
-     - 3,234
+     - 3,661
      - 256
-     - 4,002
-     - to be measured
+     - 4,429
+     - met
+   * - ``r2_tail``
+     - 1,024
+     - 512
+     - 2,364
+     - 256
+     - 3,132
+     - met
+   * - ``r3_order``
+     - 1,024
+     - 512
+     - 2,357
+     - 256
+     - 3,125
+     - met
    * - ``basin``
      - 1,025
-     - 1
-     - 1
      - 512
-     - 3,083
+     - 2,374
      - 256
-     - 3,851
-     - to be measured
-   * - blob workload (25 tiles)
+     - 3,142
+     - met
+   * - workload, 25 tiles
      - 1,024
-     - up to 8
-     - up to 187
      - 512
-     - up to 3,265
+     - 2,880 to 3,520
      - 256
-     - 3,866 to 4,033
-     - to be measured
+     - 3,648 to 4,288
+     - met
 
-Two tiles need care. The ``all_markers`` tile (every pixel a marker, gray
-(32r + c) mod 256) loads in 1,024 cycles and has 255 level changes, so at one
-cycle a level change it comes to about 4,613, just over the limit. It meets
-4,600 only if most level changes cost no cycle, which means that the prefetched
-head must issue in the slot the next pop would have taken anyway. The
-``stripes`` tile sends most pushes to bank 1 while every window holds both of
-its ports, and the drain cycles that this costs are not in the estimate. Up to
-about 350 of them still fit in the budget.
+Six tiles miss the limit, all of them one-pixel paths at gray 0 between
+walls at random levels, found by the tile search (``model/search_tiles.py``).
+The slowest is ``slow_serpentine_marked`` at 5,278 cycles. Its walls are
+marked, so 241 load pairs hold markers of two levels and the load alone
+takes 753 cycles. Its flood waits 2,380 cycles on window reads, because
+each step along a column needs a new row of three words in one bank, and
+about 500 cycles go to speculative pops that are squashed when the path
+pixel ahead refills the current level.
+
+The reference model's estimate (3 cycles a pop, one more for a serial pop
+or a level change, 6 to drain) is no longer given here. The tile search
+still ranks its candidates by it, but it misses the measured totals of
+these tiles by -721 to +479 cycles. The ``all_markers`` tile meets the
+limit with 257 cycles to spare. Its 256 level changes cost 6 flood cycles
+in all, because the prefetched head issues in the slot that the next pop
+would have taken anyway.
+In ``stripes`` the bench sees one withheld read and no blocked commit, and
+the tile's extra cycles are the window reads of 521 full windows.
 
 Dispatcher, corridors and collector
 -----------------------------------
