@@ -35,6 +35,14 @@
 `define PUSH_PENDING(F)         F.current_pending
 `define FETCH_READY(F)          F.fetch_ready
 `define BUFFER_DRAIN(F)         (F.buffer_drain[0] + F.buffer_drain[1])
+`define PORT_READ(F)            ((|F.port_read_rw) || (|F.port_read_rd))
+`define LANDING(F)              ((|F.tag1_valid) || (|F.tag2_valid))
+`define COPY(F)                 (|F.copy_go)
+`define COMMIT_GO(F)            F.commit_go
+`define PUSHES(F)               ({1'b0, F.commit_go && F.commit_push} + {1'b0, F.commit_go && F.dual})
+`define PUSH_UNIT(F)            (F.push0_advance || F.push1_valid || F.push2_valid)
+`define FETCH_ISSUE(F)          F.fetch_issue
+`define FETCH_BUSY(F)           (F.fetch_issue || F.fetch1_valid || F.fetch2_valid)
 
 // Flood cycles are sorted into one class each, in this order of precedence.
 typedef enum int {
@@ -80,7 +88,15 @@ module wse_cycle_probe (
   input logic       last_at_tail,
   input logic       push_pending,
   input logic       fetch_ready,
-  input logic [1:0] buffer_drains
+  input logic [1:0] buffer_drains,
+  input logic       port_read,
+  input logic       landing,
+  input logic       copy,
+  input logic       commit_go,
+  input logic [1:0] pushes,
+  input logic       push_unit,
+  input logic       fetch_issue,
+  input logic       fetch_busy
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -103,14 +119,28 @@ module wse_cycle_probe (
   int withheld;
   int blocked_commits;
   int drains;
+  int longest;
   int classes [C_CLASSES];
+
+  // busy cycles of each part of the flooding unit
+  int read_cycles;
+  int landing_cycles;
+  int copies;
+  int commit_cycles;
+  int pushed;
+  int drain_cycles;
+  int push_unit_cycles;
+  int fetch_issues;
+  int fetch_cycles;
+  int idle [$];
   int interval [C_CLASSES];
   bit decided [1024];
   bit last_issue_full;
 
   // result of the last tile, for the bench to print
   bit finished = 1'b0;
-  int result_counts [14];
+  int result_counts [15];
+  int result_units [11];
   int result_classes [C_CLASSES];
   int result_engine_cycles;
 
@@ -131,6 +161,17 @@ module wse_cycle_probe (
     withheld = 0;
     blocked_commits = 0;
     drains = 0;
+    longest = 0;
+    read_cycles = 0;
+    landing_cycles = 0;
+    copies = 0;
+    commit_cycles = 0;
+    pushed = 0;
+    drain_cycles = 0;
+    push_unit_cycles = 0;
+    fetch_issues = 0;
+    fetch_cycles = 0;
+    idle.delete();
     for (int k = 0; k < C_CLASSES; k++) begin
       classes[k] = 0;
       interval[k] = 0;
@@ -196,9 +237,27 @@ module wse_cycle_probe (
         if (commit_blocked) blocked_commits++;
         drains += int'(buffer_drains);
 
+        // activity of each part
+        if (port_read) read_cycles++;
+        if (landing && !port_read) landing_cycles++;
+        if (copy) copies++;
+        if (commit_go) commit_cycles++;
+        pushed += int'(pushes);
+        if (buffer_drains != 2'd0) drain_cycles++;
+        if (push_unit) push_unit_cycles++;
+        if (fetch_issue) fetch_issues++;
+        if (fetch_busy) fetch_cycles++;
+        if (!(issue || decide || squash || level_change || port_read || landing || copy || commit_go ||
+              buffer_drains != 2'd0 || push_unit || fetch_busy))
+          idle.push_back(flood);
+
         // A pop and the cycles since the pop before belong to the second pop
         // class when the pixel was popped before.
         if (decide) begin
+          int gap;
+          gap = 0;
+          for (int k = 0; k < C_CLASSES; k++) gap += interval[k];
+          if (gap > longest) longest = gap;
           pops++;
           if (decide_none) requeues++;
           if (decided[decide_pixel]) begin
@@ -218,8 +277,12 @@ module wse_cycle_probe (
     if (phase_before == UNLOAD && phase == IDLE) begin
       for (int k = 0; k < C_CLASSES; k++) classes[C_TAIL] += interval[k];
       result_counts = '{load, flood, unload, pops, issues, serial, level_changes, squashes, second_pops,
-                        requeues, full_windows, withheld, blocked_commits, drains};
+                        requeues, full_windows, withheld, blocked_commits, drains, longest};
       result_classes = classes;
+      // the last two flood cycles wait for the registered buffer counts and for done
+      while (idle.size() != 0 && idle[$] >= flood - 1) void'(idle.pop_back());
+      result_units = '{read_cycles, landing_cycles, copies, commit_cycles, pushed, drain_cycles, push_unit_cycles,
+                       fetch_issues, fetch_cycles, idle.size(), idle.size() != 0 ? idle[0] : 0};
       result_engine_cycles = int'(tile_cycles);
       finished = 1'b1;
     end
@@ -311,7 +374,15 @@ module wse_cycle_tb;
       .last_at_tail       (`LAST_AT_TAIL(`FLOOD_OF(`ENGINE(n)))), \
       .push_pending       (`PUSH_PENDING(`FLOOD_OF(`ENGINE(n)))), \
       .fetch_ready        (`FETCH_READY(`FLOOD_OF(`ENGINE(n)))), \
-      .buffer_drains      (`BUFFER_DRAIN(`FLOOD_OF(`ENGINE(n)))) \
+      .buffer_drains      (`BUFFER_DRAIN(`FLOOD_OF(`ENGINE(n)))), \
+      .port_read          (`PORT_READ(`FLOOD_OF(`ENGINE(n)))), \
+      .landing            (`LANDING(`FLOOD_OF(`ENGINE(n)))), \
+      .copy               (`COPY(`FLOOD_OF(`ENGINE(n)))), \
+      .commit_go          (`COMMIT_GO(`FLOOD_OF(`ENGINE(n)))), \
+      .pushes             (`PUSHES(`FLOOD_OF(`ENGINE(n)))), \
+      .push_unit          (`PUSH_UNIT(`FLOOD_OF(`ENGINE(n)))), \
+      .fetch_issue        (`FETCH_ISSUE(`FLOOD_OF(`ENGINE(n)))), \
+      .fetch_busy         (`FETCH_BUSY(`FLOOD_OF(`ENGINE(n)))) \
     );
 
   `PROBE(0)
@@ -410,8 +481,9 @@ module wse_cycle_tb;
 
   task automatic report(input string name);
     int engine_number = -1;
-    int counts [14];
+    int counts [15];
     int classes [C_CLASSES];
+    int units [11];
     int engine_cycles;
     int total;
     int sum;
@@ -419,18 +491,21 @@ module wse_cycle_tb;
       engine_number = 0;
       counts = probe0.result_counts;
       classes = probe0.result_classes;
+      units = probe0.result_units;
       engine_cycles = probe0.result_engine_cycles;
       probe0.finished = 1'b0;
     end else if (probe1.finished) begin
       engine_number = 1;
       counts = probe1.result_counts;
       classes = probe1.result_classes;
+      units = probe1.result_units;
       engine_cycles = probe1.result_engine_cycles;
       probe1.finished = 1'b0;
     end else if (probe2.finished) begin
       engine_number = 2;
       counts = probe2.result_counts;
       classes = probe2.result_classes;
+      units = probe2.result_units;
       engine_cycles = probe2.result_engine_cycles;
       probe2.finished = 1'b0;
     end
@@ -444,13 +519,51 @@ module wse_cycle_tb;
     if (total != engine_cycles)
       fail($sformatf("%s: %0d cycles counted, the engine counts %0d", name, total, engine_cycles));
     if (sum != counts[1]) fail($sformatf("%s: classes add up to %0d of %0d flood cycles", name, sum, counts[1]));
-    $display("TILE %s engine %0d cycles %0d load %0d flood %0d unload %0d pops %0d issues %0d serial_pops %0d level_changes %0d squashes %0d second_pops %0d requeues %0d full_windows %0d withheld %0d blocked %0d drains %0d",
+    $display("TILE %s engine %0d cycles %0d load %0d flood %0d unload %0d pops %0d issues %0d serial_pops %0d level_changes %0d squashes %0d second_pops %0d requeues %0d full_windows %0d withheld %0d blocked %0d drains %0d longest %0d",
              name, engine_number, total, counts[0], counts[1], counts[2], counts[3], counts[4], counts[5],
-             counts[6], counts[7], counts[8], counts[9], counts[10], counts[11], counts[12], counts[13]);
+             counts[6], counts[7], counts[8], counts[9], counts[10], counts[11], counts[12], counts[13],
+             counts[14]);
     $display("CLASSES %s issue %0d squash %0d bank %0d window %0d drain %0d commit %0d level %0d serial %0d successor %0d other %0d second %0d tail %0d",
              name, classes[C_ISSUE], classes[C_SQUASH], classes[C_BANK], classes[C_WINDOW], classes[C_DRAIN],
              classes[C_COMMIT], classes[C_LEVEL], classes[C_SERIAL], classes[C_SUCCESSOR], classes[C_OTHER],
              classes[C_SECOND], classes[C_TAIL]);
+    check_units(name, counts, units);
+  endtask
+
+  // The flood bound holds only if every flood cycle but the last two shows
+  // some part at work and no part is busy for longer than its events allow.
+  task automatic check_units(input string name, input int counts [15], input int units [11]);
+    int pops;
+    int issues;
+    int squashes;
+    int changes;
+    int pushes;
+    int bound;
+    pops = counts[3];
+    issues = counts[4];
+    changes = counts[6];
+    squashes = counts[7];
+    pushes = units[4];
+    bound = 5 + 13 * pops + 11 * squashes + 9 * pushes + 7 * changes;
+    $display("UNITS %s read %0d landing %0d copies %0d commit %0d pushes %0d drain_cycles %0d push_unit %0d fetches %0d fetch %0d idle %0d flood_bound %0d",
+             name, units[0], units[1], units[2], units[3], units[4], units[5], units[6], units[7], units[8], units[9],
+             bound);
+    if (units[9] != 0)
+      fail($sformatf("%s: %0d flood cycles with no part at work, the first at flood cycle %0d", name, units[9],
+                     units[10]));
+    if (issues != pops + squashes) fail($sformatf("%s: %0d issues, not pops plus squashes", name, issues));
+    if (units[0] > 6 * issues) fail($sformatf("%s: %0d read cycles over 6 an issue", name, units[0]));
+    if (units[1] > 2 * issues) fail($sformatf("%s: %0d landing cycles over 2 an issue", name, units[1]));
+    if (units[2] > issues) fail($sformatf("%s: %0d copies over 1 an issue", name, units[2]));
+    if (units[3] > pops + pushes) fail($sformatf("%s: %0d commit cycles over pops plus pushes", name, units[3]));
+    if (counts[13] > pops + 2 * pushes) fail($sformatf("%s: %0d drains over pops plus two a push", name, counts[13]));
+    if (units[6] > 3 * pushes) fail($sformatf("%s: %0d push unit cycles over 3 a push", name, units[6]));
+    if (units[7] > 1 + pushes + 2 * changes)
+      fail($sformatf("%s: %0d fetches over 1 plus pushes plus 2 a level change", name, units[7]));
+    if (units[8] > 3 * units[7]) fail($sformatf("%s: %0d fetch cycles over 3 a fetch", name, units[8]));
+    if (squashes > pops || changes > 256)
+      fail($sformatf("%s: %0d squashes and %0d level changes for %0d pops", name, squashes, changes, pops));
+    if (counts[1] > bound) fail($sformatf("%s: flood of %0d cycles over its bound %0d", name, counts[1], bound));
   endtask
 
   // main
