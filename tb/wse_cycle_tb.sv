@@ -295,8 +295,8 @@ module wse_cycle_tb;
 
   localparam int IN_BEATS_PER_TILE = 256;
   localparam int OUT_BEATS_PER_TILE = 128;
-  localparam int MAX_IN_BEATS = 65536;
-  localparam int MAX_OUT_BEATS = 32768;
+  localparam int MAX_IN_BEATS = 262144;
+  localparam int MAX_OUT_BEATS = 131072;
   localparam int TILE_WATCHDOG = 40000;
 
   logic clk = 1'b0;
