@@ -568,6 +568,132 @@ would have taken anyway.
 In ``stripes`` the bench sees one withheld read and no blocked commit, and
 the tile's extra cycles are the window reads of 521 full windows.
 
+Bound for any legal tile
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limit is set for any legal tile, and the tiles above are only the ones
+we know. This section derives an upper bound from what each part of the
+flooding unit can do for each event of a flood. The bound is far above
+4,600, so it shows that every tile ends, and by when, but it cannot show
+the limit. The limit stays open.
+
+We first count the pops. Every pop takes one list entry, and entries come
+from the load (one per marker) and from pushes. A pixel is pushed only
+while its queued flag is clear, and only its own pop without a labelled
+neighbor clears the flag again (in the RTL that pop's own write sets the
+next pointer and the queued flag to zero). A pixel pushes only in the pop
+that decides it, and it decides once, so each neighbor pushes it at most
+once. A pixel therefore pops at most once for each neighbor: 8 times inside
+the tile, 5 times on an edge and 3 times in a corner. A marker pops once.
+
+Every pop of a pixel beyond its first comes after a pop without a labelled
+neighbor, and that pop was pushed by a contested neighbor C, because a
+labelled pusher would still be a labelled neighbor when the pixel pops.
+Labels are never cleared, so such a pixel touches no labelled neighbor of
+C. C has at least two labelled neighbors, and at most three of its eight neighbors
+touch neither of them (for labelled neighbors at NW and N, only SW, S and
+SE). A labelled pixel touches at most eight contested ones, so a tile has
+at most four contested pixels for each labelled one, at most 819 in all,
+and at most 3 x 819 = 2,457 pops without a labelled neighbor. With at most
+one deciding pop per pixel, a tile has at most P = 1,024 + 2,457 = 3,481
+pops. Revision B has no pop without a labelled neighbor, so P is at most
+1,024 there.
+
+Next we bound the busy cycles of each part of the flooding unit, in terms
+of the pops P, the squashes S, the pushes U (P less the markers) and the
+level changes V. Every issued pop is decided or squashed, so there are
+P + S issues.
+
+.. list-table:: Busy cycles of each part in one flood
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Part
+     - Cycles at most
+     - Reason
+   * - Issue
+     - P + S
+     - One pop an issue
+   * - Window reads
+     - 6 (P + S)
+     - A window holds at most six words in the far bank, and that bank's
+       read port reads one of them in every cycle, also while its
+       read-write port gives up its slot
+   * - Landing data
+     - 2 (P + S)
+     - Read data lands two cycles after the read
+   * - Window copy
+     - P + S
+     - One copy an issue
+   * - Decide, squash, level change
+     - P, S, V
+     - One cycle each
+   * - Commit
+     - P + U
+     - Each commit cycle writes the pop's own word or at least one push
+   * - Buffer drains
+     - P + 2U
+     - One drain for each own write, push and link, and a push needs at most
+       one link
+   * - Push unit
+     - 3U
+     - Three stages for each push above the current level
+   * - Level prefetch
+     - 3 (1 + U + 2V)
+     - Three cycles a fetch. A fetch starts once at the start, once after a
+       push that opens a lower level or writes the level in flight, and at
+       most twice around a level change
+   * - None at work
+     - 2
+     - The last two flood cycles, while the registered buffer counts and
+       ``done`` catch up
+
+Every other flood cycle has at least one of these parts at work, because
+every stall waits on one of them. A pop waits on its reads, its landing
+data or its copy. A decide waits on the commit before it. A commit waits on
+buffer room or on room in the push queue. A buffer over four entries drains
+in every cycle in which its read port does not read the same word, since
+its read-write port reads only at four entries or fewer, and the push queue
+empties through the push unit. A level change waits on the push unit and
+the prefetch. Adding the parts up gives the flood bound
+
+   F <= 5 + 13P + 11S + 9U + 7V.
+
+A squash drops the one speculative pop in flight, and the pop after a
+squash comes from the current level and is decided, so S <= P. U is at
+most P - 1, and V is at most 256, because the current level only rises.
+The flood therefore takes at most 33P + 1,788 cycles, and with the load at
+most 1,024 and the unload 256 a tile takes at most 33P + 3,068. With
+P = 3,481 that is 117,941 cycles, and with P = 1,024 (revision B) 36,860.
+
+The cycle bench checks the premises on every tile it counts. Its ``UNITS``
+line gives the busy cycles of each part and the flood bound for the tile's
+own counts, and the run fails when a part goes over its limit or a flood
+cycle before the last two has no part at work. ``make cycles`` at commit
+a9f9b6c passes with the 48 tiles of the table, and so do the 772 tiles of
+the tile search (``python3 model/search_tiles.py --measure build/tiles
+--top 772`` and ``make cycles CYCLES_FOLDER=build/tiles
+CYCLES_CASES=candidates`` at the same commit). No flood comes above 21% of
+its own bound. The slowest known tile is ``slow_serpentine_marked`` at
+5,278 cycles, and the bound of 117,941 is 22 times that, 112,663 cycles
+higher.
+
+The bound is loose for two reasons. The first is the count of second
+pops. The rule allows 2,457 pops without a labelled neighbor, while no
+known tile has more than 27 (``r1_neighbors``), and no searched tile more
+than 26. The second is that the sum treats the parts as if they
+never worked at the same time. The ``CLASSES`` lines, which give each flood
+cycle to one stall class, show how much they overlap. Over the 772
+searched tiles (``python3 model/search_tiles.py --report``) a pop costs
+1.02 cycles in the issue and successor classes, a full window 3.00 cycles,
+a level change 1.03, a squash 1.08, a serial pop 0.95 and a second pop
+3.92, and no tile spends more than 4.19 flood cycles a pop. The longest gap between two decides is 20 cycles
+(workload tile 3, counted from 0), a level change that waits until the
+pushes of the pop before it have passed the push unit and the next level
+has been fetched. A bound near 4,600 would need a proven limit of a few
+cycles a pop, which the pipeline does not give after a level change or a
+blocked commit, and a tight limit on second pops. Neither is derived.
+
 Dispatcher, corridors and collector
 -----------------------------------
 
