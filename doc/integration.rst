@@ -340,3 +340,55 @@ flops. Revision B adds two changes in metal only: a contested
 pixel takes the label of its first labelled neighbor in scan order, and
 ``STATUS.NO_MARKER`` with its interrupt enable. Software tells the
 revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back.
+
+Tile rate
+---------
+
+Each engine floods one tile at a time, and the three engines work side by
+side, so the block sustains three tiles in the time that one engine spends
+on a tile. The table gives that time in the engine's own count (the
+interface page, section Engine cycles) and the tile rate at 100 MHz. The
+rates hold while the input stream keeps every engine fed and the output is
+not held back, because cycles spent waiting on the outside are not in the
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Case
+     - Cycles a tile
+     - Tiles per second
+     - Source
+   * - Specification's limit
+     - 4,600
+     - 65,217
+     - ``doc/spec.rst``, section Cycle budget
+   * - Slowest known tile (``slow_serpentine_marked``)
+     - 5,278
+     - 56,840
+     - ``make cycles`` at commit a9f9b6c
+   * - Bound for any legal tile
+     - 117,941
+     - 2,543
+     - Derived in ``doc/spec.rst`` (section Cycle budget), its premises
+       checked by ``make cycles`` at commit a9f9b6c on the directed and
+       the 772 searched tiles
+   * - Bound without second pops (revision B)
+     - 36,860
+     - 8,138
+     - As above
+
+Six directed tiles take more than 4,600 cycles, so the limit is not met.
+The rate at the slowest known tile is what the tiles found so far reach.
+Only the rate at the bound holds for every legal tile, and it is rounded
+down. The engine's count stops at 8,191 cycles, so ``CYCLES_LAST`` and
+``CYCLES_MAX`` would read 8,191 for a tile near the bound.
+
+The count also leaves out the cycles between two tiles of one engine. We
+sent 12 and then 24 copies of ``slow_serpentine_marked`` back to back
+through the bench's workload run (``+test=workload`` with ``+cases=`` set
+to a folder that holds them, at commit a9f9b6c). The 12 extra tiles took
+21,224 cycles, 5,306 a tile on each engine, so the gap is 28 cycles and the
+block sustains 56,540 tiles per second on that tile. The rates at the
+bound leave the gap out.
