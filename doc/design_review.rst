@@ -340,5 +340,6 @@ gives no finding, since run 13 met setup after the routed ECO stage
 C1 and C2 stay open, and the change was taken back (run 13, "Taken back").
 The four review cases are on the branch merged at bfd13ac, together with the
 RTL they were run on. Of them, ``slow_diagonal_marked`` (4,861 cycles) and
-``r3_pair`` also apply to the release's bank layout and are not yet in its
-directed run.
+``r3_pair`` also apply to the release's bank layout. Both are now in its
+directed run and its cycle bench, with the check of ``r3_pair`` written for
+banks by row (commits da58f72 and f2c6c8d).

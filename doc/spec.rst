@@ -564,9 +564,9 @@ still ranks its candidates by it, but it misses the measured totals of
 these tiles by -721 to +479 cycles. The ``all_markers`` tile meets the
 limit with 257 cycles to spare. Its 256 level changes cost 6 flood cycles
 in all, because the prefetched head issues in the slot that the next pop
-would have taken anyway.
-In ``stripes`` the bench sees one withheld read and no blocked commit, and
-the tile's extra cycles are the window reads of 521 full windows.
+would have taken anyway. In ``stripes`` the bench sees one withheld read
+and no blocked commit, and the tile's extra cycles are the window reads of
+521 full windows.
 
 Bound for any legal tile
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -590,9 +590,9 @@ Every pop of a pixel beyond its first comes after a pop without a labelled
 neighbor, and that pop was pushed by a contested neighbor C, because a
 labelled pusher would still be a labelled neighbor when the pixel pops.
 Labels are never cleared, so such a pixel touches no labelled neighbor of
-C. C has at least two labelled neighbors, and at most three of its eight neighbors
-touch neither of them (for labelled neighbors at NW and N, only SW, S and
-SE). A labelled pixel touches at most eight contested ones, so a tile has
+C. C has at least two labelled neighbors, and at most three of its eight
+neighbors touch neither of them (for labelled neighbors at NW and N, only
+SW, S and SE). A labelled pixel touches at most eight contested ones, so a tile has
 at most four contested pixels for each labelled one, at most 819 in all,
 and at most 3 x 819 = 2,457 pops without a labelled neighbor. With at most
 one deciding pop per pixel, a tile has at most P = 1,024 + 2,457 = 3,481
