@@ -357,150 +357,342 @@ Cycle budget
 An engine may take at most 4,600 cycles a tile, counted from the cycle the
 first pair leaves its input FIFO to the cycle the last label word is sent.
 Cycles spent waiting on the outside are left out (see the *Lesath-WSE
-interface*, section Engine cycles). The budget splits as follows.
+interface*, section Engine cycles). A tile loads in 512 cycles, plus one
+for each pair of markers at two levels, and unloads in 256, so the flood of
+an ordinary tile has 3,832 cycles. At one pop every 3 cycles its 1,024 pops
+would take 3,072 of them.
 
-- Load takes 512 cycles, plus one for each pair of markers at two levels.
-- Unload takes 256 cycles.
-- That leaves 4,600 - 512 - 256 = 3,832 cycles for the flood of an ordinary
-  tile. Its 1,024 pops at 3 cycles take 3,072, so 760 cycles remain for serial
-  pops, level changes and write-buffer drains.
+The table gives the cycles of every tile that ``make cycles`` counts, at
+commit f2c6c8d. These are the directed tiles, the review tiles and the
+workload. Load, flood and unload are the figures of the cycle bench's
+``TILE`` lines on engine 0, and the total is their sum, which the bench
+checks against the engine's own count. For the tiles of the directed run,
+``make sim`` prints the same totals and finds them on all three engines.
 
-We estimate the flood as 3 cycles a pop, 1 more for a serial pop (the pixel was
-pushed by the pop just before it), 1 more for a level change, and 6 to drain the
-last pop. The pop, serial-pop and level-change counts below come from the
-reference model. The cycle figures are estimates until the testbench measures
-them.
-
-.. list-table::
+.. list-table:: Measured cycles per tile, ``make cycles`` at commit f2c6c8d
    :header-rows: 1
-   :widths: 18 9 9 11 10 10 9 10 14
+   :widths: 26 9 9 9 9 10 28
 
    * - Tile
      - Pops
-     - Serial
-     - Level changes
      - Load
-     - Flood (est.)
+     - Flood
      - Unload
-     - Total (est.)
-     - Measured
+     - Total
+     - Limit of 4,600
    * - ``ramp``
      - 1,024
-     - 31
-     - 248
      - 512
-     - 3,357
+     - 2,710
      - 256
-     - 4,125
-     - to be measured
+     - 3,478
+     - met
    * - ``serpentine``
      - 1,024
-     - 488
-     - 1
      - 512
-     - 3,567
+     - 3,120
      - 256
-     - 4,335
-     - to be measured
+     - 3,888
+     - met
    * - ``spiral``
      - 1,024
-     - 496
-     - 1
      - 512
-     - 3,575
+     - 3,421
      - 256
-     - 4,343
-     - to be measured
+     - 4,189
+     - met
    * - ``stripes``
      - 1,024
-     - 0
-     - 223
      - 512
-     - 3,301
+     - 3,364
      - 256
-     - 4,069
-     - to be measured
+     - 4,132
+     - met
    * - ``checkerboard``
      - 1,024
-     - 0
-     - 1
      - 512
-     - 3,079
+     - 3,431
      - 256
-     - 3,847
-     - to be measured
+     - 4,199
+     - met
    * - ``all_markers``
      - 1,024
-     - 0
-     - 255
-     - 1,024
-     - 3,333
+     - 1,023
+     - 3,064
      - 256
-     - 4,613
-     - to be measured
+     - 4,343
+     - met
    * - ``one_marker``
      - 1,024
-     - 1
-     - 8
      - 512
-     - 3,087
+     - 2,699
      - 256
-     - 3,855
-     - to be measured
+     - 3,467
+     - met
    * - ``no_marker``
      - 0
-     - 0
-     - 0
      - 512
-     - 0
+     - 1
      - 256
-     - 768
-     - to be measured
-   * - ``flat0``, ``flat255``
+     - 769
+     - met
+   * - ``flat0``
      - 1,024
-     - 0
-     - 0
      - 512
-     - 3,078
+     - 2,748
      - 256
-     - 3,846
-     - to be measured
+     - 3,516
+     - met
+   * - ``flat255``
+     - 1,024
+     - 512
+     - 2,758
+     - 256
+     - 3,526
+     - met
+   * - ``serpentine_levels``
+     - 1,024
+     - 512
+     - 3,811
+     - 256
+     - 4,579
+     - met
+   * - ``spiral_levels``
+     - 1,024
+     - 512
+     - 4,021
+     - 256
+     - 4,789
+     - miss, 189 over
+   * - ``slow_serpentine_marked``
+     - 1,024
+     - 753
+     - 4,269
+     - 256
+     - 5,278
+     - miss, 678 over
+   * - ``slow_serpentine_walls``
+     - 1,024
+     - 512
+     - 4,273
+     - 256
+     - 5,041
+     - miss, 441 over
+   * - ``slow_spiral_marked``
+     - 1,024
+     - 631
+     - 4,043
+     - 256
+     - 4,930
+     - miss, 330 over
+   * - ``slow_spiral_walls``
+     - 1,024
+     - 512
+     - 4,084
+     - 256
+     - 4,852
+     - miss, 252 over
+   * - ``slow_diagonal_marked``
+     - 1,024
+     - 673
+     - 3,932
+     - 256
+     - 4,861
+     - miss, 261 over
+   * - ``dense_markers``
+     - 1,048
+     - 516
+     - 3,753
+     - 256
+     - 4,525
+     - met
+   * - ``r3_pair``
+     - 1,024
+     - 512
+     - 2,401
+     - 256
+     - 3,169
+     - met
    * - ``r1_neighbors``
      - 1,051
-     - 0
-     - 75
      - 512
-     - 3,234
+     - 3,661
      - 256
-     - 4,002
-     - to be measured
+     - 4,429
+     - met
+   * - ``r2_tail``
+     - 1,024
+     - 512
+     - 2,364
+     - 256
+     - 3,132
+     - met
+   * - ``r3_order``
+     - 1,024
+     - 512
+     - 2,357
+     - 256
+     - 3,125
+     - met
    * - ``basin``
      - 1,025
-     - 1
-     - 1
      - 512
-     - 3,083
+     - 2,374
      - 256
-     - 3,851
-     - to be measured
-   * - blob workload (25 tiles)
+     - 3,142
+     - met
+   * - workload, 25 tiles
      - 1,024
-     - up to 8
-     - up to 187
      - 512
-     - up to 3,265
+     - 2,880 to 3,520
      - 256
-     - 3,866 to 4,033
-     - to be measured
+     - 3,648 to 4,288
+     - met
 
-Two tiles need care. The ``all_markers`` tile (every pixel a marker, gray
-(32r + c) mod 256) loads in 1,024 cycles and has 255 level changes, so at one
-cycle a level change it comes to about 4,613, just over the limit. It meets
-4,600 only if most level changes cost no cycle, which means that the prefetched
-head must issue in the slot the next pop would have taken anyway. The
-``stripes`` tile sends most pushes to bank 1 while every window holds both of
-its ports, and the drain cycles that this costs are not in the estimate. Up to
-about 350 of them still fit in the budget.
+Six tiles miss the limit, all of them one-pixel paths at gray 0 between
+walls at random levels, found by the tile search (``model/search_tiles.py``).
+The slowest is ``slow_serpentine_marked`` at 5,278 cycles. Its walls are
+marked, so 241 load pairs hold markers of two levels and the load alone
+takes 753 cycles. Its flood waits 2,380 cycles on window reads, because
+each step along a column needs a new row of three words in one bank, and
+about 500 cycles go to speculative pops that are squashed when the path
+pixel ahead refills the current level.
+
+The reference model's estimate (3 cycles a pop, one more for a serial pop
+or a level change, 6 to drain) is no longer given here. The tile search
+still ranks its candidates by it, but it misses the measured totals of
+these tiles by -721 to +479 cycles. The ``all_markers`` tile meets the
+limit with 257 cycles to spare. Its 256 level changes cost 6 flood cycles
+in all, because the prefetched head issues in the slot that the next pop
+would have taken anyway. In ``stripes`` the bench sees one withheld read
+and no blocked commit, and the tile's extra cycles are the window reads of
+521 full windows.
+
+Bound for any legal tile
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The limit is set for any legal tile, and the tiles above are only the ones
+we know. This section derives an upper bound from what each part of the
+flooding unit can do for each event of a flood. The bound is far above
+4,600, so it shows that every tile ends, and by when, but it cannot show
+the limit. The limit stays open.
+
+We first count the pops. Every pop takes one list entry, and entries come
+from the load (one per marker) and from pushes. A pixel is pushed only
+while its queued flag is clear, and only its own pop without a labelled
+neighbor clears the flag again (in the RTL that pop's own write sets the
+next pointer and the queued flag to zero). A pixel pushes only in the pop
+that decides it, and it decides once, so each neighbor pushes it at most
+once. A pixel therefore pops at most once for each neighbor: 8 times inside
+the tile, 5 times on an edge and 3 times in a corner. A marker pops once.
+
+Every pop of a pixel beyond its first comes after a pop without a labelled
+neighbor, and that pop was pushed by a contested neighbor C, because a
+labelled pusher would still be a labelled neighbor when the pixel pops.
+Labels are never cleared, so such a pixel touches no labelled neighbor of
+C. C has at least two labelled neighbors, and at most three of its eight
+neighbors touch neither of them (for labelled neighbors at NW and N, only
+SW, S and SE). A labelled pixel touches at most eight contested ones, so a tile has
+at most four contested pixels for each labelled one, at most 819 in all,
+and at most 3 x 819 = 2,457 pops without a labelled neighbor. With at most
+one deciding pop per pixel, a tile has at most P = 1,024 + 2,457 = 3,481
+pops. Revision B has no pop without a labelled neighbor, so P is at most
+1,024 there.
+
+Next we bound the busy cycles of each part of the flooding unit, in terms
+of the pops P, the squashes S, the pushes U (P less the markers) and the
+level changes V. Every issued pop is decided or squashed, so there are
+P + S issues.
+
+.. list-table:: Busy cycles of each part in one flood
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Part
+     - Cycles at most
+     - Reason
+   * - Issue
+     - P + S
+     - One pop an issue
+   * - Window reads
+     - 6 (P + S)
+     - A window holds at most six words in the far bank, and that bank's
+       read port reads one of them in every cycle, also while its
+       read-write port gives up its slot
+   * - Landing data
+     - 2 (P + S)
+     - Read data lands two cycles after the read
+   * - Window copy
+     - P + S
+     - One copy an issue
+   * - Decide, squash, level change
+     - P, S, V
+     - One cycle each
+   * - Commit
+     - P + U
+     - Each commit cycle writes the pop's own word or at least one push
+   * - Buffer drains
+     - P + 2U
+     - One drain for each own write, push and link, and a push needs at most
+       one link
+   * - Push unit
+     - 3U
+     - Three stages for each push above the current level
+   * - Level prefetch
+     - 3 (1 + U + 2V)
+     - Three cycles a fetch. A fetch starts once at the start, once after a
+       push that opens a lower level or writes the level in flight, and at
+       most twice around a level change
+   * - None at work
+     - 2
+     - The last two flood cycles, while the registered buffer counts and
+       ``done`` catch up
+
+Every other flood cycle has at least one of these parts at work, because
+every stall waits on one of them. A pop waits on its reads, its landing
+data or its copy. A decide waits on the commit before it. A commit waits on
+buffer room or on room in the push queue. A buffer over four entries drains
+in every cycle in which its read port does not read the same word, since
+its read-write port reads only at four entries or fewer, and the push queue
+empties through the push unit. A level change waits on the push unit and
+the prefetch. Adding the parts up gives the flood bound
+
+   F <= 5 + 13P + 11S + 9U + 7V.
+
+A squash drops the one speculative pop in flight, and the pop after a
+squash comes from the current level and is decided, so S <= P. U is at
+most P - 1, and V is at most 256, because the current level only rises.
+The flood therefore takes at most 33P + 1,788 cycles, and with the load at
+most 1,024 and the unload 256 a tile takes at most 33P + 3,068. With
+P = 3,481 that is 117,941 cycles, and with P = 1,024 (revision B) 36,860.
+
+The cycle bench checks the premises on every tile it counts. Its ``UNITS``
+line gives the busy cycles of each part and the flood bound for the tile's
+own counts, and the run fails when a part goes over its limit or a flood
+cycle before the last two has no part at work. ``make cycles`` at commit
+a9f9b6c passes with the 48 tiles of the table, and so do the 772 tiles of
+the tile search (``python3 model/search_tiles.py --measure build/tiles
+--top 772`` and ``make cycles CYCLES_FOLDER=build/tiles
+CYCLES_CASES=candidates`` at the same commit). No flood comes above 21% of
+its own bound. The slowest known tile is ``slow_serpentine_marked`` at
+5,278 cycles, and the bound of 117,941 is 22 times that, 112,663 cycles
+higher.
+
+The bound is loose for two reasons. The first is the count of second
+pops. The rule allows 2,457 pops without a labelled neighbor, while no
+known tile has more than 27 (``r1_neighbors``), and no searched tile more
+than 26. The second is that the sum treats the parts as if they
+never worked at the same time. The ``CLASSES`` lines, which give each flood
+cycle to one stall class, show how much they overlap. Over the 772
+searched tiles (``python3 model/search_tiles.py --report``) a pop costs
+1.02 cycles in the issue and successor classes, a full window 3.00 cycles,
+a level change 1.03, a squash 1.08, a serial pop 0.95 and a second pop
+3.92, and no tile spends more than 4.19 flood cycles a pop. The longest gap between two decides is 20 cycles
+(workload tile 3, counted from 0), a level change that waits until the
+pushes of the pop before it have passed the push unit and the next level
+has been fetched. A bound near 4,600 would need a proven limit of a few
+cycles a pop, which the pipeline does not give after a level change or a
+blocked commit, and a tight limit on second pops. Neither is derived.
 
 Dispatcher, corridors and collector
 -----------------------------------
