@@ -346,8 +346,8 @@ Tile rate
 
 Each engine floods one tile at a time, and the three engines work side by
 side, so the block sustains three tiles in the time that one engine spends
-on a tile. The table gives that time in the engine's own count (the
-interface page, section Engine cycles) and the tile rate at 100 MHz. The
+on a tile. The table gives that time in the engine's own count (*Lesath-WSE
+interface*, section Engine cycles) and the tile rate at 100 MHz. The
 rates hold while the input stream keeps every engine fed and the output is
 not held back, because cycles spent waiting on the outside are not in the
 count.
@@ -363,7 +363,7 @@ count.
    * - Specification's limit
      - 4,600
      - 65,217
-     - ``doc/spec.rst``, section Cycle budget
+     - *Lesath-WSE specification*, section Cycle budget
    * - Slowest known tile (``slow_serpentine_marked``)
      - 5,278
      - 56,840
@@ -371,7 +371,7 @@ count.
    * - Bound for any legal tile
      - 117,941
      - 2,543
-     - Derived in ``doc/spec.rst`` (section Cycle budget), its premises
+     - Derived in the *Lesath-WSE specification* (section Cycle budget), its premises
        checked by ``make cycles`` at commit a9f9b6c on the directed and
        the 772 searched tiles
    * - Bound without second pops (revision B)
