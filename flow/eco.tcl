@@ -17,6 +17,10 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+# Setup repair stops where its gain costs more area than it allows by
+# default, which left engine 2's write-buffer paths 0.49 ns short at
+# 3,351 um with room to spare in the rows
+set_opt_config -effort high -area_per_period $repair_area_per_period
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {

@@ -143,6 +143,8 @@ set sram_delay_short sky130_fd_sc_hd__clkdlybuf4s25_2
 set sram_delay_long sky130_fd_sc_hd__clkdlybuf4s50_2
 set sram_delay_rounds 4
 set hold_margin 0.1
+# Area that setup repair may spend for 1% of the period, in percent
+set repair_area_per_period 20
 set setup_margin 0.0
 
 # Routing: capacity held back per layer at global routing, antenna repair

@@ -19,6 +19,6 @@ foreach {layer adjustment} $adjustments {
 # Existing wires are left as they are; the global router plans every net
 # again from the pins
 global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
-    -allow_congestion -congestion_report_file $report
+    -allow_congestion -congestion_report_file $report -verbose
 
 puts "Route margin: [file tail $db_file], held back $adjustments"
