@@ -366,7 +366,9 @@ puts [format "SRAM clock pins: %d on chains of their own, %d cells" [llength $sr
 # within spare_reach, through the clock gates too, so that it shares a
 # leaf where one is near. Moved 440 um to the band, a channel flop got
 # 300 ps of clock slew at typical, so a farther one keeps its own leaf,
-# which the builder balanced with the rest.
+# which the builder balanced with the rest. The reach has the spare
+# margin on top, so that the spare check, which measures from cell
+# centres, finds no logic flop within spare_reach of a flop left alone.
 set domain_leaves [dict create]
 foreach domain {clk pclk} {
     set found {}
@@ -403,7 +405,7 @@ set spare_moves 0
 set own_leaves 0
 set longest_move 0.0
 set emptied {}
-set reach [expr {$spare_reach * $dbu}]
+set reach [expr {($spare_reach + $spare_margin) * $dbu}]
 foreach inst [$block getInsts] {
     if {![is_spare $inst] || ![[$inst getMaster] isSequential]} {
         continue
