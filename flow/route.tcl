@@ -16,10 +16,6 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-# Setup repair stops where its gain costs more area than it allows by
-# default, which left engine 2's write-buffer paths 0.49 ns short at
-# 3,351 um with room to spare in the rows
-set_opt_config -effort high -area_per_period $repair_area_per_period
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Capacity held back on each layer, set here and nowhere earlier, since the
@@ -51,7 +47,7 @@ timing_figures "Timing at global route"
 # Repair on the routed wire lengths, which run longer than placement
 # foresaw where wires pass round the macros
 global_route -start_incremental
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
