@@ -16,8 +16,13 @@ foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Existing wires are left as they are; the global router plans every net
-# again from the pins
+# The router plans every net again from its pins, so the wires of a routed
+# database are taken off first, in this session only
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
     -allow_congestion -congestion_report_file $report -verbose
 
