@@ -859,7 +859,11 @@ the middle band and the channels, and a vertical cut through both rows leaves
 about 1,350 to 1,470 horizontal tracks, about what one engine's flooding unit
 needs. The die is therefore sized for 43% at the floorplan and is 3,799 um
 long, and the 56% figure stays a listed miss. Routed, the utilization is
-about 52%.
+47.9% (run 16). With the smaller flooding unit, engine regions and
+low-density streets at the wide gaps, 3,351 um routes without overflow
+(runs 14 and 16), but setup at ss did not close after the routed ECO
+stage, because the nets that each ECO round changes are routed round the
+crowded middle band.
 
 The SRAMs keep their read-write port (bottom and left edge) toward the middle
 band, so the north row is placed in orientation N and the south row in FS. The

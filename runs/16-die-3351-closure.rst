@@ -97,8 +97,7 @@ These are our own readings, not sign-off's: ``make clock-slew`` counts every
 pin of the tree nets, buffer inputs included (595 pins over 150 ps on the
 release layout, worst 287 ps at a leaf buffer's input), where sign-off's
 ``clocks`` check reads the register and SRAM clock pins (112.9 ps on the
-same layout). No sign-off ``clocks`` run was made at 3,351 um, since no
-build got through the ECO stage with setup met.
+same layout). Sign-off read the build of 6fc0da8 too (below).
 
 The insertion delay stays at about 4.8 ns at ss. Of it, 2.0 ns is the trunk
 from the pin to the tap buffers, which the builder buffers again in five
@@ -169,6 +168,42 @@ script that were not committed:
    * - Setup repair without cell moves
      - the same as the 3-round row in its first rounds, stopped
 
+Sign-off on the best build
+--------------------------
+
+We rebuilt 6fc0da8 from its committed flow (the same figures again: -0.150
+ns routed, -0.486 ns after the ECO stage) and ran ``signoff run --only
+slack,clocks,electrical`` on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 3,351 um, 6fc0da8
+     - 3,799 um, release (run 16)
+   * - clocks: clock-pin slew at typical, skew figure
+     - pass, 120.6 ps, 0.445 ns
+     - pass, 112.9 ps, 0.527 ns
+   * - Clock arrival at ss (sign-off's ``clock_arrival``)
+     - 4.70 ns
+     - 4.01 ns
+   * - slack: setup at ss, hold at ff
+     - fail, -0.230 ns (9 of 32,722 endpoints, 0.41 ns in all), +0.096 ns
+     - pass, +0.195 ns, +0.103 ns
+   * - electrical
+     - fail, 10 pins over 1 ns at ss and typical in both modes, worst
+       2.13 ns at the select of a reset bypass mux (``_071162_/S``)
+     - pass, 19 of 19
+
+Sign-off reads setup 0.26 ns better than the flow's own extraction, but the
+same paths of engine 2 miss. The slew misses are on the ``test_mode``
+buffer tree. 6fc0da8 moved the port buffers from the first ECO round to
+placement, so that net was last repaired before routing, and the ECO
+stage's own count of slew misses, which reads the functional SDC and its
+case analysis on ``test_mode``, saw none. That is a fault of the change,
+not of the die, and it went with the flow when the release went back to
+3,799 um.
+
 Margin
 ------
 
@@ -211,8 +246,9 @@ Not done
 - The 3,351 um die is not closed. Setup at ss after the ECO stage is the
   class, -0.49 ns on the best build, with the crowded middle band as the
   cause.
-- No sign-off run was made on any 3,351 um build, so the tree stage's
-  figures above are our own readings.
+- Only sign-off's slack, clocks and electrical checks ran on a 3,351 um
+  build; the tree stage's figures before the ECO stage are our own
+  readings.
 - The trunk was not changed, so the insertion delay stays at about 4.8 ns
   at ss at 3,351 um (about 4.0 ns on the shipped layout).
 - Revision B, ``doc/respin.rst`` and the hand-off were made on the shipped

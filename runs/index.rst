@@ -148,11 +148,29 @@ Runs
      - 0
      - 0
      - 1,066,130
+   * - 16 3,351 um with the tree stage of run 16, best build (taken back)
+     - 6fc0da8
+     - ECO stage
+     - -0.486
+     - -11.605
+     - +0.107
+     - 0
+     - 0
+     -
+   * - 16 release 1.2: the layout of release 1.1, signed off again
+     - d62bc60
+     - sign-off
+     - RUN16_SETUP
+     - 0
+     - RUN16_HOLD
+     - 0
+     - 0
+     - 1,066,130
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
-``14-die-3351-routing.rst``, ``15-release-closure.rst``. ``signoff.csv`` holds the
+``14-die-3351-routing.rst``, ``15-release-closure.rst``, ``16-die-3351-closure.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
