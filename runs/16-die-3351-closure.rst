@@ -238,7 +238,57 @@ unchanged.
 Sign-off
 --------
 
-SIGNOFF_LINES
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit d62bc60,
+whose layout is that of release 1.1, took 89 minutes for both revisions,
+synthesis and layout included. The project's own checks passed, each with
+its fault run (floorplan, feed points, four-state reset, scan shift,
+equivalence, skew 0.505 ns at ss and 0.175 ns at ff, spares 2.19% and
+0 of 366 flops off a leaf, clock-tree slew). The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF OPEN wse_top (not signed off): 27 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN wse_top_revb (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16, revision A
+     - Run 16, revision B
+   * - Setup at ss, hold at ff
+     - +0.195 ns, +0.103 ns
+     - +0.195 ns, +0.103 ns
+     - +0.195 ns, +0.103 ns
+   * - Clock-pin slew at typical, skew figure, clock arrival at ss
+     - 112.9 ps, 0.527 ns
+     - 112.9 ps, 0.527 ns, 4.01 ns
+     - 112.9 ps, 0.527 ns
+   * - IR drop, VDD and VSS
+     - 1.93%, 1.60%
+     - 1.93%, 1.60%
+     - 1.93%
+   * - Directed run, slowest tile
+     - 5,278 cycles
+     - 5,278 cycles, with ``slow_diagonal_marked`` (4,861) and ``r3_pair``
+       in the run
+     - the same
+   * - Mutants, coverage
+     - 26 of 30, 19 of 20; 99.6%, 99.3%
+     - 26 of 30, 19 of 20; 99.6%, 99.3%
+     - 26 of 30, 19 of 20; 99.6%, 99.3%
+   * - ECO of revision B
+     - (a) 3 tie cells, (b) 29 gates, 58 nets
+     -
+     - (a) 3 tie cells, 8 pins; (b) 29 gates; 58 nets; XOR of 60 base
+       layers equal; equivalence passed
+
+The lock check is not applicable in a clean clone; in the working copy
+``signoff run --only lock`` passes (2 of 2 items). Run 15 counted it among
+its 28 checks of revision A. The figures that ``--record`` writes to
+``runs/signoff.csv`` came out equal to run 15's. ``make handoff`` then ran
+on this build for both revisions, with its read-back and fault runs.
 
 Not done
 --------

@@ -160,9 +160,9 @@ Runs
    * - 16 release 1.2: the layout of release 1.1, signed off again
      - d62bc60
      - sign-off
-     - RUN16_SETUP
+     - +0.195
      - 0
-     - RUN16_HOLD
+     - +0.103
      - 0
      - 0
      - 1,066,130
