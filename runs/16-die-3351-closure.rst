@@ -264,11 +264,11 @@ equivalence, skew 0.505 ns at ss and 0.175 ns at ff, spares 2.19% and
    * - Clock-pin slew at typical, skew figure, clock arrival at ss
      - 112.9 ps, 0.527 ns
      - 112.9 ps, 0.527 ns, 4.01 ns
-     - 112.9 ps, 0.527 ns
+     - 112.9 ps, 0.527 ns, 4.01 ns
    * - IR drop, VDD and VSS
      - 1.93%, 1.60%
      - 1.93%, 1.60%
-     - 1.93%
+     - 1.93%, 1.60%
    * - Directed run, slowest tile
      - 5,278 cycles
      - 5,278 cycles, with ``slow_diagonal_marked`` (4,861) and ``r3_pair``
