@@ -13,8 +13,14 @@ Chip integration takes each revision as a hard block. ``make handoff`` writes
 the views of revision A into ``build/handoff/reva/`` from the routed database,
 and those of revision B into ``build/handoff/revb/`` from the database of its
 ECO stage, once that stage and its GDS have run. Both folders hold the same
-files, and each lists them with their size and SHA-256 in its own
+25 files, and each lists them with their size and SHA-256 in its own
 ``MANIFEST.txt``. None of them is committed.
+
+The figures on this page come from run 16, which built both revisions of
+the 3,799 um layout from a clean clone of commit d62bc60 and wrote their
+views with ``make handoff`` (*Run 16: the 3,351 um die with a tree stage
+that meets its limits, and release 1.2*, section Sign-off). The layout is
+that of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +40,11 @@ files, and each lists them with their size and SHA-256 in its own
        ``wse_top__ff_n40C_1v95.lib``
      - Timing models of the functional mode, one corner each
    * - ``wse_top.v``
-     - Netlist without supply pins, taps, decaps and fill
+     - Netlist without supply pins, taps, decaps and fill (109,135
+       instances in revision A)
    * - ``wse_top.pg.v``
-     - Netlist with supply pins and every physical cell, for LVS
+     - Netlist with supply pins and every physical cell, for LVS (268,787
+       instances in revision A)
    * - ``wse_top.max.spef``, ``wse_top.nom.spef``, ``wse_top.min.spef``
      - Parasitics of the routed wires
    * - ``wse_top.func.sdc``, ``wse_top.shift.sdc``
@@ -80,10 +88,11 @@ typical view only, which the SDC derates by 10% each way.
 
 The three SPEF files describe the same wires. Each is extracted by OpenRCX
 on the routed DEF with the PDK's rules of its corner (max, nom or min), as
-the sign-off command extracts them. Over the 118,356 nets of revision A the
-wires hold 1,558 pF at max, 1,412 pF at nom and 1,235 pF at min, that is 10%
-above and 13% below nominal, the same totals as the sign-off run's, and
-their summed resistance is 34% above nominal at max and 25% below at min.
+the sign-off command extracts them. Over the 107,573 nets of revision A the
+wires hold 1,387 pF at max, 1,259 pF at nom and 1,108 pF at min, that is 10%
+above and 12% below nominal, and their summed resistance is 34% above
+nominal at max and 25% below at min. The capacitance totals are those of
+sign-off's own extraction in run 16.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -111,25 +120,32 @@ for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
      - Clock-to-output, latest, A / B (ns)
      - Clock-to-output, earliest, A / B (ns)
    * - ``ss_100C_1v60``
-     - 3.987 / 3.984
-     - -1.170 / -1.188
-     - 1.734 / 1.716
-     - 1.522 / 1.522
+     - 3.978 / not yet made
+     - -1.112 / not yet made
+     - 1.749 / not yet made
+     - 1.763 / not yet made
    * - ``tt_025C_1v80``
-     - 2.240 / 2.240
-     - -0.605 / -0.617
-     - 0.884 / 0.872
-     - 0.816 / 0.816
+     - 2.162 / not yet made
+     - -0.565 / not yet made
+     - 0.896 / not yet made
+     - 0.915 / not yet made
    * - ``ff_n40C_1v95``
-     - 1.322 / 1.322
-     - -0.355 / -0.362
-     - 0.562 / 0.554
-     - 0.506 / 0.506
+     - 1.294 / not yet made
+     - -0.336 / not yet made
+     - 0.577 / not yet made
+     - 0.559 / not yet made
 
 A negative hold means that an input may change before the ``clk`` edge at
 the pin. With the 4.5 ns input budget of the west edge, for example, the
-stream inputs keep 10 - 4.5 - 3.987 = 1.5 ns of setup at ss, before
+stream inputs keep 10 - 4.5 - 3.978 = 1.5 ns of setup at ss, before
 the clock uncertainty of the SoC.
+
+Note that the earliest clock-to-output reads above the latest at ss and
+tt. With ideal clocks the timer takes the model's clock-tree arcs off the
+output arcs, the early arc on the earliest path and the late arc on the
+latest, and the late arc is the longer (4.19 to 5.41 ns at ss, against 3.67
+to 4.26 ns early). A SoC that propagates its clock to the ``clk`` pin sees
+the whole arcs, and the earliest below the latest.
 
 SDC
 ~~~
@@ -140,16 +156,19 @@ after that, with each port delay referred to the clock pin of the register
 nearest the mean, so it needs no script of ours. Each corner picks its own
 register, and the typical one is handed off. The SoC should keep these
 delays as they are and time its side against the budgets given under
-Timing budgets below.
+Timing budgets below. In run 16 sign-off put the mean ``clk`` arrival at
+4.006 ns at ss, 2.240 ns at tt and 1.490 ns at ff, and the mean ``pclk``
+arrival at 0.805, 0.446 and 0.296 ns.
 
 Timing reports
 ~~~~~~~~~~~~~~
 
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
 committed SDC of each mode. A driver without parasitics is allowed only on a
-net without loads, and the summary counts them (1,947 in revision A and 1,920
-in revision B, which uses some of the spare tie cells). They are unused adder
-outputs, tie cells, SRAM read ports and the unread address bits.
+net without loads, and the summary counts them (2,376 in revision A and not
+yet counted in revision B). They are unused adder outputs, tie cells, SRAM
+read ports and the unread address bits. No endpoint fails in either mode at
+any corner.
 
 .. list-table::
    :header-rows: 1
@@ -160,33 +179,33 @@ outputs, tie cells, SRAM read ports and the unread address bits.
      - Worst hold, A / B (ns)
    * - func
      - ``ss_100C_1v60``
-     - 0.055 / 0.055
-     - 0.365 / 0.365
+     - 0.219 / not yet made
+     - 0.330 / not yet made
    * - func
      - ``tt_025C_1v80``
-     - 2.436 / 2.435
-     - 0.170 / 0.170
+     - 2.458 / not yet made
+     - 0.178 / not yet made
    * - func
      - ``ff_n40C_1v95``
-     - 3.202 / 3.202
-     - 0.099 / 0.099
+     - 3.158 / not yet made
+     - 0.103 / not yet made
    * - shift
      - ``ss_100C_1v60``
-     - 0.805 / 0.755
-     - 0.547 / 0.547
+     - 1.227 / not yet made
+     - 0.522 / not yet made
    * - shift
      - ``tt_025C_1v80``
-     - 4.896 / 4.868
-     - 0.216 / 0.216
+     - 5.225 / not yet made
+     - 0.209 / not yet made
    * - shift
      - ``ff_n40C_1v95``
-     - 6.665 / 6.650
-     - 0.103 / 0.103
+     - 6.900 / not yet made
+     - 0.103 / not yet made
 
-An earlier hand-off took its SPEF from the router's own extraction, which
-read functional setup at ss as -0.093 ns on this layout (11 endpoints into
-``u_engine2.u_bank1.u_macro``), where sign-off read +0.050 ns. With the
-OpenRCX extraction the views read +0.055 ns, within 5 ps of sign-off.
+The views read a little more slack than sign-off's own timing of run 16,
+which read functional setup at ss as +0.195 ns where the views read
++0.219 ns. Every other setup figure of the table is within 11 ps of
+sign-off's, and every hold figure within 3 ps.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -209,7 +228,31 @@ Read-back checks
 ``make handoff-fault`` breaks a copy of the revision A views in three ways
 (the pin ``irq`` taken out of the abstract, renamed in the tt model, and one
 cell of the netlist given an unknown master) and passes only when each check
-fails on its own fault.
+fails on its own fault. In run 16 every view read back, and the fault run
+passed on all three faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - Abstract
+     - 3,799.0 x 1,200.0 um, 238 signal pins, 12 ``VDD`` and 13 ``VSS``
+       straps, 9 SRAMs covered on met1 to met4
+     - not yet made
+   * - ``wse_top.v``
+     - 109,135 instances linked
+     - not yet made
+   * - ``wse_top.pg.v``
+     - 268,787 instances linked
+     - not yet made
+   * - Timing models
+     - 238 pins at each corner
+     - not yet made
+   * - GDS
+     - ``wse_top`` only, 3,799.000 x 1,200.000 um
+     - not yet made
 
 What differs between revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,11 +281,9 @@ are the same.
      - Same
      - Same
 
-The timing views differ only where the ECO's new wires or the router's
-moved neighbors touch a port's path. No stream figure of the models moves by
-more than 18 ps (see the table above). Inside the block, shift setup at ss
-drops from 0.805 to 0.755 ns and the functional figures do not change. The
-views of the two revisions were not compared pin by pin in run 11.
+The timing views differ only where the ECO's new wires or the router's moved
+neighbors touch a port's path. Revision B's views of run 16 were still being
+written when these figures were taken.
 
 Rebuilding
 ~~~~~~~~~~
@@ -252,8 +293,10 @@ changes (its database and GDS, the SDC, the SRAM views and the scripts
 ``flow/handoff_*.tcl``). It runs revision B only when
 ``build/revb/eco/wse_top.odb`` and ``build/revb/gds/wse_top.gds`` exist.
 ``make handoff-reva`` and ``make handoff-revb`` build one revision each, and
-``make handoff-revb`` fails with a message naming the missing file. A
-revision takes about ten minutes at two threads.
+``make handoff-revb`` fails with a message naming the missing file. In run
+16 revision A took 378 s at two threads (169 s for the abstract, netlists,
+models and SPEF) and revision B was still to run when these figures were
+taken.
 
 Pins
 ----
@@ -261,9 +304,64 @@ Pins
 The stream ports follow the data: ``s_axis_*`` and ``scan_in`` on the west
 edge, ``m_axis_*`` and ``scan_out`` on the east edge. APB, ``irq``, both
 clocks, both resets, ``test_mode`` and ``scan_en`` leave on the south edge
-in the pin gap of the south macro row, near the middle of the block, so that
-the clock enters next to the middle of its trunk. Side pins are on met3 and
-south pins on met2. No pin is on the north edge.
+in the pin gap of the south macro row, between the table SRAMs of engines 0
+and 1, about 250 um west of the middle of the block, so that the clock
+enters next to the middle of its trunk. Side pins are on met3 (0.8 x 0.3 um,
+at least 0.68 um apart) and south pins on met2 (0.14 x 0.485 um, at least
+0.46 um apart). No pin is on the north edge.
+
+The pin placer sets the pins at the floorplan, within the band between the
+macro rows on the sides and within the pin gap on the south edge. It does
+not keep the bits of a bus in order, and on the east edge the ``scan_out``
+bits sit between data bits, so the SoC must take each bit's place from the
+abstract. The table gives the spans in the abstract of run 16, measured at
+the pin centers from the south-west corner of the die (y on the side edges,
+x on the south edge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Edge
+     - Pins
+     - Position (um)
+   * - West, met3
+     - ``scan_in[7:0]``
+     - 457.98 to 462.74
+   * -
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 528.70, 529.38, 543.66
+   * -
+     - ``s_axis_tdata[63:0]``
+     - 611.66 to 742.22
+   * - East, met3
+     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``
+     - 466.14, 466.82, 470.22
+   * -
+     - ``m_axis_tdata[63:0]``
+     - 467.50 to 583.78 (32 bits) and 642.26 to 720.46 (32 bits)
+   * -
+     - ``scan_out[7:0]``
+     - 562.02 to 585.82
+   * - South, met2
+     - ``apb_paddr[11:0]``
+     - 1,624.49 to 1,654.85
+   * -
+     - ``apb_pwdata[31:0]``
+     - 1,633.23 to 1,660.37
+   * -
+     - ``apb_prdata[31:0]``
+     - 1,627.25 to 1,668.19
+   * -
+     - ``apb_psel``, ``apb_pready``, ``apb_pslverr``, ``apb_penable``,
+       ``apb_pwrite``
+     - 1,636.45, 1,640.13, 1,640.59, 1,641.05, 1,641.97
+   * -
+     - ``irq``, ``scan_en``, ``pclk``
+     - 1,642.43, 1,642.89, 1,643.35
+   * -
+     - ``clk``, ``rst_n``, ``test_mode``, ``presetn``
+     - 1,650.25, 1,650.71, 1,651.17, 1,654.39
 
 Clocks and resets
 -----------------
@@ -315,10 +413,50 @@ straps at 54.28 um and met1 rails, and the met5 straps land on the SRAMs'
 met4 supply pins.
 
 The static drop is held to 3% per rail at the workload's power, with 7 mW
-per 512x32 SRAM and 5 mW per 256x32 SRAM. Sign-off feeds each rail at the
-west and east ends of its met5 straps, the places where the SoC's grid is
-sure to join them. This is pessimistic for an SoC grid that also feeds the
-straps from above along their length.
+per 512x32 SRAM and 5 mW per 256x32 SRAM. Sign-off feeds each rail at both
+ends of every met5 strap segment, the places where the SoC's grid is sure
+to join them. This is pessimistic for an SoC grid that also feeds the
+straps from above along their length. The inner straps run from x = 5.06
+to 3,793.62 um. The straps next to the south and north edges are shorter,
+so their feed points lie further in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps, y (um)
+     - Feed points, x (um)
+   * - ``VDD``
+     - 11.90
+     - 372.25 and 3,410.33
+   * -
+     - 114.24 to 1,093.44, ten straps 108.8 um apart
+     - 6.66 and 3,792.02
+   * -
+     - 1,181.50
+     - 453.67 and 3,356.05
+   * - ``VSS``
+     - 18.70
+     - 372.25 and 3,410.33
+   * -
+     - 59.84 to 1,147.84, eleven straps 108.8 um apart
+     - 6.66 and 3,792.02
+   * -
+     - 1,188.30
+     - 453.67 and 3,356.05
+
+The points are listed in both sign-off configurations (``[power]`` in
+``signoff/wse_top.toml`` and ``signoff/wse_top_revb.toml``), 24 for
+``VDD`` and 26 for ``VSS``. ``make feed-points`` prints the strap ends
+from the power grid and compares both lists with them. In run 16 both
+configurations had every point on a strap end and no strap end without a
+point, and the fault run, with the lists of the 3,351 um die, failed as it
+must (14 ``VDD`` and 15 ``VSS`` strap ends missing).
+
+In run 16 sign-off fed the grid at these points and found a static drop of
+1.93% on ``VDD`` (34.8 mV, near the middle of the block at 1,859.78,
+709.92 um) and 1.60% on ``VSS`` (28.9 mV, at 1,904.63, 690.88 um) at
+223.7 mW, the workload's power at the typical corner.
 
 Scan
 ----
@@ -327,19 +465,26 @@ Every flip-flop is a scan flop on one of eight chains. Chain 0 holds the
 ``pclk`` flops and chains 1 to 7 the ``clk`` flops; no chain mixes the two
 clocks. Clock gates open while ``scan_en`` is 1. The chains are stitched by
 location after placement, so their lengths and order come from the flow's
-report, not from the RTL.
+report, not from the RTL. In run 16 chain 0 holds 92 flops and chains 1 to
+7 hold 1,844 or 1,845 each, 13,003 in all, and the scan shift simulation
+passed on every chain.
 
 Revisions
 ---------
 
-Revision A is closed with spare cell groups spread over the block (two
-inverters, two NAND2, two NOR2, an XOR2, a MUX2, an AOI21 and two scan flops
-each, inputs tied). The groups round the APB bridge have one scan flop on
-each clock, and every spare flop sits on a clock leaf that also clocks working
-flops. Revision B adds two changes in metal only: a contested
-pixel takes the label of its first labelled neighbor in scan order, and
-``STATUS.NO_MARKER`` with its interrupt enable. Software tells the
-revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it back.
+Revision A is closed with spare cell groups spread over the block, their
+inputs tied. In run 16 there are 183 groups, 2.19% of the logic area, and no
+logic cell is more than 110.8 um from one. Of these, 175 hold two inverters,
+two NAND2, two NOR2, an XOR2, a MUX2, an AOI21 and two scan flops each.
+Eight anchored groups, at the register file and at each engine's contested
+and decide flops, hold four inverters, four NAND2, five NOR2, three MUX2,
+two AOI21, an XOR2 and two scan flops. The groups round the APB bridge have
+one scan flop on each clock. Every one of the 366 spare flops sits on a
+clock leaf that also clocks working flops. Revision B adds two changes in
+metal only: a contested pixel takes the label of its first labelled neighbor
+in scan order, and ``STATUS.NO_MARKER`` with its interrupt enable. Software
+tells the revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it
+back.
 
 Tile rate
 ---------
