@@ -120,20 +120,20 @@ for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
      - Clock-to-output, latest, A / B (ns)
      - Clock-to-output, earliest, A / B (ns)
    * - ``ss_100C_1v60``
-     - 3.978 / not yet made
-     - -1.112 / not yet made
-     - 1.749 / not yet made
-     - 1.763 / not yet made
+     - 3.978 / 3.978
+     - -1.112 / -1.112
+     - 1.749 / 1.749
+     - 1.763 / 1.763
    * - ``tt_025C_1v80``
-     - 2.162 / not yet made
-     - -0.565 / not yet made
-     - 0.896 / not yet made
-     - 0.915 / not yet made
+     - 2.162 / 2.162
+     - -0.565 / -0.565
+     - 0.896 / 0.896
+     - 0.915 / 0.915
    * - ``ff_n40C_1v95``
-     - 1.294 / not yet made
-     - -0.336 / not yet made
-     - 0.577 / not yet made
-     - 0.559 / not yet made
+     - 1.294 / 1.294
+     - -0.336 / -0.336
+     - 0.577 / 0.577
+     - 0.559 / 0.559
 
 A negative hold means that an input may change before the ``clk`` edge at
 the pin. With the 4.5 ns input budget of the west edge, for example, the
@@ -165,10 +165,10 @@ Timing reports
 
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
 committed SDC of each mode. A driver without parasitics is allowed only on a
-net without loads, and the summary counts them (2,376 in revision A and not
-yet counted in revision B). They are unused adder outputs, tie cells, SRAM
-read ports and the unread address bits. No endpoint fails in either mode at
-any corner.
+net without loads, and the summary counts them (2,376 in revision A and
+2,350 in revision B, whose patch gives loads to some of them in revision B).
+They are unused adder outputs, tie cells, SRAM read ports and the unread
+address bits. No endpoint fails in either mode at any corner.
 
 .. list-table::
    :header-rows: 1
@@ -179,28 +179,28 @@ any corner.
      - Worst hold, A / B (ns)
    * - func
      - ``ss_100C_1v60``
-     - 0.219 / not yet made
-     - 0.330 / not yet made
+     - 0.219 / 0.219
+     - 0.330 / 0.330
    * - func
      - ``tt_025C_1v80``
-     - 2.458 / not yet made
-     - 0.178 / not yet made
+     - 2.458 / 2.458
+     - 0.178 / 0.178
    * - func
      - ``ff_n40C_1v95``
-     - 3.158 / not yet made
-     - 0.103 / not yet made
+     - 3.158 / 3.158
+     - 0.103 / 0.103
    * - shift
      - ``ss_100C_1v60``
-     - 1.227 / not yet made
-     - 0.522 / not yet made
+     - 1.227 / 1.219
+     - 0.522 / 0.522
    * - shift
      - ``tt_025C_1v80``
-     - 5.225 / not yet made
-     - 0.209 / not yet made
+     - 5.225 / 5.220
+     - 0.209 / 0.209
    * - shift
      - ``ff_n40C_1v95``
-     - 6.900 / not yet made
-     - 0.103 / not yet made
+     - 6.900 / 6.897
+     - 0.103 / 0.103
 
 The views read a little more slack than sign-off's own timing of run 16,
 which read functional setup at ss as +0.195 ns where the views read
@@ -240,19 +240,19 @@ passed on all three faults:
    * - Abstract
      - 3,799.0 x 1,200.0 um, 238 signal pins, 12 ``VDD`` and 13 ``VSS``
        straps, 9 SRAMs covered on met1 to met4
-     - not yet made
+     - the same file as revision A's
    * - ``wse_top.v``
      - 109,135 instances linked
-     - not yet made
+     - 109,135 instances linked
    * - ``wse_top.pg.v``
      - 268,787 instances linked
-     - not yet made
+     - 268,787 instances linked
    * - Timing models
      - 238 pins at each corner
-     - not yet made
+     - 238 pins at each corner
    * - GDS
      - ``wse_top`` only, 3,799.000 x 1,200.000 um
-     - not yet made
+     - ``wse_top`` only, 3,799.000 x 1,200.000 um
 
 What differs between revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,9 +281,13 @@ are the same.
      - Same
      - Same
 
-The timing views differ only where the ECO's new wires or the router's moved
-neighbors touch a port's path. Revision B's views of run 16 were still being
-written when these figures were taken.
+In run 16 the abstracts of the two revisions are the same file, byte for
+byte. The timing views differ only where the ECO's new wires or the router's
+moved neighbors touch a port's path. In the models the arcs of five
+``scan_in`` bits move by up to 16 ps at ss (``scan_in[5]``), and those of
+every other pin by at most 1.1 ps (``rst_n``), so the stream figures of the
+table above are the same for both. Inside the block, shift setup at ss drops
+from 1.227 to 1.219 ns, and the functional figures do not change.
 
 Rebuilding
 ~~~~~~~~~~
@@ -295,8 +299,7 @@ changes (its database and GDS, the SDC, the SRAM views and the scripts
 ``make handoff-reva`` and ``make handoff-revb`` build one revision each, and
 ``make handoff-revb`` fails with a message naming the missing file. In run
 16 revision A took 378 s at two threads (169 s for the abstract, netlists,
-models and SPEF) and revision B was still to run when these figures were
-taken.
+models and SPEF) and revision B 395 s.
 
 Pins
 ----
@@ -478,8 +481,8 @@ logic cell is more than 110.8 um from one. Of these, 175 hold two inverters,
 two NAND2, two NOR2, an XOR2, a MUX2, an AOI21 and two scan flops each.
 Eight anchored groups, at the register file and at each engine's contested
 and decide flops, hold four inverters, four NAND2, five NOR2, three MUX2,
-two AOI21, an XOR2 and two scan flops. The groups round the APB bridge have
-one scan flop on each clock. Every one of the 366 spare flops sits on a
+two AOI21, an XOR2 and two scan flops. The four groups round the APB bridge
+have one scan flop on each clock. Every one of the 366 spare flops sits on a
 clock leaf that also clocks working flops. Revision B adds two changes in
 metal only: a contested pixel takes the label of its first labelled neighbor
 in scan order, and ``STATUS.NO_MARKER`` with its interrupt enable. Software
