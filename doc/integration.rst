@@ -41,10 +41,10 @@ that of releases 1.1 and 1.2.
      - Timing models of the functional mode, one corner each
    * - ``wse_top.v``
      - Netlist without supply pins, taps, decaps and fill (109,135
-       instances in revision A)
+       instances)
    * - ``wse_top.pg.v``
      - Netlist with supply pins and every physical cell, for LVS (268,787
-       instances in revision A)
+       instances)
    * - ``wse_top.max.spef``, ``wse_top.nom.spef``, ``wse_top.min.spef``
      - Parasitics of the routed wires
    * - ``wse_top.func.sdc``, ``wse_top.shift.sdc``
@@ -92,7 +92,8 @@ the sign-off command extracts them. Over the 107,573 nets of revision A the
 wires hold 1,387 pF at max, 1,259 pF at nom and 1,108 pF at min, that is 10%
 above and 12% below nominal, and their summed resistance is 34% above
 nominal at max and 25% below at min. The capacitance totals are those of
-sign-off's own extraction in run 16.
+sign-off's own extraction in run 16. Revision B has 26 more nets with wires
+(107,599), which add 0.6 pF at each corner.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -166,9 +167,9 @@ Timing reports
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
 committed SDC of each mode. A driver without parasitics is allowed only on a
 net without loads, and the summary counts them (2,376 in revision A and
-2,350 in revision B, whose patch gives loads to some of them in revision B).
-They are unused adder outputs, tie cells, SRAM read ports and the unread
-address bits. No endpoint fails in either mode at any corner.
+2,350 in revision B, whose patch wires 26 of them). They are unused adder
+outputs, tie cells, SRAM read ports and the unread address bits. No endpoint
+fails in either mode at any corner.
 
 .. list-table::
    :header-rows: 1
