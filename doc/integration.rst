@@ -207,6 +207,8 @@ The views read a little more slack than sign-off's own timing of run 16,
 which read functional setup at ss as +0.195 ns where the views read
 +0.219 ns. Every other setup figure of the table is within 11 ps of
 sign-off's, and every hold figure within 3 ps.
+Sign-off of revision B read the same functional figures, and shift setup
+at ss of 1.211 ns where the views read 1.219 ns.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -286,9 +288,9 @@ In run 16 the abstracts of the two revisions are the same file, byte for
 byte. The timing views differ only where the ECO's new wires or the router's
 moved neighbors touch a port's path. In the models the arcs of five
 ``scan_in`` bits move by up to 16 ps at ss (``scan_in[5]``), and those of
-every other pin by at most 1.1 ps (``rst_n``), so the stream figures of the
-table above are the same for both. Inside the block, shift setup at ss drops
-from 1.227 to 1.219 ns, and the functional figures do not change.
+every other pin by at most 1.1 ps (``rst_n``), so the stream figures under
+Timing models are the same for both. Inside the block, shift setup at ss
+drops from 1.227 to 1.219 ns, and the functional figures do not change.
 
 Rebuilding
 ~~~~~~~~~~
@@ -461,6 +463,8 @@ In run 16 sign-off fed the grid at these points and found a static drop of
 1.93% on ``VDD`` (34.8 mV, near the middle of the block at 1,859.78,
 709.92 um) and 1.60% on ``VSS`` (28.9 mV, at 1,904.63, 690.88 um) at
 223.7 mW, the workload's power at the typical corner.
+Revision B reads the same drop on both rails to within 0.001% in its own
+sign-off run.
 
 Scan
 ----

@@ -70,7 +70,7 @@ changed net on the label-write path, and it carries a constant.
    :header-rows: 1
 
    * - Engine
-     - Tie cell
+     - Tie cell (``conb_1``)
      - Place (um)
      - Pins tied
    * - 0
@@ -298,7 +298,10 @@ against the 40 ns shift clock). Revision A has no such path.
 
 These are the flow's own figures, and at ss they read less setup slack than
 sign-off (+0.050 against +0.195 ns on revision A), so they serve to compare
-the two revisions.
+the two revisions. Sign-off's run of revision B, with its own parasitics at
+each corner, reads the same functional figures as revision A (+0.195 ns of
+setup at ss, +0.103 ns of hold at ff), and shift setup at ss drops from
+1.218 to 1.211 ns.
 
 Equivalence
 -----------
@@ -357,10 +360,14 @@ Runs
 ----
 
 Every figure above comes from run 16, ``make signoff`` on a clean clone of
-commit d62bc60: the ECO stage, the GDS, both XOR runs, the timing, the
-spare map and equivalence. The sign-off run of revision B is in the record of run 16
-(*Run 16: the 3,351 um die with a tree stage that meets its limits, and
-release 1.2*, section Sign-off).
+commit d62bc60: the ECO stage, the GDS, both XOR runs, the timing, the spare
+map and equivalence. The sign-off run of revision B
+(``signoff/wse_top_revb.toml``) ended SIGNOFF OPEN with 28 checks passed,
+among them slew and load, the ``[frozen]`` check against the revision A
+layout, equivalence, DRC and LVS. Only the goals are open (the die area and
+the directed run's slowest tile, both listed in ``signoff/pending``), as on
+revision A. Its record is *Run 16: the 3,351 um die with a tree stage that
+meets its limits, and release 1.2*, section Sign-off.
 
 What is not checked
 -------------------
