@@ -52,9 +52,10 @@ include flow/flow.mk
 include flow/revb.mk
 include flow/handoff.mk
 
-# own checks: four-state reset check and scan shift simulation
+# own checks: four-state reset check, scan shift simulation and the write-buffer bench
 include scripts/verify.mk
 include tb/cycles.mk
+include tb/write_buffer.mk
 
 # revision B copies, bench, synthesis and equivalence
 include eco/revb.mk
@@ -112,6 +113,7 @@ check: $(FLOW_CHECK)
 .PHONY: ci
 ci:
 	rm -f build/stage_times.txt
+	$(MAKE) wb-bench wb-bench-fault
 	$(MAKE) -j 2 --output-sync=target ci-function final
 	$(MAKE) early
 	$(MAKE) check
