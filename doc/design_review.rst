@@ -25,8 +25,9 @@ the finding.
      - Serious
      - Every word is patched, before use, from each write that had not reached
        the array when it was read, including writes that drained in between.
-     - ``test=review`` (case ``r1_neighbors``), and the engine's assertion that
-       no pixel is pushed while queued
+     - ``test=review`` (case ``r1_neighbors``), the engine's assertion that
+       no pixel is pushed while queued, and ``make wb-bench``, which checks
+       the write buffer alone
    * - R2
      - A tail link to the pixel just popped is still in a write buffer when the
        next pop issues from that pixel. The engine follows the previous tile's
