@@ -999,16 +999,25 @@ module wse_engine_flood (
     end
   end
 
+  // The word address of every position is formed from the registered pixel
+  // in parallel with the schedule, which then only selects one. Position 15
+  // is the address that an idle port shows.
+  logic [15:0][8:0] position_word;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      logic [9:0] word;
+      word = position_pixel(sched_pixel, p);
+      position_word[p] = {word[9:6], word[4:0]};
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      logic [9:0] word_rw;
-      logic [9:0] word_rd;
-      word_rw = position_pixel(sched_pixel, int'(read_pos[2*b]));
-      word_rd = position_pixel(sched_pixel, int'(read_pos[2*b+1]));
       port_read_rw[b] = read_valid[2*b];
       port_read_rd[b] = read_valid[2*b+1];
-      port_addr_rw[b] = {word_rw[9:6], word_rw[4:0]};
-      port_addr_rd[b] = {word_rd[9:6], word_rd[4:0]};
+      port_addr_rw[b] = position_word[read_pos[2*b]];
+      port_addr_rd[b] = position_word[read_pos[2*b+1]];
     end
   end
 

@@ -69,7 +69,6 @@ module wse_engine_write_buffer (
   logic [DEPTH-1:0] drain_settled;
   logic [DEPTH-1:0] drain_oldest;
   logic [DEPTH-1:0] drain_candidate;
-  logic [DEPTH-1:0] drain_select;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -93,7 +92,6 @@ module wse_engine_write_buffer (
   end
 
   assign drain = port_free && (|drain_candidate) && !(read_valid && (read_addr == drain_addr));
-  assign drain_select = drain ? drain_candidate : '0;
 
   // the four lowest free entries, for the writes of this cycle in rank order
   logic [3:0][DEPTH-1:0] free_rank;
@@ -108,56 +106,63 @@ module wse_engine_write_buffer (
   end
 
   // Merge into a waiting entry or take a free one; the entry being drained
-  // takes no merge. Writes 1 to 3 count only with insert_go, which comes late,
-  // so the entries are updated both with and without them. Write 0 takes the
-  // same entry either way, so insert_go chooses only for the entries that
+  // takes no merge. Two signals come late: insert_go, since writes 1 to 3
+  // count only with it, and the drain, which follows the read schedule of the
+  // same cycle. The entries are therefore updated for each of the four cases,
+  // with the drain candidate taken as drained or not, and the two late
+  // signals only select among them. Write 0 takes the same entry whether
+  // insert_go is high or not, so insert_go chooses only for the entries that
   // writes 1 to 3 take.
-  logic [1:0][DEPTH-1:0]       variant_valid;
-  logic [1:0][DEPTH-1:0][8:0]  variant_addr;
-  logic [1:0][DEPTH-1:0][KEPT-1:0] variant_data;
-  logic [1:0][DEPTH-1:0][2:0]  variant_mask;
-  logic [DEPTH-1:0]            variant_taken;
-  logic [1:0][1:0][DEPTH-1:0]  variant_match;
-  logic [1:0][DEPTH-1:0]       entry_match_next;
+  logic [1:0][1:0][DEPTH-1:0]       variant_valid;
+  logic [1:0][1:0][DEPTH-1:0][8:0]  variant_addr;
+  logic [1:0][1:0][DEPTH-1:0][KEPT-1:0] variant_data;
+  logic [1:0][1:0][DEPTH-1:0][2:0]  variant_mask;
+  logic [1:0][DEPTH-1:0]            variant_taken;
+  logic [1:0][1:0][1:0][DEPTH-1:0]  variant_match;
+  logic [1:0][DEPTH-1:0]            entry_match_next;
 
   always_comb begin
-    for (int v = 0; v < 2; v++) begin
-      logic [1:0] rank;
-      variant_valid[v] = entry_valid & ~drain_select;
-      variant_addr[v] = entry_addr;
-      variant_data[v] = entry_data;
-      variant_mask[v] = entry_mask;
-      variant_taken = '0;
-      for (int p = 0; p < 2; p++) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          variant_match[v][p][i] = (entry_addr[i] == patch_addr_early[p]);
+    for (int d = 0; d < 2; d++) begin
+      logic [DEPTH-1:0] drained;
+      drained = (d == 1) ? drain_candidate : '0;
+      for (int v = 0; v < 2; v++) begin
+        logic [1:0] rank;
+        variant_valid[d][v] = entry_valid & ~drained;
+        variant_addr[d][v] = entry_addr;
+        variant_data[d][v] = entry_data;
+        variant_mask[d][v] = entry_mask;
+        variant_taken[d] = '0;
+        for (int p = 0; p < 2; p++) begin
+          for (int i = 0; i < DEPTH; i++) begin
+            variant_match[d][v][p][i] = (entry_addr[i] == patch_addr_early[p]);
+          end
         end
-      end
-      rank = 2'd0;
-      for (int k = 0; k < 4; k++) begin
-        logic [DEPTH-1:0] hit;
-        logic [DEPTH-1:0] take;
-        logic             write;
-        write = insert_valid[k] && ((k == 0) || (v == 1));
-        for (int i = 0; i < DEPTH; i++) begin
-          hit[i] = entry_valid[i] && !drain_select[i] && (entry_addr[i] == insert_addr[k]);
-        end
-        take = (|hit) ? hit : free_rank[rank];
-        if (!write) take = '0;
-        if (write) rank = rank + 2'd1;
-        if (k != 0) variant_taken = variant_taken | take;
-        for (int i = 0; i < DEPTH; i++) begin
-          if (take[i]) begin
-            variant_valid[v][i] = 1'b1;
-            variant_addr[v][i] = insert_addr[k];
-            for (int p = 0; p < 2; p++) begin
-              variant_match[v][p][i] = (insert_addr[k] == patch_addr_early[p]);
+        rank = 2'd0;
+        for (int k = 0; k < 4; k++) begin
+          logic [DEPTH-1:0] hit;
+          logic [DEPTH-1:0] take;
+          logic             write;
+          write = insert_valid[k] && ((k == 0) || (v == 1));
+          for (int i = 0; i < DEPTH; i++) begin
+            hit[i] = entry_valid[i] && !drained[i] && (entry_addr[i] == insert_addr[k]);
+          end
+          take = (|hit) ? hit : free_rank[rank];
+          if (!write) take = '0;
+          if (write) rank = rank + 2'd1;
+          if (k != 0) variant_taken[d] = variant_taken[d] | take;
+          for (int i = 0; i < DEPTH; i++) begin
+            if (take[i]) begin
+              variant_valid[d][v][i] = 1'b1;
+              variant_addr[d][v][i] = insert_addr[k];
+              for (int p = 0; p < 2; p++) begin
+                variant_match[d][v][p][i] = (insert_addr[k] == patch_addr_early[p]);
+              end
+              if (!hit[i]) variant_mask[d][v][i] = 3'd0;
+              if (insert_mask[k][0]) variant_data[d][v][i][7:0] = insert_data[k][7:0];
+              if (insert_mask[k][1]) variant_data[d][v][i][15:8] = insert_data[k][15:8];
+              if (insert_mask[k][2]) variant_data[d][v][i][KEPT-1:16] = insert_data[k][KEPT-1:16];
+              variant_mask[d][v][i] = variant_mask[d][v][i] | insert_mask[k];
             end
-            if (!hit[i]) variant_mask[v][i] = 3'd0;
-            if (insert_mask[k][0]) variant_data[v][i][7:0] = insert_data[k][7:0];
-            if (insert_mask[k][1]) variant_data[v][i][15:8] = insert_data[k][15:8];
-            if (insert_mask[k][2]) variant_data[v][i][KEPT-1:16] = insert_data[k][KEPT-1:16];
-            variant_mask[v][i] = variant_mask[v][i] | insert_mask[k];
           end
         end
       end
@@ -166,14 +171,16 @@ module wse_engine_write_buffer (
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      logic late;
-      late = insert_go && variant_taken[i];
-      entry_valid_next[i] = late ? variant_valid[1][i] : variant_valid[0][i];
-      entry_addr_next[i] = late ? variant_addr[1][i] : variant_addr[0][i];
-      entry_data_next[i] = late ? variant_data[1][i] : variant_data[0][i];
-      entry_mask_next[i] = late ? variant_mask[1][i] : variant_mask[0][i];
+      logic [1:0] late;
+      for (int d = 0; d < 2; d++) begin
+        late[d] = insert_go && variant_taken[d][i];
+      end
+      entry_valid_next[i] = drain ? variant_valid[1][late[1]][i] : variant_valid[0][late[0]][i];
+      entry_addr_next[i] = drain ? variant_addr[1][late[1]][i] : variant_addr[0][late[0]][i];
+      entry_data_next[i] = drain ? variant_data[1][late[1]][i] : variant_data[0][late[0]][i];
+      entry_mask_next[i] = drain ? variant_mask[1][late[1]][i] : variant_mask[0][late[0]][i];
       for (int p = 0; p < 2; p++) begin
-        entry_match_next[p][i] = late ? variant_match[1][p][i] : variant_match[0][p][i];
+        entry_match_next[p][i] = drain ? variant_match[1][late[1]][p][i] : variant_match[0][late[0]][p][i];
       end
     end
   end
