@@ -103,6 +103,15 @@ sim:
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF) --out build/signoff/early
 
+# core-clock paths over the cell-delay budget at ss on the placed layout
+LONG_PATHS_LIMIT ?= 7.0
+.PHONY: long-paths
+long-paths: $(PLACE_DB)
+	@mkdir -p build/long-paths
+	@LONG_PATHS_DB=$(PLACE_DB) LONG_PATHS_LIMIT=$(LONG_PATHS_LIMIT) $(PNR) scripts/long_paths.tcl > build/long-paths/long-paths.log 2>&1 || \
+	  { tail -n 5 build/long-paths/long-paths.log; echo "FAIL long-paths, see build/long-paths/long-paths.log"; exit 1; }
+	@sed -n '/^Long paths/,$$p' build/long-paths/long-paths.log | tee build/long-paths/report.txt | head -n 40
+
 # floorplan and scan targets on the placed layout
 .PHONY: check
 check: $(FLOW_CHECK)
