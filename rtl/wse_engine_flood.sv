@@ -328,8 +328,13 @@ module wse_engine_flood (
   logic       table_write;
 
   assign push0_valid = queue_busy;
-  assign push0_level = queue_level[queue_read];
-  assign push0_pixel = queue_pixel[queue_read];
+  // The head entry is kept in registers of its own, so that the table read
+  // that it starts needs no select by the read pointer.
+  logic [7:0] queue_head_level;
+  logic [9:0] queue_head_pixel;
+
+  assign push0_level = queue_head_level;
+  assign push0_pixel = queue_head_pixel;
   assign push0_hit1 = push1_valid && (push1_level == push0_level);
   assign push0_hit2 = push2_valid && (push2_level == push0_level);
   assign push0_read = push0_valid && !push0_hit1 && !push0_hit2 && nonempty[push0_level];
@@ -487,6 +492,8 @@ module wse_engine_flood (
   logic        any_labelled;
   logic [7:0]  decide_first_label;
   logic        decide_contested;
+  logic [7:0]  label_any;
+  logic [7:0]  label_all;
   logic        decide_none;
   logic        own_labelled;
   logic [7:0]  decide_push;
@@ -553,10 +560,17 @@ module wse_engine_flood (
     for (int n = 7; n >= 0; n--) begin
       if (neighbor_labelled[n]) decide_first_label = decide_label[scan_position(n)];
     end
-    decide_contested = 1'b0;
+    // The labelled neighbors agree when the OR and the AND of their labels are
+    // equal, which needs no first label.
+    label_any = 8'd0;
+    label_all = 8'hff;
     for (int n = 0; n < 8; n++) begin
-      if (neighbor_labelled[n] && (decide_label[scan_position(n)] != decide_first_label)) decide_contested = 1'b1;
+      if (neighbor_labelled[n]) begin
+        label_any = label_any | decide_label[scan_position(n)];
+        label_all = label_all & decide_label[scan_position(n)];
+      end
     end
+    decide_contested = any_labelled && (label_any != label_all);
     own_labelled = decide_labelled[4];
     decide_none = !own_labelled && !any_labelled;
     for (int n = 0; n < 8; n++) begin
@@ -1515,6 +1529,18 @@ module wse_engine_flood (
       queue_pixel[queue_write] <= commit_pixel;
     end
     if (push0_advance) begin
+      queue_head_level <= queue_level[queue_read + 3'd1];
+      queue_head_pixel <= queue_pixel[queue_read + 3'd1];
+    end
+    if (commit_go && dual && (queue_read + {2'd0, push0_advance} == queue_write + 3'd1)) begin
+      queue_head_level <= second_level;
+      queue_head_pixel <= second_pixel;
+    end
+    if (commit_go && commit_push && !commit_current && (queue_read + {2'd0, push0_advance} == queue_write)) begin
+      queue_head_level <= commit_level;
+      queue_head_pixel <= commit_pixel;
+    end
+    if (push0_advance) begin
       push1_level <= push0_level;
       push1_pixel <= push0_pixel;
       push1_linked <= push0_hit1 || push0_hit2 || nonempty[push0_level];
@@ -1565,6 +1591,10 @@ module wse_engine_flood (
     assign age = 3'(i) - queue_read;
     assert property (@(posedge clk) disable iff (!rst_n) queue_held[i] == ({1'b0, age} < queue_count));
   end
+
+  // the head registers hold the entry at the read pointer
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_busy ||
+                   ((queue_head_level == queue_level[queue_read]) && (queue_head_pixel == queue_pixel[queue_read])));
 
   // the push masks hold the lowest two pushes left
   assert property (@(posedge clk) disable iff (!rst_n) (commit_first == lowest(dec_push)) && (second_first == lowest(dec_push & ~lowest(dec_push))));
