@@ -17,6 +17,8 @@ set n_long 0
 array set groups {}
 proc bus {name} { regsub -all {\[[0-9]+\]} $name {[*]} name; regsub -all {_[0-9]+_} $name {_*_} name; return $name }
 foreach p $paths {
+  set clock [get_property $p endpoint_clock]
+  if {$clock eq "" || [get_name $clock] ne "clk"} continue
   incr n_paths
   set cell 0.0
   set prev_pin ""
