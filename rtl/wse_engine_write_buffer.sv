@@ -96,12 +96,16 @@ module wse_engine_write_buffer (
   // the four lowest free entries, for the writes of this cycle in rank order
   logic [3:0][DEPTH-1:0] free_rank;
 
+  // Each rank is found from the count of free entries below, all in parallel.
   always_comb begin
-    logic [DEPTH-1:0] free;
-    free = ~entry_valid;
-    for (int r = 0; r < 4; r++) begin
-      free_rank[r] = free & (~free + 1'b1);
-      free = free & ~free_rank[r];
+    logic [3:0] below;
+    below = 4'd0;
+    free_rank = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int r = 0; r < 4; r++) begin
+        free_rank[r][i] = !entry_valid[i] && (below == 4'(r));
+      end
+      below = below + {3'd0, !entry_valid[i]};
     end
   end
 
