@@ -1528,13 +1528,10 @@ module wse_engine_flood (
       queue_level[queue_write] <= commit_level;
       queue_pixel[queue_write] <= commit_pixel;
     end
+    // A dual push never lands on the head: the queue is then neither empty nor near full.
     if (push0_advance) begin
       queue_head_level <= queue_level[queue_read + 3'd1];
       queue_head_pixel <= queue_pixel[queue_read + 3'd1];
-    end
-    if (commit_go && dual && (queue_read + {2'd0, push0_advance} == queue_write + 3'd1)) begin
-      queue_head_level <= second_level;
-      queue_head_pixel <= second_pixel;
     end
     if (commit_go && commit_push && !commit_current && (queue_read + {2'd0, push0_advance} == queue_write)) begin
       queue_head_level <= commit_level;
