@@ -344,3 +344,79 @@ RTL they were run on. Of them, ``slow_diagonal_marked`` (4,861 cycles) and
 ``r3_pair`` also apply to the release's bank layout. Both are now in its
 directed run and its cycle bench, with the check of ``r3_pair`` written for
 banks by row (commits da58f72 and f2c6c8d).
+
+Timing change of release 2.0
+----------------------------
+
+Release 2.0 shortens the engine's longest paths in the RTL (run 17). The
+write buffer forms its entry updates with its drain candidate both drained and
+kept and lets the late drain select, the read ports select word addresses
+formed from the registered pixel, contested is found from the OR and the AND
+of the labelled neighbors' labels, the write buffer's free-entry ranks are
+found in parallel, and the push queue keeps its head entry in registers of its
+own. The change is meant to leave every cycle as it was, so it does not change
+how a neighbor test sees earlier pops' writes. We still had it reviewed as the
+plan was, by an engineer who had only the specification and the diff
+(6abf8dd to 071df3a). The reviewer worked 25 cases by hand through the RTL
+before and after, among them pops that meet on one address, and found that
+every one agrees in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 25 25
+
+   * - Id
+     - Case
+     - Result
+     - Covered by
+   * - W1 to W6
+     - A write of any of the four events to the word of the drain candidate,
+       with the candidate drained and kept, with ``insert_go`` low and high,
+       and beside a second write that takes a free entry
+     - Same entries, ranks and masks before and after
+     - Equivalence of the two RTL versions of the write buffer (run 17),
+       ``make wb-bench`` (kind ``insert_on_drain``)
+   * - W7, W10
+     - A read of that word landing in the next cycle, and a tail link to a
+       pixel pushed two cycles before
+     - Patched from the log and the new entry, or from the merged entry, as
+       before
+     - ``make wb-bench`` (``read_after_drain``, ``drain_at_landing``),
+       ``test=review`` (``r1_neighbors``)
+   * - W8
+     - A read and a drain of one word in one cycle
+     - Not reachable in either version
+     - The SRAM wrapper's assertion, ``make wb-bench``
+   * - W9
+     - Free ranks for every pattern of valid entries
+     - Same
+     - Equivalence of the two RTL versions of the write buffer
+   * - A1
+     - Read-port addresses for every position, the idle one included
+     - Same
+     - Equivalence of the two RTL versions of the flooding unit
+   * - C1 to C6
+     - Contested with 0, 1, 2 and 8 labelled neighbors, equal and unequal,
+       and the label that revision B writes
+     - Same for any labels, since the OR and the AND agree exactly when
+       all labels are equal
+     - Equivalence of the two RTL versions of the flooding unit,
+       ``test=directed``, ``make revb-sim``
+   * - Q1 to Q6
+     - The push queue empty, with one entry, full and at seven, with a push
+       landing on the head as it advances, and with dual pushes
+     - The head registers hold the entry at the read pointer whenever the
+       queue is busy
+     - The engine's assertion on the head registers in every bench run, and
+       ``make cycles`` (same count on every tile)
+   * - Q7
+     - A dual push landing on the head
+     - Never happens, since a dual push needs a queue that is neither empty
+       nor near full; the update for it was removed
+     - The same assertion
+
+The review found no hazard, so no new case came of it. Its own checks were a
+co-simulation of the two write buffers over 1,000,000 random cycles and small
+models of the queue head and of the contested rule. The equivalence of the two
+RTL versions was proved with Yosys's equivalence commands, module by module,
+and seen to fail on a write buffer that merges into the entry being drained.

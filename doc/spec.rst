@@ -304,6 +304,19 @@ pop costs one tail link per level it pushes to.
 Writes go through a posted write buffer per bank, which drains on any free
 read-write port. Once it is more than half full, it takes a read slot.
 
+Three signals of a cycle come late: the commit's go, which decides whether
+writes 1 to 3 count, the drain, which follows that cycle's read schedule, and
+the read schedule itself. None of them feeds a compare. The write buffer forms
+each entry's next value for the go high and low and for its drain candidate
+drained and kept, and the two late signals only select among the four. The
+word address of each window position is formed from the registered pixel, and
+the schedule only selects one for each port. The push queue keeps its head
+entry in registers of its own, so the table read that the head starts needs
+no select by the read pointer. Each of these was made for timing, and the
+write buffer, the read addresses and the contested flag are the same
+functions of the registers as before (an equivalence check of the two RTL
+versions proves it).
+
 Hazards
 ~~~~~~~
 
@@ -363,7 +376,8 @@ an ordinary tile has 3,832 cycles. At one pop every 3 cycles its 1,024 pops
 would take 3,072 of them.
 
 The table gives the cycles of every tile that ``make cycles`` counts, at
-commit f2c6c8d. These are the directed tiles, the review tiles and the
+commit f2c6c8d. The timing changes of release 2.0 (commit 071df3a) give the
+same count on every tile. These are the directed tiles, the review tiles and the
 workload. Load, flood and unload are the figures of the cycle bench's
 ``TILE`` lines on engine 0, and the total is their sum, which the bench
 checks against the engine's own count. For the tiles of the directed run,
