@@ -816,6 +816,61 @@ reset synchronizer and every core pipeline, all of which clear asynchronously.
 The resets must be tested at exactly that length, alone and together, from a
 random start and in each cycle of a transfer between the clocks.
 
+Timing
+------
+
+The core clock has a 10 ns period at ss (1.60 V, 100 C) with 5% on-chip
+variation each way. A register-to-register path must fit its cell delays into
+what the period leaves once the clock and the wires have taken their share.
+The budget below uses the figures of the 3,351 um layout (run 17, the worst
+100 setup paths of its routed layout and the placed and extracted readings
+of the same netlist).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Item
+     - ns
+     - Source
+   * - Period
+     - 10.00
+     - ``clk`` at 100 MHz
+   * - Setup uncertainty
+     - -0.30
+     - functional SDC
+   * - Setup time of the capture flop
+     - -0.49
+     - ``sdfxtp`` at ss, as the worst paths see it
+   * - Launch clock later than capture clock
+     - -0.45
+     - median of the worst 100 paths, which part two to four levels below
+       an engine's clock gate
+   * - On-chip variation on the unshared clock path
+     - -0.12
+     - 5% each way of 1.28 ns (launch) and 1.13 ns (capture)
+   * - Wires beyond the placement estimate
+     - -1.28
+     - extracted against placed slack, 1st percentile of the endpoints
+       within 1 ns of failing
+   * - Kept for the routed ECO stage and its sizing
+     - -0.36
+     -
+   * - Cell delay on the placed layout
+     - 7.00
+     - ``make long-paths``
+
+``make long-paths`` lists every path group of the core clock whose cells,
+clock-to-output included, take more than 7.0 ns at ss on the placed layout,
+with the placement estimate of the wires. The same readings set the flow's
+margins. Setup repair at placement and after the clock tree aims at 1.0 ns of
+slack (``setup_margin`` in ``flow/settings.tcl``), since the extracted layout
+reads 0.72 ns worse than the placed one at the median of those endpoints and
+1.05 ns worse at the 5th percentile. Repair at global routing aims at 0.1 ns
+(``route_setup_margin``), since extraction reads within 0.12 ns of the global
+routes at the 1st percentile, and detailed routing starts only from a global
+route with no overflow and setup of -0.10 ns or better.
+
 Floorplan
 ---------
 
