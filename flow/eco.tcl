@@ -1,5 +1,5 @@
-# Routed ECO of wse_top: cell swaps, SRAM clock drivers, port buffers and
-# repair on extracted wires, then incremental routing
+# Routed ECO of wse_top: cell swaps and repair on
+# extracted wires, then incremental routing
 
 source flow/settings.tcl
 file mkdir build/eco
@@ -157,73 +157,7 @@ proc net_driver {net} {
     return ""
 }
 
-proc cell_sense {master} {
-    if {[regexp {__[a-z]*inv} $master]} {
-        return inverter
-    }
-    if {[regexp {__[a-z0-9]*buf} $master]} {
-        return buffer
-    }
-    return ""
-}
-
-proc logic_flop_sinks {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] &&
-            ![string match spare_* [$inst getName]]} {
-            lassign [$iterm getAvgXY] - x y
-            lappend points [list $x $y]
-        }
-    }
-    return $points
-}
-
-proc is_tree_cell {inst} {
-    return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [[$inst getMaster] getName]]
-}
-
-proc tree_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return ""
-}
-
-proc branch_top {net} {
-    while 1 {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-
-proc branch_leaves {top} {
-    set leaves {}
-    set queue [list $top]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend leaves $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
-                set output [tree_output $inst]
-                if {$output ne "" && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $leaves
-}
-
-# Round 1: swaps, SRAM clock drivers, port buffers and repair
+# Round 1: swaps and repair
 eco_round 1 {
     # Cells with a twin of the same outline
     foreach {from to} $replaced_masters {
@@ -238,158 +172,6 @@ eco_round 1 {
             }
         }
         puts [format "Replaced %d %s by %s" $count $from $to]
-    }
-
-    # Spare flops on a leaf that clocks no logic flop
-    # The tree stage left spare flops on a leaf where an SRAM clock pin had
-    # been hung; they move to the leaf of the nearest logic flop below the
-    # same tap or clock gate, so that each spare flop shares its leaf
-    set spare_moves 0
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set leaf [$clock_pin getNet]
-        if {[llength [logic_flop_sinks $leaf]] > 0} {
-            continue
-        }
-        lassign [$clock_pin getAvgXY] - x y
-        set best ""
-        set best_distance 1e18
-        foreach candidate [branch_leaves [branch_top $leaf]] {
-            foreach point [logic_flop_sinks $candidate] {
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $candidate
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "no leaf with a logic flop for [$inst getName]"
-        }
-        $clock_pin disconnect
-        $clock_pin connect $best
-        lappend ::eco_nets $leaf $best
-        incr spare_moves
-    }
-    puts "Spare flops: $spare_moves moved to a leaf with logic flops"
-
-    # SRAM clock pins
-    # Each pin hung on its nearest register leaf, up to 970 um away, and the
-    # wire round the macro gave the leaf's flops 600 ps of slew at typical
-    # and clocked the macro late. The pin now gets a chain of its own, one
-    # strong cell for each sram_clock_reach of distance, fed from as many
-    # levels above the leaf, so that it keeps the leaf's stage count and
-    # sense, with the cells spread along the way to the pin. The chain is
-    # of inverters, since a clkbuf_16 stage took 0.35 ns at the slow corner
-    # against 0.2 ns for the tree's own inverters.
-    set sram_drivers 0
-    set sram_cells 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach pin {clk0 clk1} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set leaf [$iterm getNet]
-            set ancestors {}
-            set net $leaf
-            while {1} {
-                set driver [net_driver $net]
-                if {$driver eq ""} {
-                    break
-                }
-                set cell [$driver getInst]
-                set sense [cell_sense [[$cell getMaster] getName]]
-                set input [$cell findITerm A]
-                if {$sense eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
-                    break
-                }
-                lappend ancestors [list $cell $sense [$input getNet]]
-                set net [$input getNet]
-            }
-            if {[llength $ancestors] == 0} {
-                error "[$inst getName]/$pin hangs on no buffered leaf"
-            }
-
-            lassign [$iterm getAvgXY] - pin_x pin_y
-            lassign [[lindex $ancestors 0 0] getLocation] leaf_x leaf_y
-            set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
-            set stages [expr {min(1 + int($distance / $sram_clock_reach), [llength $ancestors])}]
-            set inverters 0
-            foreach ancestor [lrange $ancestors 0 [expr {$stages - 1}]] {
-                incr inverters [expr {[lindex $ancestor 1] eq "inverter"}]
-            }
-            set source [lindex $ancestors [expr {$stages - 1}] 2]
-            lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
-
-            set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                set master $sram_clock_inverter
-                if {$stage == 0 && ($stages - $inverters) % 2} {
-                    set master $sram_clock_buffer
-                }
-                set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_driver_${name}_$stage]
-                set x [expr {round($start_x + ($pin_x - $start_x) * $stage / double($stages))}]
-                set y [expr {round($start_y + ($pin_y - $start_y) * $stage / double($stages))}]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                set net [odb::dbNet_create $block sram_clock_${name}_$stage]
-                $net setSigType CLOCK
-                [$cell findITerm A] connect $source
-                foreach term [$cell getITerms] {
-                    if {[$term isOutputSignal]} {
-                        $term connect $net
-                    }
-                }
-                set source $net
-                incr sram_cells
-            }
-            $iterm disconnect
-            $iterm connect $source
-            lappend ::eco_nets $leaf
-            incr sram_drivers
-        }
-    }
-    puts "SRAM clock pins: $sram_drivers on chains of their own, $sram_cells cells"
-
-    # Weak clock tree cells
-    # The tree builder drove some leaves and branches with inv_1 or a
-    # low-power inverter, which gave their flops up to 173 ps of slew at
-    # typical and one SRAM chain a 0.9 ns stage; a clkinv_4 or clkbuf_4 of
-    # the same sense takes their place
-    set leaf_swaps 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(clkinvlp_[0-9]+|clkinv_1|inv_1)$} $master]} {
-            set stronger sky130_fd_sc_hd__clkinv_4
-        } elseif {[regexp {^sky130_fd_sc_hd__(clkbuf_1|buf_1)$} $master]} {
-            set stronger sky130_fd_sc_hd__clkbuf_4
-        } else {
-            continue
-        }
-        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        if {![$inst swapMaster [$db findMaster $stronger]]} {
-            error "cannot replace [$inst getName] ($master)"
-        }
-        incr leaf_swaps
-    }
-    puts "Clock tree cells: $leaf_swaps weak ones replaced"
-
-    # Port buffers; buffer_ports leaves out the inputs that the functional
-    # SDC holds by case analysis, so test_mode and scan_en get theirs by name
-    buffer_ports -inputs -outputs
-    foreach port {test_mode scan_en} {
-        insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
-            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
     }
 
     repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -476,55 +258,9 @@ if {[llength $detours] > 0} {
     }
 }
 
-# Leaves that reach far spare flops
-# The tree stage hangs a spare flop on the leaf of its nearest logic flop,
-# and a clkbuf_4 whose leaf ran 304 um along the north channel to four
-# spare flops gave them 179 ps of clock slew at typical (limit 150). After
-# the repair rounds, the driver of a leaf with spare flops and over 200 um
-# of wire takes the size 16 cell of its kind. Done in the first round, the
-# swaps sent the repair elsewhere and cost 0.8 ns of setup.
-proc far_spare_leaves {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set drivers {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= 200 * $dbu} {
-            continue
-        }
-        set spares 0
-        foreach iterm [$net getITerms] {
-            incr spares [string match spare_* [[$iterm getInst] getName]]
-        }
-        set driver [net_driver $net]
-        if {$spares == 0 || $driver eq ""} {
-            continue
-        }
-        set cell [$driver getInst]
-        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_([0-9]+)$} [[$cell getMaster] getName] - - size] && $size < 16} {
-            lappend drivers $cell
-        }
-    }
-    return $drivers
-}
-
-set far_leaf_drivers [far_spare_leaves]
-if {[llength $far_leaf_drivers] > 0} {
-    eco_round "far spare leaves" {
-        foreach cell $far_leaf_drivers {
-            regexp {^(sky130_fd_sc_hd__[a-z]+)_[0-9]+$} [[$cell getMaster] getName] - kind
-            if {![$cell swapMaster [$db findMaster ${kind}_16]]} {
-                error "cannot replace [$cell getName]"
-            }
-        }
-        puts "Clock leaves with far spare flops: [llength $far_leaf_drivers] drivers upsized"
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
-}
-
 # Clock skew trim
 # The tree builder balances the taps' free flops against the gated engine
-# trees only to about 0.7 ns, and an SRAM chain of round 1 can end past the
+# trees only to about 0.7 ns, and an SRAM chain of the tree stage can end past the
 # latest flop. On the extracted wires, an SRAM chain that ends late gets
 # stronger cells, and the flops that come earliest get a clock buffer of
 # their own in front of them, until every clk sink lies within

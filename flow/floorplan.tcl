@@ -95,173 +95,60 @@ set tap_size [master_size $tap_master]
 set tap_share [expr {[lindex $tap_size 0] / (2.0 * $tap_distance)}]
 set sized_area [expr {$scan_area + $spare_area}]
 
-# Row balance: every split of banks and tables between the rows whose
-# longer row, counting gaps rounded up to whole sites, comes within
-# row_balance_tolerance of the shortest one
+# Row order comes from the settings, west to east. Inside an engine's group
+# the macros stand macro_gap apart; the row's spare length is shared by the
+# engine boundaries marked with a bar. Each row runs from core edge to core
+# edge, so the shortest row has macro_gap at every boundary.
 set bank_width [lindex [master_size $bank_master] 0]
 set table_width [lindex [master_size $table_master] 0]
 set gap [expr {ceil($macro_gap / $site_width) * $site_width}]
-set wide_gap [expr {ceil($pin_gap / $site_width) * $site_width}]
 
-proc row_length {banks tables pin_gap} {
-    set count [expr {$banks + $tables}]
-    if {$count == 0} {
-        return 0.0
-    }
-    set gaps [expr {$count - 1}]
-    set length [expr {$banks * $::bank_width + $tables * $::table_width}]
-    if {$pin_gap} {
-        return [expr {$length + ($gaps - 1) * $::gap + $::wide_gap}]
-    }
-    return [expr {$length + $gaps * $::gap}]
-}
-
-set row_splits {}
-for {set banks 0} {$banks <= 2 * $engine_count} {incr banks} {
-    for {set tables 0} {$tables <= $engine_count} {incr tables} {
-        if {3 * $engine_count - $banks - $tables < 2} {
+proc row_entries {row} {
+    set entries {}
+    set wide 0
+    foreach word $row {
+        if {$word eq "|"} {
+            set wide 1
             continue
         }
-        set north [row_length $banks $tables 0]
-        set south [row_length [expr {2 * $engine_count - $banks}] [expr {$engine_count - $tables}] 1]
-        lappend row_splits [list [expr {max($north, $south)}] $banks $tables $north $south]
-    }
-}
-set row_splits [lsort -real -index 0 $row_splits]
-set shortest_rows [lindex $row_splits 0 0]
-set row_splits [lmap row_split $row_splits {
-    expr {[lindex $row_split 0] <= $shortest_rows + $row_balance_tolerance ? $row_split : [continue]}
-}]
-
-# Engine order along each row is fixed, west to east, so an engine's span
-# depends only on how many of its banks and its table go north. Every split
-# that keeps the row counts is tried, and the one with the shortest longest
-# span wins, then the shorter rows; the pin gap goes to the south boundary nearest the row centre.
-proc row_slots {split side} {
-    set slots {}
-    foreach engine $::engine_list choice $split {
-        lassign $choice banks table
-        set roles {}
-        if {$side eq "north"} {
-            set roles [lrange {bank0 bank1} 0 [expr {$banks - 1}]]
-            if {$table} {
-                lappend roles table
-            }
-        } else {
-            set roles [lrange {bank0 bank1} $banks end]
-            if {!$table} {
-                lappend roles table
-            }
+        if {![regexp {^([0-9]+)\.(bank0|bank1|table)$} $word - engine role]} {
+            error "row entry $word is not engine.role"
         }
-        foreach role $roles {
-            lappend slots [list $engine $role]
+        if {![dict exists $::engines $engine $role]} {
+            error "row entry $word names no macro"
         }
+        lappend entries [list $engine $role $wide]
+        set wide 0
     }
-    return $slots
+    return $entries
 }
 
-proc slot_width {slot} {
-    return [expr {[lindex $slot 1] eq "table" ? $::table_width : $::bank_width}]
+proc entry_width {entry} {
+    return [expr {[lindex $entry 1] eq "table" ? $::table_width : $::bank_width}]
 }
 
-# Slot positions from the row's west end, and the index of the pin gap
-proc row_layout {slots side} {
-    set widths [lmap slot $slots {slot_width $slot}]
-    set pin_index -1
-    if {$side eq "south"} {
-        set total [expr [join $widths +] + ([llength $slots] - 2) * $::gap + $::wide_gap]
-        set x 0.0
-        set nearest 1e9
-        for {set i 0} {$i < [llength $slots] - 1} {incr i} {
-            set x [expr {$x + [lindex $widths $i]}]
-            set centre [expr {$x + $::wide_gap / 2.0}]
-            if {abs($centre - $total / 2.0) < $nearest - 1e-6} {
-                set nearest [expr {abs($centre - $total / 2.0)}]
-                set pin_index $i
-            }
-            set x [expr {$x + $::gap}]
-        }
+set rows [dict create north [row_entries $north_row] south [row_entries $south_row]]
+set placed_roles {}
+foreach side {north south} {
+    foreach entry [dict get $rows $side] {
+        lappend placed_roles "[lindex $entry 0].[lindex $entry 1]"
     }
-    set positions {}
-    set x 0.0
-    for {set i 0} {$i < [llength $slots]} {incr i} {
-        lappend positions $x
-        set x [expr {$x + [lindex $widths $i] + ($i == $pin_index ? $::wide_gap : $::gap)}]
-    }
-    return [list $positions $widths $pin_index]
+}
+if {[llength [lsort -unique $placed_roles]] != 3 * $engine_count || [llength $placed_roles] != 3 * $engine_count} {
+    error "the rows hold [llength $placed_roles] macros, [llength [lsort -unique $placed_roles]] distinct, for $engine_count engines"
 }
 
-proc engine_spans {split} {
-    set spans [dict create]
-    foreach side {north south} {
-        set slots [row_slots $split $side]
-        lassign [row_layout $slots $side] positions widths
-        set offset [expr {-[row_length_of $side] / 2.0}]
-        foreach slot $slots x $positions width $widths {
-            set engine [lindex $slot 0]
-            set x0 [expr {$offset + $x}]
-            set x1 [expr {$x0 + $width}]
-            if {[dict exists $spans $engine]} {
-                lassign [dict get $spans $engine] a b
-                set x0 [expr {min($x0, $a)}]
-                set x1 [expr {max($x1, $b)}]
-            }
-            dict set spans $engine [list $x0 $x1]
-        }
+proc shortest_row {side} {
+    set entries [dict get $::rows $side]
+    set length [expr {([llength $entries] - 1) * $::gap}]
+    foreach entry $entries {
+        set length [expr {$length + [entry_width $entry]}]
     }
-    return $spans
+    return $length
 }
-
-proc row_length_of {side} {
-    return [expr {$side eq "north" ? $::north_length : $::south_length}]
-}
-
-proc splits {engines banks tables} {
-    if {[llength $engines] == 0} {
-        return [expr {$banks == 0 && $tables == 0 ? [list {}] : {}}]
-    }
-    set result {}
-    foreach engine_banks {0 1 2} {
-        foreach table {0 1} {
-            if {$engine_banks > $banks || $table > $tables} {
-                continue
-            }
-            foreach rest [splits [lrange $engines 1 end] [expr {$banks - $engine_banks}] [expr {$tables - $table}]] {
-                lappend result [concat [list [list $engine_banks $table]] $rest]
-            }
-        }
-    }
-    return $result
-}
-
-set best_split ""
-foreach row_split $row_splits {
-    lassign $row_split rows_length north_banks north_tables north_length south_length
-    foreach split [splits $engine_list $north_banks $north_tables] {
-        set longest 0.0
-        set total 0.0
-        dict for {engine span} [engine_spans $split] {
-            set length [expr {[lindex $span 1] - [lindex $span 0]}]
-            set longest [expr {max($longest, $length)}]
-            set total [expr {$total + $length}]
-        }
-        set key [list $longest $total $rows_length]
-        set better 0
-        foreach value $key best [lrange $best_split 0 2] {
-            if {$best_split eq "" || $value < $best - 1e-6} {
-                set better 1
-                break
-            }
-            if {$value > $best + 1e-6} {
-                break
-            }
-        }
-        if {$better} {
-            set best_split [concat $key [list $split] $row_split]
-        }
-    }
-}
-lassign $best_split - - - split rows_length north_banks north_tables north_length south_length
+set north_length [shortest_row north]
+set south_length [shortest_row south]
+set rows_length [expr {max($north_length, $south_length)}]
 
 # Die length: the core that gives a utilization, taps included, but never
 # shorter than the longer row
@@ -294,11 +181,17 @@ initialize_floorplan -site $site \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/make_tracks.tcl
 
-# Macros: each row centred on the core, on the site grid. North macros hang
-# from the north edge; south macros, flipped, stand on it.
+# The core snaps to the site grid, so the rows start from where it ended up
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+
+# Macros: north macros hang from the north edge; south macros, flipped,
+# stand on it. Positions are snapped to the site grid from the west end.
 set placed_macros {}
 set row_reports {}
 set pin_gap_box ""
+set wide_gap_width 0.0
 foreach side {north south} {
     if {$side eq "north"} {
         set top_edge $north_top_edge
@@ -311,29 +204,49 @@ foreach side {north south} {
     if {min($rest, $macro_edge_pitch - $rest) > 1e-6} {
         error "$side row: top edge $top_edge is off the $macro_edge_pitch um grid"
     }
-    set slots [row_slots $split $side]
-    lassign [row_layout $slots $side] positions widths pin_index
-    set length [row_length_of $side]
-    set start [expr {$core_x0 + floor(($core_x1 - $core_x0 - $length) / 2.0 / $site_width) * $site_width}]
-    foreach slot $slots x $positions {
-        lassign $slot engine role
+    set entries [dict get $rows $side]
+    set wide_count [llength [lsearch -all -index 2 $entries 1]]
+    set spare [expr {$core_x1 - $core_x0 - [shortest_row $side]}]
+    if {$spare < 0} {
+        error "$side row is [format %.2f [shortest_row $side]] um, longer than the core"
+    }
+    if {$wide_count == 0 && $spare > $site_width} {
+        error "$side row has no boundary for its spare length"
+    }
+    set share [expr {$wide_count ? $spare / $wide_count : 0.0}]
+    set x $core_x0
+    set gaps {}
+    set slots {}
+    set last_end ""
+    foreach entry $entries {
+        lassign $entry engine role wide
+        if {$last_end ne ""} {
+            set x [expr {$x + $gap + ($wide ? $share : 0.0)}]
+            set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+            lappend gaps [expr {$x - $last_end}]
+            if {$side eq "south" && $x - $last_end > $wide_gap_width} {
+                set wide_gap_width [expr {$x - $last_end}]
+                set pin_gap_box [list $last_end $x]
+            }
+        }
+        if {[lindex $entries end] eq $entry} {
+            set x [expr {$core_x0 + floor(($core_x1 - $core_x0 - [entry_width $entry]) / $site_width) * $site_width}]
+        }
         set inst [dict get $engines $engine $role]
         set height [lindex [master_size [[$inst getMaster] getName]] 1]
-        place_macro -macro_name [$inst getName] -location [list [expr {$start + $x}] [expr {$top_edge - $height}]] \
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$top_edge - $height}]] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         lappend placed_macros [list $inst $side $engine $role]
+        lappend slots "$engine.$role"
+        set last_end [expr {$x + [entry_width $entry]}]
+        set x $last_end
     }
-    set gaps {}
-    for {set i 0} {$i < [llength $slots] - 1} {incr i} {
-        set end [expr {$start + [lindex $positions $i] + [lindex $widths $i]}]
-        lappend gaps [expr {$start + [lindex $positions $i+1] - $end}]
-        if {$i == $pin_index} {
-            set pin_gap_box [list $end [expr {$start + [lindex $positions $i+1]}]]
-        }
-    }
-    lappend row_reports [list $side $start [expr {$start + $length}] $length $gaps \
-        [join [lmap slot $slots {format "%d.%s" {*}$slot}] " "]]
+    lappend row_reports [list $side $core_x0 $last_end [expr {$last_end - $core_x0}] $gaps [join $slots " "]]
+}
+if {$wide_gap_width < $pin_gap + 2 * $macro_halo} {
+    error [format "the widest south gap is %.2f um, less than the pin gap of %.2f um and its halos" \
+        $wide_gap_width $pin_gap]
 }
 
 # Rows and taps; the halo keeps standard cells off the macro edges. Row
@@ -341,8 +254,9 @@ foreach side {north south} {
 tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# Soft blockages in the gaps and at their mouths, so that global placement
-# leaves room for the wires that pass between the macros
+# Soft blockages in the narrow gaps and at their mouths, so that global
+# placement leaves room for the wires that pass between the macros. The
+# wide gaps at engine boundaries are there to hold logic and stay open.
 proc um {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -364,6 +278,9 @@ foreach side {north south} {
     for {set i 0} {$i < [llength $boxes] - 1} {incr i} {
         lassign [lindex $boxes $i] - - ya0 xa1 ya1
         lassign [lindex $boxes [expr {$i + 1}]] - xb0 yb0 - yb1
+        if {$xb0 - $xa1 > $open_gap_width} {
+            continue
+        }
         set y0 [expr {min($ya0, $yb0) - $mouth_depth}]
         set y1 [expr {max($ya1, $yb1) + $mouth_depth}]
         soft_blockage $xa1 [expr {max($y0, $core_y0)}] $xb0 [expr {min($y1, $core_y1)}]
@@ -376,8 +293,9 @@ set east_pins [concat [get_ports m_axis_*] [get_ports scan_out*]]
 set south_pins [concat [get_ports apb_*] [get_ports {irq clk rst_n pclk presetn test_mode scan_en}]]
 set band_y0 [expr {$south_top_edge + $macro_halo}]
 set band_y1 [expr {$north_top_edge - [lindex [master_size $bank_master] 1] - $macro_halo}]
-set pin_x0 [expr {[lindex $pin_gap_box 0] + $macro_halo}]
-set pin_x1 [expr {[lindex $pin_gap_box 1] - $macro_halo}]
+set pin_centre [expr {([lindex $pin_gap_box 0] + [lindex $pin_gap_box 1]) / 2.0}]
+set pin_x0 [expr {$pin_centre - $pin_gap / 2.0 + $macro_halo}]
+set pin_x1 [expr {$pin_centre + $pin_gap / 2.0 - $macro_halo}]
 set_io_pin_constraint -pin_names $west_pins -region left:$band_y0-$band_y1
 set_io_pin_constraint -pin_names $east_pins -region right:$band_y0-$band_y1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$pin_x0-$pin_x1

@@ -34,7 +34,7 @@ define run_stage
 	@start=$$(date +%s); $(PNR) flow/$(1).tcl > build/$(2)/$(2).log 2>&1 || \
 	  { tail -n 30 build/$(2)/$(2).log; echo "$(2) failed, see build/$(2)/$(2).log"; exit 1; }; \
 	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
-	@sed -n '/^Floorplan of\|^Scan \|^Placement of\|^Spare cells\|^Spare flops\|^Scan chains\|^Placed timing\|^Clock trunk\|^SRAM clock\|^Timing \|^Replaced\|^ECO \|^Decaps\|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
+	@sed -n '/^Floorplan of\|^Scan \|^Placement regions\|^Placement of\|^Spare cells\|^Spare flops\|^Scan chains\|^Placed timing\|^Clock trunk\|^Clock leaves\|^Clock tree cells\|^SRAM clock\|^Timing \|^Replaced\|^ECO \|^Decaps\|^Routing\|^Routed \|^Clock skew/,/^$$/p' \
 	  build/$(2)/$(2).log | grep -v '^\[\|^wrote\|^read' || true
 endef
 
@@ -68,8 +68,8 @@ $(PDN_DB): build/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # Placement, spare cells and scan chains
-build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl FORCE
-	@$(call hash_stamp,$@,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl FORCE
+	@$(call hash_stamp,$@,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(PLACE_DB) $(PLACE_DEF) &: build/place/inputs.sha256
 	$(call run_stage,place,place)
@@ -158,10 +158,11 @@ check-floorplan-bad: $(PLACE_DEF)
 	  echo "pass: the check fails a macro in the wrong orientation"; \
 	else cat build/check/turned_macro.log; echo "FAIL: the check failed for another reason"; exit 1; fi
 
-# With no pending list, the utilization miss must fail the check
-check-utilization-fault: $(PLACE_DEF)
+# The floorplan, before scan flops, spares and repair, sits well under the
+# utilization target, and with no pending list that miss must fail the check
+check-utilization-fault: $(FLOORPLAN_DB)
 	@mkdir -p build/check
-	@if CHECK_DEF=$(PLACE_DEF) CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit -threads $(THREADS) \
+	@if CHECK_DEF=build/floorplan/$(FLOW_TOP).def CHECK_PENDING=/dev/null openroad -no_init -no_splash -exit -threads $(THREADS) \
 	    scripts/check_floorplan.tcl > build/check/utilization.log 2>&1; then \
 	  grep utilization build/check/utilization.log; echo "FAIL: the check passed a utilization miss that is not listed"; exit 1; \
 	elif grep -q '^FAIL utilization' build/check/utilization.log; then \

@@ -19,7 +19,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # pulled the engines' late nets together and left 1,300 tracks of overflow
 # in the middle band, where plain placement left one; setup repair after
 # the clock tree recovers what it gave up.
-global_placement -density $place_density -random_seed $place_seed
+source flow/regions.tcl
+set region_groups [make_regions]
+set streets [add_streets]
+global_placement -density $place_density -random_seed $place_seed {*}$place_options
+remove_regions $region_groups
+remove_streets $streets
 
 source flow/spares.tcl
 source flow/scan_stitch.tcl
@@ -27,6 +32,16 @@ source flow/scan_stitch.tcl
 # One tie cell for each tied input, so that no constant spans the die
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
+
+# Port buffers; buffer_ports leaves out the inputs that the functional SDC
+# holds by case analysis, so test_mode and scan_en get theirs by name. Put
+# in by the routed ECO, they and their repair took 1,800 nets through the
+# crowded band again at 3,351 um.
+buffer_ports -inputs -outputs
+foreach port {test_mode scan_en} {
+    insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
+        -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
 
 # Design rules: buffer trees on the reset, scan_en and wide enables, and
 # slew and load repair. scan_en is held by case analysis in the functional

@@ -47,7 +47,7 @@ timing_figures "Timing at global route"
 # Repair on the routed wire lengths, which run longer than placement
 # foresaw where wires pass round the macros
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,7 +30,7 @@ set table_master sky130_sram_1kbyte_1rw1r_32x256_8
 # is from the RTL freeze on, since the supply feed points sit at the ends
 # of the met5 straps.
 set die_height 1200.0
-set die_width_frozen 3799.0
+set die_width_frozen 3351.0
 set core_margin 5.0
 set site unithd
 
@@ -40,9 +40,14 @@ set site unithd
 set macro_gap 25.0
 set pin_gap 60.0
 
-# Row splits whose longer row is this close to the shortest count as
-# balanced, and the engine spans choose among them
-set row_balance_tolerance 50.0
+# Macro rows west to east. A bar marks an engine boundary that takes a share
+# of the row's spare length. Each engine's macros stay side by side, and the
+# middle table stands against its western neighbour, so that every engine
+# slice has one stretch where a row is open and the band's horizontal tracks
+# are not the only way along the die: engine 0 and 2 at their north gaps,
+# engine 1 at the wide south gap, which also holds the pins.
+set north_row {0.bank0 | 1.bank0 1.bank1 | 2.bank0}
+set south_row {0.bank1 0.table 1.table | 2.table 2.bank1}
 
 # The engine with both north banks spans two banks and a gap, 1.39 mm;
 # the others fit in 1.2 mm.
@@ -59,6 +64,7 @@ set south_top_edge 449.3
 # blockages reach 20 um past the gap mouths; 4 and 10 um overflowed there
 set macro_halo 8.0
 set mouth_depth 20.0
+set open_gap_width 100.0
 set tap_distance 14
 set row_min_width 15.0
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -94,9 +100,25 @@ set strap5_offset 54.4
 set signal_layers met1-met4
 set clock_layers met3-met4
 # Engine logic placed at a density of 0.72 overflowed global routing in
-# the middle band, and 0.5 pushed it into the outer channels
-set place_density 0.55
+# the middle band. The engine regions hold about 68% of their rows, so the
+# placer raises the target there by itself.
+set place_density 0.62
 set place_seed 1
+# Routability-driven placement swells cells where the global routes are
+# short of tracks; it took 500 tracks off the overflow at 3,351 um
+set place_options {-routability_driven}
+
+# Placement regions. Nets wider than the fanout limit do not pull a cell
+# into a block. The corridor strip runs along the band's centre line.
+set owner_fanout_limit 40
+set corridor_height 20.0
+set end_density 0.6
+# Streets of lower density across the band at the port 1 corner of every
+# wide gap (regions.tcl). Corner boxes alone moved the crowding 100 um up
+# the band, where detailed routing failed instead.
+set street_half_width 80.0
+set street_depth 80.0
+set street_density 40.0
 set repair_slew_margin 20
 set repair_cap_margin 20
 set scan_chains 8
@@ -107,9 +129,19 @@ set scan_strip 50.0
 # the local trees below the taps and the pclk tree
 set trunk_master sky130_fd_sc_hd__clkbuf_16
 set tree_max_skew 0.3
+# Clock pins at ss: the builder's aim, and the leaf drivers' bound on the
+# placed wires, under the 150 ps that sign-off holds at typical (typical
+# slew runs at 0.61 times that at ss on the extracted layout)
+set tree_sink_slew 0.22
+set tree_leaf_slew 0.2
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_inverter sky130_fd_sc_hd__clkinv_8
 set sram_clock_reach 300.0
+# SRAM chains end no earlier than this before the flops' median at ss
+set sram_clock_lead 0.25
+set sram_delay_short sky130_fd_sc_hd__clkdlybuf4s25_2
+set sram_delay_long sky130_fd_sc_hd__clkdlybuf4s50_2
+set sram_delay_rounds 4
 set hold_margin 0.1
 set setup_margin 0.0
 
@@ -118,6 +150,9 @@ set setup_margin 0.0
 # held back on met1 or met2 left overflow in the middle band.
 set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set route_congestion_rounds 200
+# Repair at global routing takes the routed ECO's margin, since every net
+# that the ECO changes is routed again through the crowded band
+set route_repair_margin 30
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_iterations 64
