@@ -229,7 +229,7 @@ clock-slew-fault:
 
 # supply feed points: both sign-off configurations against the met5 strap
 # ends of the power grid, and the fault run with the strap ends of the
-# 3,351 um die
+# 3,799 um die of release 1.2
 FEED_CONFIGS := signoff/wse_top.toml signoff/wse_top_revb.toml
 FEED_POINTS := build/feed-points/points.txt
 
@@ -244,11 +244,11 @@ feed-points: $(FEED_POINTS)
 	@python3 scripts/check_feed_points.py $(FEED_POINTS) $(FEED_CONFIGS)
 
 feed-points-fault: $(FEED_POINTS)
-	@if python3 scripts/check_feed_points.py $(FEED_POINTS) tests/cases/feed_points/die_3351.toml \
+	@if python3 scripts/check_feed_points.py $(FEED_POINTS) tests/cases/feed_points/die_3799.toml \
 	    > build/feed-points/fault.log 2>&1; then \
-	  cat build/feed-points/fault.log; echo "FAIL: the feed-point check passed the strap ends of the 3,351 um die"; exit 1; \
+	  cat build/feed-points/fault.log; echo "FAIL: the feed-point check passed the strap ends of the 3,799 um die"; exit 1; \
 	elif grep -q '^FAIL feed-points tests' build/feed-points/fault.log; then \
-	  echo "pass: the feed-point check fails the strap ends of the 3,351 um die"; \
+	  echo "pass: the feed-point check fails the strap ends of the 3,799 um die"; \
 	else cat build/feed-points/fault.log; echo "FAIL: the feed-point check failed for another reason"; exit 1; fi
 
 # global routing of the final placement with 0.05 of met1 and met2 held

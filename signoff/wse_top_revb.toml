@@ -111,36 +111,42 @@ scheme = "qualified"
 from = ["u_registers.read_data", "u_registers.read_error"]
 reason = "loaded in the core domain before the acknowledge rises and held until the request falls; the bridge takes them after the synchronized acknowledge"
 
-# Feed points: both ends of every met5 strap segment of the 3,799 um die,
+# Feed points: both ends of every met5 strap segment of the 3,351 um die,
 # where the SoC's grid is sure to join it. The lists are printed by
 # scripts/feed_points.tcl, and make feed-points compares them with the grid.
 [power]
 sources.VDD = [
-  ["met5", 372.25, 11.90], ["met5", 3410.33, 11.90],
-  ["met5", 6.66, 114.24], ["met5", 3792.02, 114.24],
-  ["met5", 6.66, 223.04], ["met5", 3792.02, 223.04],
-  ["met5", 6.66, 331.84], ["met5", 3792.02, 331.84],
-  ["met5", 6.66, 440.64], ["met5", 3792.02, 440.64],
-  ["met5", 6.66, 549.44], ["met5", 3792.02, 549.44],
-  ["met5", 6.66, 658.24], ["met5", 3792.02, 658.24],
-  ["met5", 6.66, 767.04], ["met5", 3792.02, 767.04],
-  ["met5", 6.66, 875.84], ["met5", 3792.02, 875.84],
-  ["met5", 6.66, 984.64], ["met5", 3792.02, 984.64],
-  ["met5", 6.66, 1093.44], ["met5", 3792.02, 1093.44],
-  ["met5", 453.67, 1181.50], ["met5", 3356.05, 1181.50],
+  ["met5", 6.66, 11.90], ["met5", 1754.79, 11.90],
+  ["met5", 2109.21, 11.90], ["met5", 3343.98, 11.90],
+  ["met5", 6.66, 114.24], ["met5", 3343.98, 114.24],
+  ["met5", 6.66, 223.04], ["met5", 3343.98, 223.04],
+  ["met5", 6.66, 331.84], ["met5", 3343.98, 331.84],
+  ["met5", 6.66, 440.64], ["met5", 3343.98, 440.64],
+  ["met5", 6.66, 549.44], ["met5", 3343.98, 549.44],
+  ["met5", 6.66, 658.24], ["met5", 3343.98, 658.24],
+  ["met5", 6.66, 767.04], ["met5", 3343.98, 767.04],
+  ["met5", 6.66, 875.84], ["met5", 3343.98, 875.84],
+  ["met5", 6.66, 984.64], ["met5", 3343.98, 984.64],
+  ["met5", 6.66, 1093.44], ["met5", 3343.98, 1093.44],
+  ["met5", 6.66, 1181.50], ["met5", 723.47, 1181.50],
+  ["met5", 942.19, 1181.50], ["met5", 2406.15, 1181.50],
+  ["met5", 2624.87, 1181.50], ["met5", 3343.98, 1181.50],
 ]
 sources.VSS = [
-  ["met5", 372.25, 18.70], ["met5", 3410.33, 18.70],
-  ["met5", 6.66, 59.84], ["met5", 3792.02, 59.84],
-  ["met5", 6.66, 168.64], ["met5", 3792.02, 168.64],
-  ["met5", 6.66, 277.44], ["met5", 3792.02, 277.44],
-  ["met5", 6.66, 386.24], ["met5", 3792.02, 386.24],
-  ["met5", 6.66, 495.04], ["met5", 3792.02, 495.04],
-  ["met5", 6.66, 603.84], ["met5", 3792.02, 603.84],
-  ["met5", 6.66, 712.64], ["met5", 3792.02, 712.64],
-  ["met5", 6.66, 821.44], ["met5", 3792.02, 821.44],
-  ["met5", 6.66, 930.24], ["met5", 3792.02, 930.24],
-  ["met5", 6.66, 1039.04], ["met5", 3792.02, 1039.04],
-  ["met5", 6.66, 1147.84], ["met5", 3792.02, 1147.84],
-  ["met5", 453.67, 1188.30], ["met5", 3356.05, 1188.30],
+  ["met5", 6.66, 18.70], ["met5", 1754.79, 18.70],
+  ["met5", 2109.21, 18.70], ["met5", 3343.98, 18.70],
+  ["met5", 6.66, 59.84], ["met5", 3343.98, 59.84],
+  ["met5", 6.66, 168.64], ["met5", 3343.98, 168.64],
+  ["met5", 6.66, 277.44], ["met5", 3343.98, 277.44],
+  ["met5", 6.66, 386.24], ["met5", 3343.98, 386.24],
+  ["met5", 6.66, 495.04], ["met5", 3343.98, 495.04],
+  ["met5", 6.66, 603.84], ["met5", 3343.98, 603.84],
+  ["met5", 6.66, 712.64], ["met5", 3343.98, 712.64],
+  ["met5", 6.66, 821.44], ["met5", 3343.98, 821.44],
+  ["met5", 6.66, 930.24], ["met5", 3343.98, 930.24],
+  ["met5", 6.66, 1039.04], ["met5", 3343.98, 1039.04],
+  ["met5", 6.66, 1147.84], ["met5", 3343.98, 1147.84],
+  ["met5", 6.66, 1188.30], ["met5", 723.47, 1188.30],
+  ["met5", 942.19, 1188.30], ["met5", 2406.15, 1188.30],
+  ["met5", 2624.87, 1188.30], ["met5", 3343.98, 1188.30],
 ]
