@@ -43,17 +43,27 @@ foreach port {test_mode scan_en} {
         -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
-# Design rules: buffer trees on the reset, scan_en and wide enables, and
-# slew and load repair. scan_en is held by case analysis in the functional
-# SDC, so its net is buffered only with -case_ports.
-estimate_parasitics -placement
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Design rules: buffer trees on the reset, scan_en, test_mode and wide
+# enables, and slew and load repair. The functional SDC holds test_mode and
+# scan_en by case analysis, which hides every net behind their buffers from
+# the repair, so the analysis is lifted while it runs.
+proc repair_rules {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    estimate_parasitics -placement
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+repair_rules
 detailed_placement
 
 # Legalizing moves some drivers far from their loads, so the repair runs
 # once more on the legal placement
+repair_rules
+detailed_placement
+
+# Setup on the placed wires, ideal clocks, with the margin for what routing adds
 estimate_parasitics -placement
-repair_design -case_ports -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
@@ -87,7 +97,7 @@ check_spare_reach
 write_db build/place/wse_top.odb
 write_def build/place/wse_top.def
 
-# Placed timing at the slow corner, ideal clocks, before timing repair
+# Placed timing at the slow corner, ideal clocks
 estimate_parasitics -placement
 puts "Placed timing"
 foreach group {clk pclk asynchronous} {

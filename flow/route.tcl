@@ -24,12 +24,17 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A route with overflow stops here, and the report shows where. Nets are
-# routed without timing weights, which sent late nets through the crowded
-# gcells of the engines' logic, and a given round count keeps the router
-# from ending early; each alone left a few gcells over.
-global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
-    -congestion_report_file build/route/congestion.rpt -verbose
+# Nets are routed without timing weights, which sent late nets through the
+# crowded gcells of the engines' logic, and a given round count keeps the
+# router from ending early; each alone left a few gcells over.
+proc route_globally {} {
+    if {[catch {global_route -congestion_iterations $::route_congestion_rounds -critical_nets_percentage 0 \
+            -congestion_report_file build/route/congestion.rpt -verbose} message]} {
+        puts "Routing stopped: global routing left overflow ($message), see build/route/congestion.rpt"
+        exit 1
+    }
+}
+route_globally
 
 proc timing_figures {title} {
     puts $title
@@ -45,20 +50,36 @@ estimate_parasitics -global_routing
 timing_figures "Timing at global route"
 
 # Repair on the routed wire lengths, which run longer than placement
-# foresaw where wires pass round the macros
+# foresaw where wires pass round the macros. The nets behind the test_mode
+# and scan_en buffers are repaired with the case analysis lifted, as at
+# placement. The incremental route keeps the other nets' routes, which the
+# repair timed. A whole new route after the repair took setup from the
+# repair's aim to -0.64 ns, and a second repair on those routes to -1.12 ns,
+# since the repaired nets took new ways round the crowded band. Only where
+# the incremental route is left with overflow is every net routed again.
 global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup -setup_margin $setup_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-# Where the repaired nets crowd the die, the incremental route gives up
-# after a few rounds, so every net is then routed again with the rounds of
-# the first route, which stops on any overflow that is left
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations $route_congestion_rounds -critical_nets_percentage 0 \
-    -congestion_report_file build/route/congestion.rpt
+if {[catch {global_route -end_incremental} message]} {
+    puts "Incremental route after repair: $message"
+    route_globally
+}
 estimate_parasitics -global_routing
 timing_figures "Timing at global route after repair"
+
+# Detailed routing starts only from a global route that meets setup
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+if {$worst_setup < $route_setup_limit} {
+    report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 3
+    report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+    puts [format "Routing stopped: setup at ss on the global routes is %.3f ns, under the %.2f ns that detailed routing starts from" \
+        $worst_setup $route_setup_limit]
+    exit 1
+}
 
 # Antennas on the global routes, with a margin for what detailed routing adds
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -121,6 +121,10 @@ set street_depth 80.0
 set street_density 40.0
 set repair_slew_margin 20
 set repair_cap_margin 20
+# Setup repair at placement and after the tree aims past zero on the placed
+# wires, which read about 0.7 ns faster than the extracted layout on the
+# median late endpoint and 1.05 ns faster on the 95th percentile
+set setup_margin 1.0
 set scan_chains 8
 set scan_strip 50.0
 
@@ -143,7 +147,6 @@ set sram_delay_short sky130_fd_sc_hd__clkdlybuf4s25_2
 set sram_delay_long sky130_fd_sc_hd__clkdlybuf4s50_2
 set sram_delay_rounds 4
 set hold_margin 0.1
-set setup_margin 0.0
 
 # Routing: capacity held back per layer at global routing, antenna repair
 # margin, decaps before detailed routing and fill after it. Any capacity
@@ -153,6 +156,11 @@ set route_congestion_rounds 200
 # Repair at global routing takes the routed ECO's margin, since every net
 # that the ECO changes is routed again through the crowded band
 set route_repair_margin 30
+# Detailed routing starts only from global routes that meet route_setup_limit
+# at ss. Repair there aims at route_setup_margin, the 99th percentile of how
+# much worse an extracted endpoint reads than on its global route.
+set route_setup_margin 0.1
+set route_setup_limit -0.10
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_iterations 64
