@@ -1,7 +1,8 @@
-# Routed ECO of wse_top: cell swaps and repair on
-# extracted wires, then incremental routing
+# Routed ECO of wse_top: cell swaps and repair on extracted wires, in
+# place, then incremental routing
 
 source flow/settings.tcl
+source tools/eco_repair.tcl
 file mkdir build/eco
 
 define_corners slow fast
@@ -36,11 +37,16 @@ proc timing_figures {title} {
             [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
     }
     report_tns -digits 3
+
+    # Both modes hold test_mode and scan_en by case analysis, which hides
+    # every net behind their buffers, so the count reads without it
+    unset_case_analysis [get_ports {test_mode scan_en}]
     report_check_types -max_slew -max_capacitance -violators > build/eco/violators.rpt
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     set stream [open build/eco/violators.rpt]
     set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
     close $stream
-    puts "  $count slew and capacitance violations, SRAM pins included"
+    puts "  $count slew and capacitance violations in either mode, SRAM pins included"
     set ::eco_violations $count
     set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
@@ -85,7 +91,7 @@ proc eco_round {title body} {
     global_route -start_incremental
     uplevel 1 $body
 
-    set moved {}
+    set changed {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -99,7 +105,7 @@ proc eco_round {title body} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         } else {
-            lappend moved $inst
+            lappend changed $inst
         }
     }
     detailed_placement
@@ -108,8 +114,22 @@ proc eco_round {title body} {
     }
     check_placement
 
+    # Counts of the round: cells that only moved, cells of another size,
+    # which may have moved too, and new cells
+    set counts [dict create moved 0 resized 0 added 0]
+    foreach inst $changed {
+        set name [$inst getName]
+        if {![dict exists $original $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $original $name] 0] ne [$inst getMaster]} {
+            dict incr counts resized
+        } elseif {[lindex [dict get $original $name] 1] ne [$inst getLocation]} {
+            dict incr counts moved
+        }
+    }
+
     set touched [dict create]
-    foreach inst $moved {
+    foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -128,7 +148,9 @@ proc eco_round {title body} {
     }
     global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
-    puts "ECO $title: [llength $moved] new, resized or moved cells, [dict size $touched] nets routed again, decaps $removed out and [insert_decaps $::decap_cells] back"
+    puts [format "ECO %s: %d cells moved, %d resized, %d added, %d nets routed again, decaps %d out and %d back" \
+        $title [dict get $counts moved] [dict get $counts resized] [dict get $counts added] \
+        [dict size $touched] $removed [insert_decaps $::decap_cells]]
     global_connect
     check_placement
 
@@ -157,6 +179,19 @@ proc net_driver {net} {
     return ""
 }
 
+# Repair in place: slew and load with the case analysis lifted, setup by
+# sizing alone, and hold. A buffer or a moved cell takes its nets round the
+# crowded band again, and the rerouted nets pushed their neighbours off their
+# tracks, so that every round began worse than the one before.
+proc repair_in_place {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::eco_sizing_options
+    repair_timing -hold -hold_margin $::eco_hold_margin
+}
+
 # Round 1: swaps and repair
 eco_round 1 {
     # Cells with a twin of the same outline
@@ -174,9 +209,7 @@ eco_round 1 {
         puts [format "Replaced %d %s by %s" $count $from $to]
     }
 
-    repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_in_place
 }
 
 # Later rounds: the same repairs on the wires that the round before
@@ -184,9 +217,7 @@ eco_round 1 {
 # left to repair
 for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     eco_round $round {
-        repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_in_place
     }
 }
 
@@ -253,8 +284,7 @@ if {[llength $detours] > 0} {
             puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
             incr index
         }
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_in_place
     }
 }
 
@@ -377,8 +407,7 @@ for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
     }
     eco_round "skew $pass" {
         skew_trim $pass
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_in_place
     }
 }
 
