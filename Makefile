@@ -116,6 +116,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) feed-points feed-points-fault
+	$(MAKE) electrical electrical-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv equiv-fault
@@ -144,6 +145,7 @@ SIGNOFF_ARGS ?=
 signoff: all
 	$(MAKE) check
 	$(MAKE) feed-points feed-points-fault
+	$(MAKE) electrical electrical-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv

@@ -227,6 +227,53 @@ clock-slew-fault:
 	  echo "FAIL: the clock slew check passed a 50 ps limit (exit $$status), see build/clock-slew/fault.log"; exit 1; \
 	fi
 
+# slew, load and fanout limits on the routed layout, both modes at the slow
+# and fast corners, with the case analysis on test_mode and scan_en lifted so
+# that the nets behind their buffers are read too
+ELECTRICAL_DEF ?= build/final/wse_top.def
+ELECTRICAL_MODES := func shift
+ELECTRICAL_CORNERS := slow fast
+
+define electrical_run
+ELECTRICAL_DEF=$(1) ELECTRICAL_MODE=$(2) ELECTRICAL_CORNER=$(3) $(if $(4),ELECTRICAL_SPEF=$(4)) \
+  timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_electrical.tcl
+endef
+
+.PHONY: electrical electrical-fault
+electrical:
+	@mkdir -p build/electrical
+	@failed=0; for mode in $(ELECTRICAL_MODES); do for corner in $(ELECTRICAL_CORNERS); do \
+	  log=build/electrical/$$mode-$$corner.log; \
+	  $(call electrical_run,$(ELECTRICAL_DEF),$$mode,$$corner) > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(electrical |  over: |(PASS|FAIL) electrical)' $$log || true; \
+	  if [ $$status -ne 0 ] || ! grep -qx "PASS electrical $$mode $$corner" $$log; then \
+	    grep -q '^FAIL electrical' $$log || echo "FAIL electrical $$mode $$corner: no verdict (exit $$status), see $$log"; \
+	    failed=1; fi; \
+	done; done; \
+	if [ $$failed -eq 1 ]; then echo "FAIL: slew or load over its limit"; exit 1; fi
+
+# The fault run weakens the driver of the widest net behind the test_mode
+# buffer in a copy of the layout, which the functional case analysis would
+# hide, and passes only when the check fails on it.
+ELECTRICAL_FAULT_DIR := build/electrical-fault
+
+electrical-fault:
+	@rm -rf $(ELECTRICAL_FAULT_DIR) && mkdir -p $(ELECTRICAL_FAULT_DIR)
+	@FAULT_DEF=$(ELECTRICAL_DEF) FAULT_OUT=$(ELECTRICAL_FAULT_DIR)/wse_top.def timeout $(VERIFY_TIMEOUT) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/cases/electrical/weak_driver.tcl \
+	  > $(ELECTRICAL_FAULT_DIR)/weak_driver.log 2>&1 || \
+	  { tail -n 5 $(ELECTRICAL_FAULT_DIR)/weak_driver.log; echo "FAIL: cannot write the faulty layout"; exit 1; }
+	@grep '^Weakened' $(ELECTRICAL_FAULT_DIR)/weak_driver.log
+	@$(call electrical_run,$(ELECTRICAL_FAULT_DIR)/wse_top.def,func,slow,$(dir $(ELECTRICAL_DEF))wse_top.spef) \
+	  > $(ELECTRICAL_FAULT_DIR)/func-slow.log 2>&1 && status=0 || status=$$?; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qx 'FAIL electrical func slow' $(ELECTRICAL_FAULT_DIR)/func-slow.log && \
+	    grep -q '^  over: ' $(ELECTRICAL_FAULT_DIR)/func-slow.log; then \
+	  grep -m 1 '^  over: ' $(ELECTRICAL_FAULT_DIR)/func-slow.log; \
+	  echo "pass: the electrical check fails on the weakened test_mode driver"; \
+	else \
+	  echo "FAIL: the electrical check missed the weakened driver (exit $$status), see $(ELECTRICAL_FAULT_DIR)/func-slow.log"; exit 1; \
+	fi
+
 # supply feed points: both sign-off configurations against the met5 strap
 # ends of the power grid, and the fault run with the strap ends of the
 # 3,799 um die of release 1.2
