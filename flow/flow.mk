@@ -82,15 +82,15 @@ $(CTS_DB): build/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # Global and detailed routing
-build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/decaps.tcl FORCE
-	@$(call hash_stamp,$@,flow/route.tcl flow/decaps.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/decaps.tcl tools/sizing.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/decaps.tcl tools/sizing.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(ROUTE_DB): build/route/inputs.sha256
 	$(call run_stage,route,route)
 
 # Routed ECO: swaps and repair in place on extracted wires
-build/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/decaps.tcl tools/eco_repair.tcl FORCE
-	@$(call hash_stamp,$@,flow/eco.tcl flow/decaps.tcl tools/eco_repair.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl FORCE
+	@$(call hash_stamp,$@,flow/eco.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(ECO_DB): build/eco/inputs.sha256
 	$(call run_stage,eco,eco)

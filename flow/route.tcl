@@ -1,6 +1,7 @@
 # Global and detailed routing of wse_top, with antenna repair and decaps
 
 source flow/settings.tcl
+source tools/sizing.tcl
 file mkdir build/route
 
 define_corners slow fast
@@ -66,6 +67,23 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
     puts "Incremental route after repair: $message"
+    route_globally
+}
+estimate_parasitics -global_routing
+
+# A net that setup repair made can come out of the incremental route far
+# longer than the repair saw it, round the crowded band (0.51 pF and 2.1 ns
+# of slew on engine 2's worst path), so slew and load are repaired once more
+# on the new routes, and setup by sizing alone, which routes few nets again
+global_route -start_incremental
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$sizing_options
+detailed_placement
+if {[catch {global_route -end_incremental} message]} {
+    puts "Incremental route after the second slew repair: $message"
     route_globally
 }
 estimate_parasitics -global_routing
