@@ -2,7 +2,8 @@
 # place, then incremental routing
 
 source flow/settings.tcl
-source tools/eco_repair.tcl
+source tools/sizing.tcl
+source tools/trials.tcl
 file mkdir build/eco
 
 define_corners slow fast
@@ -28,6 +29,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Both modes hold test_mode and scan_en by case analysis, which hides every
+# net behind their buffers, so the count reads without it
+proc count_misses {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    report_check_types -max_slew -max_capacitance -violators > build/eco/violators.rpt
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set stream [open build/eco/violators.rpt]
+    set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
+    close $stream
+    return $count
+}
+
 proc timing_figures {title} {
     puts $title
     foreach corner {slow fast} {
@@ -37,17 +50,8 @@ proc timing_figures {title} {
             [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
     }
     report_tns -digits 3
-
-    # Both modes hold test_mode and scan_en by case analysis, which hides
-    # every net behind their buffers, so the count reads without it
-    unset_case_analysis [get_ports {test_mode scan_en}]
-    report_check_types -max_slew -max_capacitance -violators > build/eco/violators.rpt
-    set_case_analysis 0 [get_ports {test_mode scan_en}]
-    set stream [open build/eco/violators.rpt]
-    set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
-    close $stream
-    puts "  $count slew and capacitance violations in either mode, SRAM pins included"
-    set ::eco_violations $count
+    set ::eco_violations [count_misses]
+    puts "  $::eco_violations slew and capacitance violations in either mode, SRAM pins included"
     set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
 
@@ -72,9 +76,13 @@ proc extracted_timing {title} {
 
 # One ECO round: the edits in body, then legalization of new and changed
 # cells only, new wires for every net whose pins changed or moved, and
-# the decaps put back where room is left
-proc eco_round {title body} {
+# the decaps put back where room is left. A judged round that leaves setup
+# at ss worse by more than eco_setup_allowance, or more slew and load
+# misses, is taken back, and returns 0.
+proc eco_round {title body {judged 1}} {
     set block [ord::get_db_block]
+    set before [list $::eco_setup $::eco_violations $::antennas]
+    trial_begin
     set original [dict create]
     foreach inst [$block getInsts] {
         dict set original [$inst getName] [list [$inst getMaster] [$inst getLocation]]
@@ -165,10 +173,25 @@ proc eco_round {title body} {
     }
     set ::antennas $antennas
     extracted_timing "Timing after the ECO round $title"
+
+    lassign $before setup violations antennas
+    if {$judged && ($::eco_setup < $setup - $::eco_setup_allowance || $::eco_violations > $violations)} {
+        trial_end 0
+        count_misses
+        puts [format "ECO %s taken back: setup %.3f ns and %d misses, against %.3f ns and %d before it" \
+            $title $::eco_setup $::eco_violations $setup $violations]
+        set ::eco_setup $setup
+        set ::eco_violations $violations
+        set ::antennas $antennas
+        return 0
+    }
+    trial_end 1
+    return 1
 }
 
 source flow/decaps.tcl
 extracted_timing "Timing of the routed layout"
+set antennas [check_antennas]
 
 proc net_driver {net} {
     foreach term [$net getITerms] {
@@ -183,41 +206,95 @@ proc net_driver {net} {
 # sizing alone, and hold. A buffer or a moved cell takes its nets round the
 # crowded band again, and the rerouted nets pushed their neighbours off their
 # tracks, so that every round began worse than the one before.
-proc repair_in_place {} {
+proc repair_rules_in_place {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
     set_case_analysis 0 [get_ports {test_mode scan_en}]
+}
+
+# Drivers of the nets over a slew or load limit take a stronger cell of
+# their own kind, so that no net is added and only their own nets are
+# routed again
+proc upsize_drivers {} {
+    set db [ord::get_db]
+    set drivers [dict create]
+    set stream [open build/eco/violators.rpt]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    close $stream
+    set upsized 0
+    dict for {name inst} $drivers {
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] - kind size]} {
+            continue
+        }
+        foreach stronger {16 12 8 6 4 2} {
+            set master [$db findMaster ${kind}_$stronger]
+            if {$stronger > $size && $stronger <= 4 * $size && $master ne "NULL" && [$inst swapMaster $master]} {
+                incr upsized
+                break
+            }
+        }
+    }
+    puts "Drivers of nets over a limit: $upsized of [dict size $drivers] given a stronger cell"
+}
+
+proc repair_timing_in_place {} {
     repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning \
-        -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::eco_sizing_options
+        -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::sizing_options
     repair_timing -hold -hold_margin $::eco_hold_margin
 }
 
-# Round 1: swaps and repair
-eco_round 1 {
-    # Cells with a twin of the same outline
-    foreach {from to} $replaced_masters {
-        set count 0
-        set master [$db findMaster $to]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $from} {
-                if {![$inst swapMaster $master]} {
-                    error "cannot replace [$inst getName] ($from) by $to"
-                }
-                incr count
+# Cells with a twin of the same outline, whatever the timing
+set twins {}
+foreach inst [$block getInsts] {
+    if {[dict exists $replaced_masters [[$inst getMaster] getName]]} {
+        lappend twins $inst
+    }
+}
+if {[llength $twins] > 0} {
+    eco_round swaps {
+        foreach inst $twins {
+            set from [[$inst getMaster] getName]
+            if {![$inst swapMaster [$db findMaster [dict get $replaced_masters $from]]]} {
+                error "cannot replace [$inst getName] ($from)"
             }
         }
-        puts [format "Replaced %d %s by %s" $count $from $to]
-    }
-
-    repair_in_place
+        puts "Replaced [llength $twins] cells by their twins of the same outline"
+    } 0
 }
 
-# Later rounds: the same repairs on the wires that the round before
-# routed, which run longer than global routing foresaw, until nothing is
-# left to repair
-for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
-    eco_round $round {
-        repair_in_place
+# Repair rounds on the wires that the round before routed, which run
+# longer than global routing foresaw, until nothing is left to repair or a
+# round is taken back
+for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
+    set kept 0
+    if {$eco_violations > 0} {
+        if {![eco_round "$round drivers" {upsize_drivers}]} {
+            incr kept [eco_round "$round slew" {repair_rules_in_place}]
+        } else {
+            incr kept
+        }
+    }
+    if {$eco_setup < $eco_setup_margin} {
+        incr kept [eco_round "$round sizing" {repair_timing_in_place}]
+    }
+    if {$kept == 0} {
+        break
     }
 }
 
@@ -265,6 +342,9 @@ if {[llength $detours] > 0} {
         set index 0
         foreach miss $detours {
             lassign $miss pin net driver_x driver_y load_x load_y
+            if {[$net getWire] eq "NULL"} {
+                continue
+            }
             set route [[$net getWire] getBBox]
             set length [expr {[[$net getWire] getLength] / double($dbu)}]
             set best ""
@@ -284,7 +364,7 @@ if {[llength $detours] > 0} {
             puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
             incr index
         }
-        repair_in_place
+        repair_timing_in_place
     }
 }
 
@@ -407,8 +487,8 @@ for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
     }
     eco_round "skew $pass" {
         skew_trim $pass
-        repair_in_place
-    }
+        repair_timing_in_place
+    } 0
 }
 
 # Router violations and unrouted nets

@@ -174,6 +174,10 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 set eco_slew_margin 30
 set eco_hold_margin 0.05
 set eco_setup_margin 0.05
+# A round that costs more setup than this, or adds slew and load misses, is
+# taken back; on the 6fc0da8 layout the rounds went from -0.15 to -0.36 and
+# -0.85 ns
+set eco_setup_allowance 0.02
 set eco_rounds 6
 
 # Clock skew trim after the repairs, to a target under the core clock's
