@@ -303,8 +303,19 @@ verdict domains $passed [join $parts "; "]
 
 # Clock leaves
 # A spare flop must hang on a leaf net of the tree, driven by a tree buffer
-# or inverter that also clocks a logic flop.
+# or inverter. The leaf must also clock a logic flop, unless no logic flop
+# of the spare's clock lies within spare_reach, as in the outer channels,
+# where the leaf is one of its own.
+set flop_indexes [dict create]
+foreach domain {clk pclk} {
+    set boxes [lmap inst [dict get $domain_flops $domain] {
+        lassign [centre $inst] x y
+        list $x $y $x $y
+    }]
+    dict set flop_indexes $domain [list [box_index $boxes $spare_reach] $boxes]
+}
 set off_leaf {}
+set own_leaves 0
 foreach entry $spare_flops {
     set inst [lindex $entry 0]
     set net [[$inst findITerm CLK] getNet]
@@ -330,7 +341,19 @@ foreach entry $spare_flops {
                 }
             }
             if {!$shared} {
-                set reason "clock net [$net getName] clocks no logic flop"
+                set root [clock_root $net]
+                set distance 1e12
+                if {[dict exists $flop_indexes $root]} {
+                    lassign [dict get $flop_indexes $root] index boxes
+                    lassign [centre $inst] x y
+                    set distance [nearest_box $index $boxes $spare_reach $x $y]
+                }
+                if {$distance <= $spare_reach} {
+                    set reason [format "clock net %s clocks no logic flop, and one of its clock is %.1f um away" \
+                        [$net getName] $distance]
+                } else {
+                    incr own_leaves
+                }
             }
         }
     }
@@ -339,7 +362,8 @@ foreach entry $spare_flops {
     }
 }
 verdict leaves [expr {[llength $spare_flops] > 0 && [llength $off_leaf] == 0}] \
-    [format "%d of %d spare flops off a clock leaf%s" [llength $off_leaf] [llength $spare_flops] \
+    [format "%d of %d spare flops off a clock leaf, %d on leaves of their own beyond %.0f um of a logic flop%s" \
+        [llength $off_leaf] [llength $spare_flops] $own_leaves $spare_reach \
         [expr {[llength $off_leaf] > 0 ? ", first [join [lrange $off_leaf 0 4] {, }]" : ""}]]
 
 # Scan chains
