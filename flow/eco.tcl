@@ -1,7 +1,9 @@
-# Routed ECO of wse_top: cell swaps, SRAM clock drivers, port buffers and
-# repair on extracted wires, then incremental routing
+# Routed ECO of wse_top: cell swaps and repair on extracted wires, in
+# place, then incremental routing
 
 source flow/settings.tcl
+source tools/sizing.tcl
+source tools/trials.tcl
 file mkdir build/eco
 
 define_corners slow fast
@@ -27,6 +29,18 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Both modes hold test_mode and scan_en by case analysis, which hides every
+# net behind their buffers, so the count reads without it
+proc count_misses {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    report_check_types -max_slew -max_capacitance -violators > build/eco/violators.rpt
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    set stream [open build/eco/violators.rpt]
+    set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
+    close $stream
+    return $count
+}
+
 proc timing_figures {title} {
     puts $title
     foreach corner {slow fast} {
@@ -36,12 +50,8 @@ proc timing_figures {title} {
             [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
     }
     report_tns -digits 3
-    report_check_types -max_slew -max_capacitance -violators > build/eco/violators.rpt
-    set stream [open build/eco/violators.rpt]
-    set count [llength [regexp -all -inline {VIOLATED} [read $stream]]]
-    close $stream
-    puts "  $count slew and capacitance violations, SRAM pins included"
-    set ::eco_violations $count
+    set ::eco_violations [count_misses]
+    puts "  $::eco_violations slew and capacitance violations in either mode, SRAM pins included"
     set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
 }
 
@@ -66,9 +76,13 @@ proc extracted_timing {title} {
 
 # One ECO round: the edits in body, then legalization of new and changed
 # cells only, new wires for every net whose pins changed or moved, and
-# the decaps put back where room is left
-proc eco_round {title body} {
+# the decaps put back where room is left. A judged round that leaves setup
+# at ss worse by more than eco_setup_allowance, or more slew and load
+# misses, is taken back, and returns 0.
+proc eco_round {title body {judged 1}} {
     set block [ord::get_db_block]
+    set before [list $::eco_setup $::eco_violations $::antennas]
+    trial_begin
     set original [dict create]
     foreach inst [$block getInsts] {
         dict set original [$inst getName] [list [$inst getMaster] [$inst getLocation]]
@@ -85,7 +99,7 @@ proc eco_round {title body} {
     global_route -start_incremental
     uplevel 1 $body
 
-    set moved {}
+    set changed {}
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -99,7 +113,7 @@ proc eco_round {title body} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         } else {
-            lappend moved $inst
+            lappend changed $inst
         }
     }
     detailed_placement
@@ -108,8 +122,22 @@ proc eco_round {title body} {
     }
     check_placement
 
+    # Counts of the round: cells that only moved, cells of another size,
+    # which may have moved too, and new cells
+    set counts [dict create moved 0 resized 0 added 0]
+    foreach inst $changed {
+        set name [$inst getName]
+        if {![dict exists $original $name]} {
+            dict incr counts added
+        } elseif {[lindex [dict get $original $name] 0] ne [$inst getMaster]} {
+            dict incr counts resized
+        } elseif {[lindex [dict get $original $name] 1] ne [$inst getLocation]} {
+            dict incr counts moved
+        }
+    }
+
     set touched [dict create]
-    foreach inst $moved {
+    foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -128,7 +156,9 @@ proc eco_round {title body} {
     }
     global_route -end_incremental -congestion_report_file build/eco/congestion.rpt
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
-    puts "ECO $title: [llength $moved] new, resized or moved cells, [dict size $touched] nets routed again, decaps $removed out and [insert_decaps $::decap_cells] back"
+    puts [format "ECO %s: %d cells moved, %d resized, %d added, %d nets routed again, decaps %d out and %d back" \
+        $title [dict get $counts moved] [dict get $counts resized] [dict get $counts added] \
+        [dict size $touched] $removed [insert_decaps $::decap_cells]]
     global_connect
     check_placement
 
@@ -143,10 +173,25 @@ proc eco_round {title body} {
     }
     set ::antennas $antennas
     extracted_timing "Timing after the ECO round $title"
+
+    lassign $before setup violations antennas
+    if {$judged && ($::eco_setup < $setup - $::eco_setup_allowance || $::eco_violations > $violations)} {
+        trial_end 0
+        count_misses
+        puts [format "ECO %s taken back: setup %.3f ns and %d misses, against %.3f ns and %d before it" \
+            $title $::eco_setup $::eco_violations $setup $violations]
+        set ::eco_setup $setup
+        set ::eco_violations $violations
+        set ::antennas $antennas
+        return 0
+    }
+    trial_end 1
+    return 1
 }
 
 source flow/decaps.tcl
 extracted_timing "Timing of the routed layout"
+set antennas [check_antennas]
 
 proc net_driver {net} {
     foreach term [$net getITerms] {
@@ -157,254 +202,99 @@ proc net_driver {net} {
     return ""
 }
 
-proc cell_sense {master} {
-    if {[regexp {__[a-z]*inv} $master]} {
-        return inverter
-    }
-    if {[regexp {__[a-z0-9]*buf} $master]} {
-        return buffer
-    }
-    return ""
+# Repair in place: slew and load with the case analysis lifted, setup by
+# sizing alone, and hold. A buffer or a moved cell takes its nets round the
+# crowded band again, and the rerouted nets pushed their neighbours off their
+# tracks, so that every round began worse than the one before.
+proc repair_rules_in_place {} {
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
-proc logic_flop_sinks {net} {
-    set points {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] &&
-            ![string match spare_* [$inst getName]]} {
-            lassign [$iterm getAvgXY] - x y
-            lappend points [list $x $y]
+# Drivers of the nets over a slew or load limit take a stronger cell of
+# their own kind, so that no net is added and only their own nets are
+# routed again
+proc upsize_drivers {} {
+    set db [ord::get_db]
+    set drivers [dict create]
+    set stream [open build/eco/violators.rpt]
+    foreach line [split [read $stream] \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name]} {
+            continue
         }
-    }
-    return $points
-}
-
-proc is_tree_cell {inst} {
-    return [regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} [[$inst getMaster] getName]]
-}
-
-proc tree_output {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
         }
-    }
-    return ""
-}
-
-proc branch_top {net} {
-    while 1 {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
         set driver [net_driver $net]
-        if {$driver eq "" || ![is_tree_cell [$driver getInst]]} {
-            return $net
+        if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
         }
-        set net [[[$driver getInst] findITerm A] getNet]
     }
+    close $stream
+    set upsized 0
+    dict for {name inst} $drivers {
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] - kind size]} {
+            continue
+        }
+        foreach stronger {16 12 8 6 4 2} {
+            set master [$db findMaster ${kind}_$stronger]
+            if {$stronger > $size && $stronger <= 4 * $size && $master ne "NULL" && [$inst swapMaster $master]} {
+                incr upsized
+                break
+            }
+        }
+    }
+    puts "Drivers of nets over a limit: $upsized of [dict size $drivers] given a stronger cell"
 }
 
-proc branch_leaves {top} {
-    set leaves {}
-    set queue [list $top]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend leaves $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_tree_cell $inst]} {
-                set output [tree_output $inst]
-                if {$output ne "" && [$output getNet] ne "NULL"} {
-                    lappend queue [$output getNet]
-                }
-            }
-        }
-    }
-    return $leaves
+proc repair_timing_in_place {} {
+    repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$::sizing_options
+    repair_timing -hold -hold_margin $::eco_hold_margin
 }
 
-# Round 1: swaps, SRAM clock drivers, port buffers and repair
-eco_round 1 {
-    # Cells with a twin of the same outline
-    foreach {from to} $replaced_masters {
-        set count 0
-        set master [$db findMaster $to]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] eq $from} {
-                if {![$inst swapMaster $master]} {
-                    error "cannot replace [$inst getName] ($from) by $to"
-                }
-                incr count
-            }
-        }
-        puts [format "Replaced %d %s by %s" $count $from $to]
+# Cells with a twin of the same outline, whatever the timing
+set twins {}
+foreach inst [$block getInsts] {
+    if {[dict exists $replaced_masters [[$inst getMaster] getName]]} {
+        lappend twins $inst
     }
+}
+if {[llength $twins] > 0} {
+    eco_round swaps {
+        foreach inst $twins {
+            set from [[$inst getMaster] getName]
+            if {![$inst swapMaster [$db findMaster [dict get $replaced_masters $from]]]} {
+                error "cannot replace [$inst getName] ($from)"
+            }
+        }
+        puts "Replaced [llength $twins] cells by their twins of the same outline"
+    } 0
+}
 
-    # Spare flops on a leaf that clocks no logic flop
-    # The tree stage left spare flops on a leaf where an SRAM clock pin had
-    # been hung; they move to the leaf of the nearest logic flop below the
-    # same tap or clock gate, so that each spare flop shares its leaf
-    set spare_moves 0
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set clock_pin [$inst findITerm CLK]
-        set leaf [$clock_pin getNet]
-        if {[llength [logic_flop_sinks $leaf]] > 0} {
-            continue
-        }
-        lassign [$clock_pin getAvgXY] - x y
-        set best ""
-        set best_distance 1e18
-        foreach candidate [branch_leaves [branch_top $leaf]] {
-            foreach point [logic_flop_sinks $candidate] {
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $candidate
-                }
-            }
-        }
-        if {$best eq ""} {
-            error "no leaf with a logic flop for [$inst getName]"
-        }
-        $clock_pin disconnect
-        $clock_pin connect $best
-        lappend ::eco_nets $leaf $best
-        incr spare_moves
-    }
-    puts "Spare flops: $spare_moves moved to a leaf with logic flops"
-
-    # SRAM clock pins
-    # Each pin hung on its nearest register leaf, up to 970 um away, and the
-    # wire round the macro gave the leaf's flops 600 ps of slew at typical
-    # and clocked the macro late. The pin now gets a chain of its own, one
-    # strong cell for each sram_clock_reach of distance, fed from as many
-    # levels above the leaf, so that it keeps the leaf's stage count and
-    # sense, with the cells spread along the way to the pin. The chain is
-    # of inverters, since a clkbuf_16 stage took 0.35 ns at the slow corner
-    # against 0.2 ns for the tree's own inverters.
-    set sram_drivers 0
-    set sram_cells 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach pin {clk0 clk1} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                continue
-            }
-            set leaf [$iterm getNet]
-            set ancestors {}
-            set net $leaf
-            while {1} {
-                set driver [net_driver $net]
-                if {$driver eq ""} {
-                    break
-                }
-                set cell [$driver getInst]
-                set sense [cell_sense [[$cell getMaster] getName]]
-                set input [$cell findITerm A]
-                if {$sense eq "" || $input eq "NULL" || [$input getNet] eq "NULL"} {
-                    break
-                }
-                lappend ancestors [list $cell $sense [$input getNet]]
-                set net [$input getNet]
-            }
-            if {[llength $ancestors] == 0} {
-                error "[$inst getName]/$pin hangs on no buffered leaf"
-            }
-
-            lassign [$iterm getAvgXY] - pin_x pin_y
-            lassign [[lindex $ancestors 0 0] getLocation] leaf_x leaf_y
-            set distance [expr {(abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y)) / double($dbu)}]
-            set stages [expr {min(1 + int($distance / $sram_clock_reach), [llength $ancestors])}]
-            set inverters 0
-            foreach ancestor [lrange $ancestors 0 [expr {$stages - 1}]] {
-                incr inverters [expr {[lindex $ancestor 1] eq "inverter"}]
-            }
-            set source [lindex $ancestors [expr {$stages - 1}] 2]
-            lassign [[lindex $ancestors [expr {$stages - 1}] 0] getLocation] start_x start_y
-
-            set name [string map {. _ / _ [ _ ] _} [$inst getName]]_$pin
-            for {set stage 0} {$stage < $stages} {incr stage} {
-                set master $sram_clock_inverter
-                if {$stage == 0 && ($stages - $inverters) % 2} {
-                    set master $sram_clock_buffer
-                }
-                set cell [odb::dbInst_create $block [$db findMaster $master] sram_clock_driver_${name}_$stage]
-                set x [expr {round($start_x + ($pin_x - $start_x) * $stage / double($stages))}]
-                set y [expr {round($start_y + ($pin_y - $start_y) * $stage / double($stages))}]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                set net [odb::dbNet_create $block sram_clock_${name}_$stage]
-                $net setSigType CLOCK
-                [$cell findITerm A] connect $source
-                foreach term [$cell getITerms] {
-                    if {[$term isOutputSignal]} {
-                        $term connect $net
-                    }
-                }
-                set source $net
-                incr sram_cells
-            }
-            $iterm disconnect
-            $iterm connect $source
-            lappend ::eco_nets $leaf
-            incr sram_drivers
-        }
-    }
-    puts "SRAM clock pins: $sram_drivers on chains of their own, $sram_cells cells"
-
-    # Weak clock tree cells
-    # The tree builder drove some leaves and branches with inv_1 or a
-    # low-power inverter, which gave their flops up to 173 ps of slew at
-    # typical and one SRAM chain a 0.9 ns stage; a clkinv_4 or clkbuf_4 of
-    # the same sense takes their place
-    set leaf_swaps 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sky130_fd_sc_hd__(clkinvlp_[0-9]+|clkinv_1|inv_1)$} $master]} {
-            set stronger sky130_fd_sc_hd__clkinv_4
-        } elseif {[regexp {^sky130_fd_sc_hd__(clkbuf_1|buf_1)$} $master]} {
-            set stronger sky130_fd_sc_hd__clkbuf_4
+# Repair rounds on the wires that the round before routed, which run
+# longer than global routing foresaw, until nothing is left to repair or a
+# round is taken back
+for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
+    set kept 0
+    if {$eco_violations > 0} {
+        if {![eco_round "$round drivers" {upsize_drivers}]} {
+            incr kept [eco_round "$round slew" {repair_rules_in_place}]
         } else {
-            continue
+            incr kept
         }
-        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-        if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
-            continue
-        }
-        if {![$inst swapMaster [$db findMaster $stronger]]} {
-            error "cannot replace [$inst getName] ($master)"
-        }
-        incr leaf_swaps
     }
-    puts "Clock tree cells: $leaf_swaps weak ones replaced"
-
-    # Port buffers; buffer_ports leaves out the inputs that the functional
-    # SDC holds by case analysis, so test_mode and scan_en get theirs by name
-    buffer_ports -inputs -outputs
-    foreach port {test_mode scan_en} {
-        insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_2 \
-            -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    if {$eco_setup < $eco_setup_margin} {
+        incr kept [eco_round "$round sizing" {repair_timing_in_place}]
     }
-
-    repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $eco_hold_margin
-}
-
-# Later rounds: the same repairs on the wires that the round before
-# routed, which run longer than global routing foresaw, until nothing is
-# left to repair
-for {set round 2} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
-    eco_round $round {
-        repair_design -case_ports -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
+    if {$kept == 0} {
+        break
     }
 }
 
@@ -452,6 +342,9 @@ if {[llength $detours] > 0} {
         set index 0
         foreach miss $detours {
             lassign $miss pin net driver_x driver_y load_x load_y
+            if {[$net getWire] eq "NULL"} {
+                continue
+            }
             set route [[$net getWire] getBBox]
             set length [expr {[[$net getWire] getLength] / double($dbu)}]
             set best ""
@@ -471,60 +364,13 @@ if {[llength $detours] > 0} {
             puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
             incr index
         }
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
-}
-
-# Leaves that reach far spare flops
-# The tree stage hangs a spare flop on the leaf of its nearest logic flop,
-# and a clkbuf_4 whose leaf ran 304 um along the north channel to four
-# spare flops gave them 179 ps of clock slew at typical (limit 150). After
-# the repair rounds, the driver of a leaf with spare flops and over 200 um
-# of wire takes the size 16 cell of its kind. Done in the first round, the
-# swaps sent the repair elsewhere and cost 0.8 ns of setup.
-proc far_spare_leaves {} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set drivers {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= 200 * $dbu} {
-            continue
-        }
-        set spares 0
-        foreach iterm [$net getITerms] {
-            incr spares [string match spare_* [[$iterm getInst] getName]]
-        }
-        set driver [net_driver $net]
-        if {$spares == 0 || $driver eq ""} {
-            continue
-        }
-        set cell [$driver getInst]
-        if {[regexp {^sky130_fd_sc_hd__(clkbuf|clkinv|buf|inv)_([0-9]+)$} [[$cell getMaster] getName] - - size] && $size < 16} {
-            lappend drivers $cell
-        }
-    }
-    return $drivers
-}
-
-set far_leaf_drivers [far_spare_leaves]
-if {[llength $far_leaf_drivers] > 0} {
-    eco_round "far spare leaves" {
-        foreach cell $far_leaf_drivers {
-            regexp {^(sky130_fd_sc_hd__[a-z]+)_[0-9]+$} [[$cell getMaster] getName] - kind
-            if {![$cell swapMaster [$db findMaster ${kind}_16]]} {
-                error "cannot replace [$cell getName]"
-            }
-        }
-        puts "Clock leaves with far spare flops: [llength $far_leaf_drivers] drivers upsized"
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_timing_in_place
     }
 }
 
 # Clock skew trim
 # The tree builder balances the taps' free flops against the gated engine
-# trees only to about 0.7 ns, and an SRAM chain of round 1 can end past the
+# trees only to about 0.7 ns, and an SRAM chain of the tree stage can end past the
 # latest flop. On the extracted wires, an SRAM chain that ends late gets
 # stronger cells, and the flops that come earliest get a clock buffer of
 # their own in front of them, until every clk sink lies within
@@ -641,9 +487,8 @@ for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
     }
     eco_round "skew $pass" {
         skew_trim $pass
-        repair_timing -setup -setup_margin $eco_setup_margin
-        repair_timing -hold -hold_margin $eco_hold_margin
-    }
+        repair_timing_in_place
+    } 0
 }
 
 # Router violations and unrouted nets
