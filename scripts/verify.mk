@@ -252,7 +252,7 @@ electrical:
 	done; done; \
 	if [ $$failed -eq 1 ]; then echo "FAIL: slew or load over its limit"; exit 1; fi
 
-# The fault run weakens the driver of the widest net behind the test_mode
+# The fault run weakens the driver of the longest net behind the test_mode
 # buffer in a copy of the layout, which the functional case analysis would
 # hide, and passes only when the check fails on it.
 ELECTRICAL_FAULT_DIR := build/electrical-fault

@@ -1,5 +1,6 @@
-# Copy of a routed layout in which the buffer that drives the widest net
-# behind the test_mode port has the weakest buffer's outline in its place
+# Copy of a routed layout in which the buffer that drives the longest net
+# behind the test_mode port, by the span of its pins, has the weakest
+# buffer's outline in its place
 
 source flow/settings.tcl
 read_lef $tech_lef
@@ -19,9 +20,14 @@ proc net_driver {net} {
     return ""
 }
 
+proc span {net} {
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+
 # Nets of the test_mode buffer tree
 set queue [list [[$block findBTerm test_mode] getNet]]
-set widest ""
+set longest ""
 set seen [dict create]
 while {[llength $queue] > 0} {
     set queue [lassign $queue net]
@@ -31,8 +37,8 @@ while {[llength $queue] > 0} {
     dict set seen [$net getName] 1
     set driver [net_driver $net]
     if {$driver ne "" && [string match *buf* [[[$driver getInst] getMaster] getName]] &&
-        ($widest eq "" || [llength [$net getITerms]] > [llength [$widest getITerms]])} {
-        set widest $net
+        ($longest eq "" || [span $net] > [span $longest])} {
+        set longest $net
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -45,13 +51,14 @@ while {[llength $queue] > 0} {
         }
     }
 }
-if {$widest eq ""} {
+if {$longest eq ""} {
     error "no buffered net behind test_mode"
 }
-set cell [[net_driver $widest] getInst]
+set cell [[net_driver $longest] getInst]
 set old [[$cell getMaster] getName]
 if {![$cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1]]} {
     error "cannot replace [$cell getName]"
 }
-puts "Weakened [$cell getName] ($old to sky130_fd_sc_hd__buf_1), driving [$widest getName] with [expr {[llength [$widest getITerms]] - 1}] loads"
+puts [format "Weakened %s (%s to sky130_fd_sc_hd__buf_1), driving %s across %.0f um" [$cell getName] $old \
+    [$longest getName] [expr {[span $longest] / double([$block getDbUnitsPerMicron])}]]
 write_def $::env(FAULT_OUT)
