@@ -461,6 +461,28 @@ proc skew_trim {pass} {
             }
         }
     }
+    # Spare flops alone move only off a leaf of their own; taken off a leaf
+    # with logic flops, they would hang on a leaf of their own within reach
+    # of a logic flop
+    foreach name [dict keys $early] {
+        set logic 0
+        foreach pin [dict get $early $name] {
+            if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+                set logic 1
+                break
+            }
+        }
+        if {!$logic} {
+            foreach iterm [[$block findNet $name] getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]] &&
+                    [[$iterm getMTerm] getName] eq "CLK"} {
+                    dict unset early $name
+                    break
+                }
+            }
+        }
+    }
     set buffered 0
     set flops 0
     dict for {name pins} $early {
