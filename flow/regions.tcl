@@ -8,13 +8,19 @@ proc cell_owner {name} {
     if {[regexp {^g_slice\\?\[([0-9]+)\\?\][./]u_stage[./]} $name - slice]} {
         return corridor$slice
     }
+    # A slice's reset synchronizer resets its engine and its corridor stage.
+    # Left to the votes of its neighbours it followed the rst_n net to the
+    # collector's synchronizer at the east end, 2.5 mm from engine 0.
+    if {[regexp {^g_slice\\?\[([0-9]+)\\?\][./]u_reset_sync[./]} $name - slice]} {
+        return engine$slice
+    }
     if {[regexp {^(u_dispatcher|u_dispatcher_reset_sync)[./]} $name]} {
         return dispatcher
     }
     if {[regexp {^(u_collector|u_collector_reset_sync)[./]} $name]} {
         return collector
     }
-    if {[regexp {^(u_registers|u_apb_bridge)[./_]} $name]} {
+    if {[regexp {^(u_registers|u_apb_bridge|u_apb_reset_sync|u_core_reset_apb_sync)[./_]} $name]} {
         return registers
     }
     return ""
