@@ -47,10 +47,13 @@ foreach port {test_mode scan_en} {
 # enables, and slew and load repair. The functional SDC holds test_mode and
 # scan_en by case analysis, which hides every net behind their buffers from
 # the repair, so the analysis is lifted while it runs.
+# Every net's buffers are planned anew, not only those of nets over a limit,
+# so a wide net such as a reset gets one tree in place of the chains that
+# repeated repairs leave on it.
 proc repair_rules {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     estimate_parasitics -placement
-    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    repair_design -pre_placement -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 repair_rules

@@ -103,7 +103,9 @@ set clock_layers met3-met4
 # the middle band. The engine regions hold about 68% of their rows, so the
 # placer raises the target there by itself.
 set place_density 0.62
-set place_seed 1
+# Seed 1 left one track over in two gcells at the first global route on the
+# netlist of 28f7831; seed 2 routes without overflow there, as in run 16
+set place_seed 2
 # Routability-driven placement swells cells where the global routes are
 # short of tracks; it took 500 tracks off the overflow at 3,351 um
 set place_options {-routability_driven}
