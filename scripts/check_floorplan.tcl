@@ -321,11 +321,14 @@ proc driver_of {net} {
 
 # Driver of a net past the buffers that repair put in: {iterm ITERM},
 # {port NAME} or NULL
+# Setup repair at placement buffers with inverter pairs too, so the trace
+# passes inverters and gives the source only where their count is even
 proc source_of {net} {
+    set inverted 0
     for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
+                return [expr {$inverted ? "NULL" : [list port [$bterm getName]]}]
             }
         }
         set driver [driver_of $net]
@@ -333,8 +336,11 @@ proc source_of {net} {
             return NULL
         }
         set inst [$driver getInst]
-        if {![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} {
-            return [list iterm $driver]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+            return [expr {$inverted ? "NULL" : [list iterm $driver]}]
         }
         set net [[$inst findITerm A] getNet]
     }
