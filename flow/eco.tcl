@@ -297,8 +297,15 @@ for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup <
     if {$eco_violations > 0} {
         incr kept [eco_round "$round slew" {repair_rules_in_place}]
     }
+    # Sizing for setup can load a net past the slew limit, so its round
+    # mends slew once more before it is judged
     if {$eco_setup < $eco_setup_margin} {
-        incr kept [eco_round "$round sizing" {repair_timing_in_place}]
+        incr kept [eco_round "$round sizing" {
+            repair_timing_in_place
+            if {[count_misses] > 0} {
+                repair_rules_in_place
+            }
+        }]
     }
     if {$kept == 0} {
         break
