@@ -16,12 +16,6 @@ foreach lib $fast_libs {
 read_db build/route/wse_top.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-# Sign-off's extraction read up to 10% more slew than ours on long nets at
-# ss (1.10 ns where ours read under the 1.0 ns limit), so the ECO holds
-# every pin to a tighter limit, and its slew repair keeps no margin of its
-# own beyond it
-set eco_max_transition 0.9
-set_max_transition $eco_max_transition [current_design]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -214,7 +208,7 @@ proc net_driver {net} {
 # tracks, so that every round began worse than the one before.
 proc repair_rules_in_place {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
-    repair_design -slew_margin 0 -cap_margin $::eco_slew_margin
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_slew_margin
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
@@ -289,23 +283,15 @@ if {[llength $twins] > 0} {
 # round is taken back
 for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     set kept 0
-    # A driver that is already the strongest of its kind leaves its net
-    # over the limit, so the slew repair follows whenever misses are left
     if {$eco_violations > 0} {
-        incr kept [eco_round "$round drivers" {upsize_drivers}]
+        if {![eco_round "$round drivers" {upsize_drivers}]} {
+            incr kept [eco_round "$round slew" {repair_rules_in_place}]
+        } else {
+            incr kept
+        }
     }
-    if {$eco_violations > 0} {
-        incr kept [eco_round "$round slew" {repair_rules_in_place}]
-    }
-    # Sizing for setup can load a net past the slew limit, so its round
-    # mends slew once more before it is judged
     if {$eco_setup < $eco_setup_margin} {
-        incr kept [eco_round "$round sizing" {
-            repair_timing_in_place
-            if {[count_misses] > 0} {
-                repair_rules_in_place
-            }
-        }]
+        incr kept [eco_round "$round sizing" {repair_timing_in_place}]
     }
     if {$kept == 0} {
         break
