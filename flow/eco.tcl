@@ -513,27 +513,6 @@ for {set pass 1} {$pass <= $skew_trim_rounds} {incr pass} {
     } 0
 }
 
-# Last slew round
-# Sign-off's extraction read up to 10% more slew than ours on long nets at
-# ss (1.10 ns on three pins that ours read under the 1.0 ns limit), so every
-# pin over 0.9 ns is mended last, by a round judged as the others. A round
-# whose routing leaves faults that stop the extraction is taken back too.
-set last_transition 0.9
-set_max_transition $last_transition [current_design]
-set eco_violations [count_misses]
-puts "Pins over $last_transition ns of slew before the last round: $eco_violations"
-if {$eco_violations > 0} {
-    if {[catch {eco_round "last slew" {
-        unset_case_analysis [get_ports {test_mode scan_en}]
-        repair_design -slew_margin 0 -cap_margin 0
-        set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }} message]} {
-        puts "ECO last slew taken back: $message"
-        trial_end 0
-        extracted_timing "Timing after the last slew round was taken back"
-    }
-}
-
 # Router violations and unrouted nets
 set violations 0
 if {[file exists build/eco/drc.rpt]} {
