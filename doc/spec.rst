@@ -922,17 +922,20 @@ them by this rule.
 The length is set by utilization at RTL freeze, where utilization is
 standard-cell area (logic, buffers, flops, spares and taps, without fill or
 decap) over core area less macro area. The plan's 56% gives 3,351 um for the
-frozen RTL. At that length global routing overflowed by about 9,100 tracks
-over a third of the die: the macros block met1 to met4, so every wire runs in
-the middle band and the channels, and a vertical cut through both rows leaves
-about 1,350 to 1,470 horizontal tracks, about what one engine's flooding unit
-needs. The die is therefore sized for 43% at the floorplan and is 3,799 um
-long, and the 56% figure stays a listed miss. Routed, the utilization is
-47.9% (run 16). With the smaller flooding unit, engine regions and
-low-density streets at the wide gaps, 3,351 um routes without overflow
-(runs 14 and 16), but setup at ss did not close after the routed ECO
-stage, because the nets that each ECO round changes are routed round the
-crowded middle band.
+frozen RTL, and the die is 3,351 um long. The macros block met1 to met4, so
+every wire runs in the middle band and the channels, and a vertical cut
+through both rows leaves about 1,350 to 1,470 horizontal tracks, about what
+one engine's flooding unit needs. Placement therefore keeps each engine's
+logic in a region of its own, with low-density streets across the band at
+the wide gaps, and each slice's reset synchronizer in its engine's region.
+The attempts at this length overflowed global routing (run 08), left
+detailed routing faults (run 12) or missed setup after the routed ECO stage
+(runs 14 and 16), and releases 1.0 to 1.2 are 3,799 um long. With the timing
+changes of the RTL and the repair margins of section Timing, the 3,351 um
+layout of run 17 meets setup, hold and the clock limits at sign-off but
+misses the slew limit on three pins of one net, so it is not yet released.
+Its placed utilization is 59.3%, above the plan's 56% because setup repair
+with a 1.0 ns margin adds buffers and larger cells.
 
 The SRAMs keep their read-write port (bottom and left edge) toward the middle
 band, so the north row is placed in orientation N and the south row in FS. The

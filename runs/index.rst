@@ -166,21 +166,22 @@ Runs
      - 0
      - 0
      - 1,066,130
-   * - 17 3,351 um, repair margins, routing gate, ECO stage in place
-     - 5c87fe8
-     - final
-     - +0.103
+   * - 17 3,351 um, RTL timing changes, repair margins, routing gate, ECO
+       stage in place; sign-off misses slew on three pins
+     - c0c7507
+     - sign-off slack, clocks, electrical
+     - +0.052
      - 0
-     - +0.099
+     - +0.104
      - 0
      - 0
-     - 1,057,527
+     - 1,047,249
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
 ``14-die-3351-routing.rst``, ``15-release-closure.rst``, ``16-die-3351-closure.rst``,
-``17-die-3351-flow.rst``. ``signoff.csv`` holds the
+``17-die-3351-attempt.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
