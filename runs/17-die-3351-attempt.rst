@@ -57,12 +57,15 @@ section derives the 7.0 ns. We read it on four databases of the release RTL
      - ``seq_need`` to the bank address (8.35), ``queue_read`` to the table
        address (8.29), ``entry_age`` to the entries (8.13), ``seq_need`` to
        the entries (8.11)
-   * - 3,351 um, placed, new RTL 071df3a with setup repair at placement
-     - 19 of 34,648
-     - 7.24 ns
-     - ``queue_head_level`` to the table address (7.24, 5 endpoints),
-       ``entry_valid`` to the entries and to ``seq_need`` (7.00 to 7.15, 11),
-       ``dec_current`` and ``table_rd_q`` to the entries (7.01 to 7.03)
+   * - 3,351 um, placed, release 2.0 (run 17, RTL 28f7831, setup repair at
+       placement)
+     - 23 of 34,672
+     - 7.19 ns
+     - ``seq_need`` to itself and to ``copy_mask`` (7.15 to 7.19, 3
+       endpoints), ``queue_head_level`` to the table's read address and
+       select (7.09 to 7.12, 6), ``entry_valid`` to the write buffers'
+       address entries and to the banks' selects (7.03 to 7.08, 12),
+       ``push2_from_table`` to the match entries (7.08, 2)
 
 The placed databases of the release carry no setup repair, so their cell
 delays come from unsized cells on high fanout. The tree-stage databases are
@@ -103,13 +106,14 @@ final select. The synthesized netlist has 82,029 cells and 12,691 registers
 against 79,634 and 12,637 (the head registers are the 54 new ones), and
 area 3,043,586 um2 against 3,030,498 (+0.4%).
 
-The 19 endpoints left over 7.0 ns are within 0.24 ns of it and need no
+The 23 endpoints left over 7.0 ns are within 0.19 ns of it and need no
 cycle. The head level's path is the 256:1 select of its nonempty bit, which
-a one-hot copy of the level would take to about 5.5 ns, for about 1,000
-cells in the band. The write buffer's are the compare, the free-entry
-choice and the select of four writes, in one cycle by design (the buffer
-must hold every write of the cycle before the landing data is patched). We
-left both for the flow's sizing.
+a one-hot copy of the level would shorten by about 1.5 ns for about 1,000
+cells in the band. The write buffer's are the compare, the free-entry choice
+and the select of four writes, which must all fall in the cycle of the write
+so that the next landing word is patched. ``seq_need`` to itself is the read
+schedule's count and priority choice. We left them for the flow's sizing:
+each has 1.35 ns or more of slack on the placed layout.
 
 The equivalence of the old and new RTL was proved with Yosys's equivalence
 commands (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``,
@@ -669,7 +673,7 @@ With the synchronizers placed by their engines:
      - no overflow, -1.962 ns
      - -0.035 ns, detailed routing clean
 
-Build 25 is the layout of this release (c0c7507 and its ECO changes). At
+Build 25 is the best layout of this run (c0c7507). At
 placement, ``repair_design -pre_placement`` plans the buffers of every net
 anew rather than only of the nets over a limit, so a wide net gets one tree
 in place of the chains that repeated repairs leave on it. The pin strips
@@ -678,9 +682,9 @@ of builds 21 and 22 and the repeated sizing of build 24 were not kept.
 The ECO stage on build 25
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed layout of build 25 read -0.181 ns at ss with 34 slew and load
+The routed layout of build 25 read -0.181 ns at ss with 14 slew and load
 misses by the ECO stage's own count (SRAM pins included, at the SDC's
-1.0 ns limit). The ECO stage of 5c87fe8, which this release keeps, ran:
+1.0 ns limit). The ECO stage of 5c87fe8, which main keeps, ran:
 
 .. list-table::
    :header-rows: 1
@@ -694,17 +698,17 @@ misses by the ECO stage's own count (SRAM pins included, at the SDC's
      -
      -
      - -0.181 ns
-     - 34
+     - 14
    * - swaps
      - 0, 119, 0
      - 319
      - -0.180 ns
-     - 35
+     - 15
    * - 1 drivers
      - 0, 3, 0
      - 9
      - -0.050 ns
-     - (kept)
+     - 4
    * - 1 sizing
      - 3, 30, 67
      - 207
@@ -715,16 +719,25 @@ misses by the ECO stage's own count (SRAM pins included, at the SDC's
      - 27
      - +0.015 ns
      - 4
+   * - 3 sizing
+     - 0, 0, 2
+     - 4
+     - +0.015 ns
+     - 4
    * - detours
      - 0, 0, 1
      - 2
      - +0.015 ns
      - 3
-   * - skew 1
+   * - skew 1 (0.701 ns before, 0.568 ns after)
      - 0, 0, 2
      - 4
      - +0.015 ns
      - 3
+
+Rounds 4 to 6 changed nothing. Every round was kept. The final layout
+holds 129,113 cells and 1,047,249 um2 (61.9% utilization), with no
+global-route overflow, router violation, unrouted net or antenna violation.
 
 Sign-off's slack, clocks and electrical checks on that layout (``signoff
 run --only slack,clocks,electrical``):
@@ -892,7 +905,7 @@ Against run 16
      - +0.015 ns
    * - Cells moved, resized, added by the ECO stage
      - thousands a round
-     - 3, 159, 77 in all (skew trim included)
+     - 3, 159, 79 in all (skew trim included)
    * - Sign-off slack
      - fail, -0.230 ns at ss
      - pass, +0.052 ns at ss and +0.104 ns at ff in both modes

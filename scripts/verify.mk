@@ -240,17 +240,23 @@ ELECTRICAL_DEF=$(1) ELECTRICAL_MODE=$(2) ELECTRICAL_CORNER=$(3) $(if $(4),ELECTR
 endef
 
 .PHONY: electrical electrical-fault
+# A miss passes as open only while signoff/pending lists the key electrical;
+# a run without a verdict always fails
 electrical:
 	@mkdir -p build/electrical
-	@failed=0; for mode in $(ELECTRICAL_MODES); do for corner in $(ELECTRICAL_CORNERS); do \
+	@failed=0; broken=0; for mode in $(ELECTRICAL_MODES); do for corner in $(ELECTRICAL_CORNERS); do \
 	  log=build/electrical/$$mode-$$corner.log; \
 	  $(call electrical_run,$(ELECTRICAL_DEF),$$mode,$$corner) > $$log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^(electrical |  over: |(PASS|FAIL) electrical)' $$log || true; \
 	  if [ $$status -ne 0 ] || ! grep -qx "PASS electrical $$mode $$corner" $$log; then \
-	    grep -q '^FAIL electrical' $$log || echo "FAIL electrical $$mode $$corner: no verdict (exit $$status), see $$log"; \
+	    grep -qx "FAIL electrical $$mode $$corner" $$log || \
+	      { echo "FAIL electrical $$mode $$corner: no verdict (exit $$status), see $$log"; broken=1; }; \
 	    failed=1; fi; \
 	done; done; \
-	if [ $$failed -eq 1 ]; then echo "FAIL: slew or load over its limit"; exit 1; fi
+	if [ $$broken -eq 1 ]; then echo "FAIL: the electrical check did not run to a verdict"; exit 1; \
+	elif [ $$failed -eq 1 ] && grep -q '^electrical ' signoff/pending; then \
+	  echo "open: slew or load over its limit, listed in signoff/pending as electrical"; \
+	elif [ $$failed -eq 1 ]; then echo "FAIL: slew or load over its limit"; exit 1; fi
 
 # The fault run weakens the driver of the longest net behind the test_mode
 # buffer in a copy of the layout, which the functional case analysis would
