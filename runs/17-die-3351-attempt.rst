@@ -843,14 +843,71 @@ Outcome
 -------
 
 The 3,351 um outline did not close in this run. The best layout, build 25
-with the ECO stage of 5c87fe8 (main at commit MAINCOMMIT builds it), meets
-setup and hold at every corner in both modes and the clock limits at
-sign-off, and misses the slew limit on three pins of one net, by 0.10 ns.
-The class that failed is slew at ss, on a long net that our extraction
-reads under the limit and sign-off reads over it. Release 1.2 (commit
-d62bc60, run 16) therefore stays the shipped one, in its 3,799 um outline.
-We did not run the whole sign-off on build 25 from a clean checkout,
-because each ECO variant above left a sign-off miss.
+with the ECO stage of 5c87fe8, is what main builds (commit 8ecb7f7 and
+later). It meets setup and hold at every corner in both modes and the clock
+limits at sign-off, and misses the slew limit on three pins of one net, by
+0.10 ns. The class that failed is slew at ss, on a long net that our
+extraction reads just under the limit and sign-off reads over it. Release
+1.2 (commit d62bc60, run 16) therefore stays the shipped one, in its
+3,799 um outline.
+
+We ran the whole sign-off of revision A on build 25 in a working tree of
+main (``signoff run signoff/wse_top.toml``, not from a clean checkout and
+without ``--record``), and the project's own checks of the CI on the same
+build:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  bench        16 of 16 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 76 s
+   PASS  crossings    7 of 7 items passed, 142 s
+   PASS  antenna      1 of 1 items passed, 157 s
+   PASS  placement    4 of 4 items passed, 182 s
+   PASS  macros       11 of 11 items passed, 213 s
+   PASS  equiv        6 of 6 items passed, 225 s
+   PASS  parasitics   3 of 3 items passed, 273 s
+   OPEN  electrical   17 of 19 items passed, 274 s
+   PASS  slack        45 of 45 items passed, 284 s
+   PASS  coverage     3 of 3 items passed, 285 s
+   PASS  corners      12 of 12 items passed, 295 s
+   PASS  constrained  19 of 19 items passed, 483 s
+   PASS  clocks       16 of 16 items passed, 483 s
+   PASS  exceptions   3 of 3 items passed, 484 s
+   PASS  sdc          21 of 21 items passed, 485 s
+   PASS  routing      6 of 6 items passed, 520 s
+   PASS  gatesim      24 of 24 items passed, 527 s
+   PASS  rtl          6 of 6 items passed, 574 s
+   PASS  power        4 of 4 items passed, 590 s
+   PASS  ir           2 of 2 items passed, 662 s
+   PASS  mutants      4 of 4 items passed, 901 s
+   PASS  lvs          11 of 11 items passed, 1066 s
+   PASS  drc          3 of 3 items passed, 1664 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       11 of 17 items passed, 0 s
+           fail slew/func/ss_100C_1v60: 3 pins over; worst _116790_/B2 1.1 ns (at most 1), _116781_/B2 1.099 ns (at most
+           fail slew/shift/ss_100C_1v60: 3 pins over; worst _116790_/B2 1.1 ns (at most 1), _116781_/B2 1.099 ns (at mos
+   SIGNOFF FAIL wse_top (not signed off): 26 passed; failed: record; open: electrical, goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Revision B's ECO on this layout passes the base-layer XOR (60 layers) and
+its fault run, and equivalence with the revision B RTL, with change (a) on
+3 tie cells (11 pins) and change (b) on 29 gates, 65 nets routed again. Its
+own slew and load check finds 50 misses at ss, listed in
+``signoff/pending``: change (b) takes its gates from the spare groups
+anchored by the register file in the south channel, 1.1 to 1.5 mm from the
+dispatcher's ``no_marker_event`` at the west end, and the ECO adds no
+buffer. Revision B's sign-off was not run. The record check fails because
+``runs/signoff.csv`` holds the figures of the shipped release (run 16): the
+die area is 4,021,200 um2 here against 4,558,800, and synthesis gives 82,020
+cells against 79,625. The goals check finds the die area met and only the
+cycle limit open.
 
 .. list-table:: The five attempts at 3,351 um
    :header-rows: 1
@@ -939,11 +996,13 @@ Not done or not checked
   change for them was kept.
 - Placed utilization is 59.3% against the plan's 56%
   (``floorplan_utilization`` in ``signoff/pending``).
-- On build 25, only sign-off's slack, clocks and electrical checks ran.
-  DRC, LVS, antennas, IR drop, equivalence, the scan shift simulation,
-  revision B's ECO, XOR and equivalence, the hand-off views and the spare
-  map were not made on the 3,351 um layout in this run, so
-  ``doc/respin.rst`` and ``doc/integration.rst`` keep the figures of run 16
-  for the shipped layout.
+- The whole sign-off of revision A ran on build 25 in a working tree, not
+  from a clean checkout, and revision B's sign-off did not run. The
+  hand-off views and the spare map were not made on the 3,351 um layout,
+  so ``doc/respin.rst`` and ``doc/integration.rst`` keep the figures of run
+  16 for the shipped layout.
+- Revision B's ECO leaves 50 slew and load misses on this layout.
+- The CI was not run on a clean clone of main before this commit; its
+  steps passed one by one on build 25.
 - The judge of the ECO stage that would let a sizing round keep new misses
   for the next round to mend was written but not run.

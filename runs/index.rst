@@ -169,7 +169,7 @@ Runs
    * - 17 3,351 um, RTL timing changes, repair margins, routing gate, ECO
        stage in place; sign-off misses slew on three pins
      - c0c7507
-     - sign-off slack, clocks, electrical
+     - sign-off in a working tree
      - +0.052
      - 0
      - +0.104
