@@ -860,7 +860,6 @@ build:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 17 s
    PASS  bench        16 of 16 items passed, 63 s
@@ -903,7 +902,8 @@ own slew and load check finds 50 misses at ss, listed in
 ``signoff/pending``: change (b) takes its gates from the spare groups
 anchored by the register file in the south channel, 1.1 to 1.5 mm from the
 dispatcher's ``no_marker_event`` at the west end, and the ECO adds no
-buffer. Revision B's sign-off was not run. The record check fails because
+buffer. The lock check was not applicable in that working tree. Revision B's
+sign-off was not run. The record check fails because
 ``runs/signoff.csv`` holds the figures of the shipped release (run 16): the
 die area is 4,021,200 um2 here against 4,558,800, and synthesis gives 82,020
 cells against 79,625. The goals check finds the die area met and only the
