@@ -22,7 +22,8 @@ Logic depth in the RTL
 the core clock whose cells take more than 7.0 ns at ss, clock-to-output
 included, on the placement estimate of the wires, one worst path per
 endpoint and grouped by start and end register. The specification's Timing
-section derives the 7.0 ns. We read it on four databases of the release RTL
+section derives the 7.0 ns, and ``17-long-paths.rst`` lists every group.
+We read it on four databases of the release RTL
 (commit 6abf8dd) and on the placed layout of the new RTL.
 
 .. list-table::
@@ -34,25 +35,25 @@ section derives the 7.0 ns. We read it on four databases of the release RTL
      - Worst
      - Worst groups
    * - 3,351 um, placed (6fc0da8, no setup repair at placement)
-     - 6,227 of 34,851
+     - 6,227 of 34,475
      - 13.84 ns
      - register file counters (``held_write`` to ``framing_errors``),
        ``fetch_level`` to ``win_above``, ``dec_current`` to the write
        buffer counts, ``slot_busy`` to ``seq_need``
    * - 3,799 um, placed (release 1.2)
-     - 6,525 of 34,853
+     - 6,525 of 34,511
      - 11.60 ns
      - ``level_current`` to ``copy_mask``, ``decide_copy`` and
        ``fetch_level`` to ``seq_need``, ``queue_read`` to the table address
    * - 3,351 um, after the tree stage's repair (6fc0da8)
-     - 1,927 of 34,851
+     - 1,927 of 34,475
      - 8.16 ns
      - ``queue_read`` to the table address (8.16), ``seq_need`` to the bank
        address (8.05), ``seq_need`` to the write buffers' match, address
        and data entries (7.94, 544 endpoints), ``entry_valid`` and
        ``entry_age`` to the entries
    * - 3,799 um, after the tree stage's repair (release 1.2)
-     - 1,991 of 34,853
+     - 1,991 of 34,511
      - 8.35 ns
      - ``seq_need`` to the bank address (8.35), ``queue_read`` to the table
        address (8.29), ``entry_age`` to the entries (8.13), ``seq_need`` to

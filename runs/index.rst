@@ -182,6 +182,6 @@ Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
 ``14-die-3351-routing.rst``, ``15-release-closure.rst``, ``16-die-3351-closure.rst``,
-``17-die-3351-attempt.rst``. ``signoff.csv`` holds the
+``17-die-3351-attempt.rst``, ``17-long-paths.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
