@@ -1,6 +1,7 @@
 # Clock trees of wse_top, then setup and hold repair at both corners
 
 source flow/settings.tcl
+source flow/modes.tcl
 file mkdir build/cts
 
 define_corners slow fast
@@ -516,20 +517,15 @@ puts [format "Clock leaves: worst sink slew %.3f ns at ss before sizing, %d driv
 detailed_placement
 estimate_parasitics -placement
 
-# Port budgets follow the tree from here on
+# Port budgets follow the tree from here on, and the repairs read the
+# shift mode too, whose reset paths run from rst_n through the bypass muxes
 set ::clock_tree_built 1
 estimate_parasitics -placement
-read_sdc $func_sdc
+add_shift_mode
 estimate_parasitics -placement
 
 proc timing_figures {title} {
-    puts $title
-    foreach corner {slow fast} {
-        set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
-        set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
-        puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
-    }
+    print_mode_slacks $title [mode_slacks]
     report_tns -digits 3
 }
 # SRAM chains that end early
@@ -609,7 +605,11 @@ timing_figures "Timing after the tree, before repair"
 report_clock_skew -clock clk -digits 3
 report_clock_skew -clock pclk -digits 3
 
-# Setup first, then hold with a margin at the fast corner
+# Slew and load of the nets that placement's setup repair made, planned
+# with the margin, then setup, then hold with a margin at the fast corner
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin $slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,6 +2,8 @@
 # place, then incremental routing
 
 source flow/settings.tcl
+source flow/modes.tcl
+source flow/extraction.tcl
 source tools/sizing.tcl
 source tools/trials.tcl
 file mkdir build/eco
@@ -15,7 +17,7 @@ foreach lib $fast_libs {
 }
 read_db build/route/wse_top.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+add_shift_mode
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
@@ -42,36 +44,40 @@ proc count_misses {} {
 }
 
 proc timing_figures {title} {
-    puts $title
-    foreach corner {slow fast} {
-        set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
-        set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
-        puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
-    }
+    set ::eco_slacks [mode_slacks]
+    print_mode_slacks $title $::eco_slacks
     report_tns -digits 3
     set ::eco_violations [count_misses]
     puts "  $::eco_violations slew and capacitance violations in either mode, SRAM pins included"
-    set ::eco_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+    set ::eco_setup [expr {min([dict get $::eco_slacks slow setup], [dict get $::eco_slacks shift_slow setup])}]
 }
 
-# Timing reads the extracted wires once they are written and read back.
-# Each corner takes the PDK's extraction rules that sign-off takes there:
-# with the platform's rules, three nets round the macros read 0.92 ns of
-# slew at ss where sign-off read 1.24 ns.
-set extraction_rules [list \
-    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-
+# Timing reads OpenRCX's extraction of the layout in hand, both modes on the
+# same files
 proc extracted_timing {title} {
-    foreach {corner rules} $::extraction_rules {
-        extract_parasitics -ext_model_file $rules
-        write_spef build/eco/wse_top.$corner.spef
-    }
-    foreach {corner rules} $::extraction_rules {
-        read_spef -corner $corner build/eco/wse_top.$corner.spef
-    }
+    extract_corners build/eco [dict create slow build/eco/wse_top.slow.spef fast build/eco/wse_top.fast.spef]
+    read_mode_parasitics build/eco/wse_top.slow.spef build/eco/wse_top.fast.spef
     timing_figures $title
+}
+
+# What a round cost: functional setup at ss worse by more than the
+# allowance, or in any scene a setup or hold slack that falls by more than
+# the allowance to under its margin
+proc round_cost {before after} {
+    set costs {}
+    if {[dict get $after slow setup] < [dict get $before slow setup] - $::eco_setup_allowance} {
+        lappend costs [format "setup at slow %.3f ns" [dict get $after slow setup]]
+    }
+    foreach scene {slow fast shift_slow shift_fast} {
+        foreach {kind margin} [list setup $::eco_setup_margin hold $::eco_hold_margin] {
+            set old [dict get $before $scene $kind]
+            set new [dict get $after $scene $kind]
+            if {$new < $old - $::eco_setup_allowance && $new < $margin} {
+                lappend costs [format "%s at %s %.3f ns" $kind $scene $new]
+            }
+        }
+    }
+    return [join [lsort -unique $costs] {, }]
 }
 
 # One ECO round: the edits in body, then legalization of new and changed
@@ -81,7 +87,7 @@ proc extracted_timing {title} {
 # misses, is taken back, and returns 0.
 proc eco_round {title body {judged 1}} {
     set block [ord::get_db_block]
-    set before [list $::eco_setup $::eco_violations $::antennas]
+    set before [list $::eco_setup $::eco_violations $::antennas $::eco_slacks]
     trial_begin
     set original [dict create]
     foreach inst [$block getInsts] {
@@ -174,14 +180,16 @@ proc eco_round {title body {judged 1}} {
     set ::antennas $antennas
     extracted_timing "Timing after the ECO round $title"
 
-    lassign $before setup violations antennas
-    if {$judged && ($::eco_setup < $setup - $::eco_setup_allowance || $::eco_violations > $violations)} {
+    lassign $before setup violations antennas slacks
+    set cost [round_cost $slacks $::eco_slacks]
+    if {$judged && ($cost ne "" || $::eco_violations > $violations)} {
         trial_end 0
         count_misses
-        puts [format "ECO %s taken back: setup %.3f ns and %d misses, against %.3f ns and %d before it" \
-            $title $::eco_setup $::eco_violations $setup $violations]
+        puts [format "ECO %s taken back: %s, %d misses, against %.3f ns and %d before it" \
+            $title [expr {$cost eq "" ? "no timing cost" : $cost}] $::eco_violations $setup $violations]
         set ::eco_setup $setup
         set ::eco_violations $violations
+        set ::eco_slacks $slacks
         set ::antennas $antennas
         return 0
     }
@@ -215,7 +223,22 @@ proc repair_rules_in_place {} {
 # Drivers of the nets over a slew or load limit take a stronger cell of
 # their own kind, so that no net is added and only their own nets are
 # routed again
-proc upsize_drivers {} {
+# An SRAM output allows 0.028 pF, which the input of a stronger buffer can
+# take alone, so a cell that an SRAM drives keeps its size
+proc fed_by_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stronger_drivers {} {
     set db [ord::get_db]
     set drivers [dict create]
     set stream [open build/eco/violators.rpt]
@@ -232,25 +255,35 @@ proc upsize_drivers {} {
             continue
         }
         set driver [net_driver $net]
-        if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
-            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+            continue
         }
-    }
-    close $stream
-    set upsized 0
-    dict for {name inst} $drivers {
-        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] - kind size]} {
+        set inst [$driver getInst]
+        if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} [[$inst getMaster] getName] - kind size] ||
+            [fed_by_macro $inst]} {
             continue
         }
         foreach stronger {16 12 8 6 4 2} {
             set master [$db findMaster ${kind}_$stronger]
-            if {$stronger > $size && $stronger <= 4 * $size && $master ne "NULL" && [$inst swapMaster $master]} {
-                incr upsized
+            if {$stronger > $size && $stronger <= 4 * $size && $master ne "NULL"} {
+                dict set drivers [$inst getName] [list $inst $master]
                 break
             }
         }
     }
-    puts "Drivers of nets over a limit: $upsized of [dict size $drivers] given a stronger cell"
+    close $stream
+    return $drivers
+}
+
+proc upsize_drivers {drivers} {
+    set upsized 0
+    dict for {name entry} $drivers {
+        lassign $entry inst master
+        if {[$inst swapMaster $master]} {
+            incr upsized
+        }
+    }
+    puts "Drivers of nets over a limit: $upsized given a stronger cell"
 }
 
 proc repair_timing_in_place {} {
@@ -284,7 +317,8 @@ if {[llength $twins] > 0} {
 for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup < 0)} {incr round} {
     set kept 0
     if {$eco_violations > 0} {
-        if {![eco_round "$round drivers" {upsize_drivers}]} {
+        set drivers [stronger_drivers]
+        if {[dict size $drivers] == 0 || ![eco_round "$round drivers" {upsize_drivers $drivers}]} {
             incr kept [eco_round "$round slew" {repair_rules_in_place}]
         } else {
             incr kept
@@ -544,6 +578,7 @@ puts $figures "set route_overflow 0"
 puts $figures "set route_violations $violations"
 puts $figures "set unrouted_nets [llength $unrouted]"
 puts $figures "set antenna_violations [expr {$antennas eq "" ? 0 : $antennas}]"
+puts $figures "set slew_load_misses $eco_violations"
 close $figures
 
 write_db build/eco/wse_top.odb

@@ -1,6 +1,8 @@
 # Fill, final DEF and netlist, routed timing and the summary of wse_top
 
 source flow/settings.tcl
+source flow/modes.tcl
+source flow/extraction.tcl
 file mkdir build/final
 
 define_corners slow fast
@@ -12,7 +14,7 @@ foreach lib $fast_libs {
 }
 read_db build/eco/wse_top.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+add_shift_mode
 source $platform_dir/setRC.tcl
 source build/eco/figures.tcl
 
@@ -39,26 +41,17 @@ write_db build/final/wse_top.odb
 write_def build/final/wse_top.def
 write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] build/final/wse_top.v
 
-# Routed timing on extracted wires, with sign-off's rules at each corner;
-# wse_top.spef holds the slow corner's parasitics
-set extraction_rules [list \
-    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
-foreach {corner rules} $extraction_rules {
-    extract_parasitics -ext_model_file $rules
-    write_spef [expr {$corner eq "slow" ? "build/final/wse_top.spef" : "build/final/wse_top.$corner.spef"}]
-}
-read_spef -corner slow build/final/wse_top.spef
-read_spef -corner fast build/final/wse_top.fast.spef
-puts "Routed timing"
+# Routed timing of both modes on extracted wires; wse_top.spef holds the
+# slow corner's parasitics
+extract_corners build/final [dict create slow build/final/wse_top.spef fast build/final/wse_top.fast.spef]
+read_mode_parasitics build/final/wse_top.spef build/final/wse_top.fast.spef
+set slacks [mode_slacks]
+print_mode_slacks "Routed timing" $slacks
 set figures [dict create]
 foreach corner {slow fast} {
-    foreach {kind delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack]
-        dict set figures $kind $corner [get_property [lindex $paths 0] slack]
+    foreach kind {setup hold} {
+        dict set figures $kind $corner [dict get $slacks $corner $kind]
     }
-    puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-        [dict get $figures setup $corner] [dict get $figures hold $corner]]
     foreach clock {clk pclk} {
         set path [find_timing_paths -path_delay max -corner $corner -path_group $clock -sort_by_slack]
         puts [format "    %s setup %.3f ns" $clock [get_property [lindex $path 0] slack]]
@@ -105,6 +98,9 @@ puts $summary [format "setup_wns_slow_ns %.3f" [expr {min(0.0, [dict get $figure
 puts $summary [format "setup_tns_slow_ns %.3f" $tns]
 puts $summary [format "setup_worst_slack_slow_ns %.3f" [dict get $figures setup slow]]
 puts $summary [format "hold_worst_slack_fast_ns %.3f" [dict get $figures hold fast]]
+puts $summary [format "setup_worst_slack_shift_slow_ns %.3f" [dict get $slacks shift_slow setup]]
+puts $summary [format "hold_worst_slack_shift_fast_ns %.3f" [dict get $slacks shift_fast hold]]
+puts $summary "slew_load_misses $slew_load_misses"
 puts $summary "global_route_overflow $route_overflow"
 puts $summary "router_violations $route_violations"
 puts $summary "unrouted_nets $unrouted_nets"

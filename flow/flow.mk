@@ -75,29 +75,29 @@ $(PLACE_DB) $(PLACE_DEF) &: build/place/inputs.sha256
 	$(call run_stage,place,place)
 
 # Clock trees and timing repair
-build/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl FORCE
-	@$(call hash_stamp,$@,flow/cts.tcl flow/settings.tcl $(PLACE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl flow/modes.tcl FORCE
+	@$(call hash_stamp,$@,flow/cts.tcl flow/modes.tcl flow/settings.tcl $(PLACE_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
 
 $(CTS_DB): build/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # Global and detailed routing
-build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/decaps.tcl tools/sizing.tcl FORCE
-	@$(call hash_stamp,$@,flow/route.tcl flow/decaps.tcl tools/sizing.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
 
 $(ROUTE_DB): build/route/inputs.sha256
 	$(call run_stage,route,route)
 
 # Routed ECO: swaps and repair in place on extracted wires
-build/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl FORCE
-	@$(call hash_stamp,$@,flow/eco.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl FORCE
+	@$(call hash_stamp,$@,flow/eco.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl flow/decaps.tcl tools/sizing.tcl tools/trials.tcl flow/settings.tcl $(ROUTE_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT) openroad)
 
 $(ECO_DB): build/eco/inputs.sha256
 	$(call run_stage,eco,eco)
 
 # Fill, final DEF and netlist, routed timing and the summary
-build/final/inputs.sha256: $(ECO_DB) flow/final.tcl FORCE
-	@$(call hash_stamp,$@,flow/final.tcl flow/settings.tcl $(ECO_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/final/inputs.sha256: $(ECO_DB) flow/final.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl FORCE
+	@$(call hash_stamp,$@,flow/final.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl flow/settings.tcl $(ECO_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT) openroad)
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SUMMARY) &: build/final/inputs.sha256
 	$(call run_stage,final,final)

@@ -53,7 +53,7 @@ foreach port {test_mode scan_en} {
 proc repair_rules {} {
     unset_case_analysis [get_ports {test_mode scan_en}]
     estimate_parasitics -placement
-    repair_design -pre_placement -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+    repair_design -pre_placement -slew_margin $::slew_margin -cap_margin $::repair_cap_margin
     set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 repair_rules

@@ -12,15 +12,15 @@ REVB_THREADS := 3
 REVB_PNR = $(subst -threads $(THREADS),-threads $(REVB_THREADS),$(PNR))
 
 # ECO stage
-$(REVB_DIR)/eco/inputs.sha256: $(FINAL_DEF) flow/eco_revb.tcl flow/eco_electrical.tcl tools/eco_route.tcl FORCE
-	@$(call hash_stamp,$@,flow/eco_revb.tcl flow/eco_electrical.tcl flow/settings.tcl tools/eco_route.tcl $(REVA_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A $(REVB_PNR))
+$(REVB_DIR)/eco/inputs.sha256: $(FINAL_DEF) flow/eco_revb.tcl flow/eco_electrical.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl tools/eco_route.tcl FORCE
+	@$(call hash_stamp,$@,flow/eco_revb.tcl flow/eco_electrical.tcl flow/modes.tcl flow/extraction.tcl flow/extract.tcl flow/settings.tcl tools/eco_route.tcl $(REVA_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_HOME)/platforms/sky130hd $(PDK_ROOT)/sky130A $(REVB_PNR) openroad)
 
 $(REVB_DB) $(REVB_DEF) &: $(REVB_DIR)/eco/inputs.sha256
 	@mkdir -p $(REVB_DIR)/eco
 	@start=$$(date +%s); $(REVB_PNR) flow/eco_revb.tcl > $(REVB_DIR)/eco/eco.log 2>&1 || \
 	  { tail -n 30 $(REVB_DIR)/eco/eco.log; echo "revb-eco failed, see $(REVB_DIR)/eco/eco.log"; exit 1; }; \
 	  echo "revb-eco $$(( $$(date +%s) - start )) s" | tee -a build/stage_times.txt
-	@grep -E -A8 '^ECO revision B' $(REVB_DIR)/eco/eco.log && grep -E -A2 '^Routed timing' $(REVB_DIR)/eco/eco.log
+	@grep -E -A8 '^ECO revision B' $(REVB_DIR)/eco/eco.log && grep -E -A4 '^Routed timing' $(REVB_DIR)/eco/eco.log
 	@misses=$$(sed -n 's/^Electrical check: \([0-9]*\) .*/\1/p' $(REVB_DIR)/eco/eco.log); \
 	grep -E -A20 '^Electrical check' $(REVB_DIR)/eco/eco.log; \
 	if [ -z "$$misses" ]; then echo "FAIL: no electrical check in $(REVB_DIR)/eco/eco.log"; exit 1; \

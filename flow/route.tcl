@@ -1,6 +1,7 @@
 # Global and detailed routing of wse_top, with antenna repair and decaps
 
 source flow/settings.tcl
+source flow/modes.tcl
 source tools/sizing.tcl
 file mkdir build/route
 
@@ -13,7 +14,7 @@ foreach lib $fast_libs {
 }
 read_db build/cts/wse_top.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+add_shift_mode
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -38,13 +39,8 @@ proc route_globally {} {
 route_globally
 
 proc timing_figures {title} {
-    puts $title
-    foreach corner {slow fast} {
-        set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
-        set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
-        puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-            [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
-    }
+    set ::route_slacks [mode_slacks]
+    print_mode_slacks $title $::route_slacks
     report_tns -digits 3
 }
 estimate_parasitics -global_routing
@@ -58,11 +54,15 @@ timing_figures "Timing at global route"
 # repair's aim to -0.64 ns, and a second repair on those routes to -1.12 ns,
 # since the repaired nets took new ways round the crowded band. Only where
 # the incremental route is left with overflow is every net routed again.
+# Setup repair here sizes and buffers but moves no cell. On build 25 of run
+# 17 it moved 645 cells by 100 um or more, up to 3.3 mm, and left the
+# inverter of net11514 0.26 mm from its four loads, a net that detailed
+# routing then took 2 mm round the north gap's mouth.
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+repair_design -slew_margin $slew_margin -cap_margin $route_repair_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$sizing_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
@@ -77,7 +77,7 @@ estimate_parasitics -global_routing
 # on the new routes, and setup by sizing alone, which routes few nets again
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+repair_design -slew_margin $slew_margin -cap_margin $route_repair_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$sizing_options
@@ -89,14 +89,17 @@ if {[catch {global_route -end_incremental} message]} {
 estimate_parasitics -global_routing
 timing_figures "Timing at global route after repair"
 
-# Detailed routing starts only from a global route that meets setup
-set worst_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
-if {$worst_setup < $route_setup_limit} {
-    report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 3
-    report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
-    puts [format "Routing stopped: setup at ss on the global routes is %.3f ns, under the %.2f ns that detailed routing starts from" \
-        $worst_setup $route_setup_limit]
-    exit 1
+# Detailed routing starts only from a global route that meets setup in
+# both modes
+foreach scene {slow shift_slow} {
+    set worst_setup [dict get $route_slacks $scene setup]
+    if {$worst_setup < $route_setup_limit} {
+        report_checks -path_delay max -scenes $scene -format full_clock_expanded -fields {fanout cap slew} -digits 3
+        report_checks -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 -format end -digits 3
+        puts [format "Routing stopped: setup at ss in %s on the global routes is %.3f ns, under the %.2f ns that detailed routing starts from" \
+            $scene $worst_setup $route_setup_limit]
+        exit 1
+    }
 }
 
 # Antennas on the global routes, with a margin for what detailed routing adds

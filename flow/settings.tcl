@@ -20,6 +20,7 @@ if {[info exists ::env(NETLIST)]} {
     set netlist $::env(NETLIST)
 }
 set func_sdc constraints/wse_top.func.sdc
+set shift_sdc constraints/wse_top.shift.sdc
 
 set bank_master sky130_sram_2kbyte_1rw1r_32x512_8
 set table_master sky130_sram_1kbyte_1rw1r_32x256_8
@@ -121,7 +122,12 @@ set end_density 0.6
 set street_half_width 80.0
 set street_depth 80.0
 set street_density 40.0
-set repair_slew_margin 20
+# Nets are planned against the slew limit less slew_margin percent at
+# placement, after the tree and at global routing. On the routed layout of
+# build 25 of run 17, sign-off read up to 1.45 times the global-route
+# estimate of slew on nine of the ten nets over 0.8 ns whose estimate came
+# from a route (runs/18).
+set slew_margin 30
 set repair_cap_margin 20
 # Setup repair at placement and after the tree aims past zero on the placed
 # wires, which read about 0.7 ns faster than the extracted layout on the
@@ -155,8 +161,8 @@ set hold_margin 0.1
 # held back on met1 or met2 left overflow in the middle band.
 set route_adjustments {met1 0.0 met2 0.0 met3 0.0 met4 0.0}
 set route_congestion_rounds 200
-# Repair at global routing takes the routed ECO's margin, since every net
-# that the ECO changes is routed again through the crowded band
+# Load repair at global routing takes the routed ECO's margin, since every
+# net that the ECO changes is routed again through the crowded band
 set route_repair_margin 30
 # Detailed routing starts only from global routes that meet route_setup_limit
 # at ss. Repair there aims at route_setup_margin, the 99th percentile of how
@@ -169,6 +175,19 @@ set route_iterations 64
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Extraction
+# Routed timing reads OpenRCX, the extractor that sign-off runs, with the
+# PDK's rules of each corner and the cut resistances that the technology
+# LEF leaves out. The router's own extraction read the three loads of
+# net11514 on build 25 of run 17 at 1.037 ns of slew, where sign-off read
+# 1.100 ns (runs/18).
+set extraction_command openroad
+set extraction_rules [list \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre \
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre]
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 
 # Routed ECO. New buffers' wires came out up to 26% slower to slew than
 # global routing foresaw, so every round repairs with a margin, and rounds
@@ -206,13 +225,18 @@ set spare_cells {
 
 # Anchored groups for control changes in the register file and in each
 # engine's label write and pop decision; the count is per block, side by
-# side at the pitch given
+# side at the pitch given. Their inv_4 cells can repeat a new net over a
+# few hundred um.
 set spare_anchor_cells {
-    {inv_2 4} {nand2_2 4} {nor2_2 5} {xor2_1 1} {mux2_2 3} {a21oi_2 2} {sdfxtp_1 2}
+    {inv_2 4} {inv_4 2} {nand2_2 4} {nor2_2 5} {xor2_1 1} {mux2_2 3} {a21oi_2 2} {sdfxtp_1 2}
 }
 set spare_anchor_pitch 30.0
+# The register file's APB side (held write, acknowledge, read data) is
+# placed in the wide south gap, 550 to 850 um from its status and interrupt
+# registers, so each side gets its own group.
 set spare_anchors {
     {2 u_registers.status_* u_registers.irq_*}
+    {1 u_registers.held_* u_registers.acknowledge* u_registers.read_data*}
     {1 u_engine*.u_flood.contested* u_engine*.u_flood.first_label*}
     {1 u_engine*.u_flood.decide_*}
 }

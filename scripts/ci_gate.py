@@ -8,6 +8,8 @@ import sys
 RULES = {
     "setup_worst_slack_slow_ns": (lambda v: v < 0.0, "flow_setup_slack"),
     "hold_worst_slack_fast_ns": (lambda v: v < 0.0, "flow_hold_slack"),
+    "setup_worst_slack_shift_slow_ns": (lambda v: v < 0.0, "flow_shift_setup_slack"),
+    "hold_worst_slack_shift_fast_ns": (lambda v: v < 0.0, "flow_shift_hold_slack"),
     "global_route_overflow": (lambda v: v > 0, "flow_overflow"),
     "router_violations": (lambda v: v > 0, "flow_router_violations"),
     "unrouted_nets": (lambda v: v > 0, "flow_unrouted_nets"),
