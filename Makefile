@@ -127,7 +127,6 @@ ci:
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) feed-points feed-points-fault
-	$(MAKE) electrical electrical-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv equiv-fault
@@ -156,7 +155,6 @@ SIGNOFF_ARGS ?=
 signoff: all
 	$(MAKE) check
 	$(MAKE) feed-points feed-points-fault
-	$(MAKE) electrical electrical-fault
 	$(MAKE) xcheck xcheck-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv

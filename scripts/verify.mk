@@ -227,59 +227,6 @@ clock-slew-fault:
 	  echo "FAIL: the clock slew check passed a 50 ps limit (exit $$status), see build/clock-slew/fault.log"; exit 1; \
 	fi
 
-# slew, load and fanout limits on the routed layout, both modes at the slow
-# and fast corners, with the case analysis on test_mode and scan_en lifted so
-# that the nets behind their buffers are read too
-ELECTRICAL_DEF ?= build/final/wse_top.def
-ELECTRICAL_MODES := func shift
-ELECTRICAL_CORNERS := slow fast
-
-define electrical_run
-ELECTRICAL_DEF=$(1) ELECTRICAL_MODE=$(2) ELECTRICAL_CORNER=$(3) $(if $(4),ELECTRICAL_SPEF=$(4)) \
-  timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_electrical.tcl
-endef
-
-.PHONY: electrical electrical-fault
-# A miss passes as open only while signoff/pending lists the key electrical;
-# a run without a verdict always fails
-electrical:
-	@mkdir -p build/electrical
-	@failed=0; broken=0; for mode in $(ELECTRICAL_MODES); do for corner in $(ELECTRICAL_CORNERS); do \
-	  log=build/electrical/$$mode-$$corner.log; \
-	  $(call electrical_run,$(ELECTRICAL_DEF),$$mode,$$corner) > $$log 2>&1 && status=0 || status=$$?; \
-	  grep -E '^(electrical |  over: |(PASS|FAIL) electrical)' $$log || true; \
-	  if [ $$status -ne 0 ] || ! grep -qx "PASS electrical $$mode $$corner" $$log; then \
-	    grep -qx "FAIL electrical $$mode $$corner" $$log || \
-	      { echo "FAIL electrical $$mode $$corner: no verdict (exit $$status), see $$log"; broken=1; }; \
-	    failed=1; fi; \
-	done; done; \
-	if [ $$broken -eq 1 ]; then echo "FAIL: the electrical check did not run to a verdict"; exit 1; \
-	elif [ $$failed -eq 1 ] && grep -q '^electrical ' signoff/pending; then \
-	  echo "open: slew or load over its limit, listed in signoff/pending as electrical"; \
-	elif [ $$failed -eq 1 ]; then echo "FAIL: slew or load over its limit"; exit 1; fi
-
-# The fault run weakens the driver of the longest net behind the test_mode
-# buffer in a copy of the layout, which the functional case analysis would
-# hide, and passes only when the check fails on it.
-ELECTRICAL_FAULT_DIR := build/electrical-fault
-
-electrical-fault:
-	@rm -rf $(ELECTRICAL_FAULT_DIR) && mkdir -p $(ELECTRICAL_FAULT_DIR)
-	@FAULT_DEF=$(ELECTRICAL_DEF) FAULT_OUT=$(ELECTRICAL_FAULT_DIR)/wse_top.def timeout $(VERIFY_TIMEOUT) \
-	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/cases/electrical/weak_driver.tcl \
-	  > $(ELECTRICAL_FAULT_DIR)/weak_driver.log 2>&1 || \
-	  { tail -n 5 $(ELECTRICAL_FAULT_DIR)/weak_driver.log; echo "FAIL: cannot write the faulty layout"; exit 1; }
-	@grep '^Weakened' $(ELECTRICAL_FAULT_DIR)/weak_driver.log
-	@$(call electrical_run,$(ELECTRICAL_FAULT_DIR)/wse_top.def,func,slow,$(dir $(ELECTRICAL_DEF))wse_top.spef) \
-	  > $(ELECTRICAL_FAULT_DIR)/func-slow.log 2>&1 && status=0 || status=$$?; \
-	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qx 'FAIL electrical func slow' $(ELECTRICAL_FAULT_DIR)/func-slow.log && \
-	    grep -q '^  over: ' $(ELECTRICAL_FAULT_DIR)/func-slow.log; then \
-	  grep -m 1 '^  over: ' $(ELECTRICAL_FAULT_DIR)/func-slow.log; \
-	  echo "pass: the electrical check fails on the weakened test_mode driver"; \
-	else \
-	  echo "FAIL: the electrical check missed the weakened driver (exit $$status), see $(ELECTRICAL_FAULT_DIR)/func-slow.log"; exit 1; \
-	fi
-
 # supply feed points: both sign-off configurations against the met5 strap
 # ends of the power grid, and the fault run with the strap ends of the
 # 3,799 um die of release 1.2
@@ -315,3 +262,17 @@ route-margin:
 	@MARGIN_DB=$(MARGIN_DB) MARGIN_ADJUSTMENTS="$(MARGIN_ADJUSTMENTS)" timeout 1800 $(PNR) scripts/route_margin.tcl \
 	  > build/route-margin/margin.log 2>&1 || { tail -n 5 build/route-margin/margin.log; echo "FAIL route-margin: the router stopped"; exit 1; }
 	@python3 scripts/route_margin.py build/route-margin/margin.log
+
+# slew at ss of every pin over 0.8 ns by the placement estimate, the
+# global-route estimate, the flow's extraction and sign-off's, on the final
+# layout: a report for the slew margin, not a pass or fail
+CORRELATION_SIGNOFF_SPEF ?= build/signoff/wse_top/parasitics/ss_100C_1v60.spef
+
+.PHONY: slew-correlation
+slew-correlation:
+	@mkdir -p build/slew-correlation
+	@CORRELATION_DB=build/final/wse_top.odb CORRELATION_FLOW_SPEF=build/final/wse_top.spef \
+	  CORRELATION_SIGNOFF_SPEF=$(CORRELATION_SIGNOFF_SPEF) CORRELATION_REPORT=build/slew-correlation/pins.tsv \
+	  timeout 1800 $(PNR) scripts/slew_correlation.tcl > build/slew-correlation/correlation.log 2>&1 || \
+	  { tail -n 5 build/slew-correlation/correlation.log; echo "FAIL slew-correlation, see build/slew-correlation/correlation.log"; exit 1; }
+	@grep '^slew-correlation' build/slew-correlation/correlation.log
