@@ -140,28 +140,6 @@ proc on_plain_clock {flop clock} {
     return 0
 }
 
-# Nearest free spare of a kind to a point in database units
-proc take_spare {cell x y} {
-    set best ""
-    set best_distance 1e18
-    foreach inst [dict get $::spares $cell] {
-        if {$cell eq "sdfxtp_1" && ![on_plain_clock $inst clk]} {
-            continue
-        }
-        lassign [centre $inst] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no free spare $cell left"
-    }
-    dict set ::spares $cell [lsearch -all -inline -not -exact [dict get $::spares $cell] $best]
-    return $best
-}
-
 proc anchor {insts} {
     set x 0
     set y 0
@@ -171,15 +149,6 @@ proc anchor {insts} {
         incr y $cy
     }
     return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
-}
-
-proc driver_inst {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 
 # Every net that gains or loses a pin is routed again
@@ -250,11 +219,13 @@ if {$gates_a == 0} {
 }
 
 # Change b: STATUS[1] NO_MARKER and IRQ_ENABLE[1]
+# read_error loads only on an access, so the net on its enable pin is the
+# access strobe itself. Taking it there frees the two gates that rebuilt it
+# from request_seen and acknowledge, which the event's repeaters need.
 set change b
 set signal [dict create]
 foreach {key name pin} {
-    request_seen u_registers.request_seen Q
-    acknowledge u_registers.acknowledge Q
+    access u_registers.read_error DE
     held_write u_registers.held_write Q
     held_wdata1 u_registers.held_wdata[1] Q
     select_irq_enable u_registers.select_irq_enable Q
@@ -275,196 +246,388 @@ foreach {key name pin} {
     dict set signal $key [pin_net [register $name] $pin]
 }
 
-# The new bits are spare scan flops without a reset pin, so the core's
-# synchronized reset enters their D as data
-set new_flops {}
-foreach {key like} {status_no_marker u_registers.status_framing irq_enable_no_marker u_registers.irq_enable_framing} {
-    lassign [centre [register $like]] x y
-    set flop [take_spare sdfxtp_1 $x $y]
-    dict set signal $key [pin_net $flop Q]
-    dict set flop_of $key $flop
-    lappend new_flops $flop
-}
-
-# Each line: name, spare kind, then pin and signal pairs
+# Each line: name, spare kind, then pin and signal pairs. The two flops are
+# listed by their RTL names. no_marker_event comes from the dispatcher at
+# the west end, about 1.9 mm of wire from the register file, so it crosses
+# on four spare inverters. A mux whose select and second input share a net
+# makes an OR, and one whose first input is tied low an AND. The selects
+# that override bit 1 are gathered by side, since those of the south channel
+# and those of the wide gap lie some 550 um apart on weak flop outputs.
 set status_patch {
-    request_seen_n inv_2 {A request_seen}
-    access nor2_2 {A acknowledge B request_seen_n}
+    status_no_marker sdfxtp_1 {D status_next}
+    irq_enable_no_marker sdfxtp_1 {D enable_next}
+    event_1 inv_2 {A no_marker_event}
+    event_2 inv_2 {A event_1}
+    event_3 inv_2 {A event_2}
+    event inv_2 {A event_3}
     write_n nand2_2 {A access B held_write}
-    write inv_2 {A write_n}
     status_select_n nand2_2 {A select_status B held_wdata1}
     status_keep mux2_2 {A0 status_select_n A1 write_n S write_n}
-    status_hold_n a21oi_2 {A1 status_no_marker A2 status_keep B1 no_marker_event}
+    status_hold_n a21oi_2 {A1 status_no_marker A2 status_keep B1 event}
     reset inv_2 {A reset_n}
     status_next nor2_2 {A status_hold_n B reset}
-    enable_write_n nand2_2 {A write B select_irq_enable}
-    enable_hold mux2_2 {A0 held_wdata1 A1 irq_enable_no_marker S enable_write_n}
+    enable_written mux2_2 {A0 held_wdata1 A1 irq_enable_no_marker S write_n}
+    enable_hold mux2_2 {A0 irq_enable_no_marker A1 enable_written S select_irq_enable}
     enable_next mux2_2 {A0 tie A1 enable_hold S reset_n}
-    irq_n a21oi_2 {A1 status_no_marker A2 irq_enable_no_marker B1 irq_old}
-    irq_next inv_2 {A irq_n}
-    later_tiles nor2_2 {A select_tiles_in B select_tiles_out}
-    later_counts nor2_2 {A select_framing_errors B select_no_marker_tiles}
+    irq_both mux2_2 {A0 tie A1 irq_enable_no_marker S status_no_marker}
+    irq_next mux2_2 {A0 irq_old A1 irq_both S irq_both}
+    later_counts nor2_2 {A select_tiles_out B select_framing_errors}
+    later_busy nor2_2 {A select_no_marker_tiles B select_engine_busy}
+    later_part nand2_2 {A later_counts B later_busy}
+    later_free nor2_2 {A select_tiles_in B later_part}
     later_cycles nor2_2 {A select_cycles_last B select_cycles_max}
-    later_part nand2_2 {A later_tiles B later_counts}
-    later_free nor2_2 {A later_part B select_engine_busy}
     later nand2_2 {A later_free B later_cycles}
-    neither nor2_2 {A select_status B select_irq_enable}
+    ours mux2_2 {A0 select_irq_enable A1 select_status S select_status}
     read_any_n nand2_2 {A access B select_any}
-    read_ours nor2_2 {A held_write B neither}
-    read_free nor2_2 {A read_any_n B later}
-    read_enable_n nand2_2 {A read_ours B read_free}
+    read_blocked mux2_2 {A0 later A1 read_any_n S read_any_n}
+    read_open nor2_2 {A held_write B read_blocked}
+    read_enable_n nand2_2 {A ours B read_open}
     read_bit mux2_2 {A0 irq_enable_no_marker A1 status_no_marker S select_status}
     read_next mux2_2 {A0 read_bit A1 read_old S read_enable_n}
 }
 set status_loads {
-    status_no_marker D status_next
-    irq_enable_no_marker D enable_next
     u_registers.irq_request D irq_next
     u_registers.read_data[1] D read_next
-}
-
-# Weight of a wire by its driver: the added wire counts more on a weak one
-proc drive_weight {inst} {
-    if {![regexp {_([0-9]+)$} [[$inst getMaster] getName] - strength]} {
-        return 1.0
-    }
-    return [expr {$strength == 0 ? 8.0 : 4.0 / $strength}]
-}
-
-# A signal from a weak driver that also feeds a buffer is tapped after the
-# buffer, since the patch can add a few hundred microns of wire to it
-foreach key [dict keys $signal] {
-    set net [dict get $signal $key]
-    set driver [driver_inst $net]
-    if {$driver eq "" || [drive_weight $driver] < 4.0} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
-            dict set signal $key [[output_iterm $load] getNet]
-            puts "ECO change b: $key tapped after [plain_name $load]"
-            break
-        }
-    }
-}
-
-# Candidate spares: of each kind, the free ones nearest the read-back register
-lassign [anchor [concat $new_flops [list [register u_registers.read_data[1]]]]] centre_x centre_y
-set pool [dict create]
-foreach {name cell pins} $status_patch {
-    if {[dict exists $pool $cell]} {
-        continue
-    }
-    set ranked {}
-    foreach inst [dict get $spares $cell] {
-        lassign [centre $inst] x y
-        lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
-    }
-    dict set pool $cell [lmap entry [lrange [lsort -real -index 0 $ranked] 0 23] {lindex $entry 1}]
-}
-
-# Nets of the patch: a fixed driver or a patch gate, and the gates and
-# registers that it feeds
-set fixed_loads [dict create]
-foreach {target pin key} $status_loads {
-    set inst [expr {[dict exists $flop_of $target] ? [dict get $flop_of $target] : [register $target]}]
-    dict lappend fixed_loads $key [centre $inst]
-}
-set patch_nets [dict create]
-foreach {name cell pins} $status_patch {
-    foreach {pin key} $pins {
-        if {$key ne "tie"} {
-            dict lappend patch_nets $key $name
-        }
-    }
-}
-foreach key [dict keys $fixed_loads] {
-    if {![dict exists $patch_nets $key]} {
-        dict set patch_nets $key {}
-    }
 }
 set gate_cell [dict create]
 foreach {name cell pins} $status_patch {
     dict set gate_cell $name $cell
 }
-set net_source [dict create]
-dict for {key loads} $patch_nets {
-    if {[dict exists $gate_cell $key]} {
-        dict set net_source $key [list gate $key 2.0]
-    } elseif {[dict exists $flop_of $key]} {
-        set flop [dict get $flop_of $key]
-        dict set net_source $key [list fixed [centre $flop] [drive_weight $flop]]
-    } else {
-        set driver [driver_inst [dict get $signal $key]]
-        if {$driver eq ""} {
-            error "no driver on the patch input $key"
+
+# Electrical model of a patch net
+# Slew at ss is taken as the driver's resistance times the net's capacitance,
+# with the wire per micron and pin load below, fitted to the extracted patch
+# nets of revision B on the 3,351 um die. A net is aimed under
+# slew_target, which leaves room for the input slew and the wire's own RC.
+set wire_cap 0.00027
+set pin_cap 0.005
+set length_factor 1.15
+set slew_target 0.8
+
+proc drive_weight {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set resistance 0.0
+    foreach port [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] {
+        set resistance [expr {max($resistance, [get_property $port drive_resistance])}]
+    }
+    if {$resistance <= 0.0} {
+        error "no drive resistance for [$master getName]/[[$iterm getMTerm] getName]"
+    }
+    return $resistance
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
         }
-        dict set net_source $key [list fixed [centre $driver] [drive_weight $driver]]
+    }
+    return ""
+}
+
+proc spot {inst} {
+    if {![dict exists $::spots $inst]} {
+        lassign [centre $inst] x y
+        dict set ::spots $inst [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+    return [dict get $::spots $inst]
+}
+set spots [dict create]
+
+# A net that stands before the patch: its driver's resistance, routed
+# length, pin count and the box of its pins
+proc net_before {net} {
+    set iterm [driver_iterm $net]
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($::dbu)}]
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+        lassign [spot [$pin getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [drive_weight $iterm] $length [expr {[llength $xs] - 1}] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Macro rows, and the gaps through which a wire crosses each
+set macro_rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set row [expr {[$box yMax] <= $south_top_edge * $dbu + $dbu ? "south" : "north"}]
+        dict lappend macro_rows $row [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+set row_gaps {}
+dict for {row boxes} $macro_rows {
+    set boxes [lsort -real -index 0 $boxes]
+    set gaps {}
+    set x -1e9
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 > $x} {
+            lappend gaps [list $x $x0]
+        }
+        set x [expr {max($x, $x1)}]
+    }
+    lappend gaps [list $x 1e9]
+    set row_y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+    set row_y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend row_gaps [list $row_y0 $row_y1 $gaps]
+}
+
+# Wire of a box of pins: its half-perimeter, and the way to the nearest gap
+# and back where the pins lie on both sides of a macro row
+proc box_wire {x0 y0 x1 y1} {
+    set length [expr {$x1 - $x0 + $y1 - $y0}]
+    foreach row $::row_gaps {
+        lassign $row row_y0 row_y1 gaps
+        if {$y0 >= $row_y0 || $y1 <= $row_y1} {
+            continue
+        }
+        set detour 1e9
+        foreach gap $gaps {
+            lassign $gap g0 g1
+            set detour [expr {min($detour, max(0.0, $g0 - $x1, $x0 - $g1))}]
+        }
+        set length [expr {$length + 2.0 * $detour}]
+    }
+    return $length
+}
+
+# Estimated slew of one patch net, driven from a given net before the patch
+proc net_slew {before points} {
+    lassign $before resistance length pins x0 y0 x1 y1
+    set old_wire [box_wire $x0 $y0 $x1 $y1]
+    foreach point $points {
+        lassign $point x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set wire [expr {$length + $::length_factor * ([box_wire $x0 $y0 $x1 $y1] - $old_wire)}]
+    return [expr {$resistance * ($::wire_cap * $wire + $::pin_cap * ($pins + [llength $points]))}]
+}
+
+# Nets of the patch: the loads of each signal and patch output
+set net_loads [dict create]
+foreach {name cell pins} $status_patch {
+    foreach {pin key} $pins {
+        if {$key ne "tie"} {
+            dict lappend net_loads $key $name
+        }
+    }
+}
+foreach {target pin key} $status_loads {
+    dict lappend net_loads $key [register $target]
+}
+dict for {name cell} $gate_cell {
+    if {![dict exists $net_loads $name]} {
+        error "patch output $name drives nothing"
     }
 }
 
-# Weighted square of the half-perimeter of every patch net, in um, for an
-# assignment of spares; slew grows faster than length, so long nets count more
+# A fixed signal can be taken from its net or from a buffer that copies it,
+# down to the third level, whichever gives the patch net the lowest slew
+set taps [dict create]
+dict for {key loads} $net_loads {
+    if {[dict exists $gate_cell $key]} {
+        continue
+    }
+    set level [list [dict get $signal $key]]
+    for {set depth 0} {$depth < 3 && [llength $level] > 0} {incr depth} {
+        set next {}
+        foreach net $level {
+            if {[driver_iterm $net] eq ""} {
+                error "no driver on the patch input $key"
+            }
+            dict lappend taps $key [list $net [net_before $net]]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
+                    lappend next [[output_iterm $load] getNet]
+                }
+            }
+        }
+        set level $next
+    }
+}
+
+# Candidate spares: every free one of the kind within reach of the patch's
+# fixed pins, and for the flops only those on a plain clk leaf
+set xs {}
+set ys {}
+dict for {key candidates} $taps {
+    foreach candidate $candidates {
+        lassign [lindex $candidate 1] - - - x0 y0 x1 y1
+        lappend xs $x0 $x1
+        lappend ys $y0 $y1
+    }
+}
+set reach_x0 [expr {[tcl::mathfunc::min {*}$xs] - $spare_reach}]
+set reach_y0 [expr {[tcl::mathfunc::min {*}$ys] - $spare_reach}]
+set reach_x1 [expr {[tcl::mathfunc::max {*}$xs] + $spare_reach}]
+set reach_y1 [expr {[tcl::mathfunc::max {*}$ys] + $spare_reach}]
+set pool [dict create]
+foreach cell [lsort -unique [dict values $gate_cell]] {
+    set candidates {}
+    foreach inst [dict get $spares $cell] {
+        lassign [spot $inst] x y
+        if {$x < $reach_x0 || $x > $reach_x1 || $y < $reach_y0 || $y > $reach_y1} {
+            continue
+        }
+        if {$cell eq "sdfxtp_1" && ![on_plain_clock $inst clk]} {
+            continue
+        }
+        lappend candidates $inst
+    }
+    dict set pool $cell $candidates
+}
+
+# Output net of a spare before the patch; a spare flop drives its scan chain
+proc spare_before {inst} {
+    if {![dict exists $::spare_nets $inst]} {
+        set iterm [output_iterm $inst]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lassign [spot $inst] x y
+            dict set ::spare_nets $inst [list [drive_weight $iterm] 0.0 0 $x $y $x $y]
+        } else {
+            dict set ::spare_nets $inst [net_before $net]
+        }
+    }
+    return [dict get $::spare_nets $inst]
+}
+set spare_nets [dict create]
+
+# Cost of a patch net: squared slew, and a steep price above the target
+proc net_cost {key assign} {
+    set points {}
+    foreach load [dict get $::net_loads $key] {
+        lappend points [spot [expr {[dict exists $assign $load] ? [dict get $assign $load] : $load}]]
+    }
+    if {[dict exists $assign $key]} {
+        set slew [net_slew [spare_before [dict get $assign $key]] $points]
+    } else {
+        set slew 1e9
+        foreach candidate [dict get $::taps $key] {
+            set slew [expr {min($slew, [net_slew [lindex $candidate 1] $points])}]
+        }
+    }
+    return [expr {$slew * $slew + 100.0 * max(0.0, $slew - $::slew_target) ** 2}]
+}
+
+set gate_nets [dict create]
+dict for {key loads} $net_loads {
+    foreach load $loads {
+        if {[dict exists $gate_cell $load]} {
+            dict lappend gate_nets $load $key
+        }
+    }
+    if {[dict exists $gate_cell $key]} {
+        dict lappend gate_nets $key $key
+    }
+}
+
 proc patch_cost {assign} {
     set cost 0.0
-    dict for {key loads} $::patch_nets {
-        lassign [dict get $::net_source $key] kind source weight
-        set points [expr {[dict exists $::fixed_loads $key] ? [dict get $::fixed_loads $key] : {}}]
-        lappend points [expr {$kind eq "gate" ? [centre [dict get $assign $source]] : $source}]
-        foreach gate $loads {
-            lappend points [centre [dict get $assign $gate]]
-        }
-        set xs [lmap point $points {lindex $point 0}]
-        set ys [lmap point $points {lindex $point 1}]
-        set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
-        set cost [expr {$cost + $weight * $length * $length}]
+    foreach key [dict keys $::net_loads] {
+        set cost [expr {$cost + [net_cost $key $assign]}]
     }
     return $cost
 }
 
-# Start from the nearest spares, then move or swap gates among the
-# candidates while the cost falls
+# Start from the spares nearest the read-back register, then move or swap
+# gates among the candidates while the cost falls
+lassign [spot [register u_registers.read_data[1]]] centre_x centre_y
 set assign [dict create]
 set taken [dict create]
-foreach {name cell pins} $status_patch {
+dict for {name cell} $gate_cell {
+    set ranked {}
     foreach inst [dict get $pool $cell] {
         if {![dict exists $taken $inst]} {
-            dict set assign $name $inst
-            dict set taken $inst $name
-            break
+            lassign [spot $inst] x y
+            lappend ranked [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $inst]
         }
     }
-    if {![dict exists $assign $name]} {
+    if {[llength $ranked] == 0} {
         error "no free spare $cell left"
     }
+    set inst [lindex [lsort -real -index 0 $ranked] 0 1]
+    dict set assign $name $inst
+    dict set taken $inst $name
 }
 set cost [patch_cost $assign]
 set start_cost $cost
-for {set pass 0} {$pass < 20} {incr pass} {
+
+# Cost change of a move of one gate to a spare, swapping with the gate
+# that holds it
+proc move_delta {assign name inst} {
+    set current [dict get $assign $name]
+    set other [expr {[dict exists $::taken $inst] ? [dict get $::taken $inst] : ""}]
+    set keys [dict get $::gate_nets $name]
+    if {$other ne ""} {
+        lappend keys {*}[dict get $::gate_nets $other]
+    }
+    set trial $assign
+    dict set trial $name $inst
+    if {$other ne ""} {
+        dict set trial $other $current
+    }
+    set delta 0.0
+    foreach key [lsort -unique $keys] {
+        set delta [expr {$delta + [net_cost $key $trial] - [net_cost $key $assign]}]
+    }
+    return [list $delta $trial $other]
+}
+
+proc take_move {name inst other} {
+    set current [dict get $::assign $name]
+    dict unset ::taken $current
+    dict set ::taken $inst $name
+    if {$other ne ""} {
+        dict set ::taken $current $other
+    }
+}
+
+# Annealing first, since a chain of repeaters only moves as a whole; the
+# seed is fixed so that the stage gives the same layout every run
+expr {srand(1)}
+set names [dict keys $gate_cell]
+set moves 60000
+for {set move 0} {$move < $moves} {incr move} {
+    set temperature [expr {50.0 * (1.0 - double($move) / $moves) ** 3}]
+    set name [lindex $names [expr {int(rand() * [llength $names])}]]
+    set candidates [dict get $pool [dict get $gate_cell $name]]
+    set inst [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
+    if {$inst eq [dict get $assign $name]} {
+        continue
+    }
+    lassign [move_delta $assign $name $inst] delta trial other
+    if {$delta < 0 || rand() < exp(-$delta / max($temperature, 1e-9))} {
+        take_move $name $inst $other
+        set assign $trial
+        set cost [expr {$cost + $delta}]
+    }
+}
+
+for {set pass 0} {$pass < 40} {incr pass} {
     set improved 0
-    foreach {name cell pins} $status_patch {
+    dict for {name cell} $gate_cell {
         foreach inst [dict get $pool $cell] {
-            set current [dict get $assign $name]
-            if {$inst eq $current} {
+            if {$inst eq [dict get $assign $name]} {
                 continue
             }
-            set trial $assign
-            dict set trial $name $inst
-            set other [expr {[dict exists $taken $inst] ? [dict get $taken $inst] : ""}]
-            if {$other ne ""} {
-                dict set trial $other $current
-            }
-            set trial_cost [patch_cost $trial]
-            if {$trial_cost < $cost * 0.999} {
+            lassign [move_delta $assign $name $inst] delta trial other
+            if {$delta < -1e-4 * $cost} {
+                take_move $name $inst $other
                 set assign $trial
-                set cost $trial_cost
-                dict unset taken $current
-                dict set taken $inst $name
-                if {$other ne ""} {
-                    dict set taken $current $other
-                }
+                set cost [expr {$cost + $delta}]
                 set improved 1
             }
         }
@@ -473,31 +636,66 @@ for {set pass 0} {$pass < 20} {incr pass} {
         break
     }
 }
-puts [format "ECO change b: weighted wire cost %.3g from %.3g at the nearest spares, %d passes" \
-    $cost $start_cost [expr {$pass + 1}]]
+set cost [patch_cost $assign]
+puts [format "ECO change b: slew cost %.3g from %.3g at the nearest spares, %d moves and %d passes" \
+    $cost $start_cost $moves [expr {$pass + 1}]]
 
-set gates_b [llength $new_flops]
-set patch_cells $new_flops
+# Taps, and the estimate for every patch net
+dict for {key loads} $net_loads {
+    set points {}
+    foreach load $loads {
+        lappend points [spot [expr {[dict exists $assign $load] ? [dict get $assign $load] : $load}]]
+    }
+    if {[dict exists $assign $key]} {
+        set slew [net_slew [spare_before [dict get $assign $key]] $points]
+    } else {
+        set slew 1e9
+        foreach candidate [dict get $taps $key] {
+            lassign $candidate net before
+            set candidate_slew [net_slew $before $points]
+            if {$candidate_slew < $slew} {
+                set slew $candidate_slew
+                dict set signal $key $net
+            }
+        }
+        if {[dict get $signal $key] ne [lindex [dict get $taps $key] 0 0]} {
+            puts "ECO change b: $key taken from [[dict get $signal $key] getName]"
+        }
+    }
+    puts [format "ECO change b: net %s estimated at %.2f ns" $key $slew]
+}
+
+# Wiring: every patch output first, then the inputs
+set gates_b 0
+set patch_cells {}
+set flop_of [dict create]
 foreach {name cell pins} $status_patch {
     set inst [dict get $assign $name]
     dict set spares $cell [lsearch -all -inline -not -exact [dict get $spares $cell] $inst]
+    if {$cell eq "sdfxtp_1"} {
+        dict set flop_of $name $inst
+        dict set signal $name [pin_net $inst Q]
+    } else {
+        set net [odb::dbNet_create $block revb_$name]
+        $inst setDoNotTouch 0
+        [output_iterm $inst] connect $net
+        $inst setDoNotTouch 1
+        dict set touched [$net getName] $net
+        dict set signal $name $net
+    }
+    lappend patch_cells $inst
+    incr gates_b
+}
+foreach {name cell pins} $status_patch {
+    set inst [dict get $assign $name]
     set tie [$block findNet [regsub {_[a-z0-9]+_[0-9]+_[0-9]+$} [$inst getName] {}]_tie_lo]
     foreach {pin key} $pins {
         set net [expr {$key eq "tie" ? $tie : [dict get $signal $key]}]
         move_pin [$inst findITerm $pin] $net
     }
-    set net [odb::dbNet_create $block revb_$name]
-    $inst setDoNotTouch 0
-    [output_iterm $inst] connect $net
-    $inst setDoNotTouch 1
-    dict set touched [$net getName] $net
-    dict set signal $name $net
-    lappend patch_cells $inst
-    incr gates_b
 }
 foreach {target pin key} $status_loads {
-    set inst [expr {[dict exists $flop_of $target] ? [dict get $flop_of $target] : [register $target]}]
-    move_pin [$inst findITerm $pin] [dict get $signal $key]
+    move_pin [[register $target] findITerm $pin] [dict get $signal $key]
 }
 foreach inst $patch_cells {
     lassign [centre $inst] x y
@@ -608,21 +806,13 @@ write_def $out/wse_top.def
 write_verilog -remove_cells [concat $tap_master $decap_cells $fill_cells] $out/wse_top.v
 write_verilog -include_pwr_gnd -remove_cells [concat $tap_master $decap_cells $fill_cells] $out/wse_top.pwr.v
 
-# Sign-off's extraction rules at each corner; wse_top.spef holds the slow corner's
-foreach {corner rules} [list \
-    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
-    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre] {
-    extract_parasitics -ext_model_file $rules
-    write_spef [expr {$corner eq "slow" ? "$out/wse_top.spef" : "$out/wse_top.$corner.spef"}]
-}
-read_spef -corner slow $out/wse_top.spef
-read_spef -corner fast $out/wse_top.fast.spef
-puts "Routed timing"
-foreach corner {slow fast} {
-    set setup [find_timing_paths -path_delay max -corner $corner -sort_by_slack]
-    set hold [find_timing_paths -path_delay min -corner $corner -sort_by_slack]
-    puts [format "  %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
-        [get_property [lindex $setup 0] slack] [get_property [lindex $hold 0] slack]]
-}
+# Both modes on OpenRCX's extraction at each corner; wse_top.spef holds the
+# slow corner's
+source flow/modes.tcl
+source flow/extraction.tcl
+extract_corners $out [dict create slow $out/wse_top.spef fast $out/wse_top.fast.spef]
+add_shift_mode
+read_mode_parasitics $out/wse_top.spef $out/wse_top.fast.spef
+print_mode_slacks "Routed timing" [mode_slacks]
 
 source flow/eco_electrical.tcl
