@@ -871,6 +871,46 @@ reads 0.72 ns worse than the placed one at the median of those endpoints and
 routes at the 1st percentile, and detailed routing starts only from a global
 route with no overflow and setup of -0.10 ns or better.
 
+Slew has a margin of its own. Routed timing reads OpenRCX's extraction, the
+one that sign-off runs, with the same rules and cut resistances, so the
+flow's reading of a routed net equals sign-off's. Before routing the flow can
+only estimate a net's wires. On the routed layout of run 17 (build 25) we
+read every pin that any reading put over 0.8 ns at ss four ways
+(``make slew-correlation``, ``runs/18``). Sign-off read 13 nets over 0.8 ns,
+and the table gives sign-off's slew over each reading, net by net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Nets
+     - Median
+     - Second worst
+     - Worst
+   * - Placement estimate
+     - 13
+     - 2.14
+     - 4.36
+     - 4.42
+   * - Global-route estimate
+     - 10 with a route
+     - 1.31
+     - 1.45
+     - 2.56
+   * - The router's own extraction
+     - 13
+     - 1.00
+     - 1.03
+     - 1.06
+
+The global routes are the first reading that follows a net round the
+macros, so the nets are planned against the slew limit less 30%
+(``slew_margin``), which covers a factor of 1.43. The worst net (2.56) is
+``net11514``, whose driver setup repair at global routing had moved 0.26 mm
+away from its loads, and the flow no longer moves cells there. The same
+margin applies at placement and after the tree, where it catches the nets
+that setup repair makes.
+
 Floorplan
 ---------
 
