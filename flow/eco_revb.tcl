@@ -75,6 +75,15 @@ proc output_iterm {inst} {
     error "[plain_name $inst] has no output"
 }
 
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
 # Spare cells
 # A spare is free while every input sits on its group's tie net and its
 # output drives nothing; a spare flop only needs its D on the tie net.
@@ -219,18 +228,12 @@ if {$gates_a == 0} {
 }
 
 # Change b: STATUS[1] NO_MARKER and IRQ_ENABLE[1]
-# read_error loads only on an access, so the net on its enable pin is the
-# access strobe itself. Taking it there frees the two gates that rebuilt it
-# from request_seen and acknowledge, which the event's repeaters need.
 set change b
 set signal [dict create]
 foreach {key name pin} {
-    access u_registers.read_error DE
-    held_write u_registers.held_write Q
     held_wdata1 u_registers.held_wdata[1] Q
     select_irq_enable u_registers.select_irq_enable Q
     select_status u_registers.select_status Q
-    select_any u_registers.select_any Q
     select_tiles_in u_registers.select_tiles_in Q
     select_tiles_out u_registers.select_tiles_out Q
     select_framing_errors u_registers.select_framing_errors Q
@@ -246,44 +249,62 @@ foreach {key name pin} {
     dict set signal $key [pin_net [register $name] $pin]
 }
 
+# Two terms already exist as nets of revision A, and taking them saves the
+# gates and the crossings that rebuilt them. access_write (request_seen,
+# acknowledge and held_write) leaves the wide gap on an inv_8 and reaches the
+# south channel on a buf_6. The nand3b beside read_error gives
+# ~(access & select_any & ~held_write). The names are those of build 28, and
+# the equivalence run is what proves the two functions.
+foreach {key name cell} {
+    write net9834 inv_8
+    read_open_n _002760_ nand3b_1
+} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [driver_iterm $net] eq "" ||
+        [[[[driver_iterm $net] getInst] getMaster] getName] ne "$prefix$cell"} {
+        error "no net $name driven by $cell for $key in the layout"
+    }
+    dict set signal $key $net
+}
+
 # Each line: name, spare kind, then pin and signal pairs. The two flops are
-# listed by their RTL names. no_marker_event comes from the dispatcher at
-# the west end, about 1.9 mm of wire from the register file, so it crosses
-# on four spare inverters. A mux whose select and second input share a net
-# makes an OR, and one whose first input is tied low an AND. The selects
-# that override bit 1 are gathered by side, since those of the south channel
-# and those of the wide gap lie some 550 um apart on weak flop outputs.
+# listed by their RTL names. A mux whose select and second input share a net
+# makes an OR, and one whose first input is tied low an AND.
+# The flops sit with the selects, the reset and irq_request in the south
+# channel, so that only the read-back crosses to read_data[1] in the wide gap,
+# as read_bit on two inverters and ours_open on one. no_marker_event comes from
+# the dispatcher at the west end on three inverters, and the a21oi takes its
+# complement.
 set status_patch {
     status_no_marker sdfxtp_1 {D status_next}
     irq_enable_no_marker sdfxtp_1 {D enable_next}
     event_1 inv_2 {A no_marker_event}
     event_2 inv_2 {A event_1}
-    event_3 inv_2 {A event_2}
-    event inv_2 {A event_3}
-    write_n nand2_2 {A access B held_write}
-    status_select_n nand2_2 {A select_status B held_wdata1}
-    status_keep mux2_2 {A0 status_select_n A1 write_n S write_n}
-    status_hold_n a21oi_2 {A1 status_no_marker A2 status_keep B1 event}
+    event_n inv_2 {A event_2}
     reset inv_2 {A reset_n}
-    status_next nor2_2 {A status_hold_n B reset}
-    enable_written mux2_2 {A0 held_wdata1 A1 irq_enable_no_marker S write_n}
+    write_one mux2_2 {A0 tie A1 held_wdata1 S write}
+    status_keep nand2_2 {A select_status B write_one}
+    status_kept_n nand2_2 {A status_no_marker B status_keep}
+    status_next a21oi_2 {A1 status_kept_n A2 event_n B1 reset}
+    enable_written mux2_2 {A0 irq_enable_no_marker A1 held_wdata1 S write}
     enable_hold mux2_2 {A0 irq_enable_no_marker A1 enable_written S select_irq_enable}
     enable_next mux2_2 {A0 tie A1 enable_hold S reset_n}
     irq_both mux2_2 {A0 tie A1 irq_enable_no_marker S status_no_marker}
     irq_next mux2_2 {A0 irq_old A1 irq_both S irq_both}
+    read_bit mux2_2 {A0 irq_enable_no_marker A1 status_no_marker S select_status}
+    read_bit_n inv_2 {A read_bit}
+    read_bit_far inv_2 {A read_bit_n}
+    ours_n nor2_2 {A select_status B select_irq_enable}
     later_counts nor2_2 {A select_tiles_out B select_framing_errors}
     later_busy nor2_2 {A select_no_marker_tiles B select_engine_busy}
-    later_part nand2_2 {A later_counts B later_busy}
-    later_free nor2_2 {A select_tiles_in B later_part}
+    later_south nand2_2 {A later_counts B later_busy}
+    ours_open nor2_2 {A ours_n B later_south}
+    ours_blocked inv_2 {A ours_open}
     later_cycles nor2_2 {A select_cycles_last B select_cycles_max}
-    later nand2_2 {A later_free B later_cycles}
-    ours mux2_2 {A0 select_irq_enable A1 select_status S select_status}
-    read_any_n nand2_2 {A access B select_any}
-    read_blocked mux2_2 {A0 later A1 read_any_n S read_any_n}
-    read_open nor2_2 {A held_write B read_blocked}
-    read_enable_n nand2_2 {A ours B read_open}
-    read_bit mux2_2 {A0 irq_enable_no_marker A1 status_no_marker S select_status}
-    read_next mux2_2 {A0 read_bit A1 read_old S read_enable_n}
+    read_tiles nor2_2 {A select_tiles_in B read_open_n}
+    read_gap_n nand2_2 {A later_cycles B read_tiles}
+    read_enable nor2_2 {A read_gap_n B ours_blocked}
+    read_next mux2_2 {A0 read_old A1 read_bit_far S read_enable}
 }
 set status_loads {
     u_registers.irq_request D irq_next
@@ -314,15 +335,6 @@ proc drive_weight {iterm} {
         error "no drive resistance for [$master getName]/[[$iterm getMTerm] getName]"
     }
     return $resistance
-}
-
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
 }
 
 proc spot {inst} {
@@ -432,25 +444,34 @@ dict for {name cell} $gate_cell {
     }
 }
 
-# A fixed signal can be taken from its net or from a buffer that copies it,
-# down to the third level, whichever gives the patch net the lowest slew
+# A fixed signal can be taken from its net or from a copy of it behind
+# buffers or pairs of inverters, down to the fourth cell, whichever gives the
+# patch net the lowest slew
 set taps [dict create]
 dict for {key loads} $net_loads {
     if {[dict exists $gate_cell $key]} {
         continue
     }
-    set level [list [dict get $signal $key]]
-    for {set depth 0} {$depth < 3 && [llength $level] > 0} {incr depth} {
+    set level [list [list [dict get $signal $key] 0]]
+    for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
         set next {}
-        foreach net $level {
+        foreach entry $level {
+            lassign $entry net inverted
             if {[driver_iterm $net] eq ""} {
                 error "no driver on the patch input $key"
             }
-            dict lappend taps $key [list $net [net_before $net]]
+            if {!$inverted} {
+                dict lappend taps $key [list $net [net_before $net]]
+            }
             foreach iterm [$net getITerms] {
-                set load [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf)_[0-9]+$} [[$load getMaster] getName]]} {
-                    lappend next [[output_iterm $load] getNet]
+                set master [[[$iterm getInst] getMaster] getName]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                    lappend next [list [[output_iterm [$iterm getInst]] getNet] $inverted]
+                } elseif {[regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master]} {
+                    lappend next [list [[output_iterm [$iterm getInst]] getNet] [expr {!$inverted}]]
                 }
             }
         }
@@ -542,8 +563,7 @@ proc patch_cost {assign} {
     return $cost
 }
 
-# Start from the spares nearest the read-back register, then move or swap
-# gates among the candidates while the cost falls
+# Start from the spares nearest the read-back register
 lassign [spot [register u_registers.read_data[1]]] centre_x centre_y
 set assign [dict create]
 set taken [dict create]
@@ -562,11 +582,132 @@ dict for {name cell} $gate_cell {
     dict set assign $name $inst
     dict set taken $inst $name
 }
+
+# Spreading before the annealing, which cannot move a chain of gates as a
+# whole: each gate in turn goes to the free spare nearest the centre of the
+# pins it connects, each pin weighted by its net driver's resistance. A fixed
+# signal counts at the point of its wire box nearest the gate.
+proc pull_centre {name assign} {
+    lassign [spot [dict get $assign $name]] gate_x gate_y
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum_weight 0.0
+    foreach key [dict get $::gate_nets $name] {
+        set points {}
+        if {[dict exists $::gate_cell $key]} {
+            set weight [lindex [spare_before [dict get $assign $key]] 0]
+            if {$key ne $name} {
+                lappend points [spot [dict get $assign $key]]
+            }
+        } else {
+            set best 1e18
+            foreach candidate [dict get $::taps $key] {
+                lassign [lindex $candidate 1] resistance - - x0 y0 x1 y1
+                set x [expr {min(max($gate_x, $x0), $x1)}]
+                set y [expr {min(max($gate_y, $y0), $y1)}]
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set weight $resistance
+                    set point [list $x $y]
+                }
+            }
+            lappend points $point
+        }
+        foreach load [dict get $::net_loads $key] {
+            if {$load eq $name} {
+                continue
+            }
+            lappend points [spot [expr {[dict exists $assign $load] ? [dict get $assign $load] : $load}]]
+        }
+        foreach point $points {
+            lassign $point x y
+            set sum_x [expr {$sum_x + $weight * $x}]
+            set sum_y [expr {$sum_y + $weight * $y}]
+            set sum_weight [expr {$sum_weight + $weight}]
+        }
+    }
+    return [list [expr {$sum_x / $sum_weight}] [expr {$sum_y / $sum_weight}]]
+}
+
+proc spread {assign rounds fixed} {
+    set taken [dict create]
+    dict for {name inst} $assign {
+        dict set taken $inst $name
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        dict for {name cell} $::gate_cell {
+            if {$name in $fixed} {
+                continue
+            }
+            lassign [pull_centre $name $assign] centre_x centre_y
+            set best ""
+            set best_distance 1e18
+            foreach inst [dict get $::pool $cell] {
+                if {[dict exists $taken $inst] && [dict get $taken $inst] ne $name} {
+                    continue
+                }
+                lassign [spot $inst] x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            dict unset taken [dict get $assign $name]
+            dict set assign $name $best
+            dict set taken $best $name
+        }
+    }
+    return $assign
+}
+
+# The flops settle wherever they start, since every gate they feed follows
+# them. Each spare flop of the pool is therefore tried for the first flop,
+# with the second on the nearest other one, the other gates spread around
+# them, and the cheapest goes on to the annealing.
+set flop_names {}
+dict for {name cell} $gate_cell {
+    if {$cell eq "sdfxtp_1"} {
+        lappend flop_names $name
+    }
+}
+set flops [dict get $pool sdfxtp_1]
+set seeds [list $assign]
+foreach first $flops {
+    lassign [spot $first] first_x first_y
+    set ranked {}
+    foreach other $flops {
+        if {$other ne $first} {
+            lassign [spot $other] x y
+            lappend ranked [list [expr {abs($x - $first_x) + abs($y - $first_y)}] $other]
+        }
+    }
+    set seed $assign
+    dict set seed [lindex $flop_names 0] $first
+    dict set seed [lindex $flop_names 1] [lindex [lsort -real -index 0 $ranked] 0 1]
+    lappend seeds $seed
+}
+set best_cost 1e18
+foreach seed $seeds {
+    set trial [spread $seed 10 $flop_names]
+    set trial_cost [patch_cost $trial]
+    if {$trial_cost < $best_cost} {
+        set best_cost $trial_cost
+        set assign $trial
+    }
+}
+set assign [spread $assign 20 $flop_names]
+set taken [dict create]
+dict for {name inst} $assign {
+    dict set taken $inst $name
+}
+puts [format "ECO change b: %d starts spread, %d spare flops in the pool" [llength $seeds] [llength $flops]]
 set cost [patch_cost $assign]
 set start_cost $cost
 
-# Cost change of a move of one gate to a spare, swapping with the gate
-# that holds it
+# Then move or swap gates among the candidates while the cost falls. Cost
+# change of a move of one gate to a spare, swapping with the gate that holds it
 proc move_delta {assign name inst} {
     set current [dict get $assign $name]
     set other [expr {[dict exists $::taken $inst] ? [dict get $::taken $inst] : ""}]
@@ -637,7 +778,7 @@ for {set pass 0} {$pass < 40} {incr pass} {
     }
 }
 set cost [patch_cost $assign]
-puts [format "ECO change b: slew cost %.3g from %.3g at the nearest spares, %d moves and %d passes" \
+puts [format "ECO change b: slew cost %.3g from %.3g after spreading, %d moves and %d passes" \
     $cost $start_cost $moves [expr {$pass + 1}]]
 
 # Taps, and the estimate for every patch net
