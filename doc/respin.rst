@@ -17,8 +17,9 @@ The flow
 
 ``make revb-eco`` runs ``flow/eco_revb.tcl`` on ``build/final/wse_top.odb``,
 the routed and filled database of revision A. It finds everything by query:
-registers by their RTL name, the nets on their pins, and for each new gate
-the nearest free spare of the right kind to the cells that drive its inputs.
+registers by their RTL name and the nets on their pins. Each new gate then
+takes a free spare of the right kind, chosen by a search on the estimated
+slew of the patch nets (see change b).
 A spare is free while its inputs are on its group's tie net. A spare flop
 must also hang on a leaf of the free-running clock tree, since most of them
 sit behind the engines' clock gates. The stage then checks the result and
@@ -98,9 +99,28 @@ which have no reset pin, so the register file's synchronized reset (the
 ``RESET_B`` net of ``status_framing``) enters their D input as data. The
 read-back must keep the priority of the register file's read multiplexer,
 in which every later select overrides bit 1, and it must give 0 when
-``held_write`` is set or ``select_any`` is clear. It is built from register
-outputs only, so the patch does not depend on the gate names that
-synthesis chose.
+``held_write`` is set or ``select_any`` is clear.
+
+The patch is built from register outputs and from two nets of revision A,
+``access_write`` (``net9834``, an inv_8 in the wide gap that a buf_6 carries
+into the south channel) and ``~(access & select_any & ~held_write)``
+(``_002760_``, the nand3b beside ``read_error``). Taking them saves about four
+gates and two crossings of the wide gap. The script finds them by their
+names in build 28 and stops if a name is missing or has another driving
+cell, so a new revision A layout needs the two names looked up again.
+The equivalence run is what proves their functions.
+
+The register file lies in two clusters about 700 um apart, the selects,
+reset and ``irq_request`` in the south channel and the APB side with
+``read_data[1]`` in the wide gap. The two flops and their next-state logic
+go to the south cluster, and only the read-back crosses, as ``read_bit`` on
+two inverters and ``ours_open`` on one. The search first spreads the gates
+towards the pins they connect, from every free spare flop on the plain
+clock, and then anneals. Started from the read-back register alone, it kept
+the flops in the middle band, with their weak outputs on 500 to 600 um of
+wire. A signal is tapped after a buffer or a pair of inverters where that
+gives a stronger driver (``select_status`` after its bufinv_8 and
+``held_wdata[1]`` after its inv_8).
 
 .. list-table::
    :header-rows: 1
