@@ -321,7 +321,7 @@ proc driver_of {net} {
 
 # Driver of a net past the buffers that repair put in: {iterm ITERM},
 # {port NAME} or NULL
-# Setup repair at placement buffers with inverter pairs too, so the trace
+# Setup repair buffers with inverter pairs too (inv, clkinv, bufinv), so the trace
 # passes inverters and gives the source only where their count is even
 proc source_of {net} {
     set inverted 0
@@ -337,7 +337,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {__(inv|clkinv)_[0-9]+$} $master]} {
+        if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $master]} {
             set inverted [expr {!$inverted}]
         } elseif {![regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
             return [expr {$inverted ? "NULL" : [list iterm $driver]}]
