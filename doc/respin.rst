@@ -9,8 +9,11 @@ groups' tie nets to signals and by hanging existing pins on spare outputs.
 Only the wires of the nets that gained or lost a pin are destroyed and
 routed again.
 
-The figures below come from run 16 (``make signoff`` on a clean clone of
-commit d62bc60), on the 3,799 um revision A layout of releases 1.1 and 1.2.
+The figures below come from run 18 (build 28), the 3,351 x 1,200 um revision
+A layout, and from revision B's ECO on it. The timing, the spare map, both
+XOR runs and equivalence were run on these outputs afterwards. Sign-off has
+not been run on build 28, so no sign-off figure is given for either
+revision.
 
 The flow
 --------
@@ -31,9 +34,9 @@ removed, moved, turned or given another master, or if the router leaves a
 violation, an open net or an antenna violation. It then checks slew and
 load on every pin outside the SRAMs at ss and ff (``flow/eco_electrical.tcl``),
 and ``make revb-eco`` fails on a miss that ``signoff/pending`` does not list.
-In run 16 it found no miss. Antennas must be mended in metal, because a
-diode would be a new cell. Vias are kept inside the cells' li1 pins so that
-li1 does not change.
+In run 18 (build 28) it found no miss. Antennas must be mended in metal,
+because a diode would be a new cell. Vias are kept inside the cells' li1
+pins so that li1 does not change.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +44,9 @@ li1 does not change.
    * - Target
      - Does
    * - ``make revb-eco``
-     - the ECO stage (28 s on three threads in run 16)
+     - the ECO stage (62 s on three threads in run 18, build 28)
    * - ``make revb-gds``
-     - the GDS, merged by the same script as revision A's (86 s)
+     - the GDS, merged by the same script as revision A's (77 s)
    * - ``make revb-xor``
      - XOR of every base layer of both GDS files, which must be empty
    * - ``make revb-xor-fault``
@@ -51,9 +54,10 @@ li1 does not change.
        which must fail
    * - ``make revb-timing``
      - setup and hold of both revisions in both modes at three corners
+       (179 s for the twelve sessions, three at a time)
    * - ``make spare-map``
      - the spare groups of a DEF with their clocks and use, as tables and
-       a picture (``build/revb/spare_map/``)
+       a picture (``build/revb/spare_map/``), in 5 s
 
 Change a: first labelled neighbor
 ---------------------------------
@@ -75,19 +79,20 @@ changed net on the label-write path, and it carries a constant.
      - Place (um)
      - Pins tied
    * - 0
-     - ``spare_177_tie`` (anchored group)
-     - 272.09, 1073.04
-     - 3
-   * - 1
-     - ``spare_144_tie``
-     - 3117.65, 694.96
-     - 3
-   * - 2
-     - ``spare_179_tie`` (anchored group)
-     - 3368.35, 1005.04
+     - ``spare_182_tie`` (anchored group)
+     - 702.19, 1119.28
      - 2
+   * - 1
+     - ``spare_134_tie``
+     - 1871.97, 692.24
+     - 8
+   * - 2
+     - ``spare_184_tie`` (anchored group)
+     - 2608.43, 1149.20
+     - 1
 
-The script counts 3 gates for this change (the tie cells) and 8 pins tied.
+Places are cell centers, here and below. The script counts 3 gates for this
+change (the tie cells) and 11 pins tied in run 18 (build 28).
 
 Change b: STATUS.NO_MARKER and IRQ_ENABLE[1]
 --------------------------------------------
@@ -131,87 +136,111 @@ gives a stronger driver (``select_status`` after its bufinv_8 and
      - Place (um)
    * - ``status_no_marker``
      - new flop
-     - ``spare_53_sdfxtp_1_0``
-     - 1250.05, 25.84
+     - ``spare_35_sdfxtp_1_1``
+     - 1259.71, 25.84
    * - ``irq_enable_no_marker``
      - new flop
-     - ``spare_53_sdfxtp_1_1``
-     - 1262.01, 28.56
-   * - ``request_seen_n``, ``access``
-     - ``request_seen & ~acknowledge`` (inv, nor2)
-     - ``spare_55_inv_2_0``, ``spare_55_nor2_2_0``
-     - 1515.47, 25.84 and 1524.67, 20.40
-   * - ``write_n``, ``write``
-     - access and ``held_write`` (nand2, inv)
-     - ``spare_54_nand2_2_0``, ``spare_176_inv_2_1``
-     - 1372.41, 25.84 and 1268.45, 23.12
-   * - ``status_select_n``, ``status_keep``
-     - no write of 1 to ``STATUS[1]`` (nand2, and a mux2 whose select and
-       second input share ``write_n``, which makes an OR)
-     - ``spare_176_nand2_2_2``, ``spare_175_mux2_2_1``
-     - 1276.27, 20.40 and 1271.21, 23.12
-   * - ``status_hold_n``
-     - set or hold, inverted (a21oi)
-     - ``spare_53_a21oi_2_0``
-     - 1242.23, 28.56
-   * - ``reset``, ``status_next``
-     - reset taken as data (inv, nor2)
-     - ``spare_175_inv_2_3``, ``spare_53_nor2_2_0``
-     - 1241.77, 23.12 and 1231.65, 23.12
-   * - ``enable_write_n``, ``enable_hold``
-     - write of ``IRQ_ENABLE[1]`` (nand2, mux2)
-     - ``spare_176_nand2_2_0``, ``spare_175_mux2_2_0``
-     - 1273.51, 20.40 and 1267.53, 20.40
-   * - ``enable_next``
-     - reset taken as data, the mux's other input on its tie net (mux2)
-     - ``spare_176_mux2_2_0``
-     - 1301.57, 25.84
-   * - ``irq_n``, ``irq_next``
-     - new D of ``irq_request`` (a21oi, inv)
-     - ``spare_175_a21oi_2_0``, ``spare_176_inv_2_0``
-     - 1279.03, 20.40 and 1267.07, 23.12
-   * - ``later``
-     - any select that overrides bit 1 (four nor2, two nand2)
-     - ``spare_176_nor2_2_0``, ``spare_176_nor2_2_3``, ``spare_54_nor2_2_0``,
-       ``spare_175_nand2_2_3``, ``spare_176_nor2_2_1``, ``spare_176_nand2_2_1``
-     - 1250.97 to 1380.69, 17.68 to 28.56
-   * - ``read_enable_n``
-     - read of ``IRQ_ENABLE`` or ``STATUS`` that bit 1 answers (three nor2,
-       two nand2)
-     - ``spare_176_nor2_2_4``, ``spare_54_nand2_2_1``, ``spare_54_nor2_2_1``,
-       ``spare_176_nor2_2_2``, ``spare_176_nand2_2_3``
-     - 1283.63 to 1379.77, 20.40 to 25.84
-   * - ``read_bit``, ``read_next``
-     - new D of ``read_data[1]`` (two mux2)
-     - ``spare_175_mux2_2_2``, ``spare_53_mux2_2_0``
-     - 1277.19, 17.68 and 1241.31, 25.84
+     - ``spare_179_sdfxtp_1_0``
+     - 1337.91, 39.44
+   * - ``event_1``, ``event_2``, ``event_n``
+     - ``no_marker_event`` carried east from the dispatcher, inverted (three
+       inv)
+     - ``spare_58_inv_2_0``, ``spare_62_inv_2_0``, ``spare_66_inv_2_0``
+     - 360.87, 789.13 and 1220.61, all at 504.56
+   * - ``reset``
+     - reset taken as data, inverted (inv)
+     - ``spare_35_inv_2_1``
+     - 1227.05, 25.84
+   * - ``write_one``, ``status_keep``
+     - no write of 1 to ``STATUS[1]`` (a mux2 whose first input is tied low,
+       which makes an AND of the write strobe and ``held_wdata[1]``, and a
+       nand2 with ``select_status``)
+     - ``spare_179_mux2_2_2``, ``spare_179_nand2_2_1``
+     - 1334.23, 36.72 and 1309.39, 36.72
+   * - ``status_kept_n``, ``status_next``
+     - set or hold, inverted, with the reset (nand2, a21oi)
+     - ``spare_179_nand2_2_3``, ``spare_35_a21oi_2_0``
+     - 1297.89, 36.72 and 1244.53, 25.84
+   * - ``enable_written``, ``enable_hold``, ``enable_next``
+     - write of ``IRQ_ENABLE[1]``, and the reset taken as data with the last
+       mux's first input on its tie net (three mux2)
+     - ``spare_180_mux2_2_0``, ``spare_180_mux2_2_2``, ``spare_179_mux2_2_0``
+     - 1357.69, 39.44, 1370.57, 36.72 and 1334.69, 34.00
+   * - ``irq_both``, ``irq_next``
+     - new D of ``irq_request`` (two mux2, the second with its select and
+       second input on one net, which makes an OR)
+     - ``spare_179_mux2_2_1``, ``spare_180_mux2_2_1``
+     - 1338.83, 34.00 and 1365.97, 36.72
+   * - ``read_bit``, ``read_bit_n``, ``read_bit_far``
+     - bit 1 of ``STATUS`` or ``IRQ_ENABLE``, carried to the wide gap (mux2,
+       two inv)
+     - ``spare_36_mux2_2_0``, ``spare_39_inv_2_0``, ``spare_1_inv_2_1``
+     - 1350.33, 25.84, 1660.37, 28.56 and 1741.33, 243.44
+   * - ``ours_n``, ``later_counts``, ``later_busy``, ``later_south``,
+       ``ours_open``, ``ours_blocked``
+     - a read of ``STATUS`` or ``IRQ_ENABLE`` with no later select of the
+       south channel, carried to the wide gap (four nor2, nand2, inv)
+     - ``spare_37_nor2_2_1``, ``spare_38_nor2_2_1``, ``spare_39_nor2_2_1``,
+       ``spare_39_nand2_2_0``, ``spare_39_nor2_2_0``, ``spare_0_inv_2_1``
+     - 1451.07 to 1664.97, 20.40 to 31.28, and 1741.33, 102.00
+   * - ``later_cycles``, ``read_tiles``, ``read_gap_n``, ``read_enable``
+     - the later selects of the wide gap and the read strobe (three nor2,
+       nand2)
+     - ``spare_4_nor2_2_1``, ``spare_5_nor2_2_1``, ``spare_5_nand2_2_1``,
+       ``spare_5_nor2_2_0``
+     - 1855.41 to 1868.29, 246.16 to 382.16
+   * - ``read_next``
+     - new D of ``read_data[1]`` (mux2)
+     - ``spare_186_mux2_2_1``
+     - 1871.97, 442.00
 
-The script counts 29 gates for this change: 27 logic gates and the 2 flops
-(4 inv, 7 nand2, 9 nor2, 2 a21oi, 5 mux2). Eighteen of the gates come from
-the two anchored groups beside the register file (175 and 176), which give
-up every nand2 and nor2 of group 176. The rest, and the two flops, come from
-groups 53 to 55 along the south edge, so the whole patch lies between
-x = 1,231.65 and 1,524.67 um. The stage chooses the spares by a search that
-weighs the wire it adds to each net by the strength of the net's driver,
-since a long wire on a weak driver breaks the slew limit, and it taps a
-signal from a weak driver after that driver's buffer where there is one
-(``acknowledge`` after ``rebuffer31165`` and ``no_marker_event`` after
-``load_slew1374``). The search cut its cost from 1.5e6 to 7.48e5 (square
-microns, weighted) in 5 passes, and the stage's own slew and load check
-found no miss at ss or ff.
+The script counts 29 gates for this change in run 18 (build 28): 27 logic
+gates and the 2 flops (7 inv, 4 nand2, 7 nor2, 1 a21oi, 8 mux2). The flops
+and 17 gates lie in the south channel, in groups 35 to 39 along the south
+edge and in the anchored groups 179 and 180 beside the selects, which give
+up all six of their mux2 and two nand2. Groups 58, 62 and 66 in the middle
+band carry ``no_marker_event``, and seven gates in groups 0, 1, 4, 5 and the
+anchored group 186 take the read-back up the wide gap to ``read_data[1]``.
+
+The search spread the gates from 70 starts over a pool of 69 spare flops,
+and the annealing then took the slew cost from 316 to 52.2 in 60,000 moves
+and 2 passes. Five signals were taken from copies behind their driver's
+buffer or inverter pair, where that gave the lower estimate:
+``held_wdata[1]`` (``net26985``), ``access_write`` (``net46565``),
+``select_status`` (``net9733``), ``select_engine_busy`` (``net9728``) and the
+read strobe (``net18480``). The highest estimated slew of a patch net is
+1.18 ns at ss (``ours_n``), and the stage's own slew and load check found no
+miss at ss or ff.
 
 Routing
 -------
 
-58 nets were routed again: the 27 new ones, the tie nets of the eight
-groups that gave cells, the three ``contested`` nets, the spare flops' two
-scan outputs, the 13 register outputs that gained loads, and five nets of
-existing drivers (the D nets of ``irq_request`` and ``read_data[1]``, the
-reset net and the two tapped nets). Only these nets lost their wires, and
-the router may move neighboring wires in metal to make way. The power grid
-(every special net) is unchanged. The router cleared its violations in six
-rounds (61 after the first) and left no violation, no open net and no
-antenna violation. No cell was added, removed, moved or changed.
+66 nets were routed again in run 18 (build 28): the 27 new ones, the tie
+nets of the 18 groups that gave cells, the three ``contested`` nets, the
+spare flops' two scan outputs, the 8 register outputs that gained loads
+(``no_marker_event`` and seven selects), and 8 nets of existing drivers (the
+old D nets of ``irq_request`` and ``read_data[1]``, now mux inputs, and the
+six tapped copies, the reset's among them). Only these nets lost their
+wires, and the router may move neighboring wires in metal to make way. The
+power grid (every special net) is unchanged.
+
+Incremental global routing of the 66 nets first left an overflow of 12,
+which a reroute with the nets around the congestion cleared. The detailed
+router found 246 violations in its first round and none after the second,
+and 5 antenna violations were mended by jumpers. It left no violation, no
+open net and no antenna violation, and no cell was added, removed, moved or
+changed.
+
+.. code-block:: text
+
+   ECO revision B
+     change a: 3 gates, 11 pins tied
+     change b: 29 gates
+     nets routed again: 66
+     cells added, removed, moved or changed: 0
+     router violations: 0
+     unrouted nets: 0
+     antenna violations: 0
 
 Base layers
 -----------
@@ -230,14 +259,20 @@ labels carry no area and are not compared.
    * - Run
      - Result
    * - ``make revb-xor``
-     - PASS, all 60 base layers equal. 21 layers and purposes are present
-       and every XOR is empty (nwell, dnwell, diff, tap, poly, licon1, li1
-       drawing and pins, nsdm, psdm, hvtp, npc and their label and pin
-       purposes), and 39 are absent from both files
+     - PASS, all 60 base layers equal, in 84 s. 21 layers and purposes are
+       present and every XOR is empty (nwell, dnwell, pwell, diff, tap,
+       poly, licon1, li1, hvtp, nsdm, psdm and npc, with their label, pin,
+       short and model purposes where present), and 39 are absent from
+       both files
    * - ``make revb-xor-fault``
-     - pass, with ``spare_0_inv_2_0`` moved ten sites from (53.82, 103.36)
-       the XOR fails on 12 layers (nwell, diff, poly, licon1, li1, hvtp,
-       nsdm, psdm, npc and the well and li1 pins) near the moved inverter
+     - pass, in 162 s with the GDS of the copy. With ``spare_0_inv_2_0``
+       moved ten sites from (1736.96, 106.08) the XOR fails on 12 layers
+       (nwell, diff, poly, licon1, li1, hvtp, nsdm, psdm, npc and the well
+       and li1 pins) near the moved inverter
+
+Both were run again on the outputs of build 28 for these figures. The
+targets print no time of their own, so the times are the wall time of each
+``make`` call.
 
 Timing
 ------
@@ -251,7 +286,7 @@ corner, so only the cells change from corner to corner. Change a is
 measured on the paths through the outputs of the cells whose input was
 tied, and change b on the paths into the D pins that it rewired
 (``irq_request``, ``read_data[1]`` and, in revision B, the two new flops).
-Slack is in ns.
+Slack is in ns, from run 18 (build 28).
 
 .. list-table::
    :header-rows: 1
@@ -264,64 +299,68 @@ Slack is in ns.
      - Change b setup A / B
      - Change b hold A / B
    * - func, ss
-     - 0.050 / 0.050
-     - 0.354 / 0.354
-     - 1.189 / 2.095
-     - 0.893 / 1.838
-     - 4.886 / 4.396
-     - 1.175 / 1.346
+     - 0.527 / 0.527
+     - 0.396 / 0.396
+     - 1.511 / 1.513
+     - 1.661 / 1.663
+     - 1.781 / 0.622
+     - 1.039 / 1.254
    * - func, tt
-     - 2.329 / 2.329
-     - 0.192 / 0.192
-     - 5.121 / 5.778
-     - 0.407 / 0.881
-     - 7.264 / 6.979
-     - 0.558 / 0.664
+     - 2.664 / 2.664
+     - 0.195 / 0.195
+     - 5.625 / 5.626
+     - 0.874 / 0.875
+     - 5.341 / 4.750
+     - 0.483 / 0.630
    * - func, ff
-     - 3.016 / 3.016
-     - 0.105 / 0.106
-     - 6.629 / 7.224
-     - 0.242 / 0.535
-     - 8.136 / 7.968
-     - 0.326 / 0.402
+     - 3.162 / 3.162
+     - 0.099 / 0.099
+     - 7.163 / 7.163
+     - 0.553 / 0.554
+     - 6.736 / 6.419
+     - 0.282 / 0.391
    * - shift, ss
-     - 1.027 / 1.022
-     - 0.534 / 0.535
-     - 30.289 / 31.195
-     - 0.893 / 1.838
-     - 33.986 / 5.871
-     - 1.175 / 1.346
+     - 1.294 / 1.293
+     - 0.474 / 0.474
+     - 30.611 / 30.613
+     - 1.661 / 1.663
+     - 30.881 / 3.645
+     - 1.039 / 1.254
    * - shift, tt
-     - 4.957 / 4.954
-     - 0.213 / 0.213
-     - 34.221 / 34.878
-     - 0.407 / 0.881
-     - 36.364 / 7.807
-     - 0.558 / 0.664
+     - 5.110 / 5.109
+     - 0.199 / 0.199
+     - 34.725 / 34.726
+     - 0.874 / 0.875
+     - 34.441 / 6.660
+     - 0.483 / 0.630
    * - shift, ff
-     - 6.595 / 6.593
-     - 0.105 / 0.106
-     - 35.729 / 36.324
-     - 0.242 / 0.535
-     - 37.236 / 8.528
-     - 0.326 / 0.402
+     - 6.675 / 6.675
+     - 0.099 / 0.099
+     - 36.263 / 36.263
+     - 0.553 / 0.554
+     - 35.836 / 7.815
+     - 0.282 / 0.391
 
-The worst slack of either mode moves by at most 5 ps (shift setup at ss,
-1.027 to 1.022 ns). The label-write paths gain, because the tied select no
-longer switches: change a's worst setup at ss goes from 1.189 to 2.095 ns
-and its hold from 0.893 to 1.838 ns. The read-back path of change b loses
-0.49 ns of setup at ss to its new wires and gates and keeps 4.396 ns. In
+The worst slack of either mode moves by at most 1 ps. Change a moves by
+2 ps at most. Its worst path through the tied cells runs from
+``u_engine0.u_flood.first_label[3]`` to ``win_labelled[10]`` and enters
+them by another input, so tying the select does not shorten it. Run 16 had
+read a gain of 0.9 ns of setup at ss there, which build 28 does not show.
+
+The read-back path of change b loses 1.16 ns of setup at ss to its new
+wires and gates and keeps 0.622 ns. Its worst path runs from
+``u_registers.select_tiles_out`` through the wide gap to
+``read_data[1]``, and the last spare mux2 (``spare_186_mux2_2_1``) alone
+takes 0.734 ns of it. Hold on the rewired D pins gains at every corner. In
 shift mode the reset synchronizers are bypassed, so revision B's change b
 figure there is the path from the ``rst_n`` pin into the D input of
-``spare_53_sdfxtp_1_1``, where the reset enters as data (5.871 ns at ss
+``spare_179_sdfxtp_1_0``, where the reset enters as data (3.645 ns at ss
 against the 40 ns shift clock). Revision A has no such path.
 
-These are the flow's own figures, and at ss they read less setup slack than
-sign-off (+0.050 against +0.195 ns on revision A), so they serve to compare
-the two revisions. Sign-off's run of revision B, with its own parasitics at
-each corner, reads the same functional figures as revision A (+0.195 ns of
-setup at ss, +0.103 ns of hold at ff), and shift setup at ss drops from
-1.218 to 1.211 ns.
+These are the flow's own figures, meant to compare the two revisions. The
+ECO stage's own routed timing of revision B agrees with them at ss (worst
+setup 0.527 ns in func and 1.292 ns in shift). Sign-off's timing of either
+revision was not run on build 28.
 
 Equivalence
 -----------
@@ -329,15 +368,18 @@ Equivalence
 The revision B netlist (``build/revb/eco/wse_top.v``) was proved equal to
 the revision B RTL by ``make revb-equiv``, which writes its job as ``make
 equiv`` does (clocks ``clk`` and ``pclk``, ``scan_en`` and ``test_mode``
-held at 0, ``scan_out`` left out): EQUIVALENT in 47 s in run 16. The new
-registers are matched by behavior, not by name: ``u_registers.status_no_marker``
-is ``spare_53_sdfxtp_1_0`` and ``u_registers.irq_enable_no_marker`` is
-``spare_53_sdfxtp_1_1`` (``build/revb/eco/registers.txt``).
+held at 0, ``scan_out`` left out). On build 28 it printed EQUIV PASS in
+19 s, on three threads, with the verdict EQUIVALENT and the nine SRAMs
+compared at their pins. The new registers are matched by behavior, not by
+name: ``u_registers.status_no_marker`` is ``spare_35_sdfxtp_1_1`` and
+``u_registers.irq_enable_no_marker`` is ``spare_179_sdfxtp_1_0``
+(``build/revb/eco/registers.txt``).
 
 The first patch failed this proof at ``irq``, because its clear term for
 ``STATUS[1]`` was true on any write rather than on a write of 1 to
-``STATUS``. The clear is now a NAND of ``select_status`` and
-``held_wdata[1]``, ORed with the inverted write strobe by a spare mux.
+``STATUS``. The clear is now the NAND of ``select_status`` with the AND of
+the write strobe and ``held_wdata[1]``, which a spare mux with its first
+input tied low makes.
 
 Spare map
 ---------
@@ -345,9 +387,9 @@ Spare map
 ``make spare-map`` reads the revision B DEF and writes every spare group
 with its cells, place, flop clocks and use (``spare_map.csv`` and
 ``spare_map.rst``) and a picture (``spare_map.png``) into
-``build/revb/spare_map/``. In run 16 it found 183 groups of 2,276 cells,
-366 of them scan flops, and 32 cells used by revision B in eight groups.
-The groups' flops hang on these clocks:
+``build/revb/spare_map/``. In run 18 (build 28) it found 188 groups of
+2,364 cells, 376 of them scan flops, and 32 cells used by revision B in 18
+groups. The groups' flops hang on these clocks:
 
 .. list-table::
    :header-rows: 1
@@ -355,43 +397,46 @@ The groups' flops hang on these clocks:
    * - Flop clocks
      - Groups
    * - Both on a free-running ``clk`` leaf
-     - 29
-   * - One on ``pclk`` and one on ``clk`` (round the APB bridge), the
-       ``clk`` flop behind the register file's held-access gate in three
-     - 4
+     - 68
+   * - One on ``pclk`` and one on a free-running ``clk`` leaf
+     - 1
+   * - One on ``pclk`` and one behind engine 1's clock gate
+     - 13
+   * - One on ``pclk`` and one behind the register file's held-access gate
+     - 2
+   * - Both behind the register file's held-access gate
+     - 1
    * - Both behind an engine's clock gate
-     - 150 (47 of engine 0, 58 of engine 1, 45 of engine 2)
+     - 103 (40 of engine 0, 22 of engine 1, 41 of engine 2)
 
-So 59 spare flops sit on free-running ``clk`` leaves and four on ``pclk``
+So 137 spare flops sit on free-running ``clk`` leaves and 16 on ``pclk``
 leaves, and only these can take a register that must run while the engines'
-clocks are gated. Revision B took two of the 59.
+clocks are gated. Revision B took two of the 137.
 
-.. figure:: images/spare-map-run16.png
+.. figure:: images/spare-map-run18.png
    :width: 100%
-   :alt: spare groups over the die of wse_top, revision B of run 16
+   :alt: spare groups over the die of wse_top, revision B of run 18
 
-   Spare groups of revision B in run 16, drawn by ``make spare-map``. The
-   SRAMs are grey, groups with used cells red and numbered, groups with a
-   flop on a free-running leaf green, and groups whose flops are all behind
-   a clock gate blue. The numbers of groups 53, 54, 175 and 176 overlap
-   south of engine 0's table SRAM.
+   Spare groups of revision B in run 18 (build 28), drawn by ``make
+   spare-map``. The SRAMs are grey, groups with used cells red and
+   numbered, groups with a flop on a free-running leaf green, and groups
+   whose flops are all behind a clock gate blue. The numbers of groups 35,
+   36, 179 and 180 overlap in the south channel.
 
 Runs
 ----
 
-Every figure above comes from run 16, ``make signoff`` on a clean clone of
-commit d62bc60: the ECO stage, the GDS, both XOR runs, the timing, the spare
-map and equivalence. The sign-off run of revision B
-(``signoff/wse_top_revb.toml``) ended SIGNOFF OPEN with 28 checks passed,
-among them slew and load, the ``[frozen]`` check against the revision A
-layout, equivalence, DRC and LVS. Only the goals are open (the die area and
-the directed run's slowest tile, both listed in ``signoff/pending``), as on
-revision A. Its record is *Run 16: the 3,351 um die with a tree stage that
-meets its limits, and release 1.2*, section Sign-off.
+Every figure above comes from run 18 (build 28): the ECO stage and the GDS
+as the flow left them, and both XOR runs, equivalence, the timing and the
+spare map run afterwards on its outputs. Sign-off of revision B
+(``signoff/wse_top_revb.toml``) has not been run on build 28, so its
+verdict, its own timing at each corner, slew and load, DRC and LVS are not
+known for this layout.
 
 What is not checked
 -------------------
 
+- Sign-off of revision B on build 28, as above.
 - The sign-off run's gate-level check passes the bench on revision B's
-  synthesized and final netlists; our own bench targets run it on the RTL
+  synthesized and final netlists. Our own bench targets run it on the RTL
   only.
