@@ -16,11 +16,10 @@ ECO stage, once that stage and its GDS have run. Both folders hold the same
 25 files, and each lists them with their size and SHA-256 in its own
 ``MANIFEST.txt``. None of them is committed.
 
-The figures on this page come from run 16, which built both revisions of
-the 3,799 um layout from a clean clone of commit d62bc60 and wrote their
-views with ``make handoff`` (*Run 16: the 3,351 um die with a tree stage
-that meets its limits, and release 1.2*, section Sign-off). The layout is
-that of releases 1.1 and 1.2.
+The figures on this page come from run 18 (build 28), the 3,351 x 1,200 um
+layout of revision A and revision B's ECO on it, whose views were written by
+``make handoff``. Sign-off has not been run on build 28, so no figure here
+comes from it.
 
 .. list-table::
    :header-rows: 1
@@ -32,18 +31,18 @@ that of releases 1.1 and 1.2.
      - Layout with the kit's cells and the SRAMs merged, pin shapes on the
        pin and drawing datatypes
    * - ``wse_top.lef``
-     - Abstract, 3,799 x 1,200 um. The 238 signal pins, and ``VDD`` and
-       ``VSS`` as the block's met5 straps (12 and 13 of them). Every layer
+     - Abstract, 3,351 x 1,200 um. The 238 signal pins, and ``VDD`` and
+       ``VSS`` as the block's met5 straps (15 and 16 segments). Every layer
        up to met4 is blocked over the whole die, which covers the nine SRAMs.
        Nothing is blocked on met5, so that the SoC straps can land on ours.
    * - ``wse_top__ss_100C_1v60.lib``, ``wse_top__tt_025C_1v80.lib``,
        ``wse_top__ff_n40C_1v95.lib``
      - Timing models of the functional mode, one corner each
    * - ``wse_top.v``
-     - Netlist without supply pins, taps, decaps and fill (109,135
+     - Netlist without supply pins, taps, decaps and fill (108,743
        instances)
    * - ``wse_top.pg.v``
-     - Netlist with supply pins and every physical cell, for LVS (268,787
+     - Netlist with supply pins and every physical cell, for LVS (200,646
        instances)
    * - ``wse_top.max.spef``, ``wse_top.nom.spef``, ``wse_top.min.spef``
      - Parasitics of the routed wires
@@ -88,12 +87,11 @@ typical view only, which the SDC derates by 10% each way.
 
 The three SPEF files describe the same wires. Each is extracted by OpenRCX
 on the routed DEF with the PDK's rules of its corner (max, nom or min), as
-the sign-off command extracts them. Over the 107,573 nets of revision A the
-wires hold 1,387 pF at max, 1,259 pF at nom and 1,108 pF at min, that is 10%
-above and 12% below nominal, and their summed resistance is 34% above
-nominal at max and 25% below at min. The capacitance totals are those of
-sign-off's own extraction in run 16. Revision B has 26 more nets with wires
-(107,599), which add 0.6 pF at each corner.
+the sign-off command extracts them. In run 18 (build 28) the hand-off SPEF
+of revision A holds 107,177 nets, whose wires hold 1,224 pF at max, 1,109 pF
+at nom and 970 pF at min, that is 10% above and 12.5% below nominal. Their
+summed resistance is 14% above nominal at max and 10% below at min.
+Revision B has 27 more nets with wires (107,204), which add 1.2 to 1.5 pF.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -121,32 +119,30 @@ for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
      - Clock-to-output, latest, A / B (ns)
      - Clock-to-output, earliest, A / B (ns)
    * - ``ss_100C_1v60``
-     - 3.978 / 3.978
-     - -1.112 / -1.112
-     - 1.749 / 1.749
-     - 1.763 / 1.763
+     - 3.909 / 3.909
+     - -1.258 / -1.258
+     - 2.271 / 2.271
+     - 1.678 / 1.678
    * - ``tt_025C_1v80``
-     - 2.162 / 2.162
-     - -0.565 / -0.565
-     - 0.896 / 0.896
-     - 0.915 / 0.915
+     - 1.930 / 1.930
+     - -0.619 / -0.619
+     - 1.036 / 1.036
+     - 0.846 / 0.846
    * - ``ff_n40C_1v95``
-     - 1.294 / 1.294
-     - -0.336 / -0.336
-     - 0.577 / 0.577
-     - 0.559 / 0.559
+     - 1.226 / 1.226
+     - -0.377 / -0.377
+     - 0.683 / 0.683
+     - 0.527 / 0.527
 
 A negative hold means that an input may change before the ``clk`` edge at
 the pin. With the 4.5 ns input budget of the west edge, for example, the
-stream inputs keep 10 - 4.5 - 3.978 = 1.5 ns of setup at ss, before
+stream inputs keep 10 - 4.5 - 3.909 = 1.6 ns of setup at ss, before
 the clock uncertainty of the SoC.
 
-Note that the earliest clock-to-output reads above the latest at ss and
-tt. With ideal clocks the timer takes the model's clock-tree arcs off the
+With ideal clocks the timer takes the model's clock-tree arcs off the
 output arcs, the early arc on the earliest path and the late arc on the
-latest, and the late arc is the longer (4.19 to 5.41 ns at ss, against 3.67
-to 4.26 ns early). A SoC that propagates its clock to the ``clk`` pin sees
-the whole arcs, and the earliest below the latest.
+latest. A SoC that propagates its clock to the ``clk`` pin sees the whole
+arcs.
 
 SDC
 ~~~
@@ -157,17 +153,17 @@ after that, with each port delay referred to the clock pin of the register
 nearest the mean, so it needs no script of ours. Each corner picks its own
 register, and the typical one is handed off. The SoC should keep these
 delays as they are and time its side against the budgets given under
-Timing budgets below. In run 16 sign-off put the mean ``clk`` arrival at
-4.006 ns at ss, 2.240 ns at tt and 1.490 ns at ff, and the mean ``pclk``
-arrival at 0.805, 0.446 and 0.296 ns.
+Timing budgets below. The mean arrivals of run 18 (build 28) are given
+under Clocks and resets. Revision B's SDC refers the ``clk`` ports to
+another register near the same mean.
 
 Timing reports
 ~~~~~~~~~~~~~~
 
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
 committed SDC of each mode. A driver without parasitics is allowed only on a
-net without loads, and the summary counts them (2,376 in revision A and
-2,350 in revision B, whose patch wires 26 of them). They are unused adder
+net without loads, and the summary counts them (2,454 in revision A and
+2,427 in revision B, whose patch wires 27 of them). They are unused adder
 outputs, tie cells, SRAM read ports and the unread address bits. No endpoint
 fails in either mode at any corner.
 
@@ -180,35 +176,34 @@ fails in either mode at any corner.
      - Worst hold, A / B (ns)
    * - func
      - ``ss_100C_1v60``
-     - 0.219 / 0.219
-     - 0.330 / 0.330
+     - 0.527 / 0.527
+     - 0.396 / 0.396
    * - func
      - ``tt_025C_1v80``
-     - 2.458 / 2.458
-     - 0.178 / 0.178
+     - 2.739 / 2.739
+     - 0.194 / 0.194
    * - func
      - ``ff_n40C_1v95``
-     - 3.158 / 3.158
-     - 0.103 / 0.103
+     - 3.311 / 3.311
+     - 0.095 / 0.095
    * - shift
      - ``ss_100C_1v60``
-     - 1.227 / 1.219
-     - 0.522 / 0.522
+     - 1.294 / 1.293
+     - 0.474 / 0.474
    * - shift
      - ``tt_025C_1v80``
-     - 5.225 / 5.220
-     - 0.209 / 0.209
+     - 5.247 / 5.247
+     - 0.197 / 0.197
    * - shift
      - ``ff_n40C_1v95``
-     - 6.900 / 6.897
-     - 0.103 / 0.103
+     - 6.904 / 6.904
+     - 0.095 / 0.095
 
-The views read a little more slack than sign-off's own timing of run 16,
-which read functional setup at ss as +0.195 ns where the views read
-+0.219 ns. Every other setup figure of the table is within 11 ps of
-sign-off's, and every hold figure within 3 ps.
-Sign-off of revision B read the same functional figures, and shift setup
-at ss of 1.211 ns where the views read 1.219 ns.
+Sign-off's timing has not been run on build 28, so the views are not
+compared with it here. The final stage's own timing of revision A reads the
+same functional setup at ss (0.527 ns), hold at ff of 0.096 ns where the
+views read 0.095 ns, and shift setup at ss of 1.292 ns where the views read
+1.294 ns.
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -231,8 +226,8 @@ Read-back checks
 ``make handoff-fault`` breaks a copy of the revision A views in three ways
 (the pin ``irq`` taken out of the abstract, renamed in the tt model, and one
 cell of the netlist given an unknown master) and passes only when each check
-fails on its own fault. In run 16 every view read back, and the fault run
-passed on all three faults:
+fails on its own fault. In run 18 (build 28) every view of both revisions
+read back, and the fault run passed on all three faults:
 
 .. list-table::
    :header-rows: 1
@@ -241,21 +236,21 @@ passed on all three faults:
      - Revision A
      - Revision B
    * - Abstract
-     - 3,799.0 x 1,200.0 um, 238 signal pins, 12 ``VDD`` and 13 ``VSS``
+     - 3,351.0 x 1,200.0 um, 238 signal pins, 15 ``VDD`` and 16 ``VSS``
        straps, 9 SRAMs covered on met1 to met4
      - the same file as revision A's
    * - ``wse_top.v``
-     - 109,135 instances linked
-     - 109,135 instances linked
+     - 108,743 instances linked
+     - 108,743 instances linked
    * - ``wse_top.pg.v``
-     - 268,787 instances linked
-     - 268,787 instances linked
+     - 200,646 instances linked
+     - 200,646 instances linked
    * - Timing models
      - 238 pins at each corner
      - 238 pins at each corner
    * - GDS
-     - ``wse_top`` only, 3,799.000 x 1,200.000 um
-     - ``wse_top`` only, 3,799.000 x 1,200.000 um
+     - ``wse_top`` only, 3,351.000 x 1,200.000 um
+     - ``wse_top`` only, 3,351.000 x 1,200.000 um
 
 What differs between revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,13 +279,14 @@ are the same.
      - Same
      - Same
 
-In run 16 the abstracts of the two revisions are the same file, byte for
-byte. The timing views differ only where the ECO's new wires or the router's
-moved neighbors touch a port's path. In the models the arcs of five
-``scan_in`` bits move by up to 16 ps at ss (``scan_in[5]``), and those of
-every other pin by at most 1.1 ps (``rst_n``), so the stream figures under
-Timing models are the same for both. Inside the block, shift setup at ss
-drops from 1.227 to 1.219 ns, and the functional figures do not change.
+In run 18 (build 28) the abstracts of the two revisions are the same file,
+byte for byte. The timing views differ only where the ECO's new wires or the
+router's moved neighbors touch a port's path. In the models at ss the arcs
+of ``s_axis_tlast`` move by up to 28 ps and those of ``apb_pwdata[28]`` by
+9 ps, and those of every other pin by at most 6.3 ps (``scan_in[0]``), so
+the stream figures under Timing models are the same for both. Inside the
+block, shift setup at ss drops from 1.294 to 1.293 ns, and the functional
+figures do not change.
 
 Rebuilding
 ~~~~~~~~~~
@@ -301,28 +297,30 @@ changes (its database and GDS, the SDC, the SRAM views and the scripts
 ``build/revb/eco/wse_top.odb`` and ``build/revb/gds/wse_top.gds`` exist.
 ``make handoff-reva`` and ``make handoff-revb`` build one revision each, and
 ``make handoff-revb`` fails with a message naming the missing file. In run
-16 revision A took 378 s at two threads (169 s for the abstract, netlists,
-models and SPEF) and revision B 395 s.
+18 (build 28), with ``HANDOFF_THREADS=3``, revision A took 356 s (162 s for
+the abstract, netlists, models and SPEF) and revision B 374 s (163 s), and
+``make handoff-fault`` took 3 s.
 
 Pins
 ----
 
 The stream ports follow the data: ``s_axis_*`` and ``scan_in`` on the west
-edge, ``m_axis_*`` and ``scan_out`` on the east edge. APB, ``irq``, both
-clocks, both resets, ``test_mode`` and ``scan_en`` leave on the south edge
-in the pin gap of the south macro row, between the table SRAMs of engines 0
-and 1, about 250 um west of the middle of the block, so that the clock
-enters next to the middle of its trunk. Side pins are on met3 (0.8 x 0.3 um,
-at least 0.68 um apart) and south pins on met2 (0.14 x 0.485 um, at least
-0.46 um apart). No pin is on the north edge.
+edge (75 pins), ``m_axis_*`` and ``scan_out`` on the east edge (75 pins).
+APB, ``irq``, both clocks, both resets, ``test_mode`` and ``scan_en`` leave
+on the south edge (88 pins) in the pin gap of the south macro row, between
+the table SRAMs of engines 1 and 2, about 240 um east of the middle of the
+block. Side pins are on met3 (0.8 x 0.3 um, at least 0.68 um apart) and
+south pins on met2 (0.14 x 0.485 um, at least 0.46 um apart). No pin is on
+the north edge.
 
 The pin placer sets the pins at the floorplan, within the band between the
 macro rows on the sides and within the pin gap on the south edge. It does
-not keep the bits of a bus in order, and on the east edge the ``scan_out``
-bits sit between data bits, so the SoC must take each bit's place from the
-abstract. The table gives the spans in the abstract of run 16, measured at
-the pin centers from the south-west corner of the die (y on the side edges,
-x on the south edge).
+not keep the bits of a bus in order, and on the west edge the ``scan_in``
+bits sit on both sides of the data bits, so the SoC must take each bit's
+place from the abstract. The table gives the spans in the abstract of run 18
+(build 28), the same for both revisions, measured at the pin centers from
+the south-west corner of the die (y on the side edges, x on the south
+edge).
 
 .. list-table::
    :header-rows: 1
@@ -332,42 +330,45 @@ x on the south edge).
      - Pins
      - Position (um)
    * - West, met3
-     - ``scan_in[7:0]``
-     - 457.98 to 462.74
+     - ``s_axis_tlast``
+     - 457.98
    * -
-     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
-     - 528.70, 529.38, 543.66
+     - ``scan_in[7:0]``
+     - 458.66 to 461.38 (5 bits) and 738.82 to 742.22 (3 bits)
+   * -
+     - ``s_axis_tvalid``, ``s_axis_tready``
+     - 466.14, 468.86
    * -
      - ``s_axis_tdata[63:0]``
-     - 611.66 to 742.22
+     - 493.34 to 725.90
    * - East, met3
-     - ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tvalid``
-     - 466.14, 466.82, 470.22
+     - ``scan_out[7:0]``
+     - 532.78 to 574.94
+   * -
+     - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - 697.34, 698.02, 698.70
    * -
      - ``m_axis_tdata[63:0]``
-     - 467.50 to 583.78 (32 bits) and 642.26 to 720.46 (32 bits)
-   * -
-     - ``scan_out[7:0]``
-     - 562.02 to 585.82
+     - 699.38 to 742.22
    * - South, met2
      - ``apb_paddr[11:0]``
-     - 1,624.49 to 1,654.85
+     - 1,906.01 to 1,917.51
    * -
      - ``apb_pwdata[31:0]``
-     - 1,633.23 to 1,660.37
+     - 1,911.99 to 1,939.13
    * -
      - ``apb_prdata[31:0]``
-     - 1,627.25 to 1,668.19
+     - 1,910.61 to 1,949.71
    * -
-     - ``apb_psel``, ``apb_pready``, ``apb_pslverr``, ``apb_penable``,
-       ``apb_pwrite``
-     - 1,636.45, 1,640.13, 1,640.59, 1,641.05, 1,641.97
+     - ``apb_pwrite``, ``apb_pslverr``, ``apb_psel``, ``apb_pready``,
+       ``apb_penable``
+     - 1,914.75, 1,921.19, 1,923.03, 1,923.49, 1,924.41
    * -
-     - ``irq``, ``scan_en``, ``pclk``
-     - 1,642.43, 1,642.89, 1,643.35
+     - ``irq``, ``scan_en``, ``clk``, ``pclk``
+     - 1,915.21, 1,916.13, 1,916.59, 1,924.87
    * -
-     - ``clk``, ``rst_n``, ``test_mode``, ``presetn``
-     - 1,650.25, 1,650.71, 1,651.17, 1,654.39
+     - ``presetn``, ``rst_n``, ``test_mode``
+     - 1,928.55, 1,929.01, 1,929.47
 
 Clocks and resets
 -----------------
@@ -375,8 +376,49 @@ Clocks and resets
 ``clk`` (10 ns) and ``pclk`` (20 ns) are asynchronous to each other. Every
 signal between them crosses through the block's own two-flop synchronizers,
 so the SoC needs no clock relation. In scan shift both clocks run at 40 ns.
-The clock trees are built inside the block; the SoC sees the insertion delay
-in the block's timing views and should balance to the block's clock pins.
+The clock trees are built inside the block. The SoC sees their insertion
+delay in the block's timing views and should balance to the block's clock
+pins.
+
+The table gives the insertion delay from each clock pin to the registers'
+clock pins, earliest to latest, and the skew between them, on the hand-off
+netlist and SPEF of run 18 (build 28) at each corner. They are read without
+the SDC's on-chip derates, which widen the spread as the timing reports see
+it (``clk`` skew at ss reads 1.078 ns with them). The mean is the arrival
+that the committed SDC works out and the port budgets count from (see SDC).
+Revision B reads the same figures to within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` delay (ns)
+     - ``clk`` skew (ns)
+     - ``clk`` mean (ns)
+     - ``pclk`` delay (ns)
+     - ``pclk`` skew (ns)
+     - ``pclk`` mean (ns)
+   * - ``ss_100C_1v60``
+     - 4.470 to 5.071
+     - 0.601
+     - 4.832
+     - 1.146 to 1.194
+     - 0.048
+     - 1.172
+   * - ``tt_025C_1v80``
+     - 2.498 to 2.819
+     - 0.321
+     - 2.693
+     - 0.645 to 0.672
+     - 0.028
+     - 0.657
+   * - ``ff_n40C_1v95``
+     - 1.645 to 1.838
+     - 0.193
+     - 1.761
+     - 0.429 to 0.447
+     - 0.018
+     - 0.437
 
 Both resets are asserted asynchronously and released through synchronizers
 inside the block. Each must be held low for at least 200 ns with both clocks
@@ -422,9 +464,10 @@ The static drop is held to 3% per rail at the workload's power, with 7 mW
 per 512x32 SRAM and 5 mW per 256x32 SRAM. Sign-off feeds each rail at both
 ends of every met5 strap segment, the places where the SoC's grid is sure
 to join them. This is pessimistic for an SoC grid that also feeds the
-straps from above along their length. The inner straps run from x = 5.06
-to 3,793.62 um. The straps next to the south and north edges are shorter,
-so their feed points lie further in:
+straps from above along their length. In run 18 (build 28) the inner
+straps run from x = 5.06 to 3,345.58 um. The straps next to the south and
+north edges are cut into segments, the south one at the pin gap and the
+north one twice, so they have more ends:
 
 .. list-table::
    :header-rows: 1
@@ -434,37 +477,34 @@ so their feed points lie further in:
      - Feed points, x (um)
    * - ``VDD``
      - 11.90
-     - 372.25 and 3,410.33
+     - 6.66, 1,754.79, 2,109.21 and 3,343.98
    * -
      - 114.24 to 1,093.44, ten straps 108.8 um apart
-     - 6.66 and 3,792.02
+     - 6.66 and 3,343.98
    * -
      - 1,181.50
-     - 453.67 and 3,356.05
+     - 6.66, 723.47, 942.19, 2,406.15, 2,624.87 and 3,343.98
    * - ``VSS``
      - 18.70
-     - 372.25 and 3,410.33
+     - 6.66, 1,754.79, 2,109.21 and 3,343.98
    * -
      - 59.84 to 1,147.84, eleven straps 108.8 um apart
-     - 6.66 and 3,792.02
+     - 6.66 and 3,343.98
    * -
      - 1,188.30
-     - 453.67 and 3,356.05
+     - 6.66, 723.47, 942.19, 2,406.15, 2,624.87 and 3,343.98
 
 The points are listed in both sign-off configurations (``[power]`` in
-``signoff/wse_top.toml`` and ``signoff/wse_top_revb.toml``), 24 for
-``VDD`` and 26 for ``VSS``. ``make feed-points`` prints the strap ends
-from the power grid and compares both lists with them. In run 16 both
-configurations had every point on a strap end and no strap end without a
-point, and the fault run, with the lists of the 3,351 um die, failed as it
-must (14 ``VDD`` and 15 ``VSS`` strap ends missing).
+``signoff/wse_top.toml`` and ``signoff/wse_top_revb.toml``), 30 for
+``VDD`` and 32 for ``VSS``. ``make feed-points`` takes the strap ends from
+the power grid stage's database (``build/pdn/wse_top.odb``) and compares
+both lists with them. In run 18 (build 28) both configurations had every
+point on a strap end and no strap end without a point, and the fault run,
+with the lists of the 3,799 um die, failed as it must (20 ``VDD`` and 21
+``VSS`` strap ends missing).
 
-In run 16 sign-off fed the grid at these points and found a static drop of
-1.93% on ``VDD`` (34.8 mV, near the middle of the block at 1,859.78,
-709.92 um) and 1.60% on ``VSS`` (28.9 mV, at 1,904.63, 690.88 um) at
-223.7 mW, the workload's power at the typical corner.
-Revision B reads the same drop on both rails to within 0.001% in its own
-sign-off run.
+Sign-off has not been run on build 28, so the static drop of this layout
+is not known.
 
 Scan
 ----
@@ -473,26 +513,30 @@ Every flip-flop is a scan flop on one of eight chains. Chain 0 holds the
 ``pclk`` flops and chains 1 to 7 the ``clk`` flops; no chain mixes the two
 clocks. Clock gates open while ``scan_en`` is 1. The chains are stitched by
 location after placement, so their lengths and order come from the flow's
-report, not from the RTL. In run 16 chain 0 holds 92 flops and chains 1 to
-7 hold 1,844 or 1,845 each, 13,003 in all, and the scan shift simulation
-passed on every chain.
+report, not from the RTL. In run 18 (build 28) chain 0 holds 104 flops
+and chains 1 to 7 hold 1,851 or 1,852 each, 13,067 in all. The scan shift
+simulation has not been run on build 28.
 
 Revisions
 ---------
 
 Revision A is closed with spare cell groups spread over the block, their
-inputs tied. In run 16 there are 183 groups, 2.19% of the logic area, and no
-logic cell is more than 110.8 um from one. Of these, 175 hold two inverters,
-two NAND2, two NOR2, an XOR2, a MUX2, an AOI21 and two scan flops each.
-Eight anchored groups, at the register file and at each engine's contested
-and decide flops, hold four inverters, four NAND2, five NOR2, three MUX2,
-two AOI21, an XOR2 and two scan flops. The four groups round the APB bridge
-have one scan flop on each clock. Every one of the 366 spare flops sits on a
-clock leaf that also clocks working flops. Revision B adds two changes in
-metal only: a contested pixel takes the label of its first labelled neighbor
-in scan order, and ``STATUS.NO_MARKER`` with its interrupt enable. Software
-tells the revisions apart by writing 1 to ``IRQ_ENABLE[1]`` and reading it
-back.
+inputs tied. In run 18 (build 28) there are 188 groups, 2.23% of the cell
+area expected after routing, and no cell is more than 112.0 um from one at
+placement. Of these, 176 hold two inverters, two NAND2, two NOR2, an XOR2, a
+MUX2, an AOI21 and two scan flops each, and three hold the same with one of
+the flops an sdfxtp_2. Nine anchored groups, three at the register file and
+one at each engine's contested and decide flops, hold six inverters (two of
+them inv_4), four NAND2, five NOR2, three MUX2, two AOI21, an XOR2 and two
+scan flops. Sixteen groups have one of their flops on ``pclk``. Of the 376
+spare flops, 137 sit on free-running ``clk`` leaves and 16 on ``pclk``
+leaves. The check that every spare flop shares its clock leaf with working
+flops (``make spares``) has not been run on build 28.
+
+Revision B adds two changes in metal only: a contested pixel takes the label
+of its first labelled neighbor in scan order, and ``STATUS.NO_MARKER`` with
+its interrupt enable. Software tells the revisions apart by writing 1 to
+``IRQ_ENABLE[1]`` and reading it back.
 
 Tile rate
 ---------
