@@ -11,9 +11,9 @@ routed again.
 
 The figures below come from run 18 (build 28), the 3,351 x 1,200 um revision
 A layout, and from revision B's ECO on it. The timing, the spare map, both
-XOR runs and equivalence were run on these outputs afterwards. Sign-off has
-not been run on build 28, so no sign-off figure is given for either
-revision.
+XOR runs and equivalence were run on these outputs afterwards. The whole
+sign-off of both revisions ran on the same layout, rebuilt from a clean
+clone of commit 9058a8f (``runs/18-die-3351-release.rst``).
 
 The flow
 --------
@@ -359,8 +359,9 @@ against the 40 ns shift clock). Revision A has no such path.
 
 These are the flow's own figures, meant to compare the two revisions. The
 ECO stage's own routed timing of revision B agrees with them at ss (worst
-setup 0.527 ns in func and 1.292 ns in shift). Sign-off's timing of either
-revision was not run on build 28.
+setup 0.527 ns in func and 1.292 ns in shift). Sign-off read revision B at
++0.527 ns of setup at ss in the functional mode and +1.293 ns in shift
+mode, and +0.095 ns of hold at ff in both.
 
 Equivalence
 -----------
@@ -428,15 +429,14 @@ Runs
 
 Every figure above comes from run 18 (build 28): the ECO stage and the GDS
 as the flow left them, and both XOR runs, equivalence, the timing and the
-spare map run afterwards on its outputs. Sign-off of revision B
-(``signoff/wse_top_revb.toml``) has not been run on build 28, so its
-verdict, its own timing at each corner, slew and load, DRC and LVS are not
-known for this layout.
+spare map run afterwards on its outputs. Revision B's sign-off
+(``signoff/wse_top_revb.toml``) on the same layout, rebuilt from a clean
+clone, ended SIGNOFF OPEN, with 28 checks passed and only the cycle limit open, slew
+and load met in both modes at every corner, DRC and LVS clean.
 
 What is not checked
 -------------------
 
-- Sign-off of revision B on build 28, as above.
 - The sign-off run's gate-level check passes the bench on revision B's
   synthesized and final netlists. Our own bench targets run it on the RTL
   only.
