@@ -176,12 +176,22 @@ Runs
      - 0
      - 0
      - 1,047,249
+   * - 18 3,351 um, OpenRCX in the flow, both modes, slew margin, revision
+       B's change (b) on spares chosen for it; release 2.0
+     - 9058a8f
+     - whole sign-off of both revisions on a clean clone
+     - +0.527
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 1,033,008
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
 ``14-die-3351-routing.rst``, ``15-release-closure.rst``, ``16-die-3351-closure.rst``,
-``17-die-3351-attempt.rst``, ``17-long-paths.rst``. ``signoff.csv`` holds the
+``17-die-3351-attempt.rst``, ``17-long-paths.rst``, ``18-die-3351-release.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
