@@ -653,4 +653,8 @@ Not done or not checked
 - Revision B's sign-off half of ``make signoff`` ran again in the same clone
   after the machine's disk filled during its base-layer XOR fault run; the
   revision A half and the layout were not rebuilt for it.
-- CI_NOTE
+- CI on a clean clone of 9058a8f (``.ci/run``) passed in 43 minutes
+  (2,605 s), over the 30-minute aim. The routed ECO stage alone took 18
+  minutes, since every round now extracts both corners with OpenRCX, and
+  routing 11. No step was moved out of CI or run side by side beyond the
+  function checks that already run beside the flow.
