@@ -2,8 +2,9 @@
 // An access raises a request level after loading address, direction and write
 // data into hold flops, and ends when the synchronized acknowledge comes back,
 // taking read data from core flops that hold still until the request falls.
-// While the core is in reset, accesses end at once with an error and a pending
-// request is dropped. A new request then waits until the acknowledge is low.
+// While the bridge sees the core in reset (core_ready, a pclk synchronizer of
+// rst_n), accesses end at once with an error and a pending request is
+// dropped. A new request then waits until the acknowledge is low.
 module wse_apb_bridge (
   input  logic        pclk,
   input  logic        rst_n,

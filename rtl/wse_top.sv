@@ -81,13 +81,17 @@ module wse_top #(
     .rst_n_sync (apb_rst_n)
   );
 
-  // The bridge's view of the core reset, asserted at once and released after
-  // the core's own synchronizer, since pclk is the slower clock
-  wse_reset_sync u_core_reset_apb_sync (
-    .clk        (pclk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_ready_apb)
+  // The bridge's view of the core reset. It changes only at a pclk edge, so
+  // that every bridge flop takes one decision at a time, and no reset clears
+  // it, so that the bridge knows the core's state right after presetn. The
+  // fall reaches the bridge within three pclk edges of rst_n, and the rise
+  // after the core's own synchronizer has released, since pclk is the slower
+  // clock.
+  wse_reset_monitor u_core_reset_apb_sync (
+    .clk       (pclk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .ready     (core_ready_apb)
   );
 
   // Scan chains are stitched after synthesis
