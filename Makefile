@@ -123,6 +123,7 @@ check: $(FLOW_CHECK)
 ci:
 	rm -f build/stage_times.txt
 	$(MAKE) wb-bench wb-bench-fault
+	$(MAKE) reset-crossings reset-crossings-fault
 	$(MAKE) -j 2 --output-sync=target ci-function final
 	$(MAKE) early
 	$(MAKE) check
@@ -156,6 +157,7 @@ signoff: all
 	$(MAKE) check
 	$(MAKE) feed-points feed-points-fault
 	$(MAKE) xcheck xcheck-fault
+	$(MAKE) reset-crossings reset-crossings-fault
 	$(MAKE) scan-sim scan-sim-fault SCAN_DEF=$(FINAL_DEF)
 	$(MAKE) equiv
 	$(MAKE) skew skew-fault

@@ -51,6 +51,55 @@ xcheck-fault:
 	  exit 1; \
 	fi
 
+# reset domain crossings
+# A structural check of the RTL, elaborated by yosys with test_mode and scan_en
+# at 0: a flop that reads a flop of another asynchronous reset, or a reset pin,
+# must be the first stage of a synchronizer. It runs on revision A and on
+# revision B, and a run passes only when the script exits with 0 and its last
+# line is RESET CROSSINGS PASS.
+RESET_CROSSINGS_DIR := build/reset-crossings
+RESET_CROSSINGS_DOMAINS := --domain clk=rst_n --domain pclk=presetn
+RESET_CROSSINGS = timeout $(VERIFY_TIMEOUT) python3 scripts/reset_crossings.py $(RESET_CROSSINGS_DOMAINS) --jobs $(THREADS)
+
+.PHONY: reset-crossings reset-crossings-fault
+reset-crossings: revb-rtl
+	@mkdir -p $(RESET_CROSSINGS_DIR)
+	@failed=0; \
+	for revision in a b; do \
+	  if [ $$revision = a ]; then design=design.json; else design=$(REVB_DESIGN); fi; \
+	  log=$(RESET_CROSSINGS_DIR)/rev$$revision.log; \
+	  $(RESET_CROSSINGS) $$design --out $(RESET_CROSSINGS_DIR)/rev$$revision > $$log 2>&1 && status=0 || status=$$?; \
+	  cat $$log; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "RESET CROSSINGS PASS" ]; then \
+	    echo "pass revision $$revision"; else echo "FAIL revision $$revision (exit $$status), see $$log"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+# The fault run passes only when the check fails with a bridge flop that reads
+# the core reset synchronizer.
+RESET_CROSSINGS_FAULT_DIR := build/reset-crossings-fault
+RESET_CROSSINGS_FAULT_PATCH := tests/faults/reset_crossing_core_ready.patch
+
+reset-crossings-fault:
+	@rm -rf $(RESET_CROSSINGS_FAULT_DIR) && mkdir -p $(RESET_CROSSINGS_FAULT_DIR)
+	@cp -r rtl $(RESET_CROSSINGS_FAULT_DIR)/rtl
+	@patch -s -p1 -d $(RESET_CROSSINGS_FAULT_DIR) < $(RESET_CROSSINGS_FAULT_PATCH)
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  d["files"] = [sys.argv[1] + "/" + f if f.startswith("rtl/") else f for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(RESET_CROSSINGS_FAULT_DIR)
+	@$(RESET_CROSSINGS) $(RESET_CROSSINGS_FAULT_DIR)/design.json --out $(RESET_CROSSINGS_FAULT_DIR)/check \
+	  > $(RESET_CROSSINGS_FAULT_DIR)/check.log 2>&1 && status=0 || status=$$?; \
+	pattern='^violation: u_apb_bridge\.[^ ]+ \(flop, .* reads u_core_reset_apb_sync\.'; \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && [ "$$(tail -n 1 $(RESET_CROSSINGS_FAULT_DIR)/check.log)" = "RESET CROSSINGS FAIL" ] && \
+	    grep -qE "$$pattern" $(RESET_CROSSINGS_FAULT_DIR)/check.log; then \
+	  grep -E '^reset crossings: [0-9]' $(RESET_CROSSINGS_FAULT_DIR)/check.log; \
+	  grep -m 1 -E "$$pattern" $(RESET_CROSSINGS_FAULT_DIR)/check.log; \
+	  echo "pass: the check failed on $(RESET_CROSSINGS_FAULT_PATCH)"; \
+	else \
+	  echo "FAIL: the check did not fail on a bridge flop reading u_core_reset_apb_sync with $(RESET_CROSSINGS_FAULT_PATCH) (exit $$status), see $(RESET_CROSSINGS_FAULT_DIR)/check.log"; \
+	  exit 1; \
+	fi
+
 # scan shift simulation
 # The netlist is written from the placed DEF by default. For a later layout,
 # give SCAN_DEF, or SCAN_NETLIST for a Verilog netlist that the flow writes.
