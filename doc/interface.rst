@@ -151,32 +151,35 @@ level is the gradient value, and a nonzero marker is the label that the
 flood starts from. Marker 0 means no marker.
 
 ``s_axis_tready`` is low while ``rst_n`` is low or its synchronizer has not
-released the core, while no engine is enabled, and whenever the dispatcher
-has no room. An engine takes one pixel pair a cycle, so a tile needs at
-least 512 cycles and the input runs at no more than one beat every two
-cycles on average: ``s_axis_tready`` is low about half the time even with
-every engine free.
+released the core, while no engine is enabled at a tile start, and whenever
+the dispatcher has no room. An engine takes one pixel pair a cycle, so a
+tile needs at least 512 cycles and the input runs at no more than one beat
+every two cycles on average: ``s_axis_tready`` is low about half the time
+even with every engine free.
 
 Framing errors
 ~~~~~~~~~~~~~~
 
-The dispatcher counts beats. It always turns one input tile into one output
-tile, whatever ``s_axis_tlast`` says.
+The dispatcher counts beats. Every tile that it accepts gives one output
+tile. Dropped beats give none, so a tile that follows a missing
+``s_axis_tlast`` is lost whole.
 
 - ``s_axis_tlast`` on beat *k* < 255 ends the tile early. The missing pixels
   are filled with gray 255 and marker 0, and one framing error is counted.
 - Beat 255 without ``s_axis_tlast``: the tile ends there, the beats that
   follow are dropped up to and including the next beat with
-  ``s_axis_tlast``, and one framing error is counted.
+  ``s_axis_tlast``, and one framing error is counted with the tile at beat
+  255.
 
 Each framing error increments ``FRAMING_ERRORS`` and sets ``STATUS.FRAMING``.
 A tile is counted in ``TILES_IN`` when its last beat is accepted (beat 255,
 or the early ``s_axis_tlast``). A tile in which no pixel carries a marker,
 padding included, increments ``NO_MARKER_TILES`` at the same time. Such a
 tile is still flooded and returns all labels 0. Dropped beats are not
-counted. A stream that stops in the middle of a tile, or while beats are
-being dropped, leaves the tile open: nothing times out, and the tile ends
-when the stream resumes.
+counted. A stream that stops in the middle of a tile leaves the tile open:
+nothing times out, and the tile ends when the stream resumes. A drop likewise
+stays open until its ``s_axis_tlast``, while the tile before it is flooded
+and sent.
 
 Output stream
 -------------
@@ -197,7 +200,8 @@ Every access that reaches the core takes at least four ``pclk`` cycles,
 since it is passed to the core clock domain and back. There are no wait-free
 registers. Writes to read-only registers are ignored and complete without
 ``apb_pslverr``. A read returns
-the register's value at a single ``clk`` cycle. Accesses to addresses outside
+the register's value at a single ``clk`` cycle. A read in the ``clk`` cycle
+of an event returns the value from before it. Accesses to addresses outside
 the map complete with ``apb_pslverr`` high, read data 0 and no effect.
 While the core is in reset (``rst_n`` low, or until its synchronizer
 releases), every access completes with ``apb_pslverr`` high, read data 0 and
@@ -318,7 +322,7 @@ Requests that meet
    * - Two markers of two levels loaded in one cycle
      - The load stalls one cycle; the queue order is the same as if they had come one after the other.
    * - ``ENGINE_ENABLE`` changed while tiles are in flight
-     - An engine that holds a tile finishes it, load, flood and unload. The mask is read only when a new tile starts. With every bit 0, ``s_axis_tready`` stays low at the next tile start until a bit is set.
+     - An engine that holds a tile finishes it, load, flood and unload. The mask is read only when a new tile starts. With every bit 0, ``s_axis_tready`` stays low at the next tile start until a bit is set. A tile starts when its first beat is accepted. Dropped beats are taken whatever the mask holds.
    * - APB access while ``rst_n`` is low or the core has not left reset
      - Completes with ``apb_pslverr`` high, read data 0, no effect.
    * - ``rst_n`` asserted while an APB access is pending in the core domain
@@ -354,7 +358,7 @@ idle.
 After ``presetn`` alone, or both resets together, the access in the first
 ``pclk`` cycle after the release is served normally. After ``rst_n`` alone,
 the first access that starts 80 ns or more after the release is served
-normally, and any earlier one is refused as above.
+normally, and an earlier one is refused as above or served normally.
 
 Revision B
 ----------
