@@ -166,9 +166,11 @@ set route_congestion_rounds 200
 set route_repair_margin 30
 # Detailed routing starts only from global routes that meet route_setup_limit
 # at ss. Repair there aims at route_setup_margin, the 99th percentile of how
-# much worse an extracted endpoint reads than on its global route.
+# much worse an extracted endpoint reads than on its global route. The worst
+# path itself read better once routed and extracted: by 0.31 ns on build 28
+# (runs/18) and by 0.55 ns on build 35 (runs/19).
 set route_setup_margin 0.1
-set route_setup_limit -0.10
+set route_setup_limit -0.25
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_margin 30
 set route_iterations 64
