@@ -338,9 +338,13 @@ for {set round 1} {$round <= $eco_rounds && ($eco_violations > 0 || $eco_setup <
 # 0.45 mm pin box, and their slew misses the limit at ss. Repair buffers
 # such a net by its pin box and so never mends it. A slew miss on a net
 # whose route runs over twice its pin box gets a buffer at the corner of
-# the route's box farthest from both ends.
+# the route's box farthest from both ends. Where several loads of one such
+# net miss, they share one buffer at their centre: the ten loads of an
+# and2_4 in a column of 180 um in engine 2's gap, on a route of 970 um for a
+# pin box of 260 um, took ten buffers at the corner, which cost 0.12 ns of
+# setup and mended none of them (build 35, runs/19).
 proc detoured_misses {} {
-    set misses {}
+    set misses [dict create]
     set stream [open build/eco/violators.rpt]
     foreach line [split [read $stream] \n] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line - name] || [string match *u_macro* $name]} {
@@ -357,12 +361,11 @@ proc detoured_misses {} {
         if {$wire eq "NULL" || $driver eq ""} {
             continue
         }
-        lassign [$driver getAvgXY] - driver_x driver_y
-        lassign [$iterm getAvgXY] - load_x load_y
         set box [$net getTermBBox]
         set pin_box [expr {[$box dx] + [$box dy]}]
         if {[$wire getLength] > 2 * $pin_box} {
-            lappend misses [list $pins $net $driver_x $driver_y $load_x $load_y]
+            lassign [$iterm getAvgXY] - load_x load_y
+            dict lappend misses $net [list $pins $load_x $load_y]
         }
     }
     close $stream
@@ -371,31 +374,39 @@ proc detoured_misses {} {
 
 set detour_buffer sky130_fd_sc_hd__buf_8
 set detours [detoured_misses]
-if {[llength $detours] > 0} {
+if {[dict size $detours] > 0} {
     eco_round "detours" {
         set index 0
-        foreach miss $detours {
-            lassign $miss pin net driver_x driver_y load_x load_y
+        dict for {net loads} $detours {
             if {[$net getWire] eq "NULL"} {
                 continue
             }
-            set route [[$net getWire] getBBox]
             set length [expr {[[$net getWire] getLength] / double($dbu)}]
-            set best ""
-            set best_distance -1
-            foreach x [list [$route xMin] [$route xMax]] {
-                foreach y [list [$route yMin] [$route yMax]] {
-                    set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
-                    if {$distance > $best_distance} {
-                        set best_distance $distance
-                        set best [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            set pins [lmap load $loads {lindex $load 0}]
+            if {[llength $loads] > 1} {
+                set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads]) / $dbu}]
+                set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / double([llength $loads]) / $dbu}]
+                set best [list $x $y]
+            } else {
+                lassign [[net_driver $net] getAvgXY] - driver_x driver_y
+                lassign [lindex $loads 0] - load_x load_y
+                set route [[$net getWire] getBBox]
+                set best ""
+                set best_distance -1
+                foreach x [list [$route xMin] [$route xMax]] {
+                    foreach y [list [$route yMin] [$route yMax]] {
+                        set distance [expr {min(abs($x - $driver_x) + abs($y - $driver_y), abs($x - $load_x) + abs($y - $load_y))}]
+                        if {$distance > $best_distance} {
+                            set best_distance $distance
+                            set best [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                        }
                     }
                 }
             }
-            insert_buffer -buffer_cell $detour_buffer -load_pins $pin -location $best \
+            insert_buffer -buffer_cell $detour_buffer -load_pins $pins -location $best \
                 -buffer_name detour_$index -net_name detour_$index
             lappend ::eco_nets $net
-            puts [format "Detour: %s, route %.0f um, buffer at %.1f %.1f" [get_full_name $pin] $length {*}$best]
+            puts [format "Detour: %s, %d loads, route %.0f um, buffer at %.1f %.1f" [$net getName] [llength $pins] $length {*}$best]
             incr index
         }
         repair_timing_in_place
