@@ -522,6 +522,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 add_shift_mode
+source flow/eco_reserve.tcl
 estimate_parasitics -placement
 
 proc timing_figures {title} {
@@ -610,7 +611,9 @@ report_clock_skew -clock pclk -digits 3
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+reserve_eco_slack
 repair_timing -setup -setup_margin $setup_margin
+release_eco_slack
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

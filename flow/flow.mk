@@ -68,22 +68,22 @@ $(PDN_DB): build/pdn/inputs.sha256
 	$(call run_stage,pdn,pdn)
 
 # Placement, spare cells and scan chains
-build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl FORCE
-	@$(call hash_stamp,$@,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
+build/place/inputs.sha256: $(PDN_DB) flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/eco_reserve.tcl FORCE
+	@$(call hash_stamp,$@,flow/place.tcl flow/regions.tcl flow/spares.tcl flow/scan_stitch.tcl flow/eco_reserve.tcl flow/settings.tcl $(PDN_DB) constraints/$(FLOW_TOP).func.sdc,$(FLOW_KIT))
 
 $(PLACE_DB) $(PLACE_DEF) &: build/place/inputs.sha256
 	$(call run_stage,place,place)
 
 # Clock trees and timing repair
-build/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl flow/modes.tcl FORCE
-	@$(call hash_stamp,$@,flow/cts.tcl flow/modes.tcl flow/settings.tcl $(PLACE_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
+build/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl flow/modes.tcl flow/eco_reserve.tcl FORCE
+	@$(call hash_stamp,$@,flow/cts.tcl flow/modes.tcl flow/eco_reserve.tcl flow/settings.tcl $(PLACE_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
 
 $(CTS_DB): build/cts/inputs.sha256
 	$(call run_stage,cts,cts)
 
 # Global and detailed routing
-build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl FORCE
-	@$(call hash_stamp,$@,flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
+build/route/inputs.sha256: $(CTS_DB) flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl flow/eco_reserve.tcl FORCE
+	@$(call hash_stamp,$@,flow/route.tcl flow/modes.tcl flow/decaps.tcl tools/sizing.tcl flow/eco_reserve.tcl flow/settings.tcl $(CTS_DB) constraints/$(FLOW_TOP).func.sdc constraints/$(FLOW_TOP).shift.sdc,$(FLOW_KIT))
 
 $(ROUTE_DB): build/route/inputs.sha256
 	$(call run_stage,route,route)

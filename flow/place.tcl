@@ -8,6 +8,7 @@ foreach lib $slow_libs {
 }
 read_db build/pdn/wse_top.odb
 read_sdc $func_sdc
+source flow/eco_reserve.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -66,7 +67,9 @@ detailed_placement
 
 # Setup on the placed wires, ideal clocks, with the margin for what routing adds
 estimate_parasitics -placement
+reserve_eco_slack
 repair_timing -setup -setup_margin $setup_margin
+release_eco_slack
 detailed_placement
 check_placement
 

@@ -15,6 +15,7 @@ foreach lib $fast_libs {
 read_db build/cts/wse_top.odb
 set ::clock_tree_built 1
 add_shift_mode
+source flow/eco_reserve.tcl
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
@@ -62,7 +63,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $route_repair_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+reserve_eco_slack
 repair_timing -setup -setup_margin $route_setup_margin {*}$sizing_options
+release_eco_slack
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
@@ -79,8 +82,10 @@ global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $route_repair_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+reserve_eco_slack
 repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap -skip_gate_cloning \
     -skip_buffering -skip_buffer_removal -skip_last_gasp {*}$sizing_options
+release_eco_slack
 detailed_placement
 if {[catch {global_route -end_incremental} message]} {
     puts "Incremental route after the second slew repair: $message"

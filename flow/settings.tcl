@@ -133,6 +133,9 @@ set repair_cap_margin 20
 # wires, which read about 0.7 ns faster than the extracted layout on the
 # median late endpoint and 1.05 ns faster on the 95th percentile
 set setup_margin 1.0
+# Setup that revision A keeps for revision B's muxes (flow/eco_reserve.tcl)
+set eco_reserve 1.0
+set eco_reserve_registers {u_registers.read_data[1] u_registers.irq_request}
 set scan_chains 8
 set scan_strip 50.0
 
