@@ -250,21 +250,181 @@ foreach {key name pin} {
 }
 
 # Two terms already exist as nets of revision A, and taking them saves the
-# gates and the crossings that rebuilt them. access_write (request_seen,
-# acknowledge and held_write) leaves the wide gap on an inv_8 and reaches the
-# south channel on a buf_6. The nand3b beside read_error gives
-# ~(access & select_any & ~held_write). The names are those of build 28, and
-# the equivalence run is what proves the two functions.
-foreach {key name cell} {
-    write net9834 inv_8
-    read_open_n _002760_ nand3b_1
-} {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [driver_iterm $net] eq "" ||
-        [[[[driver_iterm $net] getInst] getMaster] getName] ne "$prefix$cell"} {
-        error "no net $name driven by $cell for $key in the layout"
+# gates and the crossings that rebuilt them: access_write (request_seen,
+# acknowledge and held_write) and ~(access & select_any & ~held_write), which
+# read_error's logic forms. They are found by their function over those
+# registers' outputs, wherever synthesis and repair put them, and every net
+# that has the function is a tap. The equivalence run proves the patch.
+proc cell_functions {} {
+    set functions [dict create]
+    foreach lib $::slow_libs {
+        set file [open $lib]
+        set cell ""
+        set pin ""
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line - cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line - pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*function\s*:\s*"([^"]+)"} $line - function]} {
+                regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $function {$value(\1)} function
+                dict set functions $cell $pin [string map {& && | ||} $function]
+            }
+        }
+        close $file
     }
-    dict set signal $key $net
+    return $functions
+}
+set functions [cell_functions]
+
+# Truth table of a net over the leaf nets, one bit for each assignment, or
+# an empty list where it depends on anything else within the depth
+proc net_table {net leaves depth} {
+    set key [list $net $depth]
+    if {[dict exists $::tables $key]} {
+        return [dict get $::tables $key]
+    }
+    set rows [expr {1 << [llength $leaves]}]
+    set leaf [lsearch -exact $leaves $net]
+    set table {}
+    if {$leaf >= 0} {
+        for {set row 0} {$row < $rows} {incr row} {
+            lappend table [expr {($row >> $leaf) & 1}]
+        }
+    } elseif {$depth > 0} {
+        set driver [driver_iterm $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$driver getMTerm] getName]
+            if {![[$inst getMaster] isSequential] && [dict exists $::functions $master $pin]} {
+                set inputs [dict create]
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isInputSignal]} {
+                        continue
+                    }
+                    set input [$iterm getNet]
+                    set input_table [expr {$input eq "NULL" ? {} : [net_table $input $leaves [expr {$depth - 1}]]}]
+                    if {$input_table eq {}} {
+                        set inputs {}
+                        break
+                    }
+                    dict set inputs [[$iterm getMTerm] getName] $input_table
+                }
+                if {[dict size $inputs] > 0} {
+                    set function [dict get $::functions $master $pin]
+                    for {set row 0} {$row < $rows} {incr row} {
+                        dict for {name input_table} $inputs {
+                            set value($name) [lindex $input_table $row]
+                        }
+                        lappend table [expr {[expr $function] ? 1 : 0}]
+                    }
+                }
+            }
+        }
+    }
+    dict set ::tables $key $table
+    return $table
+}
+
+# Every net within the depth below the leaves whose table is the target's
+proc nets_of_function {leaves target depth} {
+    set ::tables [dict create]
+    set found {}
+    set seen [dict create]
+    set level $leaves
+    for {set step 0} {$step <= $depth && [llength $level] > 0} {incr step} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $seen $net]} {
+                continue
+            }
+            dict set seen $net 1
+            if {[net_table $net $leaves $depth] eq $target && [lsearch -exact $leaves $net] < 0} {
+                lappend found $net
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+                    foreach out [[$iterm getInst] getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set level $next
+    }
+    return $found
+}
+
+foreach {key names expression} {
+    write {request_seen acknowledge held_write}
+    {$request_seen && !$acknowledge && $held_write}
+    read_open_n {request_seen acknowledge select_any held_write}
+    {!($request_seen && !$acknowledge && $select_any && !$held_write)}
+} {
+    set leaves [lmap name $names {pin_net [register u_registers.$name] Q}]
+    set target {}
+    for {set row 0} {$row < (1 << [llength $names])} {incr row} {
+        set index 0
+        foreach name $names {
+            set $name [expr {($row >> $index) & 1}]
+            incr index
+        }
+        lappend target [expr {[expr $expression] ? 1 : 0}]
+    }
+    set nets [nets_of_function $leaves $target 6]
+    if {[llength $nets] == 0} {
+        error "no net of the function of $key in the layout"
+    }
+    puts "ECO change b: $key taken from [join [lmap net $nets {plain_name $net}] {, }]"
+    dict set signal $key $nets
+}
+
+# no_marker_event leaves the dispatcher at the west end, 1.7 mm from the
+# register file. Where revision A already carries its complement east behind
+# an inverter, the patch starts from that copy, and the inverter it saves
+# buys a second pair of repeaters. On build 35 of run 19 the dispatcher's
+# inv_6 takes the complement 0.8 mm east, and three spare inverters from the
+# flop itself left the chain at up to 1.32 ns of slew.
+set complements {}
+set level [list [list [dict get $signal no_marker_event] 0]]
+for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
+    set next {}
+    foreach entry $level {
+        lassign $entry net inverted
+        if {$inverted} {
+            lappend complements $net
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+                lappend next [list [[output_iterm [$iterm getInst]] getNet] $inverted]
+            } elseif {[regexp {__(inv|clkinv|bufinv)_[0-9]+$} $master]} {
+                lappend next [list [[output_iterm [$iterm getInst]] getNet] [expr {!$inverted}]]
+            }
+        }
+    }
+    set level $next
+}
+if {[llength $complements] > 0} {
+    dict set signal no_marker_event_n $complements
+    puts "ECO change b: the complement of no_marker_event taken from [join [lmap net $complements {plain_name $net}] {, }]"
+    set event_chain {
+    event_1 inv_2 {A no_marker_event_n}
+    repeat_1 inv_2 {A event_1}
+    repeat_2 inv_2 {A repeat_1}
+    event_n inv_2 {A repeat_2}
+    }
+} else {
+    set event_chain {
+    event_1 inv_2 {A no_marker_event}
+    event_2 inv_2 {A event_1}
+    event_n inv_2 {A event_2}
+    }
 }
 
 # Each line: name, spare kind, then pin and signal pairs. The two flops are
@@ -272,15 +432,13 @@ foreach {key name cell} {
 # makes an OR, and one whose first input is tied low an AND.
 # The flops sit with the selects, the reset and irq_request in the south
 # channel, so that only the read-back crosses to read_data[1] in the wide gap,
-# as read_bit on two inverters and ours_open on one. no_marker_event comes from
-# the dispatcher at the west end on three inverters, and the a21oi takes its
-# complement.
-set status_patch {
+# as read_bit on two inverters and ours_open on one. The a21oi takes the
+# complement of no_marker_event from the end of the chain above.
+set status_patch "
     status_no_marker sdfxtp_1 {D status_next}
     irq_enable_no_marker sdfxtp_1 {D enable_next}
-    event_1 inv_2 {A no_marker_event}
-    event_2 inv_2 {A event_1}
-    event_n inv_2 {A event_2}
+    $event_chain"
+append status_patch {
     reset inv_2 {A reset_n}
     write_one mux2_2 {A0 tie A1 held_wdata1 S write}
     status_keep nand2_2 {A select_status B write_one}
@@ -452,7 +610,8 @@ dict for {key loads} $net_loads {
     if {[dict exists $gate_cell $key]} {
         continue
     }
-    set level [list [list [dict get $signal $key] 0]]
+    set level [lmap net [dict get $signal $key] {list $net 0}]
+    set tapped [dict create]
     for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
         set next {}
         foreach entry $level {
@@ -460,7 +619,8 @@ dict for {key loads} $net_loads {
             if {[driver_iterm $net] eq ""} {
                 error "no driver on the patch input $key"
             }
-            if {!$inverted} {
+            if {!$inverted && ![dict exists $tapped $net]} {
+                dict set tapped $net 1
                 dict lappend taps $key [list $net [net_before $net]]
             }
             foreach iterm [$net getITerms] {
