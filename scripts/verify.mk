@@ -325,3 +325,22 @@ slew-correlation:
 	  timeout 1800 $(PNR) scripts/slew_correlation.tcl > build/slew-correlation/correlation.log 2>&1 || \
 	  { tail -n 5 build/slew-correlation/correlation.log; echo "FAIL slew-correlation, see build/slew-correlation/correlation.log"; exit 1; }
 	@grep '^slew-correlation' build/slew-correlation/correlation.log
+
+# Slack through the SRAMs with their typical delays scaled, at ss for setup and
+# at ff for hold, on the routed layout. A report for the documents, outside CI:
+# the kit has no ss or ff view of the macros.
+SRAM_MARGIN_DIR := build/sram-margin
+SRAM_MARGIN_SLOW := 1.10 1.50 2.00 2.20 2.50 3.00
+SRAM_MARGIN_FAST := 0.90 0.70 0.60 0.55 0.50 0.40
+
+.PHONY: sram-margin
+sram-margin:
+	@mkdir -p $(SRAM_MARGIN_DIR)
+	@failed=0; for corner in slow fast; do \
+	  if [ $$corner = slow ]; then factors="$(SRAM_MARGIN_SLOW)"; else factors="$(SRAM_MARGIN_FAST)"; fi; \
+	  MARGIN_CORNER=$$corner MARGIN_FACTORS="$$factors" timeout $(VERIFY_TIMEOUT) openroad -no_init -no_splash -exit \
+	    -threads $(THREADS) scripts/sram_margin.tcl > $(SRAM_MARGIN_DIR)/$$corner.log 2>&1 || failed=1; \
+	  sed -n '/^SRAM margin/,/^DONE/p' $(SRAM_MARGIN_DIR)/$$corner.log; \
+	  grep -q "^DONE sram-margin $$corner" $(SRAM_MARGIN_DIR)/$$corner.log || { echo "FAIL sram-margin $$corner, see $(SRAM_MARGIN_DIR)/$$corner.log"; failed=1; }; \
+	done; \
+	exit $$failed
