@@ -99,7 +99,7 @@ reason = "APB reset pin, asserted asynchronously and released through its synchr
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n"]
-reason = "core reset pin, asserted asynchronously and released through each block's synchronizer, and into the pclk side"
+reason = "core reset pin, asserted asynchronously and released through each block's synchronizer; the pclk side samples it through a two-flop synchronizer without reset (u_core_reset_apb_sync)"
 
 [[crossing]]
 scheme = "qualified"
