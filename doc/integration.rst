@@ -543,50 +543,70 @@ Tile rate
 ---------
 
 Each engine floods one tile at a time, and the three engines work side by
-side, so the block sustains three tiles in the time that one engine spends
-on a tile. The table gives that time in the engine's own count (*Lesath-WSE
-interface*, section Engine cycles) and the tile rate at 100 MHz. The
-rates hold while the input stream keeps every engine fed and the output is
-not held back, because cycles spent waiting on the outside are not in the
-count.
+side, so the block sustains three tiles in the time that one engine holds a
+tile. That time is the engine's count (*Lesath-WSE interface*, section
+Engine cycles) plus a gap that the count leaves out, even with both streams
+always free. On most tiles the gap is 103 cycles: 78 load cycles in which
+the dispatcher's row buffer has no pixel pair ready for the engine, 7 to 11
+unload cycles in which the collector gives it no room, and the change from
+one tile to the next. Where pairs of markers at two levels fill the load,
+the load's own stalls hide the row buffer's refill and the gap is 28
+cycles. The table gives the rate at 100 MHz from the count plus the gap,
+rounded down.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 36
+   :widths: 34 12 8 14 32
 
    * - Case
-     - Cycles a tile
+     - Count
+     - Gap
      - Tiles per second
      - Source
    * - Specification's limit
      - 4,600
-     - 65,217
+     - 103
+     - 63,789
      - *Lesath-WSE specification*, section Cycle budget
-   * - Slowest known tile (``slow_serpentine_marked``)
+   * - Blob tile, four basins with a marker each
+     - 4,198
+     - 103
+     - 69,751
+     - Workload run, commit 855d904
+   * - ``slow_serpentine_marked``
      - 5,278
-     - 56,840
-     - ``make cycles`` at commit a9f9b6c
+     - 28
+     - 56,539
+     - Workload run, commit a9f9b6c
+   * - Slowest known tile
+     - 6,689
+     - 28
+     - 44,662
+     - Workload run, commit 855d904
    * - Bound for any legal tile
      - 117,941
-     - 2,543
+     - 103
+     - 2,541
      - Derived in the *Lesath-WSE specification* (section Cycle budget), its premises
        checked by ``make cycles`` at commit a9f9b6c on the directed and
        the 772 searched tiles
    * - Bound without second pops (revision B)
      - 36,860
-     - 8,138
+     - 103
+     - 8,116
      - As above
 
-Six directed tiles take more than 4,600 cycles, so the limit is not met.
-The rate at the slowest known tile is what the tiles found so far reach.
-Only the rate at the bound holds for every legal tile, and it is rounded
-down. The engine's count stops at 8,191 cycles, so ``CYCLES_LAST`` and
-``CYCLES_MAX`` would read 8,191 for a tile near the bound.
+The slowest known tile is described in the specification's section Cycle
+budget. Each workload figure comes from the bench's workload run
+(``+test=workload`` with ``+cases=`` set to a folder that holds 12 and then
+24 copies of the tile, both streams always free). The 12 extra tiles took
+four times the count plus the gap on each engine: 17,204 cycles for the blob
+tile, 21,224 for ``slow_serpentine_marked`` and 26,868 for the slowest known
+tile. A single copy of the slowest known tile takes 6,725 cycles from its
+first beat in to its last beat out.
 
-The count also leaves out the cycles between two tiles of one engine. We
-sent 12 and then 24 copies of ``slow_serpentine_marked`` back to back
-through the bench's workload run (``+test=workload`` with ``+cases=`` set
-to a folder that holds them, at commit a9f9b6c). The 12 extra tiles took
-21,224 cycles, 5,306 a tile on each engine, so the gap is 28 cycles and the
-block sustains 56,540 tiles per second on that tile. The rates at the
-bound leave the gap out.
+Eight directed tiles take more than 4,600 cycles counted with the waits
+(run 19), and six by the count alone, so the limit is not met. Only the rate at the
+bound holds for every legal tile. The engine's count stops at 8,191 cycles,
+so ``CYCLES_LAST`` and ``CYCLES_MAX`` would read 8,191 for a tile near the
+bound.

@@ -375,6 +375,17 @@ for each pair of markers at two levels, and unloads in 256, so the flood of
 an ordinary tile has 3,832 cycles. At one pop every 3 cycles its 1,024 pops
 would take 3,072 of them.
 
+The count leaves out two waits that are the block's own. The dispatcher's
+row buffer leaves the engine without a pair for 78 load cycles of most
+tiles, and for 3 to 12 where pairs of markers at two levels fill the load,
+because the load's own stalls give the buffer time to refill. The collector
+gives the engine no room for 7 to 11 unload cycles. Counted from the first
+pair to the last label word with both streams always free, which is the
+requirement's measure, a tile therefore takes up to 89 cycles more than its
+count, and up to 23 more where marker pairs fill the load (run 19, a probe
+on each engine in the directed run). The figures in this section are the
+engine's count.
+
 The table gives the cycles of every tile that ``make cycles`` counts, at
 commit f2c6c8d. The timing changes of release 2.0 (commit 071df3a) give the
 same count on every tile. These are the directed tiles, the review tiles and the
@@ -565,7 +576,9 @@ checks against the engine's own count. For the tiles of the directed run,
 
 Six tiles miss the limit, all of them one-pixel paths at gray 0 between
 walls at random levels, found by the tile search (``model/search_tiles.py``).
-The slowest is ``slow_serpentine_marked`` at 5,278 cycles. Its walls are
+Counted with the waits, ``serpentine_levels`` (4,668 cycles) and
+``dense_markers`` (4,610) miss it too. The slowest in the table is
+``slow_serpentine_marked`` at 5,278 cycles. Its walls are
 marked, so 241 load pairs hold markers of two levels and the load alone
 takes 753 cycles. Its flood waits 2,380 cycles on window reads, because
 each step along a column needs a new row of three words in one bank, and
@@ -688,9 +701,15 @@ a9f9b6c passes with the 48 tiles of the table, and so do the 772 tiles of
 the tile search (``python3 model/search_tiles.py --measure build/tiles
 --top 772`` and ``make cycles CYCLES_FOLDER=build/tiles
 CYCLES_CASES=candidates`` at the same commit). No flood comes above 21% of
-its own bound. The slowest known tile is ``slow_serpentine_marked`` at
-5,278 cycles, and the bound of 117,941 is 22 times that, 112,663 cycles
-higher.
+its own bound. The slowest known tile counts 6,689 cycles, 6,703 with the
+waits. It is a one-pixel path down column 0, up column 2 and so on to
+column 30, which turns through one pixel of each odd column (row 31 of
+column 1, row 0 of column 3 and so on to row 0 of column 31). The path's
+gray is 0 at (0, 0) and rises by one a step, held at 253 from the 253rd
+step on. Every other pixel is a marker at gray 254 in even rows and 255 in
+odd rows, so 240 load pairs hold markers of two levels and every pop
+changes the level, and (0, 0) carries a marker too. The bound of 117,941 is
+17.6 times its count, 111,252 cycles higher.
 
 The bound is loose for two reasons. The first is the count of second
 pops. The rule allows 2,457 pops without a labelled neighbor, while no
@@ -774,6 +793,12 @@ A reset of one domain alone leaves the other running.
   registers. Tiles in flight are lost, and neither stream accepts or offers a
   transfer until the core has left reset. The APB side keeps running and
   answers every access with ``apb_pslverr`` until it sees the core out of reset.
+  It sees ``rst_n`` through a two-flop ``pclk`` synchronizer that no reset
+  clears, so that every bridge flop takes the core's state at the same edge,
+  and the bridge still knows that state right after ``presetn``. The fall
+  arrives within three ``pclk`` edges. An access that starts in those edges
+  gets no acknowledge from the core and ends with ``apb_pslverr`` when the
+  fall arrives.
 - ``presetn`` alone clears the APB bridge and ``irq``. Tiles keep flowing and
   the registers keep their values. A write that was pending in the core
   completes intact or not at all.
