@@ -249,6 +249,17 @@ foreach {key name pin} {
     dict set signal $key [pin_net [register $name] $pin]
 }
 
+# The register file's reset reaches status_framing through one branch of a
+# buffer tree, and a patch load on that branch slowed its recovery paths and
+# left its RESET_B pins over the slew limit (build 36 of run 19). The reset
+# is therefore taken from the tree's root, so that every branch is a tap.
+set net [dict get $signal reset_n]
+while {[set driver [driver_iterm $net]] ne "" &&
+       [regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    set net [pin_net [$driver getInst] A]
+}
+dict set signal reset_n $net
+
 # Two terms already exist as nets of revision A, and taking them saves the
 # gates and the crossings that rebuilt them: access_write (request_seen,
 # acknowledge and held_write) and ~(access & select_any & ~held_write), which
@@ -603,7 +614,7 @@ dict for {name cell} $gate_cell {
 }
 
 # A fixed signal can be taken from its net or from a copy of it behind
-# buffers or pairs of inverters, down to the fourth cell, whichever gives the
+# buffers or pairs of inverters, down to the sixth cell, whichever gives the
 # patch net the lowest slew
 set taps [dict create]
 dict for {key loads} $net_loads {
@@ -612,7 +623,7 @@ dict for {key loads} $net_loads {
     }
     set level [lmap net [dict get $signal $key] {list $net 0}]
     set tapped [dict create]
-    for {set depth 0} {$depth < 4 && [llength $level] > 0} {incr depth} {
+    for {set depth 0} {$depth < 6 && [llength $level] > 0} {incr depth} {
         set next {}
         foreach entry $level {
             lassign $entry net inverted
@@ -640,7 +651,10 @@ dict for {key loads} $net_loads {
 }
 
 # Candidate spares: every free one of the kind within reach of the patch's
-# fixed pins, and for the flops only those on a plain clk leaf
+# fixed pins, and for the flops only those on a plain clk leaf below the
+# middle band. The band's routes are the most crowded of the die: on build
+# 36 of run 19 the search put both flops at its centre line, and the routes
+# of irq_enable_no_marker there left six pins over the slew limit.
 set xs {}
 set ys {}
 dict for {key candidates} $taps {
@@ -662,7 +676,7 @@ foreach cell [lsort -unique [dict values $gate_cell]] {
         if {$x < $reach_x0 || $x > $reach_x1 || $y < $reach_y0 || $y > $reach_y1} {
             continue
         }
-        if {$cell eq "sdfxtp_1" && ![on_plain_clock $inst clk]} {
+        if {$cell eq "sdfxtp_1" && (![on_plain_clock $inst clk] || $y > $south_top_edge)} {
             continue
         }
         lappend candidates $inst
@@ -848,23 +862,13 @@ foreach first $flops {
     dict set seed [lindex $flop_names 1] [lindex [lsort -real -index 0 $ranked] 0 1]
     lappend seeds $seed
 }
-set best_cost 1e18
+set spread_starts {}
 foreach seed $seeds {
     set trial [spread $seed 10 $flop_names]
-    set trial_cost [patch_cost $trial]
-    if {$trial_cost < $best_cost} {
-        set best_cost $trial_cost
-        set assign $trial
-    }
+    lappend spread_starts [list [patch_cost $trial] $trial]
 }
-set assign [spread $assign 20 $flop_names]
-set taken [dict create]
-dict for {name inst} $assign {
-    dict set taken $inst $name
-}
+set spread_starts [lsort -real -index 0 $spread_starts]
 puts [format "ECO change b: %d starts spread, %d spare flops in the pool" [llength $seeds] [llength $flops]]
-set cost [patch_cost $assign]
-set start_cost $cost
 
 # Then move or swap gates among the candidates while the cost falls. Cost
 # change of a move of one gate to a spare, swapping with the gate that holds it
@@ -897,49 +901,70 @@ proc take_move {name inst other} {
 }
 
 # Annealing first, since a chain of repeaters only moves as a whole; the
-# seed is fixed so that the stage gives the same layout every run
-expr {srand(1)}
+# seed is fixed so that the stage gives the same layout every run. The
+# cheapest start after spreading need not anneal to the cheapest patch: on
+# build 36 of run 19 it kept irq_enable_no_marker at 1.29 ns, so the four
+# cheapest starts are annealed and the cheapest result is kept.
 set names [dict keys $gate_cell]
 set moves 60000
-for {set move 0} {$move < $moves} {incr move} {
-    set temperature [expr {50.0 * (1.0 - double($move) / $moves) ** 3}]
-    set name [lindex $names [expr {int(rand() * [llength $names])}]]
-    set candidates [dict get $pool [dict get $gate_cell $name]]
-    set inst [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
-    if {$inst eq [dict get $assign $name]} {
-        continue
+set annealed {}
+foreach start [lrange $spread_starts 0 3] {
+    expr {srand(1)}
+    set assign [spread [lindex $start 1] 20 $flop_names]
+    set taken [dict create]
+    dict for {name inst} $assign {
+        dict set taken $inst $name
     }
-    lassign [move_delta $assign $name $inst] delta trial other
-    if {$delta < 0 || rand() < exp(-$delta / max($temperature, 1e-9))} {
-        take_move $name $inst $other
-        set assign $trial
-        set cost [expr {$cost + $delta}]
-    }
-}
-
-for {set pass 0} {$pass < 40} {incr pass} {
-    set improved 0
-    dict for {name cell} $gate_cell {
-        foreach inst [dict get $pool $cell] {
-            if {$inst eq [dict get $assign $name]} {
-                continue
-            }
-            lassign [move_delta $assign $name $inst] delta trial other
-            if {$delta < -1e-4 * $cost} {
-                take_move $name $inst $other
-                set assign $trial
-                set cost [expr {$cost + $delta}]
-                set improved 1
-            }
+    set cost [patch_cost $assign]
+    set start_cost $cost
+    for {set move 0} {$move < $moves} {incr move} {
+        set temperature [expr {50.0 * (1.0 - double($move) / $moves) ** 3}]
+        set name [lindex $names [expr {int(rand() * [llength $names])}]]
+        set candidates [dict get $pool [dict get $gate_cell $name]]
+        set inst [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
+        if {$inst eq [dict get $assign $name]} {
+            continue
+        }
+        lassign [move_delta $assign $name $inst] delta trial other
+        if {$delta < 0 || rand() < exp(-$delta / max($temperature, 1e-9))} {
+            take_move $name $inst $other
+            set assign $trial
+            set cost [expr {$cost + $delta}]
         }
     }
-    if {!$improved} {
-        break
+
+    for {set pass 0} {$pass < 40} {incr pass} {
+        set improved 0
+        dict for {name cell} $gate_cell {
+            foreach inst [dict get $pool $cell] {
+                if {$inst eq [dict get $assign $name]} {
+                    continue
+                }
+                lassign [move_delta $assign $name $inst] delta trial other
+                if {$delta < -1e-4 * $cost} {
+                    take_move $name $inst $other
+                    set assign $trial
+                    set cost [expr {$cost + $delta}]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} {
+            break
+        }
     }
+    set cost [patch_cost $assign]
+    puts [format "ECO change b: slew cost %.3g from %.3g after spreading, %d moves and %d passes" \
+        $cost $start_cost $moves [expr {$pass + 1}]]
+    lappend annealed [list $cost $assign]
 }
+set assign [lindex [lsort -real -index 0 $annealed] 0 1]
 set cost [patch_cost $assign]
-puts [format "ECO change b: slew cost %.3g from %.3g after spreading, %d moves and %d passes" \
-    $cost $start_cost $moves [expr {$pass + 1}]]
+set taken [dict create]
+dict for {name inst} $assign {
+    dict set taken $inst $name
+}
+puts [format "ECO change b: slew cost %.3g kept of %d annealed starts" $cost [llength $annealed]]
 
 # Taps, and the estimate for every patch net
 dict for {key loads} $net_loads {
