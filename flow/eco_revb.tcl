@@ -441,10 +441,10 @@ if {[llength $complements] > 0} {
 # Each line: name, spare kind, then pin and signal pairs. The two flops are
 # listed by their RTL names. A mux whose select and second input share a net
 # makes an OR, and one whose first input is tied low an AND.
-# The flops sit with the selects, the reset and irq_request in the south
-# channel, so that only the read-back crosses to read_data[1] in the wide gap,
-# as read_bit on two inverters and ours_open on one. The a21oi takes the
-# complement of no_marker_event from the end of the chain above.
+# The search below places every gate. read_bit_n and read_bit_far, and
+# ours_blocked, can carry the read-back across to read_data[1] where the
+# flops stand away from it. The a21oi takes the complement of
+# no_marker_event from the end of the chain above.
 set status_patch "
     status_no_marker sdfxtp_1 {D status_next}
     irq_enable_no_marker sdfxtp_1 {D enable_next}
