@@ -16,10 +16,14 @@ ECO stage, once that stage and its GDS have run. Both folders hold the same
 25 files, and each lists them with their size and SHA-256 in its own
 ``MANIFEST.txt``. None of them is committed.
 
-The figures on this page come from run 18 (build 28), the 3,351 x 1,200 um
-layout of revision A and revision B's ECO on it, whose views were written by
-``make handoff``. Sign-off's figures are those of run 18 on the same
-layout, rebuilt from a clean clone of commit 9058a8f.
+The figures on this page come from run 19 (build 36), the 3,351 x 1,200 um
+layout that commit e36dfae builds after the mend of the APB bridge's view
+of ``rst_n``, and revision B's ECO on it as commit 5b1d35b makes it.
+``make handoff`` wrote the views of both. Sign-off's figures of revision A
+come from ``make signoff`` in a clone of commit e36dfae, which rebuilt the
+same layout (its final DEF is the same file). Revision B's sign-off comes
+from the same clone at commit 5b1d35b, whose ECO gives the same DEF as the
+views were made from.
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +43,10 @@ layout, rebuilt from a clean clone of commit 9058a8f.
        ``wse_top__ff_n40C_1v95.lib``
      - Timing models of the functional mode, one corner each
    * - ``wse_top.v``
-     - Netlist without supply pins, taps, decaps and fill (108,743
+     - Netlist without supply pins, taps, decaps and fill (107,256
        instances)
    * - ``wse_top.pg.v``
-     - Netlist with supply pins and every physical cell, for LVS (200,646
+     - Netlist with supply pins and every physical cell, for LVS (204,913
        instances)
    * - ``wse_top.max.spef``, ``wse_top.nom.spef``, ``wse_top.min.spef``
      - Parasitics of the routed wires
@@ -58,8 +62,7 @@ Corners
 
 Every view of a corner comes from a session of its own, in which only that
 corner's Liberty is loaded. With several corners loaded, a fast model takes
-the slow clock-to-output and hides hold misses at the top. The SRAMs have a
-typical view only, which the SDC derates by 10% each way.
+the slow clock-to-output and hides hold misses at the top.
 
 .. list-table::
    :header-rows: 1
@@ -87,11 +90,27 @@ typical view only, which the SDC derates by 10% each way.
 
 The three SPEF files describe the same wires. Each is extracted by OpenRCX
 on the routed DEF with the PDK's rules of its corner (max, nom or min), as
-the sign-off command extracts them. In run 18 (build 28) the hand-off SPEF
-of revision A holds 107,177 nets, whose wires hold 1,224 pF at max, 1,109 pF
-at nom and 970 pF at min, that is 10% above and 12.5% below nominal. Their
-summed resistance is 14% above nominal at max and 10% below at min.
-Revision B has 27 more nets with wires (107,204), which add 1.2 to 1.5 pF.
+the sign-off command extracts them. In run 19 (build 36) the hand-off SPEF
+of revision A holds 105,724 nets, whose wires hold 1,212 pF at max, 1,096 pF
+at nom and 961 pF at min, that is 10.5% above and 12.4% below nominal, the
+same totals as sign-off's own extraction. Their summed resistance is 14%
+above nominal at max and 10% below at min. Revision B has 28 more nets with
+wires (105,752), which add 1.1 to 1.5 pF.
+
+The SRAMs have a typical view only (tt, 1.8 V, 25 C), which the SDC derates
+by 1.10 late and 0.90 early at every corner, while the kit's cells take about
+twice as long at ss as at typical. The ss and ff figures of paths through
+the SRAMs rest on that view and derate and are estimates, and so is every
+worst slack at ss or ff on this page, because it is taken over those paths
+too. Such figures are marked as estimates where they stand. The stream
+figures of the timing models come from paths that pass no SRAM.
+``make sram-margin`` (``scripts/sram_margin.tcl``) times the paths from and
+into the SRAMs on the routed layout of run 19 (build 36) with the macros'
+delays, and at ss their setup times, scaled in place of the derate, while
+their hold times stay those of the typical view. With the delays doubled at
+ss, the paths from the macros keep 0.669 ns of setup and those into them
+0.591 ns (0.211 and 0.488 ns at three times), and with the delays scaled to
+0.40 at ff they keep 4.975 and 0.171 ns of hold.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -104,11 +123,12 @@ inside the block (the crossings between ``clk`` and ``pclk``) are not in the
 model. The models cover the functional mode only, and scan shift is timed
 in the reports below.
 
-The stream figures below are read back from each model with ideal clocks,
-0.1 ns input slew and 15 fF on the outputs. They are the worst over
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``
-for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
-``m_axis_tlast`` and ``s_axis_tready`` for clock-to-output.
+The stream figures below are read back from each model of run 19
+(build 36) with ideal clocks, 0.1 ns input slew and 15 fF on the outputs.
+They are the worst over ``s_axis_tdata``, ``s_axis_tvalid``,
+``s_axis_tlast`` and ``m_axis_tready`` for setup and hold, and over
+``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``s_axis_tready``
+for clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -119,30 +139,32 @@ for setup and hold, and over ``m_axis_tdata``, ``m_axis_tvalid``,
      - Clock-to-output, latest, A / B (ns)
      - Clock-to-output, earliest, A / B (ns)
    * - ``ss_100C_1v60``
-     - 3.909 / 3.909
-     - -1.258 / -1.258
-     - 2.271 / 2.271
-     - 1.678 / 1.678
+     - 4.351 / 4.351
+     - -1.501 / -1.501
+     - 1.596 / 1.596
+     - 1.543 / 1.543
    * - ``tt_025C_1v80``
-     - 1.930 / 1.930
-     - -0.619 / -0.619
-     - 1.036 / 1.036
-     - 0.846 / 0.846
+     - 2.134 / 2.134
+     - -0.823 / -0.823
+     - 0.791 / 0.791
+     - 0.799 / 0.799
    * - ``ff_n40C_1v95``
-     - 1.226 / 1.226
-     - -0.377 / -0.377
-     - 0.683 / 0.683
-     - 0.527 / 0.527
+     - 1.324 / 1.324
+     - -0.540 / -0.540
+     - 0.469 / 0.469
+     - 0.496 / 0.496
 
 A negative hold means that an input may change before the ``clk`` edge at
 the pin. With the 4.5 ns input budget of the west edge, for example, the
-stream inputs keep 10 - 4.5 - 3.909 = 1.6 ns of setup at ss, before
+stream inputs keep 10 - 4.5 - 4.351 = 1.1 ns of setup at ss, before
 the clock uncertainty of the SoC.
 
+Note that the earliest clock-to-output reads above the latest at tt and ff.
 With ideal clocks the timer takes the model's clock-tree arcs off the
 output arcs, the early arc on the earliest path and the late arc on the
-latest. A SoC that propagates its clock to the ``clk`` pin sees the whole
-arcs.
+latest, and the late arc is the longer (5.22 ns at ss, against 4.63 ns
+early, at the smallest slew). A SoC that propagates its clock to the ``clk``
+pin sees the whole arcs, and the earliest below the latest.
 
 SDC
 ~~~
@@ -153,7 +175,7 @@ after that, with each port delay referred to the clock pin of the register
 nearest the mean, so it needs no script of ours. Each corner picks its own
 register, and the typical one is handed off. The SoC should keep these
 delays as they are and time its side against the budgets given under
-Timing budgets below. The mean arrivals of run 18 (build 28) are given
+Timing budgets below. The mean arrivals of run 19 (build 36) are given
 under Clocks and resets. Revision B's SDC refers the ``clk`` ports to
 another register near the same mean.
 
@@ -161,11 +183,12 @@ Timing reports
 ~~~~~~~~~~~~~~
 
 The reports come from OpenSTA on the hand-off netlist and SPEF, with the
-committed SDC of each mode. A driver without parasitics is allowed only on a
-net without loads, and the summary counts them (2,454 in revision A and
-2,427 in revision B, whose patch wires 27 of them). They are unused adder
-outputs, tie cells, SRAM read ports and the unread address bits. No endpoint
-fails in either mode at any corner.
+committed SDC of each mode, and the figures below are those of run 19
+(build 36). A driver without parasitics is allowed only on a net without
+loads, and the summary counts them (2,463 in revision A and 2,435 in
+revision B, whose patch wires 28 of them). They are unused adder outputs,
+tie cells, SRAM read ports and the unread address bits. No endpoint fails
+in either mode at any corner.
 
 .. list-table::
    :header-rows: 1
@@ -175,35 +198,39 @@ fails in either mode at any corner.
      - Worst setup, A / B (ns)
      - Worst hold, A / B (ns)
    * - func
-     - ``ss_100C_1v60``
-     - 0.527 / 0.527
-     - 0.396 / 0.396
+     - ``ss_100C_1v60`` (estimate)
+     - 0.345 / 0.279
+     - 0.352 / 0.352
    * - func
      - ``tt_025C_1v80``
-     - 2.739 / 2.739
-     - 0.194 / 0.194
+     - 2.568 / 2.568
+     - 0.176 / 0.176
    * - func
-     - ``ff_n40C_1v95``
-     - 3.311 / 3.311
-     - 0.095 / 0.095
+     - ``ff_n40C_1v95`` (estimate)
+     - 3.166 / 3.166
+     - 0.107 / 0.107
    * - shift
-     - ``ss_100C_1v60``
-     - 1.294 / 1.293
-     - 0.474 / 0.474
+     - ``ss_100C_1v60`` (estimate)
+     - 2.548 / 2.303
+     - 0.542 / 0.542
    * - shift
      - ``tt_025C_1v80``
-     - 5.247 / 5.247
-     - 0.197 / 0.197
+     - 5.922 / 5.805
+     - 0.229 / 0.229
    * - shift
-     - ``ff_n40C_1v95``
-     - 6.904 / 6.904
-     - 0.095 / 0.095
+     - ``ff_n40C_1v95`` (estimate)
+     - 7.344 / 7.277
+     - 0.109 / 0.109
 
-Sign-off read revision A at +0.527 ns of setup at ss (+1.294 ns in shift
-mode) and +0.095 ns of hold at ff in both modes, as the views do. The final stage's own timing of revision A reads the
-same functional setup at ss (0.527 ns), hold at ff of 0.096 ns where the
-views read 0.095 ns, and shift setup at ss of 1.292 ns where the views read
-1.294 ns.
+In run 19 sign-off read revision A at +0.345 ns of setup at ss (+2.548 ns
+in shift mode) and +0.107 ns of hold at ff (+0.109 ns in shift mode), as
+the views do, all of them estimates. Sign-off of revision B read +0.279 ns
+of setup at ss (+2.303 ns in shift mode) and +0.107 ns of hold at ff
+(+0.109 ns in shift mode), estimates too. The final stage's own timing of revision A reads
+functional setup at ss of 0.343 ns where the views read 0.345 ns, hold at ff
+of 0.108 ns where they read 0.107 ns, the same shift setup at ss
+(2.548 ns), and shift hold at ff of 0.122 ns where the views read 0.109 ns
+(estimates too).
 
 Read-back checks
 ~~~~~~~~~~~~~~~~
@@ -226,7 +253,7 @@ Read-back checks
 ``make handoff-fault`` breaks a copy of the revision A views in three ways
 (the pin ``irq`` taken out of the abstract, renamed in the tt model, and one
 cell of the netlist given an unknown master) and passes only when each check
-fails on its own fault. In run 18 (build 28) every view of both revisions
+fails on its own fault. In run 19 (build 36) every view of both revisions
 read back, and the fault run passed on all three faults:
 
 .. list-table::
@@ -240,11 +267,11 @@ read back, and the fault run passed on all three faults:
        straps, 9 SRAMs covered on met1 to met4
      - the same file as revision A's
    * - ``wse_top.v``
-     - 108,743 instances linked
-     - 108,743 instances linked
+     - 107,256 instances linked
+     - 107,256 instances linked
    * - ``wse_top.pg.v``
-     - 200,646 instances linked
-     - 200,646 instances linked
+     - 204,913 instances linked
+     - 204,913 instances linked
    * - Timing models
      - 238 pins at each corner
      - 238 pins at each corner
@@ -279,14 +306,18 @@ are the same.
      - Same
      - Same
 
-In run 18 (build 28) the abstracts of the two revisions are the same file,
-byte for byte. The timing views differ only where the ECO's new wires or the
-router's moved neighbors touch a port's path. In the models at ss the arcs
-of ``s_axis_tlast`` move by up to 28 ps and those of ``apb_pwdata[28]`` by
-9 ps, and those of every other pin by at most 6.3 ps (``scan_in[0]``), so
-the stream figures under Timing models are the same for both. Inside the
-block, shift setup at ss drops from 1.294 to 1.293 ns, and the functional
-figures do not change.
+In run 19 (build 36) the abstracts of the two revisions are the same file,
+byte for byte. In the models at ss the arcs of ``apb_prdata`` move by up to
+14 ps (``apb_prdata[10]``), those of ``scan_in[4]`` and ``scan_out[0]`` by
+12 and 11 ps, and those of every other pin by at most 3.4 ps
+(``apb_pwdata[21]``), so the stream figures under Timing models are the
+same for both. The minimum period that the ss model gives ``clk`` follows
+the functional setup inside the block and rises from 9.657 to 9.723 ns.
+Inside the block, functional setup at ss drops from 0.345 to 0.279 ns on
+the path into ``read_data[1]`` that revision B's patch extends. Shift setup,
+the recovery of the register file's flops from ``rst_n``, drops from 2.548 to
+2.303 ns at ss, 5.922 to 5.805 ns at tt and 7.344 to 7.277 ns at ff. The
+figures at ss and ff are estimates, and the hold figures do not change.
 
 Rebuilding
 ~~~~~~~~~~
@@ -297,9 +328,10 @@ changes (its database and GDS, the SDC, the SRAM views and the scripts
 ``build/revb/eco/wse_top.odb`` and ``build/revb/gds/wse_top.gds`` exist.
 ``make handoff-reva`` and ``make handoff-revb`` build one revision each, and
 ``make handoff-revb`` fails with a message naming the missing file. In run
-18 (build 28), with ``HANDOFF_THREADS=3``, revision A took 356 s (162 s for
-the abstract, netlists, models and SPEF) and revision B 374 s (163 s), and
-``make handoff-fault`` took 3 s.
+19 (build 36), with ``HANDOFF_THREADS=3`` and sign-off running on the same
+machine, revision A took 639 s (305 s for the abstract, netlists, models and
+SPEF) and revision B 690 s (294 s), and ``make handoff-fault`` took about
+2 s.
 
 Pins
 ----
@@ -308,19 +340,19 @@ The stream ports follow the data: ``s_axis_*`` and ``scan_in`` on the west
 edge (75 pins), ``m_axis_*`` and ``scan_out`` on the east edge (75 pins).
 APB, ``irq``, both clocks, both resets, ``test_mode`` and ``scan_en`` leave
 on the south edge (88 pins) in the pin gap of the south macro row, between
-the table SRAMs of engines 1 and 2, about 240 um east of the middle of the
+the table SRAMs of engines 1 and 2, about 250 um east of the middle of the
 block. Side pins are on met3 (0.8 x 0.3 um, at least 0.68 um apart) and
 south pins on met2 (0.14 x 0.485 um, at least 0.46 um apart). No pin is on
 the north edge.
 
 The pin placer sets the pins at the floorplan, within the band between the
 macro rows on the sides and within the pin gap on the south edge. It does
-not keep the bits of a bus in order, and on the west edge the ``scan_in``
-bits sit on both sides of the data bits, so the SoC must take each bit's
-place from the abstract. The table gives the spans in the abstract of run 18
-(build 28), the same for both revisions, measured at the pin centers from
-the south-west corner of the die (y on the side edges, x on the south
-edge).
+not keep the bits of a bus in order, and on the south edge the
+``apb_paddr`` bits sit on both sides of the other APB pins, so the SoC must
+take each bit's place from the abstract. The table gives the spans in the
+abstract of run 19 (build 36), the same for both revisions, measured at the
+pin centers from the south-west corner of the die (y on the side edges, x on
+the south edge).
 
 .. list-table::
    :header-rows: 1
@@ -330,20 +362,17 @@ edge).
      - Pins
      - Position (um)
    * - West, met3
-     - ``s_axis_tlast``
-     - 457.98
-   * -
      - ``scan_in[7:0]``
-     - 458.66 to 461.38 (5 bits) and 738.82 to 742.22 (3 bits)
+     - 457.98 to 462.74
    * -
-     - ``s_axis_tvalid``, ``s_axis_tready``
-     - 466.14, 468.86
+     - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``
+     - 472.26, 477.02, 479.06
    * -
      - ``s_axis_tdata[63:0]``
-     - 493.34 to 725.90
+     - 539.58 to 742.22
    * - East, met3
      - ``scan_out[7:0]``
-     - 532.78 to 574.94
+     - 516.46 to 539.58
    * -
      - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
      - 697.34, 698.02, 698.70
@@ -352,23 +381,25 @@ edge).
      - 699.38 to 742.22
    * - South, met2
      - ``apb_paddr[11:0]``
-     - 1,906.01 to 1,917.51
-   * -
-     - ``apb_pwdata[31:0]``
-     - 1,911.99 to 1,939.13
+     - 1,906.01 to 1,908.31 (6 bits) and 1,943.73 to 1,948.33 (6 bits)
    * -
      - ``apb_prdata[31:0]``
-     - 1,910.61 to 1,949.71
+     - 1,908.77 to 1,923.03
    * -
-     - ``apb_pwrite``, ``apb_pslverr``, ``apb_psel``, ``apb_pready``,
-       ``apb_penable``
-     - 1,914.75, 1,921.19, 1,923.03, 1,923.49, 1,924.41
+     - ``apb_penable``, ``apb_pready``, ``apb_psel``
+     - 1,923.49, 1,923.95, 1,924.41
    * -
-     - ``irq``, ``scan_en``, ``clk``, ``pclk``
-     - 1,915.21, 1,916.13, 1,916.59, 1,924.87
+     - ``apb_pwdata[31:0]``
+     - 1,924.87 to 1,940.05
    * -
-     - ``presetn``, ``rst_n``, ``test_mode``
-     - 1,928.55, 1,929.01, 1,929.47
+     - ``apb_pslverr``, ``apb_pwrite``
+     - 1,930.39, 1,939.59
+   * -
+     - ``irq``, ``presetn``, ``rst_n``, ``test_mode``
+     - 1,940.51, 1,940.97, 1,941.43, 1,941.89
+   * -
+     - ``scan_en``, ``pclk``, ``clk``
+     - 1,942.35, 1,942.81, 1,943.27
 
 Clocks and resets
 -----------------
@@ -382,11 +413,14 @@ pins.
 
 The table gives the insertion delay from each clock pin to the registers'
 clock pins, earliest to latest, and the skew between them, on the hand-off
-netlist and SPEF of run 18 (build 28) at each corner. They are read without
+netlist and SPEF of run 19 (build 36) at each corner. They are read without
 the SDC's on-chip derates, which widen the spread as the timing reports see
-it (``clk`` skew at ss reads 1.078 ns with them). The mean is the arrival
+it (``clk`` skew at ss reads 0.884 ns with them). The mean is the arrival
 that the committed SDC works out and the port budgets count from (see SDC).
-Revision B reads the same figures to within 1 ps.
+Revision B reads the same figures to within 2 ps, apart from its latest
+``clk`` register (``u_registers.held_wdata[1]``, as in revision A), which
+arrives 11 ps later at ss and 7 ps later at tt, so that its ``clk`` skew
+reads 0.399 ns at ss and 0.195 ns at tt.
 
 .. list-table::
    :header-rows: 1
@@ -399,32 +433,34 @@ Revision B reads the same figures to within 1 ps.
      - ``pclk`` skew (ns)
      - ``pclk`` mean (ns)
    * - ``ss_100C_1v60``
-     - 4.470 to 5.071
-     - 0.601
-     - 4.832
-     - 1.146 to 1.194
-     - 0.048
-     - 1.172
+     - 4.756 to 5.145
+     - 0.389
+     - 4.910
+     - 1.169 to 1.247
+     - 0.078
+     - 1.200
    * - ``tt_025C_1v80``
-     - 2.498 to 2.819
-     - 0.321
-     - 2.693
-     - 0.645 to 0.672
-     - 0.028
-     - 0.657
+     - 2.625 to 2.814
+     - 0.189
+     - 2.715
+     - 0.654 to 0.696
+     - 0.042
+     - 0.671
    * - ``ff_n40C_1v95``
-     - 1.645 to 1.838
-     - 0.193
-     - 1.761
-     - 0.429 to 0.447
-     - 0.018
-     - 0.437
+     - 1.695 to 1.811
+     - 0.116
+     - 1.762
+     - 0.429 to 0.456
+     - 0.028
+     - 0.441
 
 Both resets are asserted asynchronously and released through synchronizers
-inside the block. Each must be held low for at least 200 ns with both clocks
-running. ``test_mode`` must be 0 in functional operation and 1 for the whole
-of scan test; it bypasses the reset synchronizers, so that a scan shift
-never resets a domain from its own synchronizer.
+inside the block. The APB bridge sees ``rst_n`` through two ``pclk`` flops
+without a reset, so the core's reset reaches it at a ``pclk`` edge, on
+assertion as on release. Each reset must be held low for at least 200 ns
+with both clocks running. ``test_mode`` must be 0 in functional operation
+and 1 for the whole of scan test; it bypasses the reset synchronizers, so
+that a scan shift never resets a domain from its own synchronizer.
 
 Timing budgets
 --------------
@@ -464,7 +500,7 @@ The static drop is held to 3% per rail at the workload's power, with 7 mW
 per 512x32 SRAM and 5 mW per 256x32 SRAM. Sign-off feeds each rail at both
 ends of every met5 strap segment, the places where the SoC's grid is sure
 to join them. This is pessimistic for an SoC grid that also feeds the
-straps from above along their length. In run 18 (build 28) the inner
+straps from above along their length. In run 19 (build 36) the inner
 straps run from x = 5.06 to 3,345.58 um. The straps next to the south and
 north edges are cut into segments, the south one at the pin gap and the
 north one twice, so they have more ends:
@@ -498,13 +534,16 @@ The points are listed in both sign-off configurations (``[power]`` in
 ``signoff/wse_top.toml`` and ``signoff/wse_top_revb.toml``), 30 for
 ``VDD`` and 32 for ``VSS``. ``make feed-points`` takes the strap ends from
 the power grid stage's database (``build/pdn/wse_top.odb``) and compares
-both lists with them. In run 18 (build 28) both configurations had every
+both lists with them. In run 19 (build 36) both configurations had every
 point on a strap end and no strap end without a point, and the fault run,
 with the lists of the 3,799 um die, failed as it must (20 ``VDD`` and 21
 ``VSS`` strap ends missing).
 
-Sign-off's static drop in run 18 is 1.13% on ``VDD`` (20.3 mV) and 1.13%
-on ``VSS`` (20.2 mV) at 218.3 mW, with these feed points.
+Sign-off's static drop of revision A in run 19 is 1.16% on ``VDD``
+(20.8 mV) and 1.16% on ``VSS`` (20.8 mV) at 222.6 mW, with these feed
+points. Sign-off takes both as estimates, because the SRAMs' power is only
+what their Liberty view and the figures above give. Revision B's static drop
+is the same, 1.16% on each rail (20.8 mV) at 222.6 mW.
 
 Scan
 ----
@@ -513,26 +552,27 @@ Every flip-flop is a scan flop on one of eight chains. Chain 0 holds the
 ``pclk`` flops and chains 1 to 7 the ``clk`` flops; no chain mixes the two
 clocks. Clock gates open while ``scan_en`` is 1. The chains are stitched by
 location after placement, so their lengths and order come from the flow's
-report, not from the RTL. In run 18 (build 28) chain 0 holds 104 flops
+report, not from the RTL. In run 19 (build 36) chain 0 holds 104 flops
 and chains 1 to 7 hold 1,851 or 1,852 each, 13,067 in all. The scan shift
-simulation (``make scan-sim``) passed every chain in run 18, and its fault
+simulation (``make scan-sim``) passed every chain in run 19, and its fault
 run failed on a broken chain as it must.
 
 Revisions
 ---------
 
 Revision A is closed with spare cell groups spread over the block, their
-inputs tied. In run 18 (build 28) there are 188 groups, 2.23% of the cell
-area expected after routing, and no cell is more than 112.0 um from one at
-placement. Of these, 176 hold two inverters, two NAND2, two NOR2, an XOR2, a
-MUX2, an AOI21 and two scan flops each, and three hold the same with one of
-the flops an sdfxtp_2. Nine anchored groups, three at the register file and
-one at each engine's contested and decide flops, hold six inverters (two of
-them inv_4), four NAND2, five NOR2, three MUX2, two AOI21, an XOR2 and two
-scan flops. Sixteen groups have one of their flops on ``pclk``. Of the 376
-spare flops, 137 sit on free-running ``clk`` leaves and 16 on ``pclk``
-leaves. ``make spares`` passed in run 18: 2.26% of the routed logic area, no
-cell beyond 150 um, every spare flop on a clock leaf and a scan chain.
+inputs tied. In run 19 (build 36) there are 188 groups, 2.21% of the cell
+area expected after routing, and no cell is more than 110.8 um from one at
+placement. Of these, 174 hold two inverters, two NAND2, two NOR2, an XOR2, a
+MUX2, an AOI21 and two scan flops each, four hold the same with one of the
+flops an sdfxtp_2, and one with both. Nine anchored groups, three at the
+register file and one at each engine's contested and decide flops, hold six
+inverters (two of them inv_4), four NAND2, five NOR2, three MUX2, two AOI21,
+an XOR2 and two scan flops, one of which is an sdfxtp_2 in one group.
+Sixteen groups have one of their flops on ``pclk``. Of the 376 spare flops,
+132 sit on free-running ``clk`` leaves and 16 on ``pclk`` leaves.
+``make spares`` passed in run 19: 2.31% of the routed logic area, no cell
+beyond 150 um, every spare flop on a clock leaf and a scan chain.
 
 Revision B adds two changes in metal only: a contested pixel takes the label
 of its first labelled neighbor in scan order, and ``STATUS.NO_MARKER`` with

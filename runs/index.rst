@@ -186,12 +186,24 @@ Runs
      - 0
      - 0
      - 1,033,008
+   * - 19 the bridge's reset monitor, a new draw of cells laid out again,
+       repair before detailed routing on failing paths alone, setup kept
+       for revision B; release 2.1
+     - 5b1d35b
+     - whole sign-off of both revisions on a clean clone
+     - +0.345
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1,014,700
 
 Records: ``01-first-synthesis.rst``, ``02-first-floorplan.rst``,
 ``03-engine-timing.rst``, ``04-first-route.rst``, ``05-whole-signoff.rst``,
 ``06-eco-closure.rst``, ``07-tile-cycles.rst``, ``08-die-3351.rst``, ``09-line-rule.rst``, ``10-spares.rst``,
 ``11-release.rst``, ``12-smaller-flooding-unit.rst``, ``13-checkerboard-banks.rst``,
 ``14-die-3351-routing.rst``, ``15-release-closure.rst``, ``16-die-3351-closure.rst``,
-``17-die-3351-attempt.rst``, ``17-long-paths.rst``, ``18-die-3351-release.rst``. ``signoff.csv`` holds the
+``17-die-3351-attempt.rst``, ``17-long-paths.rst``, ``18-die-3351-release.rst``,
+``19-reset-monitor-release.rst``. ``signoff.csv`` holds the
 figures of the last whole sign-off run, which the sign-off command's record
 check compares with.
