@@ -303,8 +303,8 @@ and +0.571 ns (into them) with the macros' delays at 2.2 times typical, and
 Not met or not checked:
 
 - The cycle limit, as before (``signoff/pending``).
-- CI was not run on this commit before landing; with routing at 22 minutes
-  and the ECO stage at 29 it will take about 70 minutes.
+- ``.ci/run`` on a clean clone of commit 91efb28 passed in 66 minutes
+  (3,983 s; routing 1,170 s, the ECO stage 1,658 s), over the aim of 30.
 - ``make cycles`` was not run again; the engines are those of release 2.0.
 - The engine-cycle probe is not in the tree; its listing is above.
 - The layout's routing margin fell (316 tracks over with 0.05 held back).
