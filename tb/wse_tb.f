@@ -1,5 +1,6 @@
 rtl/wse_sync.sv
 rtl/wse_reset_sync.sv
+rtl/wse_reset_monitor.sv
 rtl/wse_clock_gate.sv
 rtl/wse_sram_512x32.sv
 rtl/wse_sram_256x32.sv
